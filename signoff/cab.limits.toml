@@ -1,0 +1,81 @@
+# cab: the cluster atom buffer, four slices under the top level
+kind = "block"
+kit = "asap7"
+
+# The top's own logic is planned at about 30,000 cells; the bar is twice that.
+cells = 60000
+
+[limits]
+# The static drop is shared between the levels: 2.0 % here, 1.0 % in each slice.
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[timing]
+# Crossings between ring_clk and clk are bounded by one core period.
+max_delay_ns = 0.952
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.952
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# Integrator links, west edge
+[[timing.port]]
+name = ["int_in_*", "int_out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Node router rehoming links, east edge
+[[timing.port]]
+name = ["rtr_in_*", "rtr_out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Force-return pass-through, north to south
+[[timing.port]]
+name = ["force_in_*", "force_out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.430]
+output_ns = [0.0, 0.430]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Every other port gets at least half of its clock's period outside
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[power.macro_mw]
+fakeram7_256x256 = 6.0
+fakeram_256x64 = 2.0
+
+# Sustained workload: four-atom, three-bond clusters at six iterations.
+# Four two-lane slices retire one cluster each every nine cycles.
+[[goal]]
+figure = "bench_clusters_per_kcycle"
+min = 444
