@@ -1,0 +1,787 @@
+Cluster atom buffer: interface
+==============================
+
+The cluster atom buffer ``cab`` takes the unconstrained positions of one node
+tile's 2048 home atoms from the integrator, applies bond-length constraints
+(SHAKE) to every cluster of up to four atoms and three bonds, and returns the
+constrained positions. It holds four identical slices of the partition
+``cab_slice`` (instances ``u_slice_0`` to ``u_slice_3``, placed NW, NE, SW and
+SE). Each slice owns 512 home entries. This page gives everything that is
+seen at the ports and registers of both levels. The floorplan, clocking and
+budgets are in the plan.
+
+Numbers in this page are decimal unless written as Verilog literals
+(``8'hFF``). Bit ranges are ``[msb:lsb]``.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - level
+     - description
+   * - ``clk``
+     - both
+     - core clock, 0.952 ns (1.05 GHz)
+   * - ``rst_n``
+     - both
+     - core reset, active low, synchronous to ``clk``
+   * - ``ring_clk``
+     - top
+     - register ring clock, 10 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - top
+     - ring reset, active low, synchronous to ``ring_clk``
+   * - ``scan_en``
+     - both
+     - scan shift enable; 0 in functional mode
+
+Every flop of the design has a synchronous reset, except the two
+pass-through stages of the force-return bus and the held address and data of
+the ring handshake, which have none.
+
+In functional mode (``func``) ``scan_en`` is 0. In scan shift mode
+(``shift``) every clock runs at 10 ns and ``scan_en`` is 1. A slice has eight
+scan chains (``scan_in[7:0]``, ``scan_out[7:0]``). The top has 40 chain ports:
+bits 7 to 0 are the top's own chains and bits ``8s+15`` to ``8s+8`` are the
+chains of slice ``s``. In the RTL the scan outputs are driven low; the chains
+are stitched after placement.
+
+
+Data formats
+------------
+
+Atom record (128 bits)
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[31:0]``
+     - x, signed, 1 LSB = 2^-16 length unit
+   * - ``[63:32]``
+     - y, same format
+   * - ``[95:64]``
+     - z, same format
+   * - ``[119:96]``
+     - global atom id
+   * - ``[127:120]``
+     - mass class; ``8'hFF`` marks an empty entry
+
+Bond entry (64 bits)
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[35:0]``
+     - ``d2``, squared reference length, unsigned, in LSB^2
+   * - ``[47:36]``
+     - ``wa``, weight of atom a, unsigned, 1/4096 units
+   * - ``[59:48]``
+     - ``wb``, weight of atom b, unsigned, 1/4096 units
+   * - ``[61:60]``
+     - ``pa``, position of atom a in the cluster (0 to 3)
+   * - ``[63:62]``
+     - ``pb``, position of atom b in the cluster (0 to 3)
+
+The weights are the atoms' inverse masses already normalised:
+``wa = 4096 * (1/ma) / (2 * (1/ma + 1/mb))``, rounded, and likewise ``wb``.
+The bond-type table at the top holds the same 64-bit word with
+``[63:60]`` unused.
+
+Bond ``b`` of a cluster (``b`` = 0 to ``nbonds-1``) is stored at the bond
+entry whose index is the entry of the cluster's atom ``b``.
+
+Cluster descriptor (64 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[8:0]``, ``[17:9]``, ``[26:18]``, ``[35:27]``
+     - entries of atoms 0, 1, 2 and 3 (unused atoms: 0)
+   * - ``[38:36]``
+     - ``natoms``, 2 to 4
+   * - ``[40:39]``
+     - ``nbonds``, 1 to 3, never more than ``natoms``
+   * - ``[51:41]``
+     - zero
+   * - ``[59:52]``
+     - destination descriptor index (rehoming flits only, else 0)
+   * - ``[62:60]``
+     - destination: slice 0 to 3, or 4 for the router (rehoming flits only)
+   * - ``[63]``
+     - arrived from the router (rehoming flits only)
+
+The entries of one cluster are all different. A descriptor whose fields break
+these rules gives results that are not specified, and never a hang.
+
+Result (224 bits) and tag
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A result is ``{field[95:0], record[127:0]}``: the atom record with its
+constrained position, and a 96-bit field that revision A drives to zero and
+revision B fills with the displacement scaled by the inverse time step.
+
+A home tag is 11 bits, ``{slice[1:0], entry[8:0]}``. A result also carries a
+kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - name
+     - meaning
+   * - 0
+     - home
+     - the atom stays at the tag's entry
+   * - 1
+     - moved
+     - the atom's cluster moved within the node; the tag is its new entry
+   * - 2
+     - departed
+     - the atom's cluster left the node through the router; the tag is the
+       entry that it left
+   * - 3
+     - arrived
+     - the atom arrived from the router; the tag is its new entry and the
+       record holds its reference position
+
+Rehoming packet (three 256-bit flits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - flit
+     - bits
+     - content
+   * - 0
+     - ``[63:0]``
+     - descriptor, with the destination's entries, descriptor index and
+       destination field
+   * - 0
+     - ``[127:64]``, ``[191:128]``, ``[255:192]``
+     - bond entries 0, 1 and 2 (unused: 0)
+   * - 1
+     - ``[127:0]``, ``[255:128]``
+     - reference records of atoms 0 and 1
+   * - 2
+     - ``[127:0]``, ``[255:128]``
+     - reference records of atoms 2 and 3 (unused: 0); ``last`` = 1
+
+Every packet has exactly three flits, and only the third has ``last`` set. On
+the router links the descriptor's entries and descriptor index are those of
+the node that sent it, and the receiving top replaces them.
+
+
+Constraint arithmetic
+---------------------
+
+Each slice keeps, for every cluster atom, a current position ``p`` (loaded
+this step) and a reference position ``q`` (the constrained position of the
+previous step). A bond ``(a, b)`` with entry ``(d2, wa, wb)`` is corrected as
+follows. All values are integers; ``>>>`` is an arithmetic shift,
+``sat_n(v)`` clamps ``v`` to the signed ``n``-bit range, and ``c`` runs over
+x, y and z.
+
+.. code-block:: text
+
+   s_c  = sat_20(p_a.c - p_b.c)
+   r_c  = sat_20(q_a.c - q_b.c)
+   s2   = s_x^2 + s_y^2 + s_z^2                  (unsigned)
+   dot  = s_x*r_x + s_y*r_y + s_z*r_z            (signed)
+   e    = d2 - s2                                (signed)
+   pass = |e| <= (d2 * tol) >> 16                (tol from the TOL register)
+
+   if dot <= 0:  ka = kb = 0
+   else:
+     L   = floor(log2(dot))
+     m   = dot >> (L-15)  if L >= 15  else  dot << (15-L)      (2^15 <= m < 2^16)
+     i   = (m >> 7) & 255
+     y0  = floor(2^23 / (256 + i))
+     q0  = floor(y0^2 / 2^15)
+     y1  = min(2*y0 - ((m * q0) >> 15), 65535)
+     ec  = sat_32(e)
+     Pa  = ((ec * wa) >>> 12) * y1
+     Pb  = ((ec * wb) >>> 12) * y1
+     ka  = sat_24(Pa >>> (L-7))  if L >= 7  else  sat_24(Pa << (7-L))
+     kb  = likewise from Pb
+
+   da_c = (ka * r_c) >>> 22
+   db_c = -((kb * r_c) >>> 22)
+
+``y0`` and ``q0`` come from a 256-entry table and ``y1`` is one Newton step,
+so that ``y1 / 2^(15+L)`` approximates ``1/dot`` and ``ka / 2^22``
+approximates ``wa * e / (4096 * dot)``.
+
+One iteration of a cluster corrects all its bonds from the positions at the
+start of the iteration, and then adds every bond's ``da`` to its atom a and
+every ``db`` to its atom b, in 32-bit two's-complement arithmetic (the
+corrections of bonds that share an atom add up). An iteration is the last when
+every bond of the iteration passed, or when it is the ``CAP``-th iteration
+(``CAP`` = 0 counts as 1). The cluster's result is its positions after the
+corrections of its last iteration.
+
+In the first step after a descriptor is written, the cluster has no reference
+positions, and its current positions serve as references for that step.
+
+
+Slice operation
+---------------
+
+Loads
+~~~~~
+
+A position beat for a slice carries four records for entries ``base`` to
+``base+3``. For each record, in order:
+
+* The entry is in a cluster: the record is written as the entry's current
+  position, and the entry is marked loaded. If the entry is still marked
+  loaded from an earlier beat (its cluster has not been gathered yet), the
+  beat waits until it is not.
+* The entry is not in a cluster and the mass class is ``8'hFF``: the entry is
+  marked free, and no result is produced.
+* Otherwise the atom is passed on unchanged as a result of kind home, with
+  its own tag and the 96-bit field at zero, and the entry is marked occupied.
+
+A cluster is started when its descriptor is valid, all its atoms are loaded,
+its previous start has finished (results sent and references written or the
+cluster moved), and a lane can take it. Clusters that are ready at once start
+in an order that is not specified. A started cluster's entries are no longer
+marked loaded once its current positions have been read, so the next step's
+loads can enter behind it.
+
+Lanes and iterations
+~~~~~~~~~~~~~~~~~~~~
+
+A slice has ``LANES`` lanes (planned 2). Each lane has a working set of 16
+slots in four groups of four, and a cluster is bound to one group of one lane
+from its start to its result. A lane issues one bond a cycle in a fixed
+rotation of four windows of three cycles, one window per group, and a group
+issues its bonds in the first ``nbonds`` cycles of its window. So a lane comes
+back to a cluster every 12 cycles, and a two-lane slice with four-atom,
+three-bond clusters at six iterations retires a cluster every 9 cycles.
+
+The result space is reserved before an iteration marked last adds its first
+correction. If there is no space, that iteration's corrections are dropped and
+the same iteration runs again 12 cycles later, so a result is the same
+whatever the back-pressure on ``res_out_``.
+
+Results and references
+~~~~~~~~~~~~~~~~~~~~~~
+
+For a cluster that stays home, the slice writes its results as its new
+reference positions and sends one result of kind home for each atom, in the
+order of the descriptor's atoms. The record's id and mass class are those of
+the atom's load in this step. Results of different clusters, and pass-on
+results, interleave in an order that is not specified. For one entry, results
+leave in the order of the loads that caused them.
+
+Rehoming
+~~~~~~~~
+
+Rehoming is enabled by ``CTRL.rehome_en``. When a cluster's result is known,
+atom 0's constrained x and y choose its home:
+
+* outside the node (``x < X_LO``, ``x >= X_HI``, ``y < Y_LO`` or
+  ``y >= Y_HI``, all signed): the router;
+* otherwise the quadrant: NW (slice 0) for ``x < X_MID`` and ``y >= Y_MID``,
+  NE (1) for ``x >= X_MID`` and ``y >= Y_MID``, SW (2) for ``x < X_MID`` and
+  ``y < Y_MID``, SE (3) otherwise.
+
+If that is the slice itself, or rehoming is off, the cluster stays. Otherwise
+the slice asks for a reservation and holds the cluster's results until the
+answer.
+
+* Granted by another slice: the results leave with kind moved and the
+  destination's tags, the cluster goes to the destination as one packet on
+  ``rho_out_``, and its entries and descriptor are freed. No references are
+  written at the source.
+* Granted for the router: the results leave with kind departed and the old
+  tags, the packet goes to the outbound transit buffer, and the entries and
+  descriptor are freed.
+* Refused: the cluster stays home as above, and asks again after its next
+  result.
+
+A slice grants a reservation when it has ``natoms`` free entries (neither in a
+cluster nor occupied) and a free descriptor. It takes the lowest-numbered free
+entries in increasing order and the lowest free descriptor, and marks them
+taken at once. When the packet arrives, it writes the descriptor, bonds and
+references, and the cluster starts once its atoms are loaded. A packet that
+arrived from the router also produces one result of kind arrived per atom.
+Reservations are served one at a time in round-robin order over the four
+slices and the router's inbound buffer, so two requests never take the same
+entries.
+
+A packet from the router waits at the head of the inbound buffer until a
+slice grants its reservation. The slices are asked in round-robin order, and
+after four refusals the top asks again 16 cycles later.
+
+
+Top operation
+-------------
+
+Integrator input and home order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In position mode (``CTRL.load_mode`` = 0) the integrator sends a step as 512
+beats. Beat ``k`` (0 to 511) goes to slice ``k mod 4`` and fills its entries
+``4*(k div 4)`` to ``4*(k div 4)+3``, record ``i`` at
+``int_in_data[128i+127:128i]``. The beat count returns to 0 after beat 511,
+and when position mode is entered. Every entry is sent in every step, and
+an empty one is marked by mass class ``8'hFF``.
+
+In topology mode (``CTRL.load_mode`` = 1) each record of a beat is a command,
+taken in the order of ``i``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[127:120]``
+     - opcode: ``8'h01`` descriptor write, ``8'h02`` bond write,
+       ``8'h03`` slice clear; any other value does nothing
+   * - ``[119:118]``
+     - slice
+   * - ``[116:108]``
+     - entry (bond write) or descriptor index in ``[115:108]``
+   * - ``[63:0]``
+     - descriptor (descriptor write); ``{pb[1:0], pa[1:0], type[7:0]}`` in
+       ``[11:0]`` (bond write)
+
+A descriptor write stores the descriptor, marks it valid with no reference
+positions, and marks its atoms' entries as in a cluster. A bond write reads
+the bond-type table at ``type`` and stores that word with ``pa`` and ``pb``
+as the bond entry. A slice clear invalidates every descriptor of the slice and
+frees every entry. Topology commands are meant for an idle buffer; a command
+that touches a cluster in flight gives that cluster a result that is not
+specified, and never a hang.
+
+Integrator output
+~~~~~~~~~~~~~~~~~
+
+Each beat on ``int_out_`` carries up to two results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - ``[223:0]``
+     - result 0
+   * - ``[447:224]``
+     - result 1
+   * - ``[479:448]``
+     - sideband 0: ``[0]`` valid, ``[11:1]`` tag, ``[13:12]`` kind, rest 0
+   * - ``[511:480]``
+     - sideband 1, same layout
+
+Result 1 is valid only if result 0 is. Invalid result fields are zero. The
+order of results from different slices is not specified.
+
+Pass-through
+~~~~~~~~~~~~
+
+``force_out_valid`` and ``force_out_data`` are ``force_in_valid`` and
+``force_in_data`` delayed by exactly two ``clk`` cycles, through one flop
+stage at each edge, with no reset and no back-pressure.
+
+Router links
+~~~~~~~~~~~~
+
+Both links carry rehoming packets as flits with ``valid`` and ``last``, under
+credit flow control. The link is up when this block's ``rtr_out_up`` and the
+router's ``rtr_in_up`` are both high. ``rtr_out_up`` is registered and low
+while ``rst_n`` is asserted. While the link is down, the block sends no flit,
+holds no credit for ``rtr_out_``, and drops every flit in or arriving at its
+inbound buffer. When the link comes up, the block returns 256 credits on
+``rtr_in_credit``, one a cycle, and then one for each flit that leaves the
+inbound buffer. The router does the same for ``rtr_out_``: the block sends
+one flit for each credit pulse that it has received on ``rtr_out_credit``
+while the link was up. The inbound and outbound transit buffers hold 256
+flits each.
+
+
+Link protocols
+--------------
+
+``int_in_`` and ``int_out_`` use valid and ready: a beat moves on a rising
+edge with both high. ``valid`` stays high with its data until the beat moves.
+``int_in_ready`` and ``int_out_valid`` are low while ``rst_n`` is asserted.
+
+Slice stream ports (``dsp_in_``, ``res_out_``, ``rho_in_``, ``rho_out_``) use
+credits. The sender's credit count is 0 after reset. After its own reset the
+receiver returns one credit a cycle until it has granted its buffer depth, and
+then one credit for each entry that leaves its buffer. The sender sends one
+transfer for each credit. Every receive buffer has at least four entries.
+
+The reservation ports ``rsv_`` are request and answer pulses. A requester
+holds ``rsv_req_valid`` with its destination and count until it sees
+``rsv_ans_valid``, and has one request at a time. A slice that sees
+``rsv_ask_valid`` answers with one ``rsv_give_valid`` pulse within eight
+cycles.
+
+
+Register ring
+-------------
+
+The ring is an eight-bit path through the buffers of the 16 node tiles, on
+``ring_clk``. An idle ring carries ``8'h00``. A frame is six bytes on
+consecutive cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - header: ``[7]`` 1, ``[6]`` write, ``[5]`` response, ``[4]`` 0,
+       ``[3:0]`` hop count
+   * - 1
+     - register address
+   * - 2 to 5
+     - data, least significant byte first
+
+Every node passes the ring through one register stage. A request frame
+(response = 0) with a hop count above zero leaves with the count less one.
+A request frame with hop count zero is taken by the node, which sends no bytes
+for it, performs the access, and then sends a response frame: the same header
+with response = 1, the address, and the written data or the read value. The
+ring master has at most one request outstanding, so a response never meets
+another frame. Response frames pass unchanged.
+
+The registers are held on the ``clk`` side. The ring side passes an access
+over a four-phase handshake: it holds address, data and direction, raises a
+request level, the ``clk`` side performs the access once it sees the
+synchronised request with its acknowledge low, and raises the acknowledge; the
+ring side takes the read value, drops the request, and waits for the
+acknowledge to fall before its next access. Both levels cross through two-flop
+synchronizers.
+
+Register map (32 bits; reads of unused bits and addresses give 0, writes to
+them do nothing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - ``8'h00``
+     - ``ID``
+     - R
+     - ``32'h0CAB_000A``
+     - revision A
+   * - ``8'h01``
+     - ``CTRL``
+     - RW
+     - 0
+     - ``[0]`` load_mode, ``[1]`` rehome_en
+   * - ``8'h02``
+     - ``CAP``
+     - RW
+     - 8
+     - ``[7:0]`` iteration cap
+   * - ``8'h03``
+     - ``TOL``
+     - RW
+     - 0
+     - ``[15:0]`` relative tolerance, 1/65536 units
+   * - ``8'h04`` to ``8'h09``
+     - ``X_LO``, ``X_MID``, ``X_HI``, ``Y_LO``, ``Y_MID``, ``Y_HI``
+     - RW
+     - ``LO``: ``32'h8000_0000``, ``MID``: 0, ``HI``: ``32'h7FFF_FFFF``
+     - node region and its split, signed
+   * - ``8'h0A``
+     - ``INV_DT``
+     - RW
+     - 0
+     - inverse time step (read by revision B only)
+   * - ``8'h0B``
+     - ``BTT_ADDR``
+     - RW
+     - 0
+     - ``[7:0]`` bond-type table address
+   * - ``8'h0C``
+     - ``BTT_LO``
+     - RW
+     - 0
+     - bits 31 to 0 of the next table word
+   * - ``8'h0D``
+     - ``BTT_HI``
+     - RW
+     - 0
+     - bits 63 to 32; a write stores ``{BTT_HI, BTT_LO}`` at ``BTT_ADDR`` and
+       then increments ``BTT_ADDR``
+   * - ``8'h10`` + s
+     - ``STS_CLUSTERS``
+     - R
+     - 0
+     - ``[15:0]`` clusters retired by slice s, wrapping
+   * - ``8'h14`` + s
+     - ``STS_CAPPED``
+     - R
+     - 0
+     - ``[15:0]`` clusters of slice s that ended at the cap without passing
+   * - ``8'h18`` + s
+     - ``STS_MOVES``
+     - R
+     - 0
+     - ``[15:0]`` clusters that left slice s
+   * - ``8'h1C``
+     - ``STS_LINK``
+     - R
+     - 0
+     - ``[0]`` router link up, ``[1]`` inbound buffer holds a flit
+
+A write reaches the slices within eight cycles of the handshake. ``CAP``,
+``TOL``, the region and ``CTRL`` may be written during traffic: each
+iteration's decision uses the values present when it is made, and which
+clusters see the new value first is not specified. ``CTRL.load_mode`` applies
+to beats accepted after the write reaches the dispatcher.
+
+
+Resets
+------
+
+``rst_n`` alone clears every ``clk``-domain flop: all descriptors become
+invalid, all entries free, every credit count 0, the registers take their
+reset values and the router link goes down. Memory contents are not cleared,
+but nothing reads them before they are written again, so the topology must be
+loaded again. No port accepts a transfer while the logic behind it is in
+reset: ``int_in_ready``, ``int_out_valid``, ``rtr_out_up`` and the credit
+returns are low. A ring access whose request the ``clk`` side sees after the
+reset ends is performed; one seen before it is performed and then lost with
+the reset. The ring side is unaffected.
+
+``ring_rst_n`` alone clears the ring node: ``ring_out`` goes idle, a frame in
+progress or waiting for its response is dropped, and the request level falls.
+The ``clk`` side and its registers are unaffected: an access whose request the
+``clk`` side had already seen is performed, and its acknowledge falls as
+usual. The held address and data are not reset, so a falling request never
+shows the ``clk`` side a new access.
+
+Minimum lengths: ``rst_n`` low for 16 ``clk`` cycles, ``ring_rst_n`` low for
+4 ``ring_clk`` cycles. The core reset passes a three-stage register pipeline
+to the slices, and each synchronizer needs two cycles of its clock; 16 cycles
+cover both with margin. The ring reset must outlast the ring side's
+acknowledge synchronizer (two cycles) and one register stage of the ring.
+
+
+Ports of ``cab``
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - south
+     - core clock and reset
+   * - ``int_in_valid``, ``int_in_data``
+     - in
+     - 1, 512
+     - west
+     - position beats or topology commands
+   * - ``int_in_ready``
+     - out
+     - 1
+     - west
+     -
+   * - ``int_out_valid``, ``int_out_data``
+     - out
+     - 1, 512
+     - west
+     - results
+   * - ``int_out_ready``
+     - in
+     - 1
+     - west
+     -
+   * - ``rtr_in_valid``, ``rtr_in_last``, ``rtr_in_data``
+     - in
+     - 1, 1, 256
+     - east
+     - flits from the router
+   * - ``rtr_in_credit``
+     - out
+     - 1
+     - east
+     - credit for the inbound buffer
+   * - ``rtr_in_up``
+     - in
+     - 1
+     - east
+     - router side up
+   * - ``rtr_out_valid``, ``rtr_out_last``, ``rtr_out_data``
+     - out
+     - 1, 1, 256
+     - east
+     - flits to the router
+   * - ``rtr_out_credit``
+     - in
+     - 1
+     - east
+     - credit from the router
+   * - ``rtr_out_up``
+     - out
+     - 1
+     - east
+     - this block up
+   * - ``force_in_valid``, ``force_in_data``
+     - in
+     - 1, 512
+     - north
+     - force-return bus in
+   * - ``force_out_valid``, ``force_out_data``
+     - out
+     - 1, 512
+     - south
+     - force-return bus out
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in``
+     - in
+     - 1, 1, 8
+     - south
+     - register ring
+   * - ``ring_out``
+     - out
+     - 8
+     - south
+     -
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 1, 40
+     - south
+     -
+   * - ``scan_out``
+     - out
+     - 40
+     - south
+     -
+
+
+Ports of ``cab_slice``
+----------------------
+
+Every port is driven by a flop or captured by a flop next to its pin. The
+slice ports lie on the two edges that face the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock and the slice's copy of the reset
+   * - ``dsp_in_valid``
+     - in
+     - 1
+     - a load or table write
+   * - ``dsp_in_kind``
+     - in
+     - 2
+     - 0 position beat, 1 descriptor write, 2 bond write, 3 slice clear
+   * - ``dsp_in_index``
+     - in
+     - 9
+     - entry base (beat), descriptor index ``[7:0]`` or bond entry
+   * - ``dsp_in_data``
+     - in
+     - 512
+     - four records (beat) or the 64-bit word in ``[63:0]``
+   * - ``dsp_in_credit``
+     - out
+     - 1
+     - credit for the receive buffer
+   * - ``res_out_valid``, ``res_out_data``, ``res_out_tag``, ``res_out_kind``
+     - out
+     - 1, 224, 11, 2
+     - one result
+   * - ``res_out_credit``
+     - in
+     - 1
+     -
+   * - ``rho_in_valid``, ``rho_in_last``, ``rho_in_data``
+     - in
+     - 1, 1, 256
+     - arriving rehoming flits
+   * - ``rho_in_credit``
+     - out
+     - 1
+     -
+   * - ``rho_out_valid``, ``rho_out_last``, ``rho_out_data``
+     - out
+     - 1, 1, 256
+     - departing rehoming flits
+   * - ``rho_out_credit``
+     - in
+     - 1
+     -
+   * - ``rsv_req_valid``, ``rsv_req_dest``, ``rsv_req_count``
+     - out
+     - 1, 3, 3
+     - reservation request (destination 0 to 3 slice, 4 router)
+   * - ``rsv_ans_valid``, ``rsv_ans_grant``, ``rsv_ans_entries``, ``rsv_ans_desc``
+     - in
+     - 1, 1, 36, 8
+     - answer; entry of atom i in ``[9i+8:9i]``
+   * - ``rsv_ask_valid``, ``rsv_ask_count``
+     - in
+     - 1, 3
+     - reservation asked of this slice
+   * - ``rsv_give_valid``, ``rsv_give_grant``, ``rsv_give_entries``, ``rsv_give_desc``
+     - out
+     - 1, 1, 36, 8
+     - this slice's answer
+   * - ``cfg_slice_id``
+     - in
+     - 2
+     - the slice's place (0 NW, 1 NE, 2 SW, 3 SE)
+   * - ``cfg_cap``, ``cfg_tol``, ``cfg_rehome_en``
+     - in
+     - 8, 16, 1
+     - from ``CAP``, ``TOL``, ``CTRL``
+   * - ``cfg_x_lo``, ``cfg_x_mid``, ``cfg_x_hi``, ``cfg_y_lo``, ``cfg_y_mid``, ``cfg_y_hi``
+     - in
+     - 32 each
+     - region registers
+   * - ``cfg_inv_dt``
+     - in
+     - 32
+     - ``INV_DT``, unread in revision A
+   * - ``sts_clusters``, ``sts_capped``, ``sts_moves``
+     - out
+     - 16 each
+     - status counters
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 1, 8
+     -
+   * - ``scan_out``
+     - out
+     - 8
+     -
