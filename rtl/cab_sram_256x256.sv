@@ -1,0 +1,20 @@
+// Single-port 256x256 SRAM; read data is valid in the cycle after a read
+module cab_sram_256x256 (
+  input  logic               clk,
+  input  logic               enable,
+  input  logic               write,
+  input  logic [7:0]         addr,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  fakeram7_256x256 u_ram (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

@@ -1,0 +1,25 @@
+// Simulation model of the fakeram7_256x256 macro: one access a cycle, read data
+// registered, unknown after a cycle without a read
+module fakeram7_256x256 (
+  input  logic               clk,
+  input  logic               ce_in,
+  input  logic               we_in,
+  input  logic [7:0]         addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] mem [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
