@@ -1,0 +1,252 @@
+Cluster atom buffer: plan
+=========================
+
+The cluster atom buffer applies bond-length constraints (SHAKE) to the atoms of
+one node tile of the molecular-dynamics accelerator. Each tile has one buffer,
+built as four copies of the partition ``cab_slice`` around a cross-shaped
+spine that holds the top's own logic. It is implemented in ASAP7 for
+1.05 GHz (0.952 ns) at the SS corner (0.63 V, 100 C). What is seen at the
+ports and registers is in the interface specification; this page explains how
+the design meets its targets, and derives its sizes and margins.
+
+Revision A is built and signed off first. Revision B adds velocity
+correction (a net-displacement accumulator per working-set atom, sent as the
+96-bit field of each result) in the same outlines, pins, macro places and lane
+count. The slice's port list is revision B's from the start, so revision B
+changes no pin.
+
+
+Data flow
+---------
+
+A step starts when the integrator sends the positions of all 2048 home
+entries, four records a beat. Beat ``k`` goes to slice ``k mod 4``, so the
+four slices fill in parallel and each current-position bank is busy with loads
+for half of its cycles at most. Inside a slice the data moves as follows.
+
+#. Ingress writes each record into a current-position bank (even entries in
+   bank 0, odd in bank 1), marks the entry loaded, or passes an atom that is in
+   no cluster straight on as a result.
+#. The scheduler picks a descriptor whose atoms are all loaded and a lane with
+   a free staging buffer.
+#. Gather reads the descriptor, the current and reference records and the
+   bond entries into that lane's staging buffer.
+#. The engine of the lane takes the staged cluster into one of its four slot
+   groups at the turnover cycle, and iterates it.
+#. When an iteration is the last, the engine hands the final positions to
+   scatter, which writes them back as the next step's reference positions and
+   sends the results to the dispatcher.
+
+The dispatcher at the top merges the four result streams into the outgoing
+integrator link, two results a beat. Clusters that leave their slice's region
+are moved between slices, or to the node router, by the rehoming logic.
+
+
+Lane loop and throughput
+------------------------
+
+A lane retires one bond correction a cycle. Its loop, from the working-set
+read through the lane and the accumulate back to the working set, has ten
+stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - S1
+     - working-set read and operand select
+   * - S2
+     - bond vector and reference vector (saturated differences)
+   * - S3, S4
+     - squares, dot product, error and tolerance test
+   * - S5, S6
+     - normalisation, reciprocal table and one Newton step
+   * - S7
+     - correction scale
+   * - S8, S9
+     - corrections for both atoms
+   * - S10
+     - accumulate into the slots
+
+A lane issues in four windows of three cycles, one window for each group of
+four slots. Bond ``b`` of a group issues in cycle ``b`` of its window and its
+correction reaches the accumulate in cycle ``b + 9``. The three bonds of a
+methyl group all correct the carbon, so the carbon is complete at the end of
+cycle 11 and is read again in cycle 12. The loop is therefore exactly
+10 stages plus 2 issue cycles, and no stage may be added: an eleventh stage
+would cost a cycle every round. Long paths are cut by moving logic between
+stages.
+
+The iteration that ends a cluster is known before its first correction reaches
+the accumulate (the cap is known in advance, and the tolerance test is done by
+S4). Its sums go to scatter, and the next cluster is written into the group in
+the cycle of the last accumulate, so a group turns over without a lost cycle.
+
+For the sustained workload (four-atom, three-bond clusters, six iterations) a
+cluster stays in its group for 6 x 12 = 72 cycles. A lane holds four clusters,
+so it retires one every 18 cycles, and a two-lane slice one every 9 cycles.
+Four slices retire 4000 / 9 = 444 clusters per 1000 cycles, which is the
+locked goal. The figure is exactly the lane limit, so every port on the way
+must keep up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - capacity
+     - load on the workload
+   * - ``int_in_``
+     - 4 records a cycle
+     - 4 x 4 / 9 = 1.78 records a cycle
+   * - ``int_out_``
+     - 2 results a cycle
+     - 1.78 results a cycle (89 %)
+   * - ``dsp_in_`` of a slice
+     - 4 credits over a 6-cycle round trip, 0.67 beats a cycle
+     - 1 / 9 beats a cycle
+   * - ``res_out_`` of a slice
+     - 0.67 results a cycle (same credit loop)
+     - 4 / 9 results a cycle
+   * - current-position bank
+     - 1 access a cycle
+     - 2 writes and 2 reads per 9 cycles (44 %)
+   * - reference bank
+     - 1 access a cycle
+     - 2 writes and 2 reads per 9 cycles (44 %)
+   * - bond bank
+     - 1 access a cycle
+     - 2 reads per 9 cycles (22 %)
+
+A step of the workload needs 128 x 9 = 1152 cycles of lane time in each slice,
+and the integrator can deliver it in 512 cycles, so the link is throttled by
+the loaded-entry rule: a load waits until the previous step's cluster has
+gathered the entry.
+
+
+Sizes
+-----
+
+The first synthesis replaces these estimates. A lane with its working set is
+about 28,000 cells (removing one takes about 40 % off a slice), and ingress,
+scheduler, gather, scatter and rehoming about 14,000, so a two-lane slice is
+about 70,000 cells and 11,000 um2 of cells. The top's own logic is about
+30,000 cells. The whole block is about 310,000 cells with 31 SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SRAMs
+     - SRAM area
+   * - slice
+     - four ``fakeram_256x128`` (16.72 x 84 um), three ``fakeram_256x64``
+       (16.72 x 42 um)
+     - 7,725 um2
+   * - top
+     - two ``fakeram7_256x256`` (33.25 x 84 um), one ``fakeram_256x64``
+     - 6,290 um2
+
+Slice core: the logic needs 11,000 / 0.61 = 18,000 um2 of free core at 61 %,
+and with the SRAMs 25,760 um2, or about 160 x 160 um. Revision B adds about
+8 % of logic, 11,900 um2, which is 66 % of the same free area. The outline is
+drawn from the macro arrangement below and checked against these figures.
+
+Die: two slices and a 40 um spine arm side by side give 2 x 160 + 40 =
+360 um. The vertical arm also holds a transit buffer and the bond-type table
+on each side of the centre, and about 10 um more height lets the 84 um
+buffers and the 42 um table stand clear of the horizontal arm, so the die is
+about 360 x 370 um.
+
+
+Floorplan
+---------
+
+The slice is drawn in its north-west orientation: its outer edges face west
+and north, and its spine edges east and south. The other three slices are
+mirror images (NE MY, SW MX, SE R180), so every slice faces the spine with the
+same two edges. All macros keep their native orientation, so their M4 pins lie
+on their west edges.
+
+.. code-block:: text
+
+       north (outer edge)
+     +--------------------------------------------+
+     | cur0 | cur1 | ref0 | ref1 |                |
+     |      |      |      |      |                |
+     +------+------+------+------+                |
+     | bond0 |                                     |
+     | bond1 |   ingress, gather, scatter          |
+     | desc  |                                     |
+     |-------+      lane 0 bank | lane 1 bank      |
+     |                 lanes                       |
+     |                              slice ports -->|
+     +--------------------------------------------+
+       south (spine edge)                 east (spine edge)
+
+The four position SRAMs stand along the north edge, each with a channel of at
+most 12 um in front of its pin edge towards ingress and gather. The three
+256x64 SRAMs stand in a column flush with the west edge. The two lane banks
+and their lanes sit side by side in the centre, with ingress, gather and
+scatter between them and the SRAMs. The slice ports lie on the east and south
+edges near the inner corner, where the spine's buses arrive.
+
+The top's horizontal arm (about 40 um) carries the integrator links in its
+west half and the router links in its east half, with the dispatcher west of
+the centre and the rehoming crossbar at the centre. The vertical arm holds
+the two transit buffers north and south of the centre, the bond-type table
+north of the north buffer, the two force-return stages at its two ends and the
+register block at its south end. The 512-bit buses that do not fit in the spine
+run on M6 and M7 over the slices, which route only up to M5.
+
+
+Clocks
+------
+
+``clk`` enters at the south edge and runs up the vertical arm to the centre,
+where a balanced tree feeds the four slice clock pins at their inner corners
+and the top's own sinks. The top's sinks are delayed to match the slices'
+insertion delay from their timing views. Inside a slice the tree starts at
+its clock pin, and the SRAM clock pins hang on the register tree, so that the
+macros are clocked with the flops that talk to them. ``ring_clk`` is local to
+the ring node at the south end of the spine.
+
+Every crossing between ``ring_clk`` and ``clk`` is a level of the four-phase
+handshake through a two-flop synchronizer, or data held stable while its
+level is asserted, and is bounded by one core period.
+
+Clock gates (the kit's integrated clock gate, with ``scan_en`` as test enable)
+stop each lane's engine while it holds no cluster.
+
+
+Slice boundary budgets
+----------------------
+
+Every slice port is a flop next to its pin on both sides of the boundary. A
+crossing therefore holds one clock-to-output, the wire across the spine and one
+setup. The constraints give the outside of the slice about half the period,
+which leaves the pin flop's own path well inside the rest.
+
+
+Power
+-----
+
+A slice has M1 and M2 rails and M5 straps, which are its supply pins. The top
+has its own rails in the spine, M6 and M7 straps that reach the slices' M5, and
+M8 and M9 straps fed from a bump array over the block. The static drop limit
+of 3 % is shared out: 1.0 % in a slice and 2.0 % at the top, since the drops of
+the two levels add. Each SRAM is counted at 3 mW (256x128), 2 mW (256x64) or
+6 mW (256x256), which gives 18 mW of SRAM power in a slice and 14 mW at the
+top.
+
+Cells are LVT, with SLVT on at most 35 % of cells.
+
+
+Test
+----
+
+Every flop is a scan flop with a synchronous reset. Chains are stitched by
+location after global placement: eight in each slice and eight in the top,
+with lockup latches where a chain changes clock, and no chain ending on a
+synchronizer's first stage. In scan shift mode every clock runs at 10 ns and
+``scan_en`` is 1.
