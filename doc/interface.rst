@@ -570,6 +570,9 @@ the reset. The ring side is unaffected.
 
 ``ring_rst_n`` alone clears the ring node: ``ring_out`` goes idle, a frame in
 progress or waiting for its response is dropped, and the request level falls.
+The ring master shares ``ring_rst_n`` and sends nothing while it is asserted,
+so a frame cut by the reset is never completed after it and no stray byte is
+taken as a header.
 The ``clk`` side and its registers are unaffected: an access whose request the
 ``clk`` side had already seen is performed, and its acknowledge falls as
 usual. The held address and data are not reset, so a falling request never
