@@ -250,8 +250,9 @@ A position beat for a slice carries four records for entries ``base`` to
   position, and the entry is marked loaded. If the entry is still marked
   loaded from an earlier beat (its cluster has not been gathered yet), the
   beat waits until it is not.
-* The entry is not in a cluster and the mass class is ``8'hFF``: the entry is
-  marked free, and no result is produced.
+* The entry is not in a cluster, not taken by a reservation, and the mass
+  class is ``8'hFF``: the entry is marked free, and no result is produced.
+  An empty record never frees an entry that a reservation has taken.
 * Otherwise the atom is passed on unchanged as a result of kind home, with
   its own tag and the 96-bit field at zero, and the entry is marked occupied.
 
@@ -306,7 +307,8 @@ answer.
 
 * Granted by another slice: the results leave with kind moved and the
   destination's tags, the cluster goes to the destination as one packet on
-  ``rho_out_``, and its entries and descriptor are freed. No references are
+  ``rho_out_``, and its entries and descriptor are freed once the packet's
+  last flit has been read from the slice's memories. No references are
   written at the source.
 * Granted for the router: the results leave with kind departed and the old
   tags, the packet goes to the outbound transit buffer, and the entries and
@@ -317,15 +319,19 @@ answer.
 A slice grants a reservation when it has ``natoms`` free entries (neither in a
 cluster nor occupied) and a free descriptor. It takes the lowest-numbered free
 entries in increasing order and the lowest free descriptor, and marks them
-taken at once. When the packet arrives, it writes the descriptor, bonds and
+taken within four cycles of its answer. The integrator sends a non-empty
+record only to an entry that holds one of its atoms (as told by an earlier
+result), so a free entry belongs to the slice, which may give it to a
+reservation at any time. When the packet arrives, it writes the descriptor, bonds and
 references, and the cluster starts once its atoms are loaded. A packet that
 arrived from the router also produces one result of kind arrived per atom.
 Reservations are served one at a time in round-robin order over the four
 slices and the router's inbound buffer, so two requests never take the same
 entries.
 
-A packet from the router waits at the head of the inbound buffer until a
-slice grants its reservation. The slices are asked in round-robin order, and
+A packet from the router asks for a reservation once all three of its flits
+are in the inbound buffer, and waits at the head of the buffer until a slice
+grants it. The slices are asked in round-robin order, and
 after four refusals the top asks again 16 cycles later.
 
 
@@ -405,10 +411,14 @@ Both links carry rehoming packets as flits with ``valid`` and ``last``, under
 credit flow control. The link is up when this block's ``rtr_out_up`` and the
 router's ``rtr_in_up`` are both high. ``rtr_out_up`` is registered and low
 while ``rst_n`` is asserted. While the link is down, the block sends no flit,
-holds no credit for ``rtr_out_``, and drops every flit in or arriving at its
-inbound buffer. When the link comes up, the block returns 256 credits on
-``rtr_in_credit``, one a cycle, and then one for each flit that leaves the
-inbound buffer. The router does the same for ``rtr_out_``: the block sends
+holds no credit for ``rtr_out_``, drops the rest of an outbound packet that
+the link cut, and drops every flit in or arriving at its inbound buffer,
+except a packet whose reservation is being asked or has been granted: that
+packet is delivered whole to its slice first, because its entries are already
+taken there. When the link comes up and the inbound buffer is empty, the
+block returns 256 credits on ``rtr_in_credit``, one a cycle, and then one for
+each flit that leaves the inbound buffer. The transit buffers frame packets
+by count (three flits), and ``rtr_in_last`` is not read. The router does the same for ``rtr_out_``: the block sends
 one flit for each credit pulse that it has received on ``rtr_out_credit``
 while the link was up. The inbound and outbound transit buffers hold 256
 flits each.
@@ -429,7 +439,10 @@ transfer for each credit. Every receive buffer has at least four entries.
 
 The reservation ports ``rsv_`` are request and answer pulses. A requester
 holds ``rsv_req_valid`` with its destination and count until it sees
-``rsv_ans_valid``, and has one request at a time. A slice that sees
+``rsv_ans_valid``, has one request at a time, and keeps ``rsv_req_valid`` low
+for at least one cycle after each answer. The top serves a requester again
+only after it has seen that low cycle, since the request is still seen high
+for a few cycles after the answer through the boundary flops. A slice that sees
 ``rsv_ask_valid`` answers with one ``rsv_give_valid`` pulse within eight
 cycles.
 
