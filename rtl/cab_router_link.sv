@@ -1,0 +1,146 @@
+// East-edge stage of both router links, with the link-up rule and both credit counts.
+// While the link is down the inbound buffer is flushed, except for a packet that
+// holds a reservation, and the rest of a partly sent outbound packet is dropped.
+// The 256 inbound credits are granted only once the link is up and that flush is done.
+module cab_router_link (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         rtr_in_valid,
+  input  logic [255:0] rtr_in_data,
+  output logic         rtr_in_credit,
+  input  logic         rtr_in_up,
+  output logic         rtr_out_valid,
+  output logic         rtr_out_last,
+  output logic [255:0] rtr_out_data,
+  input  logic         rtr_out_credit,
+  output logic         rtr_out_up,
+
+  output logic         link_up,
+  output logic         inbound_valid,
+  output logic [255:0] inbound_data,
+  output logic         inbound_flush,
+  input  logic         inbound_pop,
+  input  logic [8:0]   inbound_count,
+  input  logic         inbound_claimed,
+  input  logic         outbound_valid,
+  input  logic         outbound_last,
+  input  logic [255:0] outbound_data,
+  output logic         outbound_pop
+);
+
+  logic         in_valid_q;
+  logic [255:0] in_data_q;
+  logic         in_up_q;
+  logic         out_credit_q;
+  logic         flush_pending;
+  logic         granted;
+  logic [8:0]   owed;
+  logic [8:0]   held;
+  logic         mid_packet;
+  logic         drop_tail;
+  logic         send;
+
+  // Edge registers
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid_q   <= 1'b0;
+      in_data_q    <= '0;
+      in_up_q      <= 1'b0;
+      out_credit_q <= 1'b0;
+      rtr_out_up   <= 1'b0;
+    end else begin
+      in_valid_q   <= rtr_in_valid;
+      in_data_q    <= rtr_in_data;
+      in_up_q      <= rtr_in_up;
+      out_credit_q <= rtr_out_credit;
+      rtr_out_up   <= 1'b1;
+    end
+  end
+
+  assign link_up       = in_up_q && rtr_out_up;
+  assign inbound_valid = in_valid_q && link_up;
+  assign inbound_data  = in_data_q;
+
+  // Inbound flush
+
+  assign inbound_flush = flush_pending && !inbound_claimed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_pending <= 1'b0;
+    end else begin
+      flush_pending <= !link_up || (flush_pending && inbound_claimed);
+    end
+  end
+
+  // Inbound credits
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted       <= 1'b0;
+      owed          <= 9'd0;
+      rtr_in_credit <= 1'b0;
+    end else if (!link_up) begin
+      granted       <= 1'b0;
+      owed          <= 9'd0;
+      rtr_in_credit <= 1'b0;
+    end else if (!granted) begin
+      rtr_in_credit <= 1'b0;
+      if (!flush_pending && inbound_count == 9'd0) begin
+        granted <= 1'b1;
+        owed    <= 9'd256;
+      end
+    end else begin
+      rtr_in_credit <= owed != 9'd0;
+      owed          <= owed - {8'd0, owed != 9'd0} + {8'd0, inbound_pop};
+    end
+  end
+
+  // Outbound credits and sending
+
+  assign send         = link_up && held != 9'd0 && outbound_valid && !drop_tail;
+  assign outbound_pop = send || (drop_tail && outbound_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 9'd0;
+    end else if (!link_up) begin
+      held <= 9'd0;
+    end else begin
+      held <= held + {8'd0, out_credit_q} - {8'd0, send};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mid_packet <= 1'b0;
+      drop_tail  <= 1'b0;
+    end else if (drop_tail) begin
+      if (outbound_valid && outbound_last) begin
+        mid_packet <= 1'b0;
+        drop_tail  <= 1'b0;
+      end
+    end else if (!link_up) begin
+      drop_tail <= mid_packet;
+    end else if (send) begin
+      mid_packet <= !outbound_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rtr_out_valid <= 1'b0;
+      rtr_out_last  <= 1'b0;
+      rtr_out_data  <= '0;
+    end else begin
+      rtr_out_valid <= send;
+      rtr_out_last  <= send && outbound_last;
+      if (send) begin
+        rtr_out_data <= outbound_data;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,129 @@
+// Transit buffer for rehoming flits: one 256x256 macro behind a three-flit output queue.
+// A flit that arrives while the macro is empty goes straight to the queue, so an
+// empty buffer passes one flit a cycle. Otherwise flits are written to the macro,
+// which is read only in cycles without an arrival. Reads are issued without looking at
+// this cycle's pop, which keeps the pop off the macro's address path, and the third
+// queue entry keeps the drain at a flit a cycle. The macro is one flit wide, so last
+// is not stored: every packet is three flits and every third flit out is marked.
+module cab_transit_buffer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         flush,
+  input  logic         in_valid,
+  input  logic [255:0] in_data,
+  output logic         out_valid,
+  output logic         out_first,
+  output logic         out_last,
+  output logic [255:0] out_data,
+  input  logic         out_ready,
+  output logic [8:0]   count
+);
+
+  logic [8:0]   stored;
+  logic [7:0]   write_pointer;
+  logic [7:0]   read_pointer;
+  logic         read_pending;
+  logic [255:0] read_data;
+  logic [1:0]   queued;
+  logic [1:0]   queue_read;
+  logic [1:0]   queue_write;
+  logic [2:0][255:0] queue;
+  logic [1:0]   position;
+
+  logic         pop;
+  logic         bypass;
+  logic         ram_write;
+  logic         ram_read;
+  logic         push;
+  logic [255:0] push_data;
+
+  // Queue control
+
+  assign pop       = out_valid && out_ready;
+  assign bypass    = in_valid && (stored == 9'd0) && !read_pending && queued != 2'd3;
+  assign ram_write = in_valid && !bypass && (stored != 9'd256);
+  assign ram_read  = !in_valid && (stored != 9'd0) && ({1'b0, queued} + {2'b00, read_pending} <= 3'd2);
+  assign push      = bypass || read_pending;
+  assign push_data = read_pending ? read_data : in_data;
+
+  // Macro
+
+  cab_sram_256x256 u_ram (
+    .clk        (clk),
+    .enable     (ram_write || ram_read),
+    .write      (ram_write),
+    .addr       (ram_write ? write_pointer : read_pointer),
+    .write_data (in_data),
+    .read_data  (read_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stored        <= 9'd0;
+      write_pointer <= 8'd0;
+      read_pointer  <= 8'd0;
+      read_pending  <= 1'b0;
+    end else if (flush) begin
+      stored        <= 9'd0;
+      write_pointer <= 8'd0;
+      read_pointer  <= 8'd0;
+      read_pending  <= 1'b0;
+    end else begin
+      if (ram_write) begin
+        write_pointer <= write_pointer + 8'd1;
+      end
+      if (ram_read) begin
+        read_pointer <= read_pointer + 8'd1;
+      end
+      if (ram_write) begin
+        stored <= stored + 9'd1;
+      end else if (ram_read) begin
+        stored <= stored - 9'd1;
+      end
+      read_pending <= ram_read;
+    end
+  end
+
+  // Output queue
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued      <= 2'd0;
+      queue_read  <= 2'd0;
+      queue_write <= 2'd0;
+      queue       <= '0;
+    end else if (flush) begin
+      queued      <= 2'd0;
+      queue_read  <= 2'd0;
+      queue_write <= 2'd0;
+    end else begin
+      if (push) begin
+        queue[queue_write] <= push_data;
+        queue_write        <= (queue_write == 2'd2) ? 2'd0 : queue_write + 2'd1;
+      end
+      if (pop) begin
+        queue_read <= (queue_read == 2'd2) ? 2'd0 : queue_read + 2'd1;
+      end
+      queued <= queued + 2'(push) - 2'(pop);
+    end
+  end
+
+  // Packet framing
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      position <= 2'd0;
+    end else if (flush) begin
+      position <= 2'd0;
+    end else if (pop) begin
+      position <= (position == 2'd2) ? 2'd0 : position + 2'd1;
+    end
+  end
+
+  assign out_valid = queued != 2'd0;
+  assign out_first = position == 2'd0;
+  assign out_last  = position == 2'd2;
+  assign out_data  = queue[queue_read];
+  assign count     = stored + {7'd0, queued} + {8'd0, read_pending};
+
+endmodule
