@@ -1,0 +1,354 @@
+#!/usr/bin/env python3
+"""Floorplan, macro and pin geometry of the slice and the top."""
+
+import argparse
+import json
+import math
+import re
+from pathlib import Path
+
+# Grid of the kit
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+PIN_PITCH = {"M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
+PIN_OFFSET = {"M4": 0.012, "M5": 0.012, "M6": 0.016, "M7": 0.016}
+
+# A pin takes every second track, so that each has room for its via. Its
+# centre sits half the least pin length inside the die edge.
+PIN_TRACKS = 2
+PIN_INSET = 0.04
+
+# Margins
+MACRO_HALO = 2.0
+CHANNEL = 12.0
+GROUP_GAP = 1.0
+CORNER_GAP = 2.0
+
+# Slice sizing
+# Revision A's cells, with the scan flops that replace its flops, fill 61 % of
+# the core less the macros, so that revision B (8 % more logic) lands near
+# 66 %. Revision B is floorplanned with revision A's figure (--cell-area).
+SLICE_UTILIZATION = 0.61
+SLICE_MARGIN = 1.08
+
+# Top sizing
+# The vertical arm holds a 33.25 um transit buffer and an 8 um pin channel
+# beside it, and the horizontal arm is about 44 um.
+VERTICAL_ARM = 41.256
+HORIZONTAL_ARM = 43.992
+
+
+def lef_size(lef, master):
+    text = Path(lef).read_text()
+    macro = re.search(rf"MACRO {re.escape(master)}\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S)
+    if not macro:
+        raise SystemExit(f"{lef}: no SIZE for {master}")
+    return float(macro.group(1)), float(macro.group(2))
+
+
+def lef_sizes(lefs):
+    sizes = {}
+    for lef in lefs:
+        for name, width, height in re.findall(r"^MACRO (\S+)\s*$.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", Path(lef).read_text(), re.S | re.M):
+            sizes[name] = float(width) * float(height)
+    return sizes
+
+
+def netlist_cell_area(netlist, cell_lefs):
+    """Standard-cell area of the netlist, each DFFHQN counted as its scan twin."""
+    sizes = lef_sizes(cell_lefs)
+    area = 0.0
+    for master in re.findall(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s", Path(netlist).read_text(), re.M):
+        scan = re.sub(r"^DFFHQNx(\d)", r"SDFHx\1", master)
+        area += sizes.get(scan, sizes.get(master, 0.0))
+    return area
+
+
+def netlist_ports(netlist, top):
+    """Ports of the module `top` in declaration order, as (name, direction, width)."""
+    text = Path(netlist).read_text()
+    module = re.search(rf"^\s*module\s+{re.escape(top)}\b(.*?)^\s*endmodule", text, re.S | re.M)
+    if not module:
+        raise SystemExit(f"{netlist}: no module {top}")
+    ports = []
+    for direction, msb, lsb, names in re.findall(
+            r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);", module.group(1), re.M):
+        width = abs(int(msb) - int(lsb)) + 1 if msb else 1
+        for name in names.split(","):
+            ports.append((name.strip(), direction, width, int(lsb) if msb else None))
+    return ports
+
+
+def snap_up(value, step, residue=None, modulus=None):
+    """Smallest multiple count n of `step` with n * step >= value and n = residue (mod modulus)."""
+    count = math.ceil(value / step - 1e-9)
+    if modulus:
+        while count % modulus != residue:
+            count += 1
+    return count
+
+
+def bits(port):
+    name, _, width, lsb = port
+    if lsb is None:
+        return [name]
+    return [f"{name}[{lsb + i}]" for i in range(width)]
+
+
+def pin_groups(ports, groups):
+    """Pins of each prefix group in the order of the group list, then of the netlist."""
+    taken = set()
+    placed = []
+    for prefixes in groups:
+        group = []
+        for prefix in prefixes:
+            for port in ports:
+                if port[0] in taken:
+                    continue
+                if port[0] == prefix or (prefix.endswith("_") and port[0].startswith(prefix)):
+                    group.extend(bits(port))
+                    taken.add(port[0])
+        placed.append(group)
+    missing = [port[0] for port in ports if port[0] not in taken]
+    if missing:
+        raise SystemExit(f"ports without an edge: {' '.join(missing)}")
+    return placed
+
+
+def edge_pins(groups, edge, layer, start, direction, die):
+    """Pin centres along an edge, from `start` in `direction` (+1 or -1), a gap between groups."""
+    pitch = PIN_PITCH[layer] * PIN_TRACKS
+    offset = PIN_OFFSET[layer]
+    width, height = die
+    pins = []
+    position = start
+    for group in groups:
+        for name in group:
+            track = offset + round((position - offset) / PIN_PITCH[layer]) * PIN_PITCH[layer]
+            if edge in ("left", "right"):
+                x = PIN_INSET if edge == "left" else width - PIN_INSET
+                pins.append({"name": name, "layer": layer, "x": round(x, 4), "y": round(track, 4), "edge": edge})
+            else:
+                y = PIN_INSET if edge == "bottom" else height - PIN_INSET
+                pins.append({"name": name, "layer": layer, "x": round(track, 4), "y": round(y, 4), "edge": edge})
+            position += direction * pitch
+        position += direction * GROUP_GAP
+    return pins, position
+
+
+def slice_geometry(args):
+    ram128 = lef_size(args.lef_dir / "fakeram_256x128.lef", "fakeram_256x128")
+    ram64 = lef_size(args.lef_dir / "fakeram_256x64.lef", "fakeram_256x64")
+    macro_area = 4 * ram128[0] * ram128[1] + 3 * ram64[0] * ram64[1]
+
+    # Core from the logic and the macros
+    # The core is near square. Its site and row counts are 4 modulo 8, which
+    # makes the die an odd number of half M4 and M5 pitches, so that the
+    # mirrored copies at the top keep their pins on the top's tracks.
+    cell_area = args.cell_area or netlist_cell_area(args.netlist, args.cell_lefs)
+    side = math.sqrt(cell_area / SLICE_UTILIZATION + macro_area)
+    sites = snap_up(side, SITE_WIDTH, 4, 8)
+    rows = snap_up(side, ROW_HEIGHT, 4, 8)
+    core_width = round(sites * SITE_WIDTH, 4)
+    core_height = round(rows * ROW_HEIGHT, 4)
+    left = bottom = SLICE_MARGIN
+    right = left + core_width
+    top = bottom + core_height
+    die = (round(right + SLICE_MARGIN, 4), round(top + SLICE_MARGIN, 4))
+
+    # Macros in the north-west orientation
+    # Bond and descriptor SRAMs stand in a column on the west edge, pins east.
+    # The position SRAMs stand on the north edge as two back-to-back pairs, the
+    # first pair's west pins sharing the column's channel and the second pair's
+    # west pins facing the first pair's east pins across a channel.
+    width64, height64 = ram64
+    width128, height128 = ram128
+    macros = []
+    for index, name in enumerate(("u_bond_0", "u_bond_1", "u_desc")):
+        macros.append({"name": name, "master": "fakeram_256x64", "orient": "MY",
+                       "x": left, "y": top - (index + 1) * height64})
+    x = left + width64 + CHANNEL
+    for pair in (("u_cur_0", "u_cur_1"), ("u_ref_0", "u_ref_1")):
+        macros.append({"name": pair[0], "master": "fakeram_256x128", "orient": "R0", "x": x, "y": top - height128})
+        macros.append({"name": pair[1], "master": "fakeram_256x128", "orient": "MY",
+                       "x": x + width128, "y": top - height128})
+        x += 2 * width128 + CHANNEL
+    band_right = x - CHANNEL
+    if band_right > right - CHANNEL or 3 * height64 > core_height - CHANNEL:
+        raise SystemExit("the macros do not fit the slice core")
+
+    # Channels in front of pin edges
+    # The placer keeps logic out of them (soft blockages) and leaves them to
+    # the SRAMs' pin buffers.
+    channels = [
+        [left + width64 + MACRO_HALO, top - height128, left + width64 + CHANNEL - MACRO_HALO, top],
+        [left + width64 + CHANNEL + 2 * width128 + MACRO_HALO, top - height128,
+         left + width64 + 2 * CHANNEL + 2 * width128 - MACRO_HALO, top],
+    ]
+
+    # Pins on the spine edges, from the south-east corner outward
+    east = [["clk"], ["rst_n"], ["scan_en"], ["rho_in_"], ["rho_out_"], ["rsv_"], ["cfg_"], ["sts_"],
+            ["scan_in", "scan_out"]]
+    south = [["dsp_in_"], ["res_out_"]]
+    ports = netlist_ports(args.netlist, "cab_slice")
+    groups = pin_groups(ports, east + south)
+    east_pins, east_end = edge_pins(groups[:len(east)], "right", "M4", bottom + CORNER_GAP, +1, die)
+    south_pins, south_end = edge_pins(groups[len(east):], "bottom", "M5", right - CORNER_GAP, -1, die)
+    if east_end > top or south_end < left:
+        raise SystemExit("the slice pins do not fit their edges")
+
+    return {
+        "design": "cab_slice",
+        "die": [0.0, 0.0, die[0], die[1]],
+        "core": [left, bottom, round(right, 4), round(top, 4)],
+        "orientation": "NW",
+        "cell_area_planned": round(cell_area, 1),
+        "utilization_planned": SLICE_UTILIZATION,
+        "macro_halo": MACRO_HALO,
+        "channel_max": CHANNEL,
+        "macros": macros,
+        "soft_blockages": channels,
+        "pins": east_pins + south_pins,
+        "pin_edges": {"right": [p for g in east for p in g], "bottom": [p for g in south for p in g]},
+        "signal_layers": ["M1", "M5"],
+        "scan_chains": 8,
+    }
+
+
+def top_geometry(args):
+    slice_lef = args.slice_lef
+    slice_width, slice_height = lef_size(slice_lef, "cab_slice")
+    buffer = lef_size(args.lef_dir / "fakeram7_256x256.lef", "fakeram7_256x256")
+    table = lef_size(args.lef_dir / "fakeram_256x64.lef", "fakeram_256x64")
+
+    # Die from the 2x2 array and the cross-shaped spine
+    # The far slices stand on the top's M4 and M5 tracks, and the die is a whole
+    # number of sites and rows, so that the core fills it. Each arm is the
+    # nearest width to its target that meets both.
+    def arm(slice_size, target, step):
+        best = None
+        for tracks in range(math.floor((slice_size + target) / 0.048) - 60, math.floor((slice_size + target) / 0.048) + 60):
+            far_edge = tracks * 0.048
+            total = slice_size + far_edge
+            if abs(total / step - round(total / step)) < 1e-6:
+                if best is None or abs(far_edge - slice_size - target) < abs(best - slice_size - target):
+                    best = far_edge
+        return round(best - slice_size, 4)
+
+    vertical_arm = arm(slice_width, VERTICAL_ARM, SITE_WIDTH)
+    horizontal_arm = arm(slice_height, HORIZONTAL_ARM, ROW_HEIGHT)
+    width = round(2 * slice_width + vertical_arm, 4)
+    height = round(2 * slice_height + horizontal_arm, 4)
+    arm_left = slice_width
+    arm_right = slice_width + vertical_arm
+    arm_bottom = slice_height
+    arm_top = slice_height + horizontal_arm
+
+    # Slices, each facing the spine with its east and south edges
+    macros = [
+        {"name": "u_slice_0", "master": "cab_slice", "orient": "R0", "x": 0.0, "y": arm_top},
+        {"name": "u_slice_1", "master": "cab_slice", "orient": "MY", "x": arm_right, "y": arm_top},
+        {"name": "u_slice_2", "master": "cab_slice", "orient": "MX", "x": 0.0, "y": 0.0},
+        {"name": "u_slice_3", "master": "cab_slice", "orient": "R180", "x": arm_right, "y": 0.0},
+    ]
+
+    # Vertical arm
+    # The transit buffers stand against the east side of the arm, so that their
+    # west pins face a channel, inbound north and outbound south of the centre.
+    # The bond-type table stands north of the north buffer.
+    buffer_x = round(arm_right - buffer[0], 4)
+    macros += [
+        {"name": "inbound", "master": "fakeram7_256x256", "orient": "R0",
+         "x": buffer_x, "y": arm_top + MACRO_HALO},
+        {"name": "outbound", "master": "fakeram7_256x256", "orient": "R0",
+         "x": buffer_x, "y": arm_bottom - MACRO_HALO - buffer[1]},
+        {"name": "u_btt", "master": "fakeram_256x64", "orient": "R0",
+         "x": round(arm_right - table[0], 4), "y": arm_top + MACRO_HALO + buffer[1] + 2 * MACRO_HALO},
+    ]
+    channels = [
+        [arm_left + MACRO_HALO, arm_top + MACRO_HALO, buffer_x - MACRO_HALO, arm_top + MACRO_HALO + buffer[1]],
+        [arm_left + MACRO_HALO, arm_bottom - MACRO_HALO - buffer[1], buffer_x - MACRO_HALO, arm_bottom - MACRO_HALO],
+    ]
+
+    # Pins by interface, centred on the arm that they serve
+    ports = netlist_ports(args.netlist, "cab")
+    west = [["int_in_"], ["int_out_"]]
+    east = [["rtr_in_"], ["rtr_out_"]]
+    north = [["force_in_"]]
+    south = [["clk", "rst_n"], ["ring_"], ["scan_"], ["force_out_"]]
+    groups = pin_groups(ports, west + east + north + south)
+    die = (width, height)
+
+    def centred(groups_of_edge, edge, layer, centre):
+        count = sum(len(g) for g in groups_of_edge)
+        span = count * PIN_PITCH[layer] * PIN_TRACKS + (len(groups_of_edge) - 1) * GROUP_GAP
+        pins, _ = edge_pins(groups_of_edge, edge, layer, centre - span / 2, +1, die)
+        return pins
+
+    arm_y = (arm_bottom + arm_top) / 2
+    arm_x = (arm_left + arm_right) / 2
+    index = 0
+    pins = []
+    for edge_groups, edge, layer, centre in ((west, "left", "M6", arm_y), (east, "right", "M6", arm_y),
+                                             (north, "top", "M7", arm_x), (south, "bottom", "M7", arm_x)):
+        pins += centred(groups[index:index + len(edge_groups)], edge, layer, centre)
+        index += len(edge_groups)
+
+    return {
+        "design": "cab",
+        "die": [0.0, 0.0, width, height],
+        "core": [0.0, 0.0, width, height],
+        "spine": {"vertical": [arm_left, arm_right], "horizontal": [arm_bottom, arm_top]},
+        "macro_halo": MACRO_HALO,
+        "channel_max": CHANNEL,
+        "macros": macros,
+        "soft_blockages": channels,
+        "pins": pins,
+        "pin_edges": {"left": [p for g in west for p in g], "right": [p for g in east for p in g],
+                      "top": [p for g in north for p in g], "bottom": [p for g in south for p in g]},
+        "signal_layers": ["M2", "M7"],
+        "scan_chains": 8,
+    }
+
+
+def write_tcl(geometry, path):
+    die = geometry["die"]
+    core = geometry["core"]
+    lines = [f"# Written by flow/floorplan.py for {geometry['design']}; edit that script, not this file", ""]
+    lines.append(f"set die_area {{{' '.join(f'{v:.4f}' for v in die)}}}")
+    lines.append(f"set core_area {{{' '.join(f'{v:.4f}' for v in core)}}}")
+    lines.append(f"set macro_halo {geometry['macro_halo']}")
+    lines.append("set macro_slots {")
+    for macro in geometry["macros"]:
+        lines.append(f"  {{{macro['name']} {macro['master']} {macro['orient']} {macro['x']:.4f} {macro['y']:.4f}}}")
+    lines.append("}")
+    lines.append("set soft_blockages {")
+    for box in geometry["soft_blockages"]:
+        lines.append(f"  {{{' '.join(f'{v:.4f}' for v in box)}}}")
+    lines.append("}")
+    lines.append("set pin_slots {")
+    for pin in geometry["pins"]:
+        lines.append(f"  {{{{{pin['name']}}} {pin['layer']} {pin['x']:.4f} {pin['y']:.4f}}}")
+    lines.append("}")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("level", choices=["cab_slice", "cab"])
+    parser.add_argument("--netlist", type=Path, required=True)
+    parser.add_argument("--lef-dir", type=Path, required=True)
+    parser.add_argument("--slice-lef", type=Path)
+    parser.add_argument("--cell-lefs", type=Path, nargs="*", default=[])
+    parser.add_argument("--cell-area", type=float, help="frozen cell area that sizes the slice")
+    parser.add_argument("--out", type=Path, required=True)
+    args = parser.parse_args()
+
+    geometry = slice_geometry(args) if args.level == "cab_slice" else top_geometry(args)
+    args.out.mkdir(parents=True, exist_ok=True)
+    (args.out / "geometry.json").write_text(json.dumps(geometry, indent=1) + "\n")
+    write_tcl(geometry, args.out / "geometry.tcl")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,37 @@
+# Placement stage: global placement, scan stitch, repair, detailed placement
+
+source flow/read_design.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Global placement
+global_placement -timing_driven -density $place_density
+
+# Scan chains
+source flow/scan_stitch.tcl
+global_connect
+
+# Electrical repair
+# This buffers the wide nets (scan enable, resets, the pin registers' loads)
+# ahead of the legal placement.
+estimate_parasitics -placement
+repair_design
+
+# Detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/2_place_paths.rpt
+
+# Congestion by a global route estimate
+global_route -allow_congestion -congestion_report_file $build/2_place_congestion.rpt -verbose
+
+# Results
+write_db $build/2_place.odb
+write_def $build/2_place.def
