@@ -1,0 +1,52 @@
+# cab: the top level, with the slice as a hardened block placed four times
+include = "signoff/cab.limits.toml"
+design = "designs/cab.json"
+
+# The slice's abstract and timing views, as the flow writes them after placement
+[vars]
+slice_views = "build/cab_slice"
+
+[files]
+synth = "build/cab/synth/synth.v"
+def = "build/cab/2_place.def"
+gds = "build/cab/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cab_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cab_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "cab_slice"
+lef = "$slice_views/cab_slice.lef"
+gds = "build/cab_slice/final.gds"
+lib = { slow = "$slice_views/cab_slice_ss.lib", typical = "$slice_views/cab_slice_tt.lib", fast = "$slice_views/cab_slice_ff.lib" }
+
+# Register ring handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_regs.acknowledge"]
+reason = "the request and acknowledge levels of the four-phase ring handshake, each through a two-flop synchronizer on the far side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.held_write", "u_ring.held_addr", "u_ring.held_data", "u_regs.read_value"]
+reason = "held for the whole handshake phase; the far side takes them only once its synchronized request or acknowledge is high"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped to scan flops and stitched into eight chains after placement, and the slices' chains pass to the top's ports; the RTL ties the scan outputs low"

@@ -1,0 +1,47 @@
+# cab_slice: the partition, signed off alone before the top
+include = "signoff/cab_slice.limits.toml"
+design = "designs/cab_slice.json"
+
+[files]
+synth = "build/cab_slice/synth/synth.v"
+def = "build/cab_slice/2_place.def"
+gds = "build/cab_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cab_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cab_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped to scan flops and stitched into eight chains after placement; the RTL ties the scan outputs low"
+
+# Port budgets
+# The slice's own budgets, as its functional SDC derives them from the pin
+# flops on both sides of the boundary; in shift every port has half the period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
