@@ -609,8 +609,11 @@ module cab_tb;
     ring_enqueue(0, address, 0, value, 1'b0, 0);
   endtask
 
+  // Returns on a falling edge, so that the next input change is never made at a
+  // rising edge, where the design may or may not see it
   task automatic ring_wait();
     while (ring_queue.size() > 0 || ring_busy) @(posedge clk);
+    @(negedge clk);
   endtask
 
   // Integrator input
@@ -620,7 +623,15 @@ module cab_tb;
     if (abort) return;
     int_in_valid = 1'b1;
     int_in_data = data;
-    do @(posedge clk); while (!(int_in_ready === 1'b1 && rst_n) && !abort);
+    // Ready is sampled a quarter period before the edge that takes the beat
+    forever begin
+      bit accepted;
+      #(period_ns / 4.0);
+      accepted = (int_in_ready === 1'b1) && rst_n;
+      @(posedge clk);
+      if (accepted || abort) break;
+      @(negedge clk);
+    end
     if (verbose && !abort) $display("beat accepted at cycle %0d: %032h", cycle, data[127:0]);
     @(negedge clk);
     int_in_valid = 1'b0;
@@ -962,6 +973,7 @@ module cab_tb;
           wait (!reset_scheduled && reset_done);
           abort = 1'b0;
           drop_outstanding(int'(a));
+          @(negedge clk);
         end
         OP_LINK: begin
           rtr_in_up = a[0];
