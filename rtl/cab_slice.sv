@@ -4,7 +4,7 @@
 // whose atoms are all loaded, gather stages them for the engines, and
 // scatter returns the constrained atoms as results and next references.
 module cab_slice #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,

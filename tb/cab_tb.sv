@@ -401,7 +401,8 @@ module cab_tb;
   always @(posedge clk) begin
     bit up_now;
     up_now = rtr_in_up && (rtr_out_up === 1'b1);
-    if (rtr_out_valid === 1'b1) begin
+    // Nothing is judged before the first reset has acted
+    if (rst_n && rtr_out_valid === 1'b1) begin
       flits_received++;
       if (quiet > 0) begin
         fail("flit on rtr_out_ while none may arrive");
