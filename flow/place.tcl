@@ -16,6 +16,11 @@ global_connect
 estimate_parasitics -placement
 repair_design
 
+# Timing repair
+# The lanes' wide products leave their stage registers with many loads, so
+# the setup repair sizes and buffers those nets before the cells are legal.
+repair_timing -setup -setup_margin 20
+
 # Detailed placement
 detailed_placement
 optimize_mirroring
