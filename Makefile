@@ -133,14 +133,25 @@ SIGNOFF := signoff run -j $(TOOL_THREADS)
 early: $(LEVELS:%=early-%)
 early-cab_slice: $(SLICE_SYNTH)/synth.v
 early-cab: $(TOP_SYNTH)/synth.v
+early-cab: views-cab_slice
 $(LEVELS:%=early-%): early-%:
 	design=$(BUILD)/$*/2_place.def; \
 	if [ ! -f $$design ]; then design=$(BUILD)/$*/synth/synth.v; fi; \
 	$(SIGNOFF) signoff/$*.toml --early $$design
 
+# The mutants are drawn over every module from the top, so they run there only.
+BENCH_CHECKS_cab       := lock,design,bench,mutants
+BENCH_CHECKS_cab_slice := lock,design,bench
+
 bench: $(LEVELS:%=bench-%)
 $(LEVELS:%=bench-%): bench-%:
-	$(SIGNOFF) signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff-$*-bench
+	$(SIGNOFF) signoff/$*.toml --only $(BENCH_CHECKS_$*) --out $(BUILD)/signoff-$*-bench
+
+# Placed slack of each level, against the pending list
+.PHONY: check-slack
+check: check-slack
+check-slack:
+	$(PYTHON) tests/check_flow.py $(LEVELS)
 
 signoff:
 	$(SIGNOFF) signoff/cab_slice.toml

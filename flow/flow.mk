@@ -39,7 +39,7 @@ pictures: runs/cab_slice_place.png runs/cab_place.png
 
 floorplan-cab_slice: $(SLICE_BUILD)/1_floorplan.odb
 place-cab_slice: $(SLICE_BUILD)/2_place.odb
-abstract-cab_slice: $(SLICE_BUILD)/cab_slice.lef $(SLICE_BUILD)/cab_slice_ss.lib $(SLICE_BUILD)/cab_slice_ff.lib
+abstract-cab_slice: views-cab_slice
 floorplan-cab: $(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/power_sources.toml
 place-cab: $(TOP_BUILD)/2_place.odb
 abstract-cab: $(TOP_BUILD)/cab.lef $(TOP_BUILD)/cab_ss.lib $(TOP_BUILD)/cab_ff.lib
@@ -71,6 +71,15 @@ $(SLICE_BUILD)/cab_slice_ff.lib: $(SLICE_BUILD)/2_place.odb flow/abstract.tcl co
 	$(call stage_env,cab_slice,$(SLICE_MACRO_LEFS),$(FF_CELL_LIBS) $(SLICE_MACRO_LIBS)) FLOW_DB=$< FLOW_VIEW=ff \
 	  FLOW_SDC=constraints/cab_slice_func.sdc SDC_NO_DRIVERS=1 \
 	  $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(SLICE_BUILD)/3_abstract_ff.log
+
+$(SLICE_BUILD)/cab_slice_tt.lib: $(SLICE_BUILD)/2_place.odb flow/abstract.tcl constraints/cab_slice_func.sdc
+	$(call stage_env,cab_slice,$(SLICE_MACRO_LEFS),$(TT_CELL_LIBS) $(SLICE_MACRO_LIBS)) FLOW_DB=$< FLOW_VIEW=tt \
+	  FLOW_SDC=constraints/cab_slice_func.sdc SDC_NO_DRIVERS=1 \
+	  $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(SLICE_BUILD)/3_abstract_tt.log
+
+# Every corner's view of the slice, which the top's checks read
+.PHONY: views-cab_slice
+views-cab_slice: $(SLICE_BUILD)/cab_slice.lef $(SLICE_BUILD)/cab_slice_ss.lib $(SLICE_BUILD)/cab_slice_tt.lib $(SLICE_BUILD)/cab_slice_ff.lib
 
 # Top
 $(TOP_BUILD)/geometry.tcl: flow/floorplan.py $(TOP_NETLIST) $(SLICE_BUILD)/cab_slice.lef
