@@ -28,13 +28,15 @@ First review
      - Loop fixed at exactly 10 stages plus 2 issue cycles; the last
        iteration is known before its first accumulate; the next cluster is
        written in the cycle of the last accumulate.
-     - planned: testbench methyl case and the workload figure
+     - workload run (methyl groups back to back at the cap): 444 with two
+       lanes, 222 with the one lane now built, each the lane limit; engine
+       unit test asserts a bond issue in every lane cycle
    * - 2
      - Home order that sends beats 0 to 127 to slice 0 loads the slices one
        after another, bound at about 389 clusters per 1000 cycles.
      - high
      - Beat ``k`` goes to slice ``k mod 4``; every entry is sent each step.
-     - planned: workload figure of at least 444
+     - workload run, steps back to back in home order: 444 with two lanes
    * - 3
      - Revision B needs the inverse time step and 96 result bits at the slice
        pins, which revision A's slice lacked.
@@ -48,7 +50,8 @@ First review
      - high
      - Four-phase level handshake, held address and data not reset, one copy
        of each register on the ``clk`` side, minimum reset lengths.
-     - planned: testbench ring resets in each cycle of an access
+     - ring_resets run (each reset alone and both, swept over every cycle
+       of a ring write and read)
    * - 5
      - A router flit in the first cycle after ``rst_n`` ends is lost, packets
        framed by count shift, and a credit is lost for good; a force beat in
@@ -56,33 +59,35 @@ First review
      - high
      - Credits start at zero and are granted only after the receiver's reset;
        packets carry ``last``; the force stages have no reset.
-     - planned: testbench reset release with a transfer in the first cycle
+     - resets and router runs (core reset with the router running, link
+       drop with a stray flit); force path checked in every run
    * - 6
      - A cluster rehomed into a full slice holds the crossbar and stalls the
        tile.
      - high
      - A packet is sent only after a reservation; a refused cluster stays and
        retries next step; router arrivals go to any slice with room.
-     - planned: protocol model (deadlock) and testbench full-slice case
+     - protocol models (deadlock, ownership); rehome and full runs
    * - 7
      - Free bond entries fragment after departures, and a water finds six
        free entries but no three in a row.
      - medium
      - Bond ``b`` is stored at the entry of the cluster's atom ``b``.
-     - planned: testbench departures and arrivals
+     - full run (an arrival takes entries 100, 101, 200 and 201)
    * - 8
      - Valid and ready registered on both sides of a slice port lose two flits
        on a stale ready.
      - medium
      - Slice stream ports use credits with buffers of at least four entries.
-     - planned: testbench random back-pressure
+     - stress run (random ready and gaps on every link)
    * - 9
      - A single-port transit buffer cannot read during a 30-flit burst and
        then drains at half rate.
      - low
      - One-flit bypass while the macro is empty; the macro is read only in
        cycles without an arrival.
-     - planned: testbench router burst with its rate
+     - router run (30-flit burst) and the rehoming unit test (one flit a
+       cycle)
    * - 10
      - Four 256x128 SRAMs flush with an edge, pins inward, need 336 um of edge
        on a 160 um slice.
@@ -90,7 +95,7 @@ First review
      - Native orientation; position SRAMs along the outer horizontal edge,
        256x64 SRAMs in a column on the outer vertical edge; core sized from
        the drawing.
-     - planned: first floorplan run and the floorplan check
+     - placement run and tests/check_floorplan.py
    * - 11
      - Revision B's 32 x 96 accumulator bits add about 10 % of slice area, so
        the frozen outline lands above 66 %.
@@ -103,7 +108,7 @@ First review
        40 um.
      - low
      - Table placed in the vertical arm, north of the north transit buffer.
-     - planned: first top-level floorplan run
+     - top placement run and tests/check_floorplan.py
 
 Second review
 -------------
@@ -126,8 +131,10 @@ Second review
        kind moved and the new tags, and are sent only after the reservation,
        so the integrator learns the new home before it sends the next step.
        Arrivals from the router send results of kind arrived with their new
-       tags.
-     - planned: testbench rehoming runs
+       tags. With rehoming on, the integrator sends a step only after every
+       result of the previous one, which is the step boundary that both sides
+       observe; steps overlap only with rehoming off.
+     - testbench runs rehome, full and router (pass in both simulators)
    * - 2
      - A core reset alone with the router running leaves the router with
        stale credits: one direction overflows, the other hangs.

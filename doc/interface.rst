@@ -292,7 +292,11 @@ leave in the order of the loads that caused them.
 Rehoming
 ~~~~~~~~
 
-Rehoming is enabled by ``CTRL.rehome_en``. When a cluster's result is known,
+Rehoming is enabled by ``CTRL.rehome_en``. While it is on, the integrator
+sends a step only after it has received every result of the previous step, so
+that it knows the new tags of every moved cluster before it sends their next
+positions. Steps go back to back only with rehoming off. When a cluster's
+result is known,
 atom 0's constrained x and y choose its home:
 
 * outside the node (``x < X_LO``, ``x >= X_HI``, ``y < Y_LO`` or
