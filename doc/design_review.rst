@@ -143,7 +143,8 @@ Second review
        ``rtr_in_up``; while either is low neither side sends, both clear
        their credits and the inbound buffer, and full depth is granted only
        once both are up.
-     - planned: testbench router reset in both orders
+     - resets run (core reset alone with the router running) and router
+       run (link dropped by the router)
    * - 3
      - With ``int_out_ready`` low for 500 cycles, clusters at their cap have
        nowhere to put their results, since the lane loop cannot wait.
@@ -152,7 +153,8 @@ Second review
        last iteration's first accumulate; without space the iteration's
        corrections are dropped and the iteration runs again 12 cycles later,
        so the result does not depend on back-pressure.
-     - planned: testbench 500-cycle stall
+     - stress run (results blocked 500 cycles with every lane busy); engine
+       unit test (credits withheld, same results)
    * - 4
      - Consecutive steps overwrite positions that are not yet gathered, and a
        cluster can restart before its references are written.
@@ -160,7 +162,7 @@ Second review
      - Fixed in the specification: a load waits while its entry is still
        loaded, and a cluster starts only after its previous start has
        finished.
-     - planned: testbench steps back to back and a long-cap case
+     - workload and stress runs (steps back to back and overlapping)
    * - 5
      - A cluster sent to a full node waits in that node's inbound buffer with
        no home entry, and drops out of the simulation.

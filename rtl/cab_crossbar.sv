@@ -27,53 +27,125 @@ module cab_crossbar (
 
   localparam int INPUTS  = 5;
   localparam int OUTPUTS = 6;
-  localparam int DEPTH   = 4;
+  localparam int BODY    = 3;
+  localparam int DEPTH   = BODY + 1;
   localparam int DROP    = 5;
 
-  // Receive buffers of the slice inputs
+  // Reset copies
 
-  logic [3:0][DEPTH-1:0][256:0] fifo;
-  logic [3:0][1:0]              fifo_write;
-  logic [3:0][1:0]              fifo_read;
-  logic [3:0][2:0]              fifo_count;
-  logic [3:0][2:0]              owed;
+  // The reset is registered once more for each group of registers, so that no
+  // single net takes it across the whole crossbar. Every copy is the same stage.
+  logic                control_rst_n;
+  logic [INPUTS-1:0]   head_rst_n;
+  logic [3:0]          body_rst_n;
+  logic [4:0]          output_rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      control_rst_n <= 1'b0;
+      head_rst_n    <= '0;
+      body_rst_n    <= '0;
+      output_rst_n  <= '0;
+    end else begin
+      control_rst_n <= 1'b1;
+      head_rst_n    <= '1;
+      body_rst_n    <= '1;
+      output_rst_n  <= '1;
+    end
+  end
+
+  // Input heads
 
   logic [INPUTS-1:0]            head_valid;
   logic [INPUTS-1:0]            head_last;
   logic [INPUTS-1:0][255:0]     head_data;
   logic [INPUTS-1:0][2:0]       head_output;
   logic [INPUTS-1:0]            head_pop;
+  logic [INPUTS-1:0]            head_load;
+
+  assign head_load = ~head_valid | head_pop;
+
+  // Receive buffers of the slice inputs
+
+  // The head of each buffer is a register loaded ahead of its pop, so the output
+  // multiplexers see flopped data. Three body entries behind it make up the depth
+  // of four that the credits grant. Every arriving flit is written to the body,
+  // even one that goes straight to the head, which keeps the late pop off the
+  // write enables. The credits guarantee that the slot written is free.
+  logic [3:0][BODY-1:0][256:0]  body;
+  logic [3:0][1:0]              body_write;
+  logic [3:0][1:0]              body_read;
+  logic [3:0][1:0]              body_count;
+  logic [3:0][2:0]              owed;
 
   for (genvar i = 0; i < 4; i++) begin : g_input
-    logic [256:0] head;
+    logic         body_ready;
+    logic         fill;
+    logic [256:0] body_head;
+    logic [256:0] next_head;
 
-    assign head           = fifo[i][fifo_read[i]];
-    assign head_valid[i]  = fifo_count[i] != 3'd0;
-    assign head_last[i]   = head[256];
-    assign head_data[i]   = head[255:0];
-    assign head_output[i] = (head[62:60] <= 3'd4) ? head[62:60] : 3'(DROP);
+    assign body_ready = body_count[i] != 2'd0;
+    assign fill       = head_load[i] && (body_ready || up_valid[i]);
+
+    always_comb begin
+      case (body_read[i])
+        2'd1:    body_head = body[i][1];
+        2'd2:    body_head = body[i][2];
+        default: body_head = body[i][0];
+      endcase
+    end
+
+    assign next_head = body_ready ? body_head : {up_last[i], up_data[256*i +: 256]};
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        fifo[i]       <= '0;
-        fifo_write[i] <= 2'd0;
-        fifo_read[i]  <= 2'd0;
-        fifo_count[i] <= 3'd0;
+      if (!head_rst_n[i]) begin
+        head_valid[i] <= 1'b0;
+      end else if (head_load[i]) begin
+        head_valid[i] <= body_ready || up_valid[i];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!head_rst_n[i]) begin
+        head_last[i]   <= 1'b0;
+        head_data[i]   <= '0;
+        head_output[i] <= 3'd0;
+      end else if (fill) begin
+        head_last[i]   <= next_head[256];
+        head_data[i]   <= next_head[255:0];
+        head_output[i] <= (next_head[62:60] <= 3'd4) ? next_head[62:60] : 3'(DROP);
+      end
+    end
+
+    for (genvar k = 0; k < BODY; k++) begin : g_entry
+      always_ff @(posedge clk) begin
+        if (!body_rst_n[i]) begin
+          body[i][k] <= '0;
+        end else if (up_valid[i] && body_write[i] == 2'(k)) begin
+          body[i][k] <= {up_last[i], up_data[256*i +: 256]};
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!head_rst_n[i]) begin
+        body_write[i] <= 2'd0;
+        body_read[i]  <= 2'd0;
+        body_count[i] <= 2'd0;
       end else begin
-        if (up_valid[i] && fifo_count[i] != 3'(DEPTH)) begin
-          fifo[i][fifo_write[i]] <= {up_last[i], up_data[256*i +: 256]};
-          fifo_write[i]          <= fifo_write[i] + 2'd1;
+        if (up_valid[i]) begin
+          body_write[i] <= (body_write[i] == 2'(BODY - 1)) ? 2'd0 : body_write[i] + 2'd1;
         end
-        if (head_pop[i]) begin
-          fifo_read[i] <= fifo_read[i] + 2'd1;
+        if (fill) begin
+          body_read[i] <= (body_read[i] == 2'(BODY - 1)) ? 2'd0 : body_read[i] + 2'd1;
         end
-        fifo_count[i] <= fifo_count[i] + 3'(up_valid[i] && fifo_count[i] != 3'(DEPTH)) - 3'(head_pop[i]);
+        body_count[i] <= body_count[i] + 2'(up_valid[i]) - 2'(fill);
       end
     end
 
     // One credit a cycle after reset until the depth is granted, then one per flit read
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!head_rst_n[i]) begin
         owed[i]      <= 3'(DEPTH);
         up_credit[i] <= 1'b0;
       end else begin
@@ -83,11 +155,29 @@ module cab_crossbar (
     end
   end
 
-  assign head_valid[4]  = arrival_valid;
-  assign head_last[4]   = arrival_last;
-  assign head_data[4]   = arrival_data;
-  assign head_output[4] = {1'b0, arrival_dest};
-  assign arrival_pop    = head_pop[4];
+  // Arrival head, taken from the reservation unit whenever the register frees
+
+  assign arrival_pop = arrival_valid && head_load[4];
+
+  always_ff @(posedge clk) begin
+    if (!head_rst_n[4]) begin
+      head_valid[4] <= 1'b0;
+    end else if (head_load[4]) begin
+      head_valid[4] <= arrival_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!head_rst_n[4]) begin
+      head_last[4]   <= 1'b0;
+      head_data[4]   <= '0;
+      head_output[4] <= 3'd0;
+    end else if (arrival_pop) begin
+      head_last[4]   <= arrival_last;
+      head_data[4]   <= arrival_data;
+      head_output[4] <= {1'b0, arrival_dest};
+    end
+  end
 
   // Packet arbitration, round-robin per output
 
@@ -98,7 +188,12 @@ module cab_crossbar (
   logic [OUTPUTS-1:0][INPUTS-1:0]  request;
   logic [OUTPUTS-1:0][INPUTS-1:0]  pick;
   logic [OUTPUTS-1:0]              move;
+  logic [OUTPUTS-1:0]              open;
   logic [3:0][5:0]                 credits;
+  logic [3:0]                      has_credit;
+
+  // An output's owner is zero while it is idle, so the owner alone gates a move
+  assign open = {2'b11, has_credit};
 
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_arbiter
     logic [2*INPUTS-1:0] doubled;
@@ -130,14 +225,10 @@ module cab_crossbar (
     assign first  = masked & (~masked + 1'b1);
     assign pick[o] = first[INPUTS-1:0] | first[2*INPUTS-1:INPUTS];
 
-    if (o < 4) begin : g_credit
-      assign move[o] = busy[o] && |(owner[o] & head_valid) && credits[o] != 6'd0;
-    end else begin : g_free
-      assign move[o] = busy[o] && |(owner[o] & head_valid);
-    end
+    assign move[o] = |(owner[o] & head_valid) && open[o];
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!control_rst_n) begin
         busy[o]       <= 1'b0;
         owner[o]      <= '0;
         last_owner[o] <= '0;
@@ -157,16 +248,18 @@ module cab_crossbar (
   // Input side of a moving packet
 
   always_comb begin
-    head_pop = '0;
-    for (int o = 0; o < OUTPUTS; o++) begin
-      if (move[o]) begin
-        head_pop = head_pop | owner[o];
+    for (int i = 0; i < INPUTS; i++) begin
+      head_pop[i] = 1'b0;
+      for (int o = 0; o < OUTPUTS; o++) begin
+        if (owner[o][i] && open[o]) begin
+          head_pop[i] = head_valid[i];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!control_rst_n) begin
       locked <= '0;
     end else begin
       for (int i = 0; i < INPUTS; i++) begin
@@ -199,29 +292,33 @@ module cab_crossbar (
   end
 
   for (genvar o = 0; o < 4; o++) begin : g_down
-    logic selected_last;
+    logic       selected_last;
+    logic [5:0] next_credits;
 
     assign selected_last = |(owner[o] & head_last);
+    assign next_credits  = credits[o] + 6'(down_credit[o]) - 6'(move[o]);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        down_valid[o]            <= 1'b0;
-        down_last[o]             <= 1'b0;
-        down_data[256*o +: 256]  <= '0;
-        credits[o]               <= 6'd0;
+      if (!output_rst_n[o]) begin
+        down_valid[o]           <= 1'b0;
+        down_last[o]            <= 1'b0;
+        down_data[256*o +: 256] <= '0;
+        credits[o]              <= 6'd0;
+        has_credit[o]           <= 1'b0;
       end else begin
         down_valid[o] <= move[o];
         down_last[o]  <= move[o] && selected_last;
         if (move[o]) begin
           down_data[256*o +: 256] <= selected[o];
         end
-        credits[o] <= credits[o] + 6'(down_credit[o]) - 6'(move[o]);
+        credits[o]    <= next_credits;
+        has_credit[o] <= next_credits != 6'd0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!output_rst_n[4]) begin
       outbound_valid <= 1'b0;
       outbound_data  <= '0;
     end else begin

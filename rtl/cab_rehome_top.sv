@@ -64,6 +64,30 @@ module cab_rehome_top (
   logic         outbound_pop;
   logic [8:0]   outbound_count;
 
+  // Reset copies
+
+  // Each unit takes the reset from a register of its own, the same stage as the
+  // crossbar's internal copies, so that no reset net spans the whole spine. The
+  // rehoming logic leaves reset together with the slices.
+  logic         link_rst_n;
+  logic         inbound_rst_n;
+  logic         outbound_rst_n;
+  logic         reservation_rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_rst_n        <= 1'b0;
+      inbound_rst_n     <= 1'b0;
+      outbound_rst_n    <= 1'b0;
+      reservation_rst_n <= 1'b0;
+    end else begin
+      link_rst_n        <= 1'b1;
+      inbound_rst_n     <= 1'b1;
+      outbound_rst_n    <= 1'b1;
+      reservation_rst_n <= 1'b1;
+    end
+  end
+
   // Framing on the router links is by count, since every packet is three flits
   logic         unused_last;
 
@@ -72,7 +96,7 @@ module cab_rehome_top (
 
   cab_router_link u_link (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (link_rst_n),
     .rtr_in_valid    (rtr_in_valid),
     .rtr_in_data     (rtr_in_data),
     .rtr_in_credit   (rtr_in_credit),
@@ -97,7 +121,7 @@ module cab_rehome_top (
 
   cab_transit_buffer u_inbound (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (inbound_rst_n),
     .flush     (inbound_flush),
     .in_valid  (link_in_valid),
     .in_data   (link_in_data),
@@ -111,7 +135,7 @@ module cab_rehome_top (
 
   cab_transit_buffer u_outbound (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (outbound_rst_n),
     .flush     (1'b0),
     .in_valid  (outbound_write),
     .in_data   (outbound_write_data),
@@ -125,7 +149,7 @@ module cab_rehome_top (
 
   cab_reservation u_reservation (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reservation_rst_n),
     .req_valid       (req_valid),
     .req_dest        (req_dest),
     .req_count       (req_count),

@@ -123,7 +123,14 @@ module cab_transit_buffer (
   assign out_valid = queued != 2'd0;
   assign out_first = position == 2'd0;
   assign out_last  = position == 2'd2;
-  assign out_data  = queue[queue_read];
   assign count     = stored + {7'd0, queued} + {8'd0, read_pending};
+
+  always_comb begin
+    case (queue_read)
+      2'd1:    out_data = queue[1];
+      2'd2:    out_data = queue[2];
+      default: out_data = queue[0];
+    endcase
+  end
 
 endmodule
