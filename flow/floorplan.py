@@ -32,10 +32,12 @@ SLICE_UTILIZATION = 0.61
 SLICE_MARGIN = 1.08
 
 # Top sizing
-# The vertical arm holds a 33.25 um transit buffer and an 8 um pin channel
-# beside it, and the horizontal arm is about 44 um.
-VERTICAL_ARM = 41.256
-HORIZONTAL_ARM = 43.992
+# The top's own logic synthesizes to about 70,000 cells, over twice its
+# estimate, and arms of 41 and 44 um left the centre of the cross at three
+# times its routing capacity, where the crossbar meets every slice bus. Both
+# arms are therefore about 70 um.
+VERTICAL_ARM = 70.0
+HORIZONTAL_ARM = 70.0
 
 
 def lef_size(lef, master):
