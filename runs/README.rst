@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is setup at the
+SS corner with placement parasitics, ideal clocks, 5 % derates and the
+functional constraints, so hold and clock figures come only with the clock
+tree. No run has reached routing yet, so there are no DRC counts. The records
+beside this file give the paths and the reasons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - first synthesis (``tools/trial_synthesis.rst``)
+     - slice, two lanes
+     - 2359630
+     - synthesis
+     - -154 (ideal)
+     -
+     -
+     -
+     -
+     - 168,924 cells, 31,426 um2
+   * - first placement (``placement_first.rst``)
+     - slice, two lanes
+     - 2359630 (earlier RTL of the same units)
+     - placement
+     - -132.8
+     - -23.8
+     -
+     - none
+     - not routed
+     - 227.0 x 227.9 um die, 62.1 %
+   * - lane count (``lanes_choice.rst``)
+     - slice, one lane
+     - 317a2b7
+     - placement
+     - -168.8
+     -
+     - -0.9
+     - none
+     - not routed
+     - 99,786 cells, 185.5 x 186.8 um die, 70 %
+   * - setup repair in placement (``placement_repair.rst``)
+     - slice, one lane
+     - 32ee6e0
+     - placement
+     - +75.5
+     - 0
+     - -0.9
+     - none
+     - not routed
+     - 185.5 x 186.8 um die, 70 %
+   * - top on one-lane slices (``placement_repair.rst``)
+     - top
+     - 317a2b7
+     - placement
+     - -608.0
+     -
+     - -8.4
+     - 22 % of the die over capacity, 303 % at the centre
+     - not routed
+     - 412.3 x 418.0 um die

@@ -1,0 +1,46 @@
+Placement with one lane, and setup repair
+=========================================
+
+We placed both levels again with the one-lane slice (commit 317a2b7). The
+slice came out at 99,786 cells, on a 185.5 x 186.8 um die at 70 %
+utilization. Its worst paths were the lane's last stage, from the correction
+scale registers through the products into ``out_da`` and ``out_db``::
+
+   Startpoint: g_lane[0].u_engine.u_lane.kb_s8[0]
+   Endpoint:   g_lane[0].u_engine.u_lane.out_db[18]
+   ...        rebuffer1541, load_slew12574, rebuffer10298, rebuffer10299
+   -168.82   slack (VIOLATED)
+
+A third of the path was buffering of the scale registers, which drive all six
+products. The placement stage ran only the electrical repair. With a setup
+repair of 20 ps margin after it (commit 32ee6e0), the same floorplan placed at
++75.5 ps, with hold at -0.9 ps before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - before (ps)
+     - after (ps)
+   * - ``cab_slice``
+     - -168.8
+     - +75.5
+
+The top, placed on the one-lane slice's views before that change, read
+-608 ps. Its worst paths run from a receive FIFO's read pointer in the
+rehoming crossbar, through the FIFO read mux and the output select, into the
+1024 bits of ``down_data``. Global routing also found the centre of the cross
+at three times its capacity::
+
+   [WARNING GRT-9012] 22% of the die asks for more than detailed routing can
+   fill, up to 303% near (228.0, 180.1) um.
+
+The top's own logic is about 70,000 cells, over twice its estimate, in arms of
+41 and 44 um. The arms are now 70 um (commit 0f3e5e4), and the crossbar is
+being restructured so that no wide mux sits behind a high-fanout select. The
+top's placed slack stays in ``signoff/pending`` until that run.
+
+A ring-clock flop at the end of a top scan chain also reaches ``scan_out[7]``
+in functional mode, at -37 ps against the crossing bound. Scan outputs carry no
+functional data, so this belongs in the constraints of the functional mode and
+is still open.
