@@ -239,7 +239,8 @@ def clock_root(inst, components, net_of, nets):
 
 
 def scan_loads(net, components, net_of, nets, ports_out):
-    """Scan inputs, lockup latches and chain outputs behind a net, through buffers."""
+    """Scan inputs, lockup latches and chain outputs behind a net, through buffers
+    and the inverters that timing repair puts on a flop output."""
     found = []
     todo = [net]
     seen = set()
@@ -258,7 +259,7 @@ def scan_loads(net, components, net_of, nets, ports_out):
                 found.append(("flop", inst))
             elif master.startswith("DLL") and pin == "D":
                 found.append(("latch", inst))
-            elif master.startswith(("BUF", "HB")) and pin == "A" and (inst, "Y") in net_of:
+            elif master.startswith(("BUF", "HB", "INV")) and pin == "A" and (inst, "Y") in net_of:
                 todo.append(net_of[(inst, "Y")])
     return found
 
