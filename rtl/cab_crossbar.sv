@@ -1,8 +1,9 @@
 // Rehoming crossbar: four slice inputs and the arrival path in, four slices and the
 // outbound buffer out, whole three-flit packets routed by flit 0 bits [62:60].
-// Each output picks a packet round-robin in one cycle and then moves it a flit a
-// cycle, so the data multiplexer is selected by a register. A slice packet with a
-// destination above 4 is read and dropped so that its input never hangs.
+// Every input's head is a register, and each output picks a packet round-robin in
+// one cycle and then moves it a flit a cycle, so the data multiplexer sees only
+// registers on its data and its select. A slice packet with a destination above 4
+// is read and dropped so that its input never hangs.
 module cab_crossbar (
   input  logic          clk,
   input  logic          rst_n,

@@ -172,6 +172,9 @@ module cab_reservation (
 
   // Sequencing
 
+  // Answers and counts are written per slot through constant selects. Yosys
+  // writes a part-select at a variable offset as a select that starts below
+  // bit 0, and Verilator reads all of such a select as X.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiting       <= 1'b0;
@@ -235,13 +238,21 @@ module cab_reservation (
             asker                              <= chosen_index;
             target                             <= chosen_dest[1:0];
             ask_valid[chosen_dest[1:0]]        <= 1'b1;
-            ask_count[3*chosen_dest[1:0] +: 3] <= chosen_count;
+            for (int s = 0; s < 4; s++) begin
+              if (chosen_dest[1:0] == 2'(s)) begin
+                ask_count[3*s +: 3] <= chosen_count;
+              end
+            end
           end else begin
             served[chosen_index[1:0]]               <= 1'b1;
             ans_valid[chosen_index[1:0]]            <= 1'b1;
             ans_grant[chosen_index[1:0]]            <= router_grant;
-            ans_entries[36*chosen_index[1:0] +: 36] <= 36'd0;
-            ans_desc[8*chosen_index[1:0] +: 8]      <= 8'd0;
+            for (int s = 0; s < 4; s++) begin
+              if (chosen_index[1:0] == 2'(s)) begin
+                ans_entries[36*s +: 36] <= 36'd0;
+                ans_desc[8*s +: 8]      <= 8'd0;
+              end
+            end
           end
         end else begin
           if (natoms_ok) begin
@@ -249,7 +260,11 @@ module cab_reservation (
             asker                    <= 3'(ARRIVAL);
             target                   <= next_slice;
             ask_valid[next_slice]    <= 1'b1;
-            ask_count[3*next_slice +: 3] <= natoms;
+            for (int s = 0; s < 4; s++) begin
+              if (next_slice == 2'(s)) begin
+                ask_count[3*s +: 3] <= natoms;
+              end
+            end
           end else begin
             dropping <= 1'b1;
           end
@@ -260,8 +275,12 @@ module cab_reservation (
           served[asker[1:0]]              <= 1'b1;
           ans_valid[asker[1:0]]           <= 1'b1;
           ans_grant[asker[1:0]]           <= give_ok;
-          ans_entries[36*asker[1:0] +: 36] <= give_atoms;
-          ans_desc[8*asker[1:0] +: 8]     <= give_index;
+          for (int s = 0; s < 4; s++) begin
+            if (asker[1:0] == 2'(s)) begin
+              ans_entries[36*s +: 36] <= give_atoms;
+              ans_desc[8*s +: 8]      <= give_index;
+            end
+          end
         end else if (give_ok) begin
           waiting       <= 1'b0;
           released      <= 1'b1;
@@ -282,7 +301,11 @@ module cab_reservation (
           next_slice                    <= target + 2'd1;
           target                        <= target + 2'd1;
           ask_valid[target + 2'd1]      <= 1'b1;
-          ask_count[3*(target + 2'd1) +: 3] <= natoms;
+          for (int s = 0; s < 4; s++) begin
+            if (target + 2'd1 == 2'(s)) begin
+              ask_count[3*s +: 3] <= natoms;
+            end
+          end
         end
       end
     end

@@ -20,8 +20,10 @@ module cab_reset_pipe #(
     end
   end
 
-  // The slice pin flop adds a third stage, so the top leaves reset one cycle
-  // ahead of the slices and sees their first credit returns.
+  // The slice pin flop adds a third stage, so the top's own units leave reset
+  // one cycle ahead of the slices and see their first credit returns. The
+  // rehoming logic adds a stage of its own and leaves with the slices, which
+  // still return their first credits a cycle later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_rst_n <= '0;

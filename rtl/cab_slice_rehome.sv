@@ -167,8 +167,15 @@ module cab_slice_rehome (
             desc_free  <= |free_descs;
             found_desc <= first_of_256(free_descs);
           end
+          // Each slot is written through a constant select. Yosys writes a
+          // part-select at a variable offset as a select that starts below
+          // bit 0, and Verilator reads all of such a select as X.
           if ((3'(step) < want) && entry_free) begin
-            found_entries[9*step +: 9] <= entry_pick;
+            for (int a = 0; a < 4; a++) begin
+              if (step == 2'(a)) begin
+                found_entries[9*a +: 9] <= entry_pick;
+              end
+            end
             last_found <= entry_pick;
             found      <= found + 3'd1;
           end
