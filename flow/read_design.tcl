@@ -22,3 +22,9 @@ if {[info exists ::env(FLOW_SDC)]} {
   read_sdc $::env(FLOW_SDC)
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Cells barred from repair
+# Synthesis already leaves out the weak xp and x1p sizes. Timing repair used
+# them as rebuffers (HB1xp67 driving 50 fF through 300 ps), so it is barred from
+# them too, and from the delay cells, which only hold repair may use later.
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* HB*_ASAP7*}]
