@@ -70,3 +70,33 @@ beside this file give the paths and the reasons.
      - 22 % of the die over capacity, 303 % at the centre
      - not routed
      - 412.3 x 418.0 um die
+   * - crossbar with registered heads (``placement_repair.rst``)
+     - top
+     - ec169b3
+     - placement
+     - -179.4 (functional paths +34.5)
+     -
+     -
+     -
+     - not routed
+     - 41 and 44 um arms
+   * - weak cells barred, 70 um arms (``placement_repair.rst``)
+     - slice
+     - 3350c19
+     - placement
+     - +64.8
+     -
+     - -7.9
+     - none
+     - not routed
+     - 185.5 x 186.8 um die, 63.3 % of cells over the free core
+   * - weak cells barred, 70 um arms (``placement_repair.rst``)
+     - top
+     - 3350c19
+     - placement
+     - -702.6
+     -
+     - +2.1
+     - 6.7 % of the die over 100 %, 123 % at most
+     - not routed
+     - 441.3 x 443.9 um die

@@ -44,3 +44,32 @@ A ring-clock flop at the end of a top scan chain also reaches ``scan_out[7]``
 in functional mode, at -37 ps against the crossing bound. Scan outputs carry no
 functional data, so this belongs in the constraints of the functional mode and
 is still open.
+
+Crossbar, wider arms and weak cells
+-----------------------------------
+
+The crossbar now keeps each receive FIFO's head in a register and has its own
+reset copies. On the 41 and 44 um arms the top then placed at -179.4 ps, with
+every functional path met (worst +34.5 ps) and only scan ports failing: a
+slice's ``scan_out`` pin reaches the top's ``scan_out`` port over a long wire
+against half the shift period, and top chains reach the slices' ``scan_in``.
+
+With 70 um arms the global route estimate falls from 22 % of the die over
+capacity to 6.7 % above 100 % (123 % at most). But the first run on them read
+-651 ps, on the integrator-link stages, where setup repair had put HB1xp67
+delay cells on 50 fF wires. Placement now bars the weak sizes that synthesis
+bars, and the delay cells (commit 3350c19). The slice then placed at +64.8 ps,
+and the top at -702.6 ps::
+
+   Startpoint: u_reset.top_rst_n[1]
+   Endpoint:   u_int_in.skid_data[78]
+   ...        sixteen rebuffers, 600 ps
+    382.03  981.12 ^ _089473_/Y (NOR2x1_ASAP7_75t_L)
+    422.89 1404.01 ^ _104585_/Y (AO32x1_ASAP7_75t_L)
+   -702.58   slack (VIOLATED)
+
+The reset and ``int_out_ready`` each fan out to 512-bit registers of the west
+stages, and single gates drive the long wires along the wider arm. The next
+step is in the RTL of those stages: local reset copies, and a registered
+enable beside each group of data registers. It is open, and the top's placed
+slack stays in ``signoff/pending``.
