@@ -4,10 +4,8 @@ First mutant run
 The mutant check ran with ``signoff run signoff/cab.toml --only mutants`` in
 CI's command on a clean checkout of commit 3350c19. With no mutant on, all
 eight runs pass on the RTL as Yosys reads it (before the part-select fix they did
-not). The testbench caught 21 of the 30
-mutants drawn over all modules (26 are needed) and 19 of the 20 drawn in
-control logic (14 are needed), so the check stays open. These survived, in a
-run on the same RTL, and each needs a better test rather than a change to the
+not). The testbench caught 21 of the 30 mutants drawn over all modules (26 are needed) and 19 of the 20 drawn in
+control logic (14 are needed), so the check stays open. These survived, and each needs a better test rather than a change to the
 design:
 
 * all 0: ``rtl/cab_slice_rehome.sv:330: u_slice_2.u_rehome.atom_entry[17] stuck at 0 in 'atom_entry[result_slot]', in the logic of u_slice_2.u_rehome.arrival_tag (Yosys's $mux, pin ``
