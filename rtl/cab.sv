@@ -42,20 +42,23 @@ module cab (
   output logic [39:0]  scan_out
 );
 
-  // Resets: copies of the second stage for the slices, the links, and the
-  // register block, dispatcher, merge and rehoming engine
+  // Resets: copies of the second stage for the slices, the links, the
+  // register block, dispatcher, merge and rehoming engine, and the two
+  // integrator stages
   localparam int RESET_REGS     = 0;
   localparam int RESET_DISPATCH = 1;
   localparam int RESET_MERGE    = 2;
   localparam int RESET_REHOME   = 3;
   localparam int RESET_LINK     = 4;
+  localparam int RESET_INT_IN   = 8;
+  localparam int RESET_INT_OUT  = 9;
 
   logic [3:0] slice_rst_n;
-  logic [7:0] top_rst_n;
+  logic [9:0] top_rst_n;
 
   cab_reset_pipe #(
     .SLICES (4),
-    .GROUPS (8)
+    .GROUPS (10)
   ) u_reset (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -175,7 +178,7 @@ module cab (
     .WIDTH (512)
   ) u_int_in (
     .clk        (clk),
-    .rst_n      (top_rst_n[RESET_DISPATCH]),
+    .rst_n      (top_rst_n[RESET_INT_IN]),
     .port_rst_n (rst_n),
     .in_valid   (int_in_valid),
     .in_ready   (int_in_ready),
@@ -244,7 +247,7 @@ module cab (
     .WIDTH (512)
   ) u_int_out (
     .clk        (clk),
-    .rst_n      (top_rst_n[RESET_MERGE]),
+    .rst_n      (top_rst_n[RESET_INT_OUT]),
     .port_rst_n (rst_n),
     .in_valid   (merge_valid),
     .in_ready   (merge_ready),
