@@ -100,3 +100,13 @@ beside this file give the paths and the reasons.
      - 6.7 % of the die over 100 %, 123 % at most
      - not routed
      - 441.3 x 443.9 um die
+   * - integrator-link stages rebuilt (``placement_repair.rst``)
+     - top
+     - d2cc790
+     - placement
+     - -271.6
+     - -3.3
+     - -6.1
+     - not read
+     - not routed
+     - 441.3 x 443.9 um die

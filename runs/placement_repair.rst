@@ -73,3 +73,33 @@ stages, and single gates drive the long wires along the wider arm. The next
 step is in the RTL of those stages: local reset copies, and a registered
 enable beside each group of data registers. It is open, and the top's placed
 slack stays in ``signoff/pending``.
+
+Integrator-link stages rebuilt
+------------------------------
+
+Both west-edge stages now hold two data entries written in turn, with
+registered ready and valid, a registered free flag and a local reset copy for
+every 64 bits, and registered read selects for every 8 bits, so that neither
+the reset nor a port drives a wide enable (commit d2cc790). The top then
+placed at -271.6 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack (ps)
+   * - ``u_slice_1`` to ``scan_out[17]``
+     - -271.6
+   * - ``u_slice_1`` to ``scan_out[16]``
+     - -246.7
+   * - ``u_slice_0`` to ``scan_out[9]``
+     - -238.9
+   * - ``u_int_out.group_read_pointer[63]`` to ``int_out_data[508]``
+     - -206.5
+   * - ``u_slice_0`` to ``scan_out[8]``
+     - -192.7
+
+The scan paths are the slices' ``scan_out`` pins reaching the top's ports
+over long wires. The ``int_out_data`` path comes from 16 flops of one entry
+group that legalization pushed into one column 150 um from their pins, at
+82 % local utilization at the north end of the west arm. Both are open.
