@@ -76,7 +76,8 @@
       "+test=full",
       "+test=router",
       "+test=resets",
-      "+test=ring_resets"
+      "+test=ring_resets",
+      "+test=overlap"
     ]
   },
   "spec": "doc/interface.rst",

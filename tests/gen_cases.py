@@ -574,6 +574,8 @@ def run_rehome():
     case.fill_pass_on(2, (-300, -300, 0), [e for e in range(512) if e not in used])
     case.load_btt()
     region(case, 1000)
+    for address in (m.REG_X_LO, m.REG_X_HI, m.REG_Y_LO, m.REG_Y_HI):
+        case.ring_read(address)
     case.load_topology(clusters, ctrl_after=2)
 
     # step 1: every cluster in its own quadrant
@@ -603,11 +605,18 @@ def run_rehome():
     case.step_beats()
     case.barrier()
 
-    # step 4: a departure with credits that trickle in, and a region change between steps
-    case.op(OP_ROUTER_CREDITS, 3, 20)
+    # step 4: every quadrant cluster leaves past Y_HI or Y_LO, and a region change between steps
+    # The router holds its credits until the step is in, so the four slices send packets back to back and
+    # contend for the outbound buffer, which then drains on credits that trickle in.
+    case.op(OP_ROUTER_CREDITS, 1)
     case.perturb()
     case.move(movers[(1, 330)], (0, -2000, 0))
+    for slice_index, index, _, molecule in clusters:
+        if index < 12:
+            case.move(molecule, (0, 2000 * QUADRANT[slice_index][1], 0))
     case.step_beats()
+    case.idle(400)
+    case.op(OP_ROUTER_CREDITS, 3, 20)
     case.barrier()
     case.ring_write(m.REG_X_MID, (-5000 * UNIT) & 0xFFFFFFFF)
     case.ring_write(m.REG_X_LO, (-10000 * UNIT) & 0xFFFFFFFF)
@@ -628,6 +637,7 @@ def run_rehome():
 def run_full():
     """A full node: an arrival waits, two departures free scattered entries, the arrival takes them."""
     case = Case("full", 5)
+    case.next_id = 0xFC5000
     rng = case.rng
     clusters = []
     for slice_index in range(4):
@@ -635,7 +645,7 @@ def run_full():
             molecule = case.molecule(rng.choice(["methyl", "water", "chain"]), quadrant_centre(rng, slice_index))
             clusters.append((slice_index, index, [8 * index + i for i in range(len(molecule.atoms))], molecule))
     leavers = []
-    for entries, index in [([100, 101], 25), ([200, 201], 50)]:
+    for entries, index in [([260, 300], 25), ([301, 400], 50)]:
         molecule = case.molecule("ch", quadrant_centre(rng, 2))
         clusters.append((2, index, entries, molecule))
         leavers.append(molecule)
@@ -664,7 +674,7 @@ def run_full():
     case.ring_read(m.REG_STS_LINK)
     case.ring_sync()
 
-    # step 2: both leavers depart, the arrival gets entries 100, 101, 200 and 201 (design review finding 7); a move into a full slice is refused
+    # step 2: both leavers depart, the arrival gets entries 260, 300, 301 and 400 (design review finding 7); a move into a full slice is refused
     case.perturb()
     for molecule in leavers:
         case.move(molecule, (0, -1500, 0))
@@ -674,7 +684,14 @@ def run_full():
     case.ring_read(m.REG_STS_LINK)
 
     # step 3: the arrival runs from its packet's references
+    # Its first two bonds start at right angles to their references, so the dot product is exactly zero.
     case.perturb()
+    hub = visitor.atoms[0]
+    for atom in visitor.atoms[1:3]:
+        reference = m.unpack_record(case.model.slices[2].reference[atom.place[1]])[0]
+        hub_reference = m.unpack_record(case.model.slices[2].reference[hub.place[1]])[0]
+        rx, ry, rz = (a - b for a, b in zip(hub_reference, reference))
+        atom.position = (hub.position[0] + ry, hub.position[1] - rx, hub.position[2])
     case.step_beats()
     case.barrier()
     for s in range(4):
@@ -923,6 +940,33 @@ def run_ring_resets():
     case.write()
 
 
+def run_overlap():
+    """Long clusters at the end of a step whose next step's atoms arrive while they still run."""
+    case = Case("overlap", 9)
+    rng = case.rng
+    clusters = []
+    for slice_index in range(4):
+        for index, base in [(27, 508), (28, 500), (5, 4 * rng.randrange(100, 120))]:
+            molecule = case.molecule(rng.choice(["methyl", "water", "chain"]), quadrant_centre(rng, slice_index))
+            clusters.append((slice_index, index, [base + i for i in range(len(molecule.atoms))], molecule))
+    case.load_btt()
+    case.ring_write(m.REG_CAP, 255)
+    case.ring_write(m.REG_TOL, 0)
+    case.ring_sync()
+    case.load_topology(clusters)
+
+    # steps back to back, each cluster at the cap of 255 passes
+    for _ in range(3):
+        case.perturb(0.2)
+        case.step_beats()
+    case.barrier()
+    for s in range(4):
+        case.ring_read(m.REG_STS_CLUSTERS + s)
+        case.ring_read(m.REG_STS_CAPPED + s)
+    case.ring_sync()
+    case.write()
+
+
 RUNS = {
     "workload": run_workload,
     "mixed": run_mixed,
@@ -932,6 +976,7 @@ RUNS = {
     "router": run_router,
     "resets": run_resets,
     "ring_resets": run_ring_resets,
+    "overlap": run_overlap,
 }
 
 
