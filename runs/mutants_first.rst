@@ -21,3 +21,23 @@ design:
 
 Most survivors sit in corners that the runs do not observe: the id and mass bits of stored references, which only a departure packet reads,
 a region register bit that no run's positions reach, the arrival path's tag bits of one slice, and the back-off counter of a waiting arrival.
+
+Second run
+----------
+
+We then strengthened three runs: rehome reads the region registers back and
+sends every regular cluster past ``Y_HI`` or ``Y_LO``, full uses atom ids with
+high bits set, lands an arrival at entries with bit 8 set and makes two dot
+products exactly zero, and a new run, overlap, runs three steps back to back
+with long-cap clusters. On the RTL of commit d2cc790 with these cases the check
+caught 24 of 30 over all modules (26 needed) and 19 of 20 in control logic.
+The draw moved by one mutant because the link stages had changed.
+
+Still surviving: a data bit of the new integrator-link stage; bit 114 of a
+stored reference record (only the position bits of references are ever read,
+so no port can show it); the clock-gate enable with the reset stuck, which
+looks equivalent; the crossbar's credit return on one input, which needs a
+slice whose receive side is slow enough for more than four flits to wait; the
+scheduler's poll mark, whose only effect seems to be a repeated poll; and the
+back-off counter of a waiting arrival, which changes only when the arrival is
+asked again. The last three need cycle-level checks of the bench.
