@@ -120,8 +120,12 @@ equiv-cab_slice equiv-cab: equiv-%:
 	tail -n 3 equiv/run.txt; exit $$status
 
 # Layout
-# The floorplan, placement and abstract stages of both levels.
--include flow/flow.mk
+# The stages of both levels, from the floorplan to GDS and views.
+include flow/flow.mk
+
+# Scan shift simulation of the stitched levels, and the reset X check
+include tests/scan/scan.mk
+include tests/xcheck/xcheck.mk
 
 # Sign-off
 # early judges each level's constraints on its placed DEF, or on the netlist

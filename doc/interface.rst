@@ -47,8 +47,12 @@ In functional mode (``func``) ``scan_en`` is 0. In scan shift mode
 (``shift``) every clock runs at 10 ns and ``scan_en`` is 1. A slice has eight
 scan chains (``scan_in[7:0]``, ``scan_out[7:0]``). The top has 40 chain ports:
 bits 7 to 0 are the top's own chains and bits ``8s+15`` to ``8s+8`` are the
-chains of slice ``s``. In the RTL the scan outputs are driven low; the chains
-are stitched after placement.
+chains of slice ``s``. Each slice chain passes one top flop next to the
+slice's ``scan_in`` pin and one next to its ``scan_out`` pin, so it is two
+flops longer at the top than in the slice, and the long wires to the south
+edge run between top flops. Each scan flop's output is inverted (the kit's
+scan flop has only QN), so a chain inverts once per flop. In the RTL the scan
+outputs are driven low; the chains are stitched after placement.
 
 
 Data formats

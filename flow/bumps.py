@@ -42,9 +42,10 @@ def main():
     (width, height), straps = m9_straps(args.def_file)
     sources = {"VDD": [], "VSS": []}
     column = 0
-    while FIRST + column * PITCH < width:
+    # A bump stands only where its whole pad lies on the die.
+    while FIRST + column * PITCH + PAD / 2 <= width:
         row = 0
-        while FIRST + row * PITCH < height:
+        while FIRST + row * PITCH + PAD / 2 <= height:
             x = FIRST + column * PITCH
             y = FIRST + row * PITCH
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
@@ -53,7 +54,9 @@ def main():
                 raise SystemExit(f"bump {net} at ({x}, {y}) has no M9 strap of its net under its pad")
             for strap in under:
                 for offset in POINTS:
-                    sources[net].append((strap[0], min(max(y + offset, strap[1]), strap[2])))
+                    point = (strap[0], min(max(y + offset, strap[1]), strap[2]))
+                    if point not in sources[net]:
+                        sources[net].append(point)
             row += 1
         column += 1
 

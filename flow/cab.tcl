@@ -13,6 +13,25 @@ set clock_layers M4-M7
 # The spine holds little logic for its area, so the density is kept low to
 # spread the pin and bus registers along the arms.
 set place_density 0.50
+# At the default overflow of 0.1 the pin registers of the west edge were left
+# in a heap that legalization spread up to 150 um from their pins.
+set place_overflow 0.05
 
 # Scan
 set scan_chains 8
+
+# Clock tree
+# The tree balances the top's registers against the slices' insertion delay,
+# which their timing views give. Slew and skew aims are the slice's.
+set clock_wire_layer M7
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 40
+set clock_max_slew 60
+set clock_cluster_size 24
+
+# Repair margins
+set setup_margin 20
+set hold_margin 15
+set routed_setup_margin 10
+set routed_hold_margin 10

@@ -23,6 +23,9 @@ MACRO_HALO = 2.0
 CHANNEL = 12.0
 GROUP_GAP = 1.0
 CORNER_GAP = 2.0
+# Stacked SRAMs keep two rows apart: abutted, the wires to the pins next to the
+# shared edge broke M4 spacing against the other SRAM's pins.
+STACK_GAP = 0.54
 
 # Slice sizing
 # Revision A's cells, with the scan flops that replace its flops, fill 61 % of
@@ -117,15 +120,23 @@ def pin_groups(ports, groups):
     return placed
 
 
-def edge_pins(groups, edge, layer, start, direction, die):
-    """Pin centres along an edge, from `start` in `direction` (+1 or -1), a gap between groups."""
-    pitch = PIN_PITCH[layer] * PIN_TRACKS
-    offset = PIN_OFFSET[layer]
+def edge_pins(groups, edge, layers, start, direction, die):
+    """Pin centres along an edge, from `start` in `direction` (+1 or -1), a gap between groups.
+
+    With several layers the pins take them in turn, each layer keeping its own
+    spacing, so the row of pins is shorter by the number of layers.
+    """
+    if isinstance(layers, str):
+        layers = [layers]
+    step = max(PIN_PITCH[layer] for layer in layers) * PIN_TRACKS / len(layers)
     width, height = die
     pins = []
     position = start
+    count = 0
     for group in groups:
         for name in group:
+            layer = layers[count % len(layers)]
+            offset = PIN_OFFSET[layer]
             track = offset + round((position - offset) / PIN_PITCH[layer]) * PIN_PITCH[layer]
             if edge in ("left", "right"):
                 x = PIN_INSET if edge == "left" else width - PIN_INSET
@@ -133,7 +144,8 @@ def edge_pins(groups, edge, layer, start, direction, die):
             else:
                 y = PIN_INSET if edge == "bottom" else height - PIN_INSET
                 pins.append({"name": name, "layer": layer, "x": round(track, 4), "y": round(y, 4), "edge": edge})
-            position += direction * pitch
+            position += direction * step
+            count += 1
         position += direction * GROUP_GAP
     return pins, position
 
@@ -168,7 +180,7 @@ def slice_geometry(args):
     macros = []
     for index, name in enumerate(("u_bond_0", "u_bond_1", "u_desc")):
         macros.append({"name": name, "master": "fakeram_256x64", "orient": "MY",
-                       "x": left, "y": top - (index + 1) * height64})
+                       "x": left, "y": round(top - (index + 1) * height64 - index * STACK_GAP, 4)})
     x = left + width64 + CHANNEL
     for pair in (("u_cur_0", "u_cur_1"), ("u_ref_0", "u_ref_1")):
         macros.append({"name": pair[0], "master": "fakeram_256x128", "orient": "R0", "x": x, "y": top - height128})
@@ -176,7 +188,7 @@ def slice_geometry(args):
                        "x": x + width128, "y": top - height128})
         x += 2 * width128 + CHANNEL
     band_right = x - CHANNEL
-    if band_right > right - CHANNEL or 3 * height64 > core_height - CHANNEL:
+    if band_right > right - CHANNEL or 3 * height64 + 2 * STACK_GAP > core_height - CHANNEL:
         raise SystemExit("the macros do not fit the slice core")
 
     # Channels in front of pin edges
@@ -281,18 +293,22 @@ def top_geometry(args):
     groups = pin_groups(ports, west + east + north + south)
     die = (width, height)
 
-    def centred(groups_of_edge, edge, layer, centre):
+    def centred(groups_of_edge, edge, layers, centre):
         count = sum(len(g) for g in groups_of_edge)
-        span = count * PIN_PITCH[layer] * PIN_TRACKS + (len(groups_of_edge) - 1) * GROUP_GAP
-        pins, _ = edge_pins(groups_of_edge, edge, layer, centre - span / 2, +1, die)
+        step = max(PIN_PITCH[layer] for layer in layers) * PIN_TRACKS / len(layers)
+        span = count * step + (len(groups_of_edge) - 1) * GROUP_GAP
+        pins, _ = edge_pins(groups_of_edge, edge, layers, centre - span / 2, +1, die)
         return pins
 
     arm_y = (arm_bottom + arm_top) / 2
     arm_x = (arm_left + arm_right) / 2
     index = 0
     pins = []
-    for edge_groups, edge, layer, centre in ((west, "left", "M6", arm_y), (east, "right", "M6", arm_y),
-                                             (north, "top", "M7", arm_x), (south, "bottom", "M7", arm_x)):
+    # The west edge has over a thousand pins, which on one layer would reach
+    # past the arm over the slices and draw their registers out of the arm, so
+    # they alternate between M4 and M6 and stay within the arm's height.
+    for edge_groups, edge, layer, centre in ((west, "left", ["M4", "M6"], arm_y), (east, "right", ["M6"], arm_y),
+                                             (north, "top", ["M7"], arm_x), (south, "bottom", ["M7"], arm_x)):
         pins += centred(groups[index:index + len(edge_groups)], edge, layer, centre)
         index += len(edge_groups)
 

@@ -1,9 +1,9 @@
-# Picture of a placed level, from its DEF
+# Picture of a level, from its DEF
 
 foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
 }
-read_def $::env(FLOW_BUILD)/2_place.def
+read_def $::env(FLOW_PICTURE_DEF)
 
 # Cells are drawn only above a few pixels each, so the picture is taken at
 # 4.5 pixels a micron and made small afterwards.

@@ -4,7 +4,7 @@ source flow/read_design.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Global placement
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -overflow $place_overflow
 
 # Scan chains
 source flow/scan_stitch.tcl

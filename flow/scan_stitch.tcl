@@ -97,8 +97,74 @@ if {[llength $clocks] == 0} {
   error "scan: no scan flops"
 }
 
-# Bands of the main clock
 set main [lindex $clocks 0]
+
+# Slice chains at the top
+# Each slice chain passes one top flop beside the slice's scan_in pin and one
+# beside its scan_out pin. The long wires to the south-edge ports then run
+# between top flops, and the slice's own port budget covers only the short
+# hop to its neighbour.
+set passes 0
+foreach slice [$block getInsts] {
+  if {[[$slice getMaster] getName] ne "cab_slice"} {
+    continue
+  }
+  foreach iterm [$slice getITerms] {
+    if {![regexp {^scan_(in|out)\[\d+\]$} [[$iterm getMTerm] getName] -> direction]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "scan: [$slice getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+    lassign [$iterm getAvgXY] found px py
+    set best {}
+    set best_distance {}
+    foreach inst $domain($main) {
+      if {[is_sync_first $inst]} {
+        continue
+      }
+      lassign [centre $inst] x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best_distance eq {} || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    set index [lsearch -exact $domain($main) $best]
+    set domain($main) [lreplace $domain($main) $index $index]
+    set qn [[$best findITerm QN] getNet]
+    if {$qn eq "NULL"} {
+      set qn [odb::dbNet_create $block "[$best getName]_scan_qn"]
+      [$best findITerm QN] connect $qn
+    }
+    if {$direction eq "in"} {
+      # port -> top flop -> slice
+      $iterm disconnect
+      [$best findITerm SI] connect $net
+      $iterm connect $qn
+    } else {
+      # slice -> top flop -> the port or its buffer
+      foreach load [$net getITerms] {
+        if {![$load isOutputSignal] && [$load getInst] ne $slice} {
+          $load disconnect
+          $load connect $qn
+        }
+      }
+      foreach port [$net getBTerms] {
+        $port disconnect
+        $port connect $qn
+      }
+      [$best findITerm SI] connect $net
+    }
+    incr passes
+  }
+}
+if {$passes > 0} {
+  puts "scan: $passes top flops pass the slices' chains"
+}
+
+# Bands of the main clock
 set keyed {}
 foreach inst $domain($main) {
   lassign [centre $inst] x y

@@ -1,14 +1,14 @@
 # cab: the top level, with the slice as a hardened block placed four times
-include = "signoff/cab.limits.toml"
+include = ["signoff/cab.limits.toml", "signoff/cab_power.toml"]
 design = "designs/cab.json"
 
-# The slice's abstract and timing views, as the flow writes them after placement
+# The slice's abstract and timing views, as the flow writes them after routing
 [vars]
 slice_views = "build/cab_slice"
 
 [files]
 synth = "build/cab/synth/synth.v"
-def = "build/cab/2_place.def"
+def = "build/cab/final.def"
 gds = "build/cab/final.gds"
 
 [[mode]]

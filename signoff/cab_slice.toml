@@ -4,7 +4,7 @@ design = "designs/cab_slice.json"
 
 [files]
 synth = "build/cab_slice/synth/synth.v"
-def = "build/cab_slice/2_place.def"
+def = "build/cab_slice/final.def"
 gds = "build/cab_slice/final.gds"
 
 [[mode]]

@@ -36,12 +36,15 @@ TARGETS = {
     "cab": {
         "utilization": (0.0, 70.0),
         "macros": {"cab_slice": 4, "fakeram7_256x256": 2, "fakeram_256x64": 1},
-        "pins": [("left", "M6", r"^int_"), ("right", "M6", r"^rtr_"), ("top", "M6|M7", r"^force_in_"),
+        "pins": [("left", "M4|M6", r"^int_"), ("right", "M6", r"^rtr_"), ("top", "M6|M7", r"^force_in_"),
                  ("bottom", "M7", r"^(force_out_|ring_|scan_|clk$|rst_n$)")],
         "signal_layer": "M7",
         "supply_layer": "M9",
         "chains": 8,
         "chain_ports": lambda chain: (f"scan_in[{chain}]", f"scan_out[{chain}]"),
+        # Ports 8s+8 to 8s+15 carry slice s's chains, each through one top
+        # flop on the way in and one on the way out.
+        "slice_chains": {f"u_slice_{s}": range(8 * s + 8, 8 * s + 16) for s in range(4)},
         "slices": {"u_slice_0": ("N", "west", "north"), "u_slice_1": ("FN", "east", "north"),
                    "u_slice_2": ("FS", "west", "south"), "u_slice_3": ("S", "east", "south")},
     },
@@ -255,7 +258,9 @@ def scan_loads(net, components, net_of, nets, ports_out):
                     found.append(("port", pin))
                 continue
             master = components[inst][0]
-            if master.startswith("SDFH") and pin == "SI":
+            if master == "cab_slice" and pin.startswith("scan_in["):
+                found.append(("slice", (inst, pin)))
+            elif master.startswith("SDFH") and pin == "SI":
                 found.append(("flop", inst))
             elif master.startswith("DLL") and pin == "D":
                 found.append(("latch", inst))
@@ -276,10 +281,14 @@ def check_chains(level, targets, components, pins, nets, misses):
     others = [name for name, c in components.items() if re.match(r"(DFF|SDFL|DHL)", c[0])]
     misses.check(not others, f"chains: {len(others)} flops have no scan twin, such as {others[:1]}")
 
-    ports_out = {targets["chain_ports"](chain)[1] for chain in range(targets["chains"])}
+    slice_chains = targets.get("slice_chains", {})
+    passing = {port: slice for slice, ports in slice_chains.items() for port in ports}
+    chains = list(range(targets["chains"])) + sorted(passing)
+    ports_out = {targets["chain_ports"](chain)[1] for chain in chains}
     stitched = set()
     lengths = []
-    for chain in range(targets["chains"]):
+    passes = {}
+    for chain in chains:
         port_in, port_out = targets["chain_ports"](chain)
         net = net_of.get(("PIN", port_in))
         if not misses.check(net is not None, f"chains: {port_in} drives nothing"):
@@ -293,6 +302,16 @@ def check_chains(level, targets, components, pins, nets, misses):
             if not misses.check(len(loads) == 1, f"chains: chain {chain} splits or stops after {last} ({loads[:3]})"):
                 break
             kind, item = loads[0]
+            if kind == "slice":
+                inst, pin = item
+                expected = f"scan_in[{chain - 8 - 8 * int(inst.rsplit('_', 1)[1])}]"
+                misses.check(passing.get(chain) == inst and pin == expected,
+                             f"chains: port chain {chain} enters {inst} at {pin}")
+                passes[chain] = passes.get(chain, 0) + length
+                length = 0
+                net = net_of.get((inst, pin.replace("scan_in", "scan_out")))
+                clock = None
+                continue
             if kind == "port":
                 misses.check(item == port_out, f"chains: chain {chain} ends on {item}")
                 ended = True
@@ -314,6 +333,11 @@ def check_chains(level, targets, components, pins, nets, misses):
             misses.check(not re.search(r"(^|\.)meta(\[|\$|\.|$)", last),
                          f"chains: chain {chain} ends on the synchronizer stage {last}")
         misses.check(ended, f"chains: chain {chain} does not reach {port_out}")
+        if chain in passing:
+            misses.check(chain in passes, f"chains: port chain {chain} does not pass {passing[chain]}")
+            misses.check(passes.get(chain, 0) + length == 2,
+                         f"chains: port chain {chain} has {passes.get(chain, 0) + length} top flops, not 2")
+            continue
         lengths.append(length)
     misses.check(stitched == flops, f"chains: {len(flops - stitched)} scan flops are in no chain")
     if lengths and min(lengths) > 0:
