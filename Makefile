@@ -127,6 +127,12 @@ include flow/flow.mk
 include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
 
+# Targets that sign-off doesn't measure, and flat timing
+include tests/targets/targets.mk
+
+# Revision B: the patch on a copy of the RTL, and its trial synthesis
+include eco/revision_b.mk
+
 # Sign-off
 # early judges each level's constraints on its placed DEF, or on the netlist
 # while the level has not been placed.
