@@ -1,0 +1,52 @@
+Revision B
+==========
+
+Revision B adds the velocity correction to the slice: displacement sums in the
+working set and the scaled field on every result. Its specification is the
+revision B page of the documentation. Revision A's RTL stays as it is, and
+revision B is kept here as a patch that make applies to a copy of ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``revision_b.patch``
+     - unified diff against revision A's ``rtl/``, applied with ``patch -p1``
+       in the folder that holds the copy
+   * - ``revision_b.mk``
+     - make targets for the patched copy, its trial synthesis and its checks
+   * - ``cell_area.py``
+     - standard-cell area of a synthesized slice, and its utilization in a
+       placed outline
+
+The patch changes ``cab_slice``, ``cab_slice_pins``, ``cab_engine``,
+``cab_working_set`` and ``cab_scatter``, and adds ``cab_field_scale`` (the
+multiplier). A file list for revision B is revision A's with
+``cab_field_scale.sv`` added (``REVB_FILES`` in the make fragment).
+
+Targets, with the fragment included by the Makefile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``revb-rtl``
+     - the patched copy in ``$(BUILD)/revb/rtl``, made again when the patch or
+       any file of ``rtl/`` changes
+   * - ``trial-revb``
+     - synthesis of revision B's ``cab_slice`` with revision A's script,
+       libraries, constraints and parameters, then its cells, cell area and,
+       once revision A's slice is placed, its utilization in that outline
+   * - ``revb-unit``
+     - the unit test of the displacement sums and the field
+   * - ``revb-bench``
+     - revision A's top-level testbench on the patched RTL, with the field
+       left out of the comparison
+
+To change revision B, edit a patched copy and write the patch again from the
+parent folder of both trees, for example with
+``diff -ruN a/rtl b/rtl > eco/revision_b.patch``, where ``a/rtl`` is a clean
+copy of revision A's ``rtl/``. A hunk that no longer applies after a change to
+revision A stops ``revb-rtl``, and the patch must then be made again.

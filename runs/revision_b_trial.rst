@@ -1,0 +1,90 @@
+Revision B trial synthesis
+==========================
+
+Revision B's slice was synthesized before revision A's outline is frozen, to
+see whether the velocity correction fits the same outline. Both slices were
+synthesized by the same script, with the same libraries, constraints and
+parameters (one lane), from the same checkout (commit dff8524 with the patch
+of this change):
+
+.. code-block:: text
+
+   make -f Makefile synth-slice BUILD=build/revb/a
+   make -f Makefile -f eco/revision_b.mk trial-revb BUILD=build/revb/b \
+     REVB_OUTLINE=build/cab_slice/geometry.json
+
+Cell area is the synthesized area less the seven SRAMs at their Liberty area.
+Utilization is cell area over the core of revision A's slice less the drawn
+area of its SRAMs: the core is 183.384 x 184.680 um (33,867.4 um2) and the
+SRAMs cover 7,724.6 um2, which leaves 26,142.7 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - cells
+     - registers
+     - cell area (um2)
+     - utilization
+     - worst slack, ideal clocks (ps)
+   * - revision A
+     - 99,786
+     - 19,152
+     - 14,375.8
+     - 55.0 %
+     - -144.6
+   * - revision B
+     - 118,912
+     - 22,149
+     - 17,230.0
+     - 65.9 %
+     - -133.7
+   * - difference
+     - +19,126 (+19.2 %)
+     - +2,997
+     - +2,854.2 (+19.9 %)
+     - +10.9 points
+     -
+
+Measured this way, revision B lands on the planned 66 %. The worst paths of
+both runs are the same path from scatter's read slot into the entry state, and
+synthesis estimates that both meet the clock after layout with 19 ps to spare:
+
+.. code-block:: text
+
+   revision B: 118919 cells, 22149 of them registers, area 24797.7; the clock
+   of 952 ps is met with 19 ps to spare, by an estimate of the layout
+
+Where the area goes
+-------------------
+
+The registers grow by 2,997: 1,488 for the displacement sums of the 16 slots,
+744 for the sums in scatter's two buffer entries, 384 for the four fields of
+the cluster in service, 342 in the multiplier and 32 for the pin register of
+``cfg_inv_dt``. The multiplier synthesized alone, with only its clock
+constrained, gives 5,541 cells and 808.4 um2, so it is about 28 % of the
+added area. The rest is the sums' adders and selects beside the working
+set's accumulate.
+
+Caveats
+-------
+
+Synthesized area is not placed area. Revision A placed at 16,437.1 um2 of
+movable cells (the placement log's ``Movable instances area``), 14 % above its
+synthesized cell area, which is 62.9 % of the same free core. If revision B
+grows by the same factor it will place near 19,700 um2, about 75 %, well
+above the 66 % target. Only a placement of revision B in revision A's
+floorplan can settle this.
+
+At 118,912 cells revision B's slice is above the 110,000 synthesized cells
+that a full sign-off run is known to fit on this machine in one level.
+
+Two changes would cut the addition without losing function, if placement
+confirms the problem. With one lane, a single multiplier taking the three
+components in turn would still keep up (12 cycles a cluster against 18) and
+save about two thirds of the multiplier's 808 um2. But it would halve the
+margin with two lanes. Replaying a field that is refused at the result port,
+instead of holding four fields, would save the 384 registers.
+
+Not run: placement, equivalence, scan insertion and sign-off of revision B,
+and a synthesis with two lanes.
