@@ -26,6 +26,8 @@ CORNER_GAP = 2.0
 # Stacked SRAMs keep two rows apart: abutted, the wires to the pins next to the
 # shared edge broke M4 spacing against the other SRAM's pins.
 STACK_GAP = 0.54
+# Depth of the strip kept free of logic in front of an SRAM's pins at the top
+PIN_STRIP = 6.0
 
 # Slice sizing
 # Revision A's cells, with the scan flops that replace its flops, fill 61 % of
@@ -267,21 +269,25 @@ def top_geometry(args):
     ]
 
     # Vertical arm
-    # The transit buffers stand against the east side of the arm, so that their
-    # west pins face a channel, inbound north and outbound south of the centre.
-    # The bond-type table stands north of the north buffer.
-    buffer_x = round(arm_right - buffer[0], 4)
+    # The transit buffers stand in the middle of the arm, inbound north and
+    # outbound south of the centre, with the bond-type table north of the
+    # north buffer. Against either side they would cover the pins of the
+    # slices beside them, so the arm keeps room on both sides for the slices'
+    # pin registers, and the buffers' west pins face the west half.
+    side = (vertical_arm - buffer[0]) / 2
+    buffer_x = round(arm_left + math.floor(side / (8 * SITE_WIDTH)) * 8 * SITE_WIDTH, 4)
     macros += [
         {"name": "inbound", "master": "fakeram7_256x256", "orient": "R0",
          "x": buffer_x, "y": arm_top + MACRO_HALO},
         {"name": "outbound", "master": "fakeram7_256x256", "orient": "R0",
          "x": buffer_x, "y": arm_bottom - MACRO_HALO - buffer[1]},
         {"name": "u_btt", "master": "fakeram_256x64", "orient": "R0",
-         "x": round(arm_right - table[0], 4), "y": arm_top + MACRO_HALO + buffer[1] + 2 * MACRO_HALO},
+         "x": buffer_x, "y": arm_top + MACRO_HALO + buffer[1] + 2 * MACRO_HALO},
     ]
+    # A strip in front of each buffer's pins is kept for their pin buffers.
     channels = [
-        [arm_left + MACRO_HALO, arm_top + MACRO_HALO, buffer_x - MACRO_HALO, arm_top + MACRO_HALO + buffer[1]],
-        [arm_left + MACRO_HALO, arm_bottom - MACRO_HALO - buffer[1], buffer_x - MACRO_HALO, arm_bottom - MACRO_HALO],
+        [buffer_x - PIN_STRIP, arm_top + MACRO_HALO, buffer_x - MACRO_HALO, arm_top + MACRO_HALO + buffer[1]],
+        [buffer_x - PIN_STRIP, arm_bottom - MACRO_HALO - buffer[1], buffer_x - MACRO_HALO, arm_bottom - MACRO_HALO],
     ]
 
     # Pins by interface, centred on the arm that they serve

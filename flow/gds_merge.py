@@ -2,6 +2,7 @@
 """GDS of a routed level: its DEF, with each cell's own layout merged in."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -18,20 +19,20 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    # The LEF paths are given whole, because the technology's own paths count
-    # from the DEF's folder and a via missing from them is only a warning.
+    # Every path is made absolute, because the reader takes a relative one
+    # from the DEF's folder, and a via or cell missing then is only a warning.
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
     config = options.lefdef_config
-    config.lef_files = args.lefs
+    config.lef_files = [os.path.abspath(path) for path in args.lefs]
     config.read_lef_with_def = False
     config.macro_resolution_mode = 2
-    config.macro_layout_files = args.gds
+    config.macro_layout_files = [os.path.abspath(path) for path in args.gds]
     options.lefdef_config = config
 
     layout = db.Layout()
-    layout.read(args.def_file, options)
+    layout.read(os.path.abspath(args.def_file), options)
     tops = layout.top_cells()
     if len(tops) != 1:
         sys.exit(f"gds: {len(tops)} top cells in {args.def_file}")

@@ -18,6 +18,8 @@ CHANNEL_MAX = 12.0
 # A gap between macros narrower than this is a channel, and a wider one is
 # open floor (such as the top's spine arms).
 CHANNEL_SPAN = 20.0
+PLAIN_SHARE = 0.05
+WIRE_CELLS = ("BUF", "INV", "HB", "TAP", "TIE", "FILLER", "DECAP", "cab_slice", "fakeram")
 FLUSH = 0.5
 UNROTATED = {"N", "FN", "S", "FS"}
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
@@ -133,6 +135,24 @@ def macro_box(component, sizes):
     return (x, y, x + width, y + height)
 
 
+def logic_share(box, components, sizes):
+    """Share of a box that logic cells cover; buffers, inverters, delay,
+    tap, tie and filler cells are wire, not logic."""
+    area = (box[2] - box[0]) * (box[3] - box[1])
+    if area <= 0:
+        return 0.0
+    covered = 0.0
+    for master, x, y, _ in components.values():
+        if x is None or master not in sizes or master.startswith(WIRE_CELLS):
+            continue
+        width, height = sizes[master]
+        dx = min(box[2], x + width) - max(box[0], x)
+        dy = min(box[3], y + height) - max(box[1], y)
+        if dx > 0 and dy > 0:
+            covered += dx * dy
+    return covered / area
+
+
 def check_macros(level, targets, components, sizes, core, misses):
     macros = {name: c for name, c in components.items() if c[0] in targets["macros"]}
     counts = defaultdict(int)
@@ -161,7 +181,9 @@ def check_macros(level, targets, components, sizes, core, misses):
                 continue
             if any(boxes_overlap(between, boxes[other]) for other in names if other not in (first, second)):
                 continue
-            if 0.01 < gap < CHANNEL_SPAN:
+            # A gap is a plain channel when logic covers under a twentieth of
+            # it; one that holds logic (pin registers beside a slice) is floor.
+            if 0.01 < gap < CHANNEL_SPAN and logic_share(between, components, sizes) < PLAIN_SHARE:
                 misses.check(gap <= CHANNEL_MAX + 0.01, f"channels: {first} to {second} is {gap:.2f} um")
 
     # Pin edges face a channel or the floor, never a neighbour's back
