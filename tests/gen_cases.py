@@ -129,6 +129,7 @@ class Case:
         self.result_mark = 0
         self.packet_mark = 0
         self.wildcard = False
+        self.loose = set()
 
     # Stimulus words
 
@@ -139,7 +140,7 @@ class Case:
         results = self.model.results[self.result_mark:]
         self.result_mark = len(self.model.results)
         for result in results:
-            self.expected.append((result, self.group, self.step, self.wildcard))
+            self.expected.append((result, self.group, self.step, self.wildcard or result.atom_id in self.loose))
             self.follow(result)
         packets = self.model.packets_out[self.packet_mark:]
         self.packet_mark = len(self.model.packets_out)
@@ -281,6 +282,13 @@ class Case:
         self.ring_write(m.REG_CTRL, ctrl_after)
         self.ring_sync()
         self.idle(16)
+
+    def clear_slices(self):
+        """Clears every slice, and forgets where the atoms were."""
+        self.topology_commands([m.pack_command(0x03, s, 0, 0) for s in range(4)])
+        self.places = {}
+        for atom in self.atoms.values():
+            atom.place = None
 
     # Position steps
 
@@ -426,7 +434,7 @@ def run_workload():
 
 
 def run_mixed():
-    """Mixed cluster sizes, pass-on atoms, empty entries, cap and tolerance, ring traffic."""
+    """Mixed cluster sizes, pass-on atoms, empty entries, cap and tolerance, ring traffic, then lone clusters."""
     case = Case("mixed", 2)
     templates = ["methyl", "water", "amine", "ch", "hydroxyl", "chain"]
     clusters = random_clusters(case, 20, templates)
@@ -500,6 +508,24 @@ def run_mixed():
         case.ring_read(m.REG_STS_CAPPED + s)
         case.ring_read(m.REG_STS_MOVES + s)
     case.ring_sync()
+
+    # one cluster alone in each slice, at descriptors across the whole range
+    # A lone descriptor is the only candidate of its scheduler, so it is polled again
+    # while its first poll is still in flight, unless the poll mark holds it back.
+    case.ring_write(m.REG_CAP, 4)
+    for indices in ([3, 77, 188, 255], [188, 255, 0, 130]):
+        case.clear_slices()
+        clusters = []
+        for slice_index, index in enumerate(indices):
+            molecule = case.molecule(case.rng.choice(["methyl", "water", "chain"]), (0, 0, 0))
+            base = 4 * case.rng.randrange(128)
+            clusters.append((slice_index, index, [base + i for i in range(len(molecule.atoms))], molecule))
+        case.load_topology(clusters)
+        for _ in range(2):
+            case.perturb()
+            case.step_beats()
+            case.barrier()
+    case.ring_sync()
     case.write()
 
 
@@ -551,7 +577,7 @@ def run_stress():
 
 
 def run_rehome():
-    """Moves between slices, a refused move, a departure and credit starvation on rtr_out_."""
+    """Moves between slices, a refused move, departures, credit starvation on rtr_out_ and a backed-up crossbar input."""
     case = Case("rehome", 4)
     rng = case.rng
     case.op(OP_ROUTER_CREDITS, 1)
@@ -631,11 +657,45 @@ def run_rehome():
         case.ring_read(m.REG_STS_CLUSTERS + s)
         case.ring_read(m.REG_STS_MOVES + s)
     case.ring_sync()
+
+    # step 6: slice 0 sends eight packets while slice 1 is still loading
+    # Slice 1's scheduler reads its descriptor memory in every cycle of the step, so the
+    # first packets wait in slice 1 and the rest back up into the crossbar, where only
+    # the credits of slice 0's input keep them from overrunning its buffer.
+    case.clear_slices()
+    case.op(OP_ROUTER_CREDITS, 0)
+    case.ring_write(m.REG_CAP, 2)
+    case.ring_write(m.REG_X_MID, 0)
+    case.ring_write(m.REG_Y_MID, 50 * UNIT)
+    region(case, 1000)
+    case.ring_read(m.REG_Y_MID)
+    clusters = []
+    for index in range(8):
+        centre = quadrant_centre(rng, 1) if index < 2 else (rng.uniform(1200, 1500), rng.uniform(100, 400), 0)
+        molecule = case.molecule("methyl", centre)
+        clusters.append((0, index, [100 + 4 * index + i for i in range(4)], molecule))
+        # Two clusters move to slice 1 and may take its entries in either order.
+        if index < 2:
+            case.loose.update(atom.atom_id for atom in molecule.atoms)
+    for index in range(64):
+        molecule = case.molecule("ch", quadrant_centre(rng, 1))
+        clusters.append((1, index, [4 * index, 256 + 4 * index], molecule))
+    for slice_index in (2, 3):
+        for index in range(4):
+            molecule = case.molecule("methyl", quadrant_centre(rng, slice_index))
+            clusters.append((slice_index, index, [4 * index + i for i in range(4)], molecule))
+    case.load_topology(clusters, ctrl_after=2)
+    case.perturb()
+    case.step_beats()
+    case.barrier()
+    for s in range(4):
+        case.ring_read(m.REG_STS_MOVES + s)
+    case.ring_sync()
     case.write()
 
 
 def run_full():
-    """A full node: an arrival waits, two departures free scattered entries, the arrival takes them."""
+    """A full node: an arrival waits, two departures free scattered entries, the arrival takes them and runs."""
     case = Case("full", 5)
     case.next_id = 0xFC5000
     rng = case.rng
@@ -697,11 +757,27 @@ def run_full():
     for s in range(4):
         case.ring_read(m.REG_STS_MOVES + s)
     case.ring_sync()
+
+    # step 4: the same two bonds nearly at right angles, with dot products below 2^16
+    # and just above 2^17, which take the reciprocal's coarse shifts of 8 and 16 bits
+    case.perturb()
+    for atom, target in zip(visitor.atoms[1:3], (1, 1 << 17)):
+        reference = m.unpack_record(case.model.slices[2].reference[atom.place[1]])[0]
+        hub_reference = m.unpack_record(case.model.slices[2].reference[hub.place[1]])[0]
+        r = [a - b for a, b in zip(hub_reference, reference)]
+        axis = min((c for c in range(3) if 256 <= abs(r[c]) < 65536), key=lambda c: abs(r[c]))
+        offset = max(1, target // abs(r[axis]) + (target > 1))
+        bond = [-r[1], r[0], 0]
+        bond[axis] += offset if r[axis] > 0 else -offset
+        atom.position = tuple(h - b for h, b in zip(hub.position, bond))
+    case.step_beats()
+    case.barrier()
+    case.ring_sync()
     case.write()
 
 
 def run_router():
-    """A 30-flit burst into the one slice with room, the link going down and up, and a dropped partial packet."""
+    """A 30-flit burst into the one slice with room, the link going down and up, and dropped packets both ways."""
     case = Case("router", 6)
     rng = case.rng
     clusters = []
@@ -778,6 +854,51 @@ def run_router():
     case.step_beats()
     case.barrier()
     case.ring_read(m.REG_STS_LINK)
+    case.ring_sync()
+
+    # every slice is full again, and the link falls while a new arrival is being refused, so it is dropped
+    lost = case.molecule("water", quadrant_centre(rng, 2))
+    for atom in lost.atoms:
+        del case.atoms[atom.atom_id]
+    flits = case.packet(lost)
+    for i, flit in enumerate(flits):
+        case.op(OP_ROUTER_FLIT, int(i == 2), 0, flit)
+    case.model.router_packet(flits)
+    case.model.serve_arrivals()
+    # The arrival asks the four slices in about 45 cycles and then waits 16, so the link falls during its third ask.
+    case.op(OP_ROUTER_WAIT)
+    case.idle(30)
+    case.op(OP_LINK, 0)
+    case.model.link_down()
+    case.idle(40)
+    case.ring_read(m.REG_STS_LINK)
+    case.ring_sync()
+    # The router comes back with no credits to give, so that the next packet waits in the outbound buffer.
+    case.op(OP_ROUTER_CREDITS, 2, 0)
+    case.op(OP_LINK, 1)
+    case.model.link_up = True
+
+    # a departure whose packet the link cuts after its first flit; the rest is dropped
+    leaver = [c for c in clusters if c[0] == 0][0][3]
+    case.perturb()
+    case.move(leaver, (2000, 0, 0))
+    sent = len(case.flits)
+    case.step_beats()
+    case.barrier(router=False)
+    assert len(case.flits) == sent + 3, "exactly one packet must leave in this step"
+    del case.flits[sent:]
+    case.op(OP_ROUTER_CREDITS, 2, 1)
+    case.idle(100)
+    case.op(OP_LINK, 0)
+    case.model.link_down()
+    case.idle(40)
+    case.op(OP_ROUTER_CREDITS, 0)
+    case.op(OP_LINK, 1)
+    case.model.link_up = True
+    case.idle(300)
+    case.ring_read(m.REG_STS_LINK)
+    for s in range(4):
+        case.ring_read(m.REG_STS_MOVES + s)
     case.ring_sync()
     case.write()
 
