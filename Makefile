@@ -157,11 +157,18 @@ bench: $(LEVELS:%=bench-%)
 $(LEVELS:%=bench-%): bench-%:
 	$(SIGNOFF) signoff/$*.toml --only $(BENCH_CHECKS_$*) --out $(BUILD)/signoff-$*-bench
 
-# Placed slack of each level, against the pending list
+# Placed and routed slack and the routed checks of each level, against the
+# pending list
 .PHONY: check-slack
 check: check-slack
 check-slack:
 	$(PYTHON) tests/check_flow.py $(LEVELS)
+
+# The top's feed points in the sign-off configuration follow its floorplan.
+.PHONY: check-power-sources
+check: check-power-sources
+check-power-sources: $(TOP_BUILD)/power_sources.toml
+	cmp $< signoff/cab_power.toml
 
 signoff:
 	$(SIGNOFF) signoff/cab_slice.toml
@@ -178,6 +185,7 @@ model:
 ci:
 	$(MAKE) bench
 	$(MAKE) synth
-	$(MAKE) place
+	$(MAKE) final
 	$(MAKE) early
 	$(MAKE) check
+	$(MAKE) scan-sim xcheck

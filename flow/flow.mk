@@ -33,8 +33,11 @@ KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 stage_env = FLOW_DESIGN=$(1) FLOW_BUILD=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_LEFS='$(CELL_LEFS) $(2)' FLOW_LIBS='$(3)' FLOW_SDC=constraints/$(1)_func.sdc
 
-SLICE_ENV = $(call stage_env,cab_slice,$(SLICE_MACRO_LEFS),$(SS_CELL_LIBS) $(SLICE_MACRO_LIBS))
-TOP_ENV   = $(call stage_env,cab,$(TOP_MACRO_LEFS),$(SS_CELL_LIBS) $(call TOP_MACRO_LIBS,ss))
+# The layout stages load the slow and the fast corner; a view loads one.
+SLICE_SS_ENV = $(call stage_env,cab_slice,$(SLICE_MACRO_LEFS),$(SS_CELL_LIBS) $(SLICE_MACRO_LIBS))
+TOP_SS_ENV   = $(call stage_env,cab,$(TOP_MACRO_LEFS),$(SS_CELL_LIBS) $(call TOP_MACRO_LIBS,ss))
+SLICE_ENV = $(SLICE_SS_ENV) FLOW_FAST_LIBS='$(FF_CELL_LIBS) $(SLICE_MACRO_LIBS)'
+TOP_ENV   = $(TOP_SS_ENV) FLOW_FAST_LIBS='$(FF_CELL_LIBS) $(call TOP_MACRO_LIBS,ff)'
 
 # A stage of the router: $(call run_stage,ENVIRONMENT,SCRIPT,LOG)
 run_stage = $(1) $(PNR_RUN) $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
@@ -97,10 +100,10 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def flow/gds_merge.py
 # routed slice.
 SLICE_VIEW_DB := $(SLICE_BUILD)/4_route.odb
 $(SLICE_BUILD)/cab_slice.lef: $(SLICE_VIEW_DB) flow/abstract.tcl
-	$(call run_stage,$(SLICE_ENV) FLOW_DB=$< FLOW_VIEW=lef,flow/abstract.tcl,$(SLICE_BUILD)/5_abstract_lef.log)
+	$(call run_stage,$(SLICE_SS_ENV) FLOW_DB=$< FLOW_VIEW=lef,flow/abstract.tcl,$(SLICE_BUILD)/5_abstract_lef.log)
 
 $(SLICE_BUILD)/cab_slice_ss.lib: $(SLICE_VIEW_DB) flow/abstract.tcl constraints/cab_slice_func.sdc
-	$(call run_stage,$(SLICE_ENV) FLOW_DB=$< FLOW_VIEW=ss SDC_NO_DRIVERS=1,flow/abstract.tcl,$(SLICE_BUILD)/5_abstract_ss.log)
+	$(call run_stage,$(SLICE_SS_ENV) FLOW_DB=$< FLOW_VIEW=ss SDC_NO_DRIVERS=1,flow/abstract.tcl,$(SLICE_BUILD)/5_abstract_ss.log)
 
 $(SLICE_BUILD)/cab_slice_tt.lib: $(SLICE_VIEW_DB) flow/abstract.tcl constraints/cab_slice_func.sdc
 	$(call run_stage,$(call stage_env,cab_slice,$(SLICE_MACRO_LEFS),$(TT_CELL_LIBS) $(SLICE_MACRO_LIBS)) \
@@ -149,10 +152,10 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def flow/gds_merge.py $(SLICE_BUILD)/
 	  --gds $(CELL_GDS) $(SLICE_BUILD)/final.gds --allow-empty 'fakeram.*' --out $@
 
 $(TOP_BUILD)/cab.lef: $(TOP_BUILD)/4_route.odb flow/abstract.tcl
-	$(call run_stage,$(TOP_ENV) FLOW_DB=$< FLOW_VIEW=lef,flow/abstract.tcl,$(TOP_BUILD)/5_abstract_lef.log)
+	$(call run_stage,$(TOP_SS_ENV) FLOW_DB=$< FLOW_VIEW=lef,flow/abstract.tcl,$(TOP_BUILD)/5_abstract_lef.log)
 
 $(TOP_BUILD)/cab_ss.lib: $(TOP_BUILD)/4_route.odb flow/abstract.tcl constraints/cab_func.sdc
-	$(call run_stage,$(TOP_ENV) FLOW_DB=$< FLOW_VIEW=ss SDC_NO_DRIVERS=1,flow/abstract.tcl,$(TOP_BUILD)/5_abstract_ss.log)
+	$(call run_stage,$(TOP_SS_ENV) FLOW_DB=$< FLOW_VIEW=ss SDC_NO_DRIVERS=1,flow/abstract.tcl,$(TOP_BUILD)/5_abstract_ss.log)
 
 $(TOP_BUILD)/cab_ff.lib: $(TOP_BUILD)/4_route.odb flow/abstract.tcl constraints/cab_func.sdc $(SLICE_BUILD)/cab_slice_ff.lib
 	$(call run_stage,$(call stage_env,cab,$(TOP_MACRO_LEFS),$(FF_CELL_LIBS) $(call TOP_MACRO_LIBS,ff)) \

@@ -10,6 +10,12 @@ global_placement -timing_driven -density $place_density -overflow $place_overflo
 source flow/scan_stitch.tcl
 global_connect
 
+# Port buffers
+# Every port that switches gets a buffer between it and the logic. The
+# buffering leaves out ports under case analysis, so scan_en gets its own.
+buffer_ports
+insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_port
+
 # Electrical repair
 # This buffers the wide nets (scan enable, resets, the pin registers' loads)
 # ahead of the legal placement.

@@ -7,8 +7,20 @@ source flow/$design.tcl
 foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(FLOW_LIBS) {
-  read_liberty $lib
+# With fast libraries given, the session has a slow and a fast corner, so
+# that repairs mend hold where it is tightest.
+if {[info exists ::env(FLOW_FAST_LIBS)]} {
+  define_corners ss ff
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty -corner ss $lib
+  }
+  foreach lib $::env(FLOW_FAST_LIBS) {
+    read_liberty -corner ff $lib
+  }
+} else {
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty $lib
+  }
 }
 
 if {[info exists ::env(FLOW_DB)]} {

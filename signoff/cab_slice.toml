@@ -45,3 +45,14 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# Inputs that revision A reads nowhere
+[[allow]]
+what = "unread_input"
+names = ["cfg_inv_dt"]
+reason = "the inverse time step is revision B's; revision A's port list carries it unread so that revision B keeps the slice's pins"
+
+[[allow]]
+what = "unread_input"
+names = ["rho_in_last"]
+reason = "rehoming packets are framed by count, three flits each, so the receiver does not read last (interface specification, rehoming links)"
