@@ -147,16 +147,26 @@ about 70,000 cells and 11,000 um2 of cells. The top's own logic is about
      - two ``fakeram7_256x256`` (33.25 x 84 um), one ``fakeram_256x64``
      - 6,290 um2
 
-Slice core: the logic needs 11,000 / 0.61 = 18,000 um2 of free core at 61 %,
-and with the SRAMs 25,760 um2, or about 160 x 160 um. Revision B adds about
-8 % of logic, 11,900 um2, which is 66 % of the same free area. The outline is
-drawn from the macro arrangement below and checked against these figures.
+Slice core, as first planned: the logic needs 11,000 / 0.61 = 18,000 um2 of
+free core at 61 %, and with the SRAMs 25,760 um2, or about 160 x 160 um.
+Revision B adds about 8 % of logic, 11,900 um2, which is 66 % of the same free
+area.
 
-Die: two slices and a 40 um spine arm side by side give 2 x 160 + 40 =
-360 um. The vertical arm also holds a transit buffer and the bond-type table
-on each side of the centre, and about 10 um more height lets the 84 um
-buffers and the 42 um table stand clear of the horizontal arm, so the die is
-about 360 x 370 um.
+Slice core, as built: the one-lane slice synthesizes to about 100,000 cells
+and places 16,700 um2 of cells with its scan flops and port buffers.
+Revision B's trial adds 19 %, not 8 %, and placed 19,812 um2 of cells in a
+first outline sized for revision A at 61 % (75.8 % there, and its detailed
+route did not close). Revision B must keep revision A's outline, so the
+outline is sized for revision B: 19,812 / 0.66 = 30,018 um2 of free core, and
+with the SRAMs 37,743 um2. Snapped to the site and row grid, the core is
+194.6 x 195.5 um and the slice 196.8 x 197.6 um with its 1.08 um margin.
+Revision A then starts near 55 % rather than 61 %. The outline is drawn from
+the macro arrangement below and checked against these figures.
+
+Die: two slices and a 70 um spine arm side by side give 2 x 196.8 + 70 =
+464 um in each direction. The arms are 70 um rather than the first plan's
+40 um, because the top's own logic is over twice its estimate and narrower
+arms left the centre of the cross at three times its routing capacity.
 
 
 Floorplan

@@ -30,10 +30,12 @@ STACK_GAP = 0.54
 PIN_STRIP = 6.0
 
 # Slice sizing
-# Revision A's cells, with the scan flops that replace its flops, fill 61 % of
-# the core less the macros, so that revision B (8 % more logic) lands near
-# 66 %. Revision B is floorplanned with revision A's figure (--cell-area).
-SLICE_UTILIZATION = 0.61
+# The outline is sized for revision B, which must fit revision A's outline.
+# Revision B's trial placed 19,812 um2 of cells (19 % more than revision A,
+# not the planned 8 %), which filled 75.8 % of the first outline's free core
+# and did not route clean there. The core now leaves 30,018 um2 beside the
+# SRAMs, so that revision B places near 66 % and revision A near 55 %.
+SLICE_FREE_CORE = 19812.0 / 0.66
 SLICE_MARGIN = 1.08
 
 # Top sizing
@@ -162,7 +164,7 @@ def slice_geometry(args):
     # makes the die an odd number of half M4 and M5 pitches, so that the
     # mirrored copies at the top keep their pins on the top's tracks.
     cell_area = args.cell_area or netlist_cell_area(args.netlist, args.cell_lefs)
-    side = math.sqrt(cell_area / SLICE_UTILIZATION + macro_area)
+    side = math.sqrt(SLICE_FREE_CORE + macro_area)
     sites = snap_up(side, SITE_WIDTH, 4, 8)
     rows = snap_up(side, ROW_HEIGHT, 4, 8)
     core_width = round(sites * SITE_WIDTH, 4)
@@ -219,7 +221,7 @@ def slice_geometry(args):
         "core": [left, bottom, round(right, 4), round(top, 4)],
         "orientation": "NW",
         "cell_area_planned": round(cell_area, 1),
-        "utilization_planned": SLICE_UTILIZATION,
+        "utilization_planned": round(cell_area / SLICE_FREE_CORE, 3),
         "macro_halo": MACRO_HALO,
         "channel_max": CHANNEL,
         "macros": macros,

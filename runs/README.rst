@@ -2,10 +2,13 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Slack is setup at the
-SS corner with placement parasitics, ideal clocks, 5 % derates and the
-functional constraints, so hold and clock figures come only with the clock
-tree. No run has reached routing yet, so there are no DRC counts. The records
-beside this file give the paths and the reasons.
+SS corner with 5 % derates and the functional constraints: with placement
+parasitics and ideal clocks for a placement, and on extracted wires with the
+clock tree for a routed level (from the flow's final stage; hold there is the
+worst of the slow and fast corners once both are loaded, from commit
+4b80937). DRC is the router's marker count. Sign-off's own figures are in the
+records of the sign-off runs. The records beside this file give the paths and
+the reasons.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +113,73 @@ beside this file give the paths and the reasons.
      - not read
      - not routed
      - 441.3 x 443.9 um die
+   * - slice chains through top flops, west pins on M4 and M6 (``top_scan_and_west_pins.rst``)
+     - top
+     - 4dc5221
+     - placement
+     - +89.0
+     - 0
+     - -6.4
+     - not read
+     - not routed
+     - 441.3 x 443.9 um die
+   * - first route (``route_first.rst``)
+     - slice
+     - 4dc5221
+     - GDS
+     - +13.0
+     - 0
+     - +16.1
+     - none
+     - 0
+     - 24,765 um2 design area
+   * - first route, buffers against the arm's east side (``route_first.rst``)
+     - top
+     - 4dc5221
+     - detailed route
+     -
+     -
+     -
+     - 10 % of the die over 100 %, 136 % at most
+     - 14,133
+     - 441.3 x 443.9 um die
+   * - buffers in the middle of the arm (``route_first.rst``)
+     - top
+     - e915280
+     - GDS
+     - +27.5
+     - 0
+     - +10.2
+     - not read
+     - 0
+     - 161,030 um2 design area
+   * - port buffers, fast corner in the stages (``route_first.rst``)
+     - slice
+     - 4b80937
+     - GDS
+     - +32.3
+     - 0
+     - +13.5 (SS and FF)
+     - none
+     - 0
+     - 63.8 % of cells over the free core
+   * - port buffers, fast corner in the stages (``route_first.rst``)
+     - top
+     - 4b80937
+     - GDS
+     - +72.9
+     - 0
+     - +11.6 (SS and FF)
+     - not read
+     - 0
+     - 441.3 x 443.9 um die
+   * - revision B in the first outline (``revision_b_trial.rst``)
+     - slice, revision B
+     - 4b80937
+     - detailed route, stopped
+     - +59.9 (placed)
+     -
+     -
+     -
+     - 36 to 76 after 35 minutes
+     - 75.8 % of cells over the free core

@@ -86,5 +86,40 @@ save about two thirds of the multiplier's 808 um2. But it would halve the
 margin with two lanes. Replaying a field that is refused at the result port,
 instead of holding four fields, would save the 384 registers.
 
-Not run: placement, equivalence, scan insertion and sign-off of revision B,
-and a synthesis with two lanes.
+Placement and routing in the first outline
+------------------------------------------
+
+Revision B's trial netlist was then taken through the flow in revision A's
+first outline (185.5 x 186.8 um, commit 4b80937), with revision A's planned
+cell area given for the outline, which the flow keeps fixed for revision B::
+
+   make place-cab_slice BUILD=build/revbplace \
+     SLICE_NETLIST=build/revb/b/revb/cab_slice/synth/synth.v SLICE_CELL_AREA=15772.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice, first outline
+     - placed cell area
+     - utilization
+     - placed slack (ps)
+     - detailed route
+   * - revision A
+     - 16,689 um2
+     - 63.8 %
+     - +69.7
+     - clean after 4 minutes
+   * - revision B
+     - 19,812 um2
+     - 75.8 %
+     - +59.9
+     - 36 to 76 markers after 35 minutes; stopped
+
+Revision B placed near the 75 % foreseen above, and its detailed route did
+not close, so it does not fit the first outline. Since revision B must keep
+revision A's outline, the outline was sized again for revision B at 66 %
+(``flow/floorplan.py``, the plan's section on sizes): 30,018 um2 of free core
+beside the SRAMs, which puts revision A near 55 %.
+
+Not run: equivalence and sign-off of revision B, its placement in the new
+outline, and a synthesis with two lanes.

@@ -26,7 +26,7 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 
 TARGETS = {
     "cab_slice": {
-        "utilization": (55.0, 64.0),
+        "utilization": (50.0, 64.0),
         "macros": {"fakeram_256x128": 4, "fakeram_256x64": 3},
         "pins": [("right", "M4", r"^(clk|rst_n|scan_|rho_|rsv_|cfg_|sts_)"),
                  ("bottom", "M5", r"^(dsp_in_|res_out_)")],
