@@ -2,8 +2,8 @@
 """Writes the eqcheck job that proves a level's netlist against the reference of its RTL.
 
 eqcheck refuses paths through a symbolic link and inputs in its own folder, so the
-job is written into the real build folder of the level and names its inputs one
-folder below it.
+job is written into a real folder (the level's build folder, or the folder of the
+layout check) and names its inputs one folder below it.
 """
 
 import argparse
@@ -19,14 +19,22 @@ def main():
     parser.add_argument("--folder", required=True, help="the level's build folder")
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True, help="relative to the folder")
+    parser.add_argument("--reference", default="synth/reference.v", help="relative to the folder")
+    parser.add_argument("--hints", nargs="*", default=["synth/hints"],
+                        help="relative to the folder, or absolute")
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=3600)
+    parser.add_argument("--reset", nargs="*", default=[], metavar="PORT=VALUE",
+                        help="resets held at their active value from power-up")
+    parser.add_argument("--reset-cycles", type=int, default=16)
+    parser.add_argument("--golden-netlist", action="store_true",
+                        help="the golden is a netlist of the level with the same register names")
     args = parser.parse_args()
 
     folder = Path(args.folder).resolve()
-    reference = "synth/reference.v"
+    reference = args.reference
     boxes = reference + ".boxes"
     lines = [
         "input_paths:",
@@ -35,18 +43,29 @@ def main():
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(str(Path(lib).resolve()) for lib in args.libs)}",
-        "mode: replace",
-        "golden_x: free",
-        "coarse_cells: true",
+    ]
+    # Between two netlists the registers are compared one by one, by name. The
+    # buffers that repair puts on the reset path count as pulses to the control
+    # rule, which is therefore left off.
+    if args.golden_netlist:
+        lines.append("control_rule: off")
+    else:
+        lines += ["mode: replace", "golden_x: free", "coarse_cells: true"]
+    lines += [
         f"clock: {quoted(args.clocks)}",
-        "hints: ['synth/hints']",
         "constants: {scan_en: 0}",
         f"threads: {args.threads}",
         f"budget_wall_s: {args.wall}",
         "report_json: 'equiv/report.json'",
         "log_file: 'equiv/equiv.log'",
     ]
-    if len(args.clocks) > 1:
+    if args.hints and not args.golden_netlist:
+        lines.append(f"hints: {quoted(args.hints)}")
+    if args.reset and not args.golden_netlist:
+        held = ", ".join(item.replace("=", ": ") for item in args.reset)
+        lines.append(f"reset: {{{held}}}")
+        lines.append(f"reset_cycles: {args.reset_cycles}")
+    if len(args.clocks) > 1 and not args.golden_netlist:
         lines.append("control_rule: off")
     (folder / "equiv").mkdir(exist_ok=True)
     (folder / "equiv.yaml").write_text("\n".join(lines) + "\n")
