@@ -119,6 +119,10 @@ equiv-cab_slice equiv-cab: equiv-%:
 	$(EQCHECK) equiv.yaml > equiv/run.txt 2>&1 || status=$$?; \
 	tail -n 3 equiv/run.txt; exit $$status
 
+# The layout netlist of each level against its RTL (or, for the slice, its
+# synthesized netlist, which equiv-cab_slice carries on to the RTL)
+include tools/equiv_final.mk
+
 # Layout
 # The stages of both levels, from the floorplan to GDS and views.
 include flow/flow.mk
@@ -186,6 +190,7 @@ ci:
 	$(MAKE) bench
 	$(MAKE) synth
 	$(MAKE) final
+	$(MAKE) equiv-final-cab_slice equiv-final-cab
 	$(MAKE) early
 	$(MAKE) check
 	$(MAKE) scan-sim xcheck
