@@ -127,7 +127,8 @@ $(TOP_BUILD)/geometry.tcl: $(TOP_BUILD)/geometry.sha
 
 $(TOP_BUILD)/1_floorplan.sha: STAMP_TEXT = $(TOP_ENV)
 $(TOP_BUILD)/1_floorplan.sha: $(TOP_BUILD)/geometry.tcl $(TOP_NETLIST) constraints/cab_func.sdc \
-    $(SLICE_BUILD)/cab_slice_ss.lib flow/floorplan.tcl flow/cab.tcl flow/cab_pdn.tcl $(FLOW_SCRIPTS) FORCE
+    $(SLICE_BUILD)/cab_slice_ss.lib $(SLICE_BUILD)/cab_slice_ff.lib flow/floorplan.tcl flow/cab.tcl flow/cab_pdn.tcl \
+    $(FLOW_SCRIPTS) FORCE
 	$(stamp_recipe)
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/1_floorplan.sha
 	$(call run_stage,$(TOP_ENV) FLOW_NETLIST=$(TOP_NETLIST),flow/floorplan.tcl,$(TOP_BUILD)/1_floorplan.log)
@@ -135,7 +136,7 @@ $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/1_floorplan.sha
 define top_stage
 $(TOP_BUILD)/$(1).sha: STAMP_TEXT = $(TOP_ENV)
 $(TOP_BUILD)/$(1).sha: $(TOP_BUILD)/$(2).odb flow/$(3).tcl flow/read_design.tcl flow/cab.tcl \
-    constraints/cab_func.sdc $(SLICE_BUILD)/cab_slice_ss.lib $(4) FORCE
+    constraints/cab_func.sdc $(SLICE_BUILD)/cab_slice_ss.lib $(SLICE_BUILD)/cab_slice_ff.lib $(4) FORCE
 	$$(stamp_recipe)
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sha
 	$$(call run_stage,$(TOP_ENV) FLOW_DB=$(TOP_BUILD)/$(2).odb,flow/$(3).tcl,$(TOP_BUILD)/$(1).log)
