@@ -154,6 +154,11 @@ foreach slice [$block getInsts] {
       foreach port [$net getBTerms] {
         $port disconnect
         $port connect $qn
+        # The net left behind must not keep the port's name, or the netlist
+        # would give that name two drivers.
+        if {[$net getName] eq [$port getName]} {
+          $net rename "[string map {[ _ ] {}} [$port getName]]_from_slice"
+        }
       }
       [$best findITerm SI] connect $net
     }
@@ -181,21 +186,34 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set segments($chain) [list [list $main [end_off_sync [serpentine [lrange $by_height $first $last] $strip]]]]
 }
 
-# Smaller clocks join the chain that ends nearest
+# Smaller clocks go into the middle of a chain
+# A segment of a smaller clock (ring_clk at the top) is cut into the main
+# segment of the chain that passes nearest, at the flop nearest to it, so that
+# both ends of every chain stay on the main clock: a port then never meets a
+# flop of another clock, which the crossing checks would take as a crossing.
 foreach clock [lrange $clocks 1 end] {
-  set flops [serpentine $domain($clock) $strip]
+  set flops [end_off_sync [serpentine $domain($clock) $strip]]
   lassign [centre [lindex $flops 0]] x0 y0
   set best 0
+  set best_index 0
   set best_distance {}
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    lassign [centre [lindex [lindex $segments($chain) end 1] end]] x y
-    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
-    if {$best_distance eq {} || $distance < $best_distance} {
-      set best $chain
-      set best_distance $distance
+    set main_flops [lindex $segments($chain) 0 1]
+    for {set index 0} {$index < [llength $main_flops] - 1} {incr index} {
+      lassign [centre [lindex $main_flops $index]] x y
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$best_distance eq {} || $distance < $best_distance} {
+        set best $chain
+        set best_index $index
+        set best_distance $distance
+      }
     }
   }
-  lappend segments($best) [list $clock [end_off_sync $flops]]
+  lassign [lindex $segments($best) 0] main_clock main_flops
+  set head [end_off_sync [lrange $main_flops 0 $best_index]]
+  set tail [lrange $main_flops [expr {$best_index + 1}] end]
+  set segments($best) [concat [list [list $main_clock $head] [list $clock $flops] [list $main_clock $tail]] \
+    [lrange $segments($best) 1 end]]
 }
 
 # Stitch

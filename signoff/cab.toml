@@ -49,4 +49,15 @@ reason = "held for the whole handshake phase; the far side takes them only once 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops are swapped to scan flops and stitched into eight chains after placement, and the slices' chains pass to the top's ports; the RTL ties the scan outputs low"
+reason = "the flops are swapped to scan flops and stitched into eight chains after placement, and each slice chain passes a top flop before the slice's scan_in pin and after its scan_out pin on its way to the top's ports; the RTL ties the scan outputs low and wires the slices' scan_in to the ports"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, where a chain passes from one clock to the other; open while the launching clock is low, and transparent to nothing in functional mode"
+
+[[allow]]
+what = "unread_input"
+names = ["rtr_in_last"]
+reason = "the transit buffers frame rehoming packets by count, three flits each, so last is not read (interface specification, router links)"
