@@ -5,12 +5,22 @@ source /opt/signoff/sdc.tcl
 # Shift clocks
 # The tester drives both clocks in phase at the shift rate, and a chain that
 # changes clock passes a lockup latch, so the two clocks are timed together
-# here and need no crossing bounds.
+# here for setup.
 set period 10000
 create_clock -name clk -period $period [get_ports clk]
 create_clock -name ring_clk -period $period [get_ports ring_clk]
 set_clock_uncertainty -setup 300 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
+
+# Paths between the clocks
+# In shift every scan flop takes its scan input, so the handshake crossings,
+# which end on functional D pins, are not captured; and where a chain changes
+# clock, the lockup latch opens only while the launching clock is low, which
+# gives the next flop half a period of hold whatever the trees' skew. Hold is
+# therefore not checked between the clocks, while setup stays timed.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Likewise from the core to the ring.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Mode
 # The chains shift, so every scan flop takes its scan input and every clock

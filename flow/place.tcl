@@ -16,6 +16,23 @@ global_connect
 buffer_ports
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_port
 
+# Later repairs rebuilt a cone of logic through one port buffer at the top and
+# left that port wired to a gate, so the port buffers are kept as placed.
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend port_buffers [[$iterm getInst] getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "place: [llength $port_buffers] port buffers kept"
+
 # Electrical repair
 # This buffers the wide nets (scan enable, resets, the pin registers' loads)
 # ahead of the legal placement.
