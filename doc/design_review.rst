@@ -105,7 +105,8 @@ First review
      - trial synthesis of revision B (19 % more cells than revision A) and
        its placement in revision A's first outline (75.8 %, detailed route
        not closed); the outline was then sized for revision B at 66 %, with
-       revision A near 55 % (``runs/revision_b_trial.rst``)
+       revision A at 55.2 %, and revision B placed there at 65.6 % and routed
+       clean (``runs/revision_b_trial.rst``)
    * - 12
      - The 42 um bond-type table does not fit a horizontal arm of about
        40 um.

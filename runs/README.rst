@@ -183,3 +183,83 @@ the reasons.
      -
      - 36 to 76 after 35 minutes
      - 75.8 % of cells over the free core
+   * - outline sized for revision B (``revision_b_trial.rst``)
+     - slice
+     - 1ae4920
+     - GDS
+     - +14.3
+     - 0
+     - +12.6 (SS and FF)
+     - none
+     - 0
+     - 196.8 x 197.6 um die, 55.2 % of cells over the free core
+   * - outline sized for revision B
+     - top
+     - 1ae4920
+     - GDS
+     - +13.7
+     - 0
+     - +10.4 (SS and FF)
+     - not read
+     - 0
+     - 463.8 x 465.5 um die
+   * - first whole sign-off (``signoff_first.rst``)
+     - slice
+     - 1ae4920
+     - sign-off
+     - +29.3 (sign-off, SS)
+     - 0
+     - +12.0 (sign-off, FF)
+     - none
+     - 0 (DRC 0)
+     - 118,674 cells, 17,315 um2
+   * - revision B in the new outline (``revision_b_trial.rst``)
+     - slice, revision B
+     - 1ae4920
+     - GDS
+     - +14.6
+     - 0
+     - +12.9 (SS and FF)
+     - none
+     - 0
+     - 65.6 % of cells over the free core
+   * - ring segment inside a chain, port names freed (``signoff_first.rst``)
+     - top
+     - ea5d748
+     - GDS
+     - +17.6
+     - 0
+     - +10.1 (SS and FF)
+     - not read
+     - 0
+     - 463.8 x 465.5 um die
+   * - port buffers kept, shift constraints between the clocks (``signoff_first.rst``)
+     - slice
+     - this landing
+     - GDS
+     - +21.8
+     - 0
+     - +12.5 (SS and FF)
+     - none
+     - 0
+     - 196.8 x 197.6 um die
+   * - port buffers kept, shift constraints between the clocks (``signoff_first.rst``)
+     - top
+     - this landing
+     - GDS
+     - +16.3
+     - 0
+     - +8.4 (SS and FF)
+     - not read
+     - 0
+     - 463.8 x 465.5 um die
+   * - first whole sign-off, stopped in DRC (``signoff_first.rst``)
+     - top
+     - 1ae4920
+     - sign-off
+     - met (func)
+     -
+     - -193.8 (shift, SS)
+     -
+     - routing check PASS
+     - IR 7.0 %

@@ -121,5 +121,16 @@ revision A's outline, the outline was sized again for revision B at 66 %
 (``flow/floorplan.py``, the plan's section on sizes): 30,018 um2 of free core
 beside the SRAMs, which puts revision A near 55 %.
 
-Not run: equivalence and sign-off of revision B, its placement in the new
-outline, and a synthesis with two lanes.
+In the new outline (commit 1ae4920) revision B's trial netlist went through
+the whole flow to GDS::
+
+   make final-cab_slice BUILD=build/revbplace2 \
+     SLICE_NETLIST=build/revb/b/revb/cab_slice/synth/synth.v SLICE_CELL_AREA=15772.0
+
+It placed at 65.6 % (19,882 um2 of cells) and +34.7 ps, and routed with no
+router marker at +14.6 ps setup and +12.9 ps hold over the SS and FF corners
+on extracted wires, against +14.3 and +12.6 ps for revision A in the same
+outline.
+
+Not run: equivalence and sign-off of revision B, the comparison of its pins
+and pin order with revision A's, and a synthesis with two lanes.
