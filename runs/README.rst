@@ -235,7 +235,7 @@ the reasons.
      - 463.8 x 465.5 um die
    * - port buffers kept, shift constraints between the clocks (``signoff_first.rst``)
      - slice
-     - this landing
+     - 388d628
      - GDS
      - +21.8
      - 0
@@ -245,7 +245,7 @@ the reasons.
      - 196.8 x 197.6 um die
    * - port buffers kept, shift constraints between the clocks (``signoff_first.rst``)
      - top
-     - this landing
+     - 388d628
      - GDS
      - +16.3
      - 0

@@ -118,7 +118,6 @@ What follows from each:
   and M7 straps that cross the slices are too thin for the slices' current;
   not reworked yet.
 
-A trial build with all these layout and constraint changes (commit of this
-landing) placed the slice at +57.8 ps and the top at +51.1 ps, and routed
+A trial build with all these layout and constraint changes (commit 388d628) placed the slice at +57.8 ps and the top at +51.1 ps, and routed
 them with no marker at +21.8 and +16.3 ps setup and +12.5 and +8.4 ps hold
 over both corners; it has not been run through sign-off.
