@@ -1,6 +1,8 @@
 // Register block on clk: the clk side of the ring handshake and the register map.
-// An access is performed once the synchronised request is high while the
-// acknowledge is low; the acknowledge then stays high until the request falls.
+// An access is taken once the synchronised request is high while the
+// acknowledge is low, and performed in the next cycle, even if the request has
+// fallen by then (a ring reset); the acknowledge then stays high until the
+// synchronised request is low.
 // A write to BTT_HI stores {BTT_HI, BTT_LO} in the bond-type table.
 module cab_regs (
   input  logic        clk,
@@ -59,23 +61,42 @@ module cab_regs (
     .q     (request_sync)
   );
 
-  // The held access is copied every cycle. It stands still from before the
-  // request rises until the acknowledge falls, so the copy is settled by the
-  // time the synchronised request uses it, and the crossing is one flop deep.
+  // The held access crosses as qualified data: it is copied only in the cycle
+  // that takes the access, under an enable that follows from the synchronised
+  // request, and the write targets are decoded from it in the same capture so
+  // that the decode stays out of the path to the register enables.
+  logic        take;
+  logic        taken;
+  logic [13:1] write_target;
+
+  assign take = request_sync & !acknowledge & !taken;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_write <= 1'b0;
       access_addr  <= '0;
       access_data  <= '0;
-    end else begin
+      write_target <= '0;
+    end else if (take) begin
       access_write <= held_write;
       access_addr  <= held_addr;
       access_data  <= held_data;
+      for (int a = 1; a <= 13; a++) begin
+        write_target[a] <= held_addr == 8'(a);
+      end
     end
   end
 
-  // Handshake
-  assign access       = request_sync & !acknowledge;
+  // Handshake: the access is performed in the cycle after it was taken
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= take;
+    end
+  end
+
+  assign access       = taken;
   assign write_access = access & access_write;
 
   always_ff @(posedge clk) begin
@@ -85,20 +106,6 @@ module cab_regs (
       acknowledge <= 1'b1;
     end else if (!request_sync) begin
       acknowledge <= 1'b0;
-    end
-  end
-
-  // Write targets are decoded a cycle ahead from the settled address copy,
-  // which keeps the decode out of the path to the register enables
-  logic [13:1] write_target;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_target <= '0;
-    end else begin
-      for (int a = 1; a <= 13; a++) begin
-        write_target[a] <= access_addr == 8'(a);
-      end
     end
   end
 
