@@ -147,7 +147,6 @@ SIGNOFF := signoff run -j $(TOOL_THREADS)
 early: $(LEVELS:%=early-%)
 early-cab_slice: $(SLICE_SYNTH)/synth.v
 early-cab: $(TOP_SYNTH)/synth.v
-early-cab: views-cab_slice
 $(LEVELS:%=early-%): early-%:
 	design=$(BUILD)/$*/2_place.def; \
 	if [ ! -f $$design ]; then design=$(BUILD)/$*/synth/synth.v; fi; \
@@ -167,6 +166,12 @@ $(LEVELS:%=bench-%): bench-%:
 check: check-slack
 check-slack:
 	$(PYTHON) tests/check_flow.py $(LEVELS)
+
+# The committed slice views that the top reads equal those of this layout.
+.PHONY: check-views
+check: check-views
+check-views: views-cab_slice
+	$(SIGNOFF) signoff/cab_slice.toml --only rebuilt --out $(BUILD)/signoff-cab_slice-rebuilt
 
 # The top's feed points in the sign-off configuration follow its floorplan.
 .PHONY: check-power-sources

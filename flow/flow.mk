@@ -17,10 +17,15 @@ SLICE_NETLIST ?= $(SLICE_BUILD)/synth/synth.v
 SLICE_CELL_AREA ?=
 TOP_NETLIST   ?= $(TOP_BUILD)/synth/synth.v
 
+# The top reads the slice's committed views (LEF and one Liberty a corner), so
+# that it can be built beside the slice; make views-commit copies the views just
+# built into SLICE_VIEWS, and sign-off's [[rebuilt]] check compares the two.
+SLICE_VIEWS ?= views/cab_slice
+
 SLICE_MACRO_LEFS := $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram_256x64.lef
 SLICE_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
-TOP_MACRO_LEFS   := $(LEF_DIR)/fakeram7_256x256.lef $(LEF_DIR)/fakeram_256x64.lef $(SLICE_BUILD)/cab_slice.lef
-TOP_MACRO_LIBS    = $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x64.lib $(SLICE_BUILD)/cab_slice_$(1).lib
+TOP_MACRO_LEFS   := $(LEF_DIR)/fakeram7_256x256.lef $(LEF_DIR)/fakeram_256x64.lef $(SLICE_VIEWS)/cab_slice.lef
+TOP_MACRO_LIBS    = $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x64.lib $(SLICE_VIEWS)/cab_slice_$(1).lib
 
 FLOW_SCRIPTS := flow/read_design.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 PICTURE_RUN  ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
@@ -97,37 +102,48 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def flow/gds_merge.py
 
 # The abstract and each corner's timing view come from sessions of their own,
 # with one corner loaded and no driving cells in the constraints, from the
-# routed slice.
+# routed slice. The first line of each view then names the script that wrote it.
 SLICE_VIEW_DB := $(SLICE_BUILD)/4_route.odb
+view_header = sed -i -e '1s|generated-by: [^*]*|generated from the routed slice by flow/abstract.tcl (make views-cab_slice) |' $(1)
 $(SLICE_BUILD)/cab_slice.lef: $(SLICE_VIEW_DB) flow/abstract.tcl
 	$(call run_stage,$(SLICE_SS_ENV) FLOW_DB=$< FLOW_VIEW=lef,flow/abstract.tcl,$(SLICE_BUILD)/5_abstract_lef.log)
+	$(call view_header,$@)
 
 $(SLICE_BUILD)/cab_slice_ss.lib: $(SLICE_VIEW_DB) flow/abstract.tcl constraints/cab_slice_func.sdc
 	$(call run_stage,$(SLICE_SS_ENV) FLOW_DB=$< FLOW_VIEW=ss SDC_NO_DRIVERS=1,flow/abstract.tcl,$(SLICE_BUILD)/5_abstract_ss.log)
+	$(call view_header,$@)
 
 $(SLICE_BUILD)/cab_slice_tt.lib: $(SLICE_VIEW_DB) flow/abstract.tcl constraints/cab_slice_func.sdc
 	$(call run_stage,$(call stage_env,cab_slice,$(SLICE_MACRO_LEFS),$(TT_CELL_LIBS) $(SLICE_MACRO_LIBS)) \
 	  FLOW_DB=$< FLOW_VIEW=tt SDC_NO_DRIVERS=1,flow/abstract.tcl,$(SLICE_BUILD)/5_abstract_tt.log)
+	$(call view_header,$@)
 
 $(SLICE_BUILD)/cab_slice_ff.lib: $(SLICE_VIEW_DB) flow/abstract.tcl constraints/cab_slice_func.sdc
 	$(call run_stage,$(call stage_env,cab_slice,$(SLICE_MACRO_LEFS),$(FF_CELL_LIBS) $(SLICE_MACRO_LIBS)) \
 	  FLOW_DB=$< FLOW_VIEW=ff SDC_NO_DRIVERS=1,flow/abstract.tcl,$(SLICE_BUILD)/5_abstract_ff.log)
+	$(call view_header,$@)
 
 # Every corner's view of the slice, which the top's stages and checks read
 .PHONY: views-cab_slice
-views-cab_slice: $(SLICE_BUILD)/cab_slice.lef $(SLICE_BUILD)/cab_slice_ss.lib $(SLICE_BUILD)/cab_slice_tt.lib \
-  $(SLICE_BUILD)/cab_slice_ff.lib
+SLICE_VIEW_FILES := cab_slice.lef cab_slice_ss.lib cab_slice_tt.lib cab_slice_ff.lib
+views-cab_slice: $(SLICE_VIEW_FILES:%=$(SLICE_BUILD)/%)
+
+# Copies the views just built over the committed ones
+.PHONY: views-commit
+views-commit: views-cab_slice
+	mkdir -p $(SLICE_VIEWS)
+	cp $(SLICE_VIEW_FILES:%=$(SLICE_BUILD)/%) $(SLICE_VIEWS)/
 
 # Top
-$(TOP_BUILD)/geometry.sha: flow/floorplan.py $(TOP_NETLIST) $(SLICE_BUILD)/cab_slice.lef FORCE
+$(TOP_BUILD)/geometry.sha: flow/floorplan.py $(TOP_NETLIST) $(SLICE_VIEWS)/cab_slice.lef FORCE
 	$(stamp_recipe)
 $(TOP_BUILD)/geometry.tcl: $(TOP_BUILD)/geometry.sha
 	$(PYTHON) flow/floorplan.py cab --netlist $(TOP_NETLIST) --lef-dir $(LEF_DIR) \
-	  --slice-lef $(SLICE_BUILD)/cab_slice.lef --out $(TOP_BUILD)
+	  --slice-lef $(SLICE_VIEWS)/cab_slice.lef --out $(TOP_BUILD)
 
 $(TOP_BUILD)/1_floorplan.sha: STAMP_TEXT = $(TOP_ENV)
 $(TOP_BUILD)/1_floorplan.sha: $(TOP_BUILD)/geometry.tcl $(TOP_NETLIST) constraints/cab_func.sdc \
-    $(SLICE_BUILD)/cab_slice_ss.lib $(SLICE_BUILD)/cab_slice_ff.lib flow/floorplan.tcl flow/cab.tcl flow/cab_pdn.tcl \
+    $(SLICE_VIEWS)/cab_slice_ss.lib $(SLICE_VIEWS)/cab_slice_ff.lib flow/floorplan.tcl flow/cab.tcl flow/cab_pdn.tcl \
     $(FLOW_SCRIPTS) FORCE
 	$(stamp_recipe)
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/1_floorplan.sha
@@ -136,7 +152,7 @@ $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/1_floorplan.sha
 define top_stage
 $(TOP_BUILD)/$(1).sha: STAMP_TEXT = $(TOP_ENV)
 $(TOP_BUILD)/$(1).sha: $(TOP_BUILD)/$(2).odb flow/$(3).tcl flow/read_design.tcl flow/cab.tcl \
-    constraints/cab_func.sdc $(SLICE_BUILD)/cab_slice_ss.lib $(SLICE_BUILD)/cab_slice_ff.lib $(4) FORCE
+    constraints/cab_func.sdc $(SLICE_VIEWS)/cab_slice_ss.lib $(SLICE_VIEWS)/cab_slice_ff.lib $(4) FORCE
 	$$(stamp_recipe)
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sha
 	$$(call run_stage,$(TOP_ENV) FLOW_DB=$(TOP_BUILD)/$(2).odb,flow/$(3).tcl,$(TOP_BUILD)/$(1).log)
@@ -158,7 +174,7 @@ $(TOP_BUILD)/cab.lef: $(TOP_BUILD)/4_route.odb flow/abstract.tcl
 $(TOP_BUILD)/cab_ss.lib: $(TOP_BUILD)/4_route.odb flow/abstract.tcl constraints/cab_func.sdc
 	$(call run_stage,$(TOP_SS_ENV) FLOW_DB=$< FLOW_VIEW=ss SDC_NO_DRIVERS=1,flow/abstract.tcl,$(TOP_BUILD)/5_abstract_ss.log)
 
-$(TOP_BUILD)/cab_ff.lib: $(TOP_BUILD)/4_route.odb flow/abstract.tcl constraints/cab_func.sdc $(SLICE_BUILD)/cab_slice_ff.lib
+$(TOP_BUILD)/cab_ff.lib: $(TOP_BUILD)/4_route.odb flow/abstract.tcl constraints/cab_func.sdc $(SLICE_VIEWS)/cab_slice_ff.lib
 	$(call run_stage,$(call stage_env,cab,$(TOP_MACRO_LEFS),$(FF_CELL_LIBS) $(call TOP_MACRO_LIBS,ff)) \
 	  FLOW_DB=$< FLOW_VIEW=ff SDC_NO_DRIVERS=1,flow/abstract.tcl,$(TOP_BUILD)/5_abstract_ff.log)
 
@@ -182,7 +198,7 @@ runs/%_place.png: $(BUILD)/%/2_place.odb flow/picture.tcl
 # Floorplan and scan targets of the placed levels
 check-floorplan: $(SLICE_BUILD)/2_place.def $(TOP_BUILD)/2_place.def
 	$(PYTHON) tests/check_floorplan.py cab_slice --build $(SLICE_BUILD)
-	$(PYTHON) tests/check_floorplan.py cab --build $(TOP_BUILD)
+	$(PYTHON) tests/check_floorplan.py cab --build $(TOP_BUILD) --slice-lef $(SLICE_VIEWS)/cab_slice.lef
 
 $(BUILD)/%/2_place.def: $(BUILD)/%/2_place.odb
 	@test -f $@

@@ -4,7 +4,7 @@ design = "designs/cab.json"
 
 # The slice's abstract and timing views, as the flow writes them after routing
 [vars]
-slice_views = "build/cab_slice"
+slice_views = "views/cab_slice"
 
 [files]
 synth = "build/cab/synth/synth.v"

@@ -7,6 +7,16 @@ synth = "build/cab_slice/synth/synth.v"
 def = "build/cab_slice/final.def"
 gds = "build/cab_slice/final.gds"
 
+# The views that the top reads are committed (make views-commit); each must
+# equal the one that this layout gives.
+[[rebuilt]]
+committed = "views/cab_slice/*.lef"
+built = "build/cab_slice/*.lef"
+
+[[rebuilt]]
+committed = "views/cab_slice/*.lib"
+built = "build/cab_slice/*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cab_slice_func.sdc"]
