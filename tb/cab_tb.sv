@@ -924,7 +924,7 @@ module cab_tb;
         end
         OP_BEAT: send_beat(data, int'(a));
         OP_RING_WRITE: ring_write(a[7:0], b);
-        OP_RING_READ: ring_enqueue(0, a[7:0], 0, b, a[8], data[31:0]);
+        OP_RING_READ: ring_enqueue(0, a[7:0], data[63:32], b, a[8], data[31:0]);
         OP_RING_SYNC: ring_wait();
         OP_RING_FRAME: begin
           ring_access_t access;

@@ -169,10 +169,11 @@ class Case:
         self.op(OP_RING_WRITE, address, data)
         self.model.ring_write(address, data)
 
-    def ring_read(self, address, alternative=None):
+    def ring_read(self, address, alternative=None, frame_data=0):
+        """frame_data fills the read frame's data bytes, which the node ignores."""
         value = self.model.ring_read(address)
         flags = address | (0x100 if alternative is not None else 0)
-        self.op(OP_RING_READ, flags, value, alternative or 0)
+        self.op(OP_RING_READ, flags, value, (frame_data << 32) | (alternative or 0))
 
     def ring_sync(self):
         self.op(OP_RING_SYNC)
@@ -460,6 +461,24 @@ def run_mixed():
     case.ring_read(m.REG_ID)
     case.ring_read(0x0E)
     case.ring_read(m.REG_CAP)
+    case.ring_read(m.REG_TOL)
+    case.ring_sync()
+
+    # reads change no register
+    # Every read frame carries data bytes that differ from the register's value, and
+    # each register is read again later, so a read that turns into a write shows.
+    case.ring_write(m.REG_INV_DT, 0x13579BDF)
+    case.ring_write(m.REG_TOL, 0x2468)
+    case.ring_read(m.REG_INV_DT, frame_data=0x00002468)
+    case.ring_read(m.REG_TOL, frame_data=0x13579BDF)
+    case.ring_read(m.REG_CAP, frame_data=0x000000F1)
+    case.ring_read(m.REG_INV_DT)
+    case.ring_read(m.REG_TOL)
+    case.ring_read(m.REG_CAP)
+    case.ring_read(m.REG_INV_DT, frame_data=0xFFFFFFFF)
+    case.ring_read(m.REG_INV_DT)
+    case.ring_write(m.REG_TOL, 0)
+    case.ring_read(m.REG_TOL, frame_data=0x0000FFFF)
     case.ring_read(m.REG_TOL)
     case.ring_sync()
 
