@@ -105,6 +105,26 @@ set main [lindex $clocks 0]
 # between top flops, and the slice's own port budget covers only the short
 # hop to its neighbour.
 set passes 0
+set gates 0
+set enable [[$block findBTerm scan_en] getNet]
+
+# Placement may have buffered scan_en already.
+proc on_enable {net} {
+  global enable
+  while {$net ne $enable} {
+    set source NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+        set source [[[$pin getInst] findITerm A] getNet]
+      }
+    }
+    if {$source eq "NULL"} {
+      return 0
+    }
+    set net $source
+  }
+  return 1
+}
 foreach slice [$block getInsts] {
   if {[[$slice getMaster] getName] ne "cab_slice"} {
     continue
@@ -139,10 +159,38 @@ foreach slice [$block getInsts] {
       [$best findITerm QN] connect $qn
     }
     if {$direction eq "in"} {
-      # port -> top flop -> slice
-      $iterm disconnect
-      [$best findITerm SI] connect $net
-      $iterm connect $qn
+      # port -> top flop -> gate -> slice
+      # The RTL holds each slice's scan_in low outside shift with an AND gate
+      # on scan_en. The gate moves behind the top flop, so the pin still
+      # doesn't follow the flop's functional value.
+      set gate NULL
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [string match AND2* [[[$pin getInst] getMaster] getName]]} {
+          set gate [$pin getInst]
+        }
+      }
+      if {$gate eq "NULL"} {
+        error "scan: [$slice getName]/[[$iterm getMTerm] getName] has no gate on scan_en"
+      }
+      set data_pin NULL
+      set gated 0
+      foreach pin {A B} {
+        if {[on_enable [[$gate findITerm $pin] getNet]]} {
+          set gated 1
+        } else {
+          set data_pin [$gate findITerm $pin]
+        }
+      }
+      if {!$gated || $data_pin eq "NULL"} {
+        error "scan: [$gate getName] is not gated by scan_en"
+      }
+      set source [$data_pin getNet]
+      $data_pin disconnect
+      $data_pin connect $qn
+      [$best findITerm SI] connect $source
+      lassign [$best getLocation] x y
+      $gate setLocation $x $y
+      incr gates
     } else {
       # slice -> top flop -> the port or its buffer
       foreach load [$net getITerms] {

@@ -368,6 +368,13 @@ module cab (
   // The top's own chains are stitched after placement and read low until then
   assign scan_out[7:0] = 8'd0;
 
+  // Slice scan inputs
+  // Held low outside shift, so the long wires into the slices stay quiet in
+  // functional mode. The layout keeps the gate next to each slice's pin.
+  logic [31:0] slice_scan_in;
+
+  assign slice_scan_in = scan_in[39:8] & {32{scan_en}};
+
   // The slices' places are tied off, since a constant pin needs no flop.
 
   // Slice 0 (NW)
@@ -513,7 +520,7 @@ module cab (
     .sts_capped       (pin_sts_capped[0]),
     .sts_moves        (pin_sts_moves[0]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[15:8]),
+    .scan_in          (slice_scan_in[7:0]),
     .scan_out         (scan_out[15:8])
   );
 
@@ -660,7 +667,7 @@ module cab (
     .sts_capped       (pin_sts_capped[1]),
     .sts_moves        (pin_sts_moves[1]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[23:16]),
+    .scan_in          (slice_scan_in[15:8]),
     .scan_out         (scan_out[23:16])
   );
 
@@ -807,7 +814,7 @@ module cab (
     .sts_capped       (pin_sts_capped[2]),
     .sts_moves        (pin_sts_moves[2]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[31:24]),
+    .scan_in          (slice_scan_in[23:16]),
     .scan_out         (scan_out[31:24])
   );
 
@@ -954,7 +961,7 @@ module cab (
     .sts_capped       (pin_sts_capped[3]),
     .sts_moves        (pin_sts_moves[3]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[39:32]),
+    .scan_in          (slice_scan_in[31:24]),
     .scan_out         (scan_out[39:32])
   );
 

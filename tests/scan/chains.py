@@ -186,6 +186,22 @@ def trace(netlist_path, model_paths, top, blocks):
         for target_bit, source_bit in zip(target, source):
             drivers[target_bit] = ("assign", "assign", {"A": [source_bit]}, "Y")
 
+    # A gate that holds a chain low outside shift passes it while scan_en is
+    # high: an AND2 with one input on scan_en, directly or through buffers.
+    def from_enable(bit):
+        while bit != "scan_en":
+            if bit not in drivers:
+                return False
+            cell, _, pins, _ = drivers[bit]
+            if not (cell == "assign" or re.match(r"^(BUF|HB)", cell)):
+                return False
+            bit = pins["A"][0]
+        return True
+
+    def gated_by_enable(pins):
+        return len(pins.get("A", [])) == 1 and len(pins.get("B", [])) == 1 and \
+            (from_enable(pins["A"][0]) != from_enable(pins["B"][0]))
+
     scan_flops = {name for cell, name, pins in module.instances if cell.startswith("SDFH")}
     width = module.ports["scan_out"][1]
     count = abs(width[0] - width[1]) + 1
@@ -212,6 +228,8 @@ def trace(netlist_path, model_paths, top, blocks):
             elif re.match(r"^(INV|CKINV)", cell):
                 inversions += 1
                 bit = pins["A"][0]
+            elif re.match(r"^AND2", cell) and gated_by_enable(pins):
+                bit = pins["A"][0] if from_enable(pins["B"][0]) else pins["B"][0]
             elif cell.startswith("SDFH") and pin == "QN":
                 length += 1
                 inversions += 1
