@@ -35,3 +35,14 @@ set setup_margin 20
 set hold_margin 15
 set routed_setup_margin 10
 set routed_hold_margin 10
+
+# The top's extracted wires read slew up to 2 % above the global routes that
+# the route stage repairs on, which put four pins over the limit, so that
+# repair aims 5 % under it.
+set slew_margin 5
+
+# Delay cells for hold repair on routed wires. On the top, the weakest one
+# (HB1xp67) took the place of a slew buffer and drove 14 um at 0.326 ns in
+# sign-off's extraction, over the 0.32 ns limit, so only the stronger ones
+# serve there.
+set routed_delay_cells {HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}

@@ -14,7 +14,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair on global routes
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells HB*_ASAP7*]
 repair_timing -hold -hold_margin $hold_margin
@@ -28,7 +28,7 @@ write_db $build/4_droute.odb
 
 # Repair on extracted wires
 # Hold cells may again be delay cells here.
-unset_dont_use [get_lib_cells HB*_ASAP7*]
+unset_dont_use [get_lib_cells $routed_delay_cells]
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin
 set_dont_use [get_lib_cells HB*_ASAP7*]
 
