@@ -133,6 +133,7 @@ include tests/xcheck/xcheck.mk
 
 # Targets that sign-off doesn't measure, and flat timing
 include tests/targets/targets.mk
+include tests/ir/ir.mk
 
 # Revision B: the patch on a copy of the RTL, and its trial synthesis
 include eco/revision_b.mk
