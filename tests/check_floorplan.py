@@ -263,9 +263,22 @@ def clock_root(inst, components, net_of, nets):
     return None
 
 
+def from_enable(net, components, net_of, nets):
+    """True if the net is scan_en, directly or through buffers."""
+    for _ in range(100):
+        if ("PIN", "scan_en") in nets.get(net, []):
+            return True
+        drivers = [(i, p) for i, p in nets.get(net, []) if i != "PIN" and p in OUTPUT_PINS]
+        if len(drivers) != 1 or not components[drivers[0][0]][0].startswith(("BUF", "HB")):
+            return False
+        net = net_of.get((drivers[0][0], "A"))
+    return False
+
+
 def scan_loads(net, components, net_of, nets, ports_out):
-    """Scan inputs, lockup latches and chain outputs behind a net, through buffers
-    and the inverters that timing repair puts on a flop output."""
+    """Scan inputs, lockup latches and chain outputs behind a net, through buffers,
+    the inverters that timing repair puts on a flop output, and the AND gates
+    that hold a slice's scan input low outside shift."""
     found = []
     todo = [net]
     seen = set()
@@ -288,6 +301,10 @@ def scan_loads(net, components, net_of, nets, ports_out):
                 found.append(("latch", inst))
             elif master.startswith(("BUF", "HB", "INV")) and pin == "A" and (inst, "Y") in net_of:
                 todo.append(net_of[(inst, "Y")])
+            elif master.startswith("AND2") and pin in ("A", "B") and (inst, "Y") in net_of:
+                other = net_of.get((inst, "B" if pin == "A" else "A"))
+                if other is not None and from_enable(other, components, net_of, nets):
+                    todo.append(net_of[(inst, "Y")])
     return found
 
 
