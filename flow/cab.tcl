@@ -36,13 +36,8 @@ set hold_margin 15
 set routed_setup_margin 10
 set routed_hold_margin 10
 
-# The top's extracted wires read slew up to 2 % above the global routes that
-# the route stage repairs on, which put four pins over the limit, so that
-# repair aims 5 % under it.
-set slew_margin 5
-
-# Delay cells for hold repair on routed wires. On the top, the weakest one
-# (HB1xp67) took the place of a slew buffer and drove 14 um at 0.326 ns in
-# sign-off's extraction, over the 0.32 ns limit, so only the stronger ones
-# serve there.
-set routed_delay_cells {HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+# Slew limit of the route stage's repairs, in ps
+# Sign-off's extraction reads slew up to 5 % above the router's own, which left
+# delay cells from routed hold repair at 0.327 and 0.335 ns against the
+# cells' 0.32 ns. The top's routing repairs therefore aim at 0.30 ns.
+set route_max_slew 300

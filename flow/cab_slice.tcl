@@ -33,5 +33,3 @@ set setup_margin 20
 set hold_margin 15
 set routed_setup_margin 10
 set routed_hold_margin 10
-set slew_margin 0
-set routed_delay_cells {HB*_ASAP7*}

@@ -5,6 +5,9 @@ set ::clock_tree_built 1
 source flow/read_design.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+if {[info exists route_max_slew]} {
+  set_max_transition $route_max_slew [current_design]
+}
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Global route
@@ -14,7 +17,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair on global routes
-repair_design -slew_margin $slew_margin
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells HB*_ASAP7*]
 repair_timing -hold -hold_margin $hold_margin
@@ -28,7 +31,7 @@ write_db $build/4_droute.odb
 
 # Repair on extracted wires
 # Hold cells may again be delay cells here.
-unset_dont_use [get_lib_cells $routed_delay_cells]
+unset_dont_use [get_lib_cells HB*_ASAP7*]
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin
 set_dont_use [get_lib_cells HB*_ASAP7*]
 
