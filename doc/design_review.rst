@@ -51,7 +51,9 @@ First review
      - Four-phase level handshake, held address and data not reset, one copy
        of each register on the ``clk`` side, minimum reset lengths.
      - ring_resets run (each reset alone and both, swept over every cycle
-       of a ring write and read)
+       of a ring write and read); sign-off's crossing check at the top,
+       which passes once the held access is taken under the synchronized
+       request (``runs/signoff_second.rst``)
    * - 5
      - A router flit in the first cycle after ``rst_n`` ends is lost, packets
        framed by count shift, and a credit is lost for good; a force beat in
