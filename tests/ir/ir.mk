@@ -9,6 +9,7 @@ IR_TOP_DEF ?= $(BUILD)/cab/final.def
 IR_SLICE_DEF ?= $(BUILD)/cab_slice/final.def
 IR_TOP_POWER ?= $(SIGNOFF_OUT_cab)/power/instances.tsv
 IR_SLICE_POWER ?= $(SIGNOFF_OUT_cab_slice)/power/instances.tsv
+IR_SOURCES ?= signoff/cab_power.toml
 IR_LIMITS = signoff/cab.limits.toml signoff/cab_slice.limits.toml
 IR_LEFS = $(CELL_LEFS) $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram_256x64.lef \
   $(LEF_DIR)/fakeram7_256x256.lef $(SLICE_VIEWS)/cab_slice.lef
@@ -22,12 +23,12 @@ IR_RUN = $(PNR) -no_init -no_splash -threads 4 -exit
 .PHONY: ir-flat
 
 ir-flat:
-	@for file in $(IR_TOP_DEF) $(IR_SLICE_DEF) $(IR_TOP_POWER) $(IR_SLICE_POWER); do \
+	@for file in $(IR_TOP_DEF) $(IR_SLICE_DEF) $(IR_TOP_POWER) $(IR_SLICE_POWER) $(IR_SOURCES); do \
 	  test -f $$file || { echo "ir-flat: no $$file"; exit 1; }; \
 	done
 	rm -rf $(IR_BUILD)
 	$(PYTHON) tests/ir/check_ir_flat.py prepare --top-power $(IR_TOP_POWER) --slice-power $(IR_SLICE_POWER) \
-	  --sources signoff/cab_power.toml --limits $(IR_LIMITS) --liberty $(IR_LIBERTY) --out $(IR_BUILD)
+	  --sources $(IR_SOURCES) --limits $(IR_LIMITS) --liberty $(IR_LIBERTY) --out $(IR_BUILD)
 	IR_SETTINGS=$(IR_BUILD)/settings.tcl IR_TOP_WATTS=$(IR_BUILD)/top_watts.tsv IR_SLICE_WATTS=$(IR_BUILD)/slice_watts.tsv \
 	  IR_LEFS='$(IR_LEFS)' IR_TOP_DEF=$(IR_TOP_DEF) IR_SLICE_DEF=$(IR_SLICE_DEF) IR_OUT=$(IR_BUILD) \
 	  $(IR_RUN) tests/ir/ir_flat.tcl > $(IR_BUILD)/ir_flat.log 2>&1 \
