@@ -170,6 +170,33 @@ slices, every path meets setup and hold at both corners. We have not yet
 decided whether the flat check should take the top's own mean for its port
 budgets, so the miss stays listed.
 
+Own target checks
+-----------------
+
+``make targets-cab_slice`` on the slice's whole run and ``make targets-cab
+SIGNOFF_OUT_cab=build/so-top-elec`` on the top at commit c543e7b::
+
+   FAIL utilization 57.70 % (17493 um2 of cells), target 58.0 to 64.0 %
+   PASS SLVT 14.59 % of 119358 cells, at most 35.0 %
+   PASS widest plain channel 12.00 um (u_bond_0.u_ram to u_cur_0.u_ram), at most 12.0 um
+   PASS static drop of cab_slice 0.563 %, at most its share of 1.0 %
+   cab_slice: 3 passed, 1 failed
+
+   PASS SLVT 3.91 % of 97189 cells, at most 35.0 %
+   FAIL widest plain channel 65.64 um (u_btt.u_btt_ram.u_ram to core), at most 12.0 um
+   FAIL static drop: build/so-top-elec/report.json holds no measured ir_drop_pct
+   cab: 1 passed, 3 failed
+
+The top's channel is the strip between the bond-type table and the north
+core edge, inside the vertical arm: the arm is as long as a slice is high,
+and its north end holds less logic than its area, so the strip above the
+table is left empty (1 % logic). The top's drop could not be judged there,
+since the ``--only slack`` run measures none. Clock skew at SS is 35.1 ps in
+the slice and 30.0 ps at the top (``ring_clk`` 4.3 ps), with the top's
+registers at 560 to 590 ps against the slices' 333 to 368 ps plus their
+place in the top's tree; no constraint limits clock-path slew, and sign-off's
+clock checks pass at both levels.
+
 Still open
 ----------
 
@@ -177,5 +204,6 @@ Still open
   which the slices' power counts.
 * The drop at the die's north and east corners (above).
 * The slice's utilization, 57.7 % against 58 to 64 % (``rtl_freeze.rst``).
+* The top's plain channel above the bond-type table (above).
 * The workload figure, 222 against 444, with one lane (``lanes_choice.rst``).
 * The flat hold misses on ``int_in_data`` (above).
