@@ -28,8 +28,7 @@ committed ones). Every check passed but ``record``::
 
 The run wrote the slice's figures to ``runs/signoff.csv``, so the row that
 had kept ``record`` open no longer applied, and it was removed afterwards
-(commit bc488f6). The slice is therefore not yet signed off: the next whole
-run, with that row gone, is the one that can pass.
+(commit bc488f6). The next whole run, with that row gone, passed (below).
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +68,17 @@ loads arrive, so it only moves the order of cluster starts and results, which
 the specification leaves free; with the mutant in place every run still
 passes. Inverting that condition for every descriptor is caught (seven of
 nine runs hang).
+
+The slice's second whole run, with that row gone, started at commit c543e7b
+on the same layout and GDS and took 62 minutes::
+
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed, 3424 s
+   PASS  mutants      2 of 2 items passed, 3635 s
+   SIGNOFF PASS cab_slice: 28 passed; not applicable: frozen, antenna, levels, goals, faults, record
+
+Its figures equal the first run's, and ``runs/signoff.csv`` is unchanged. The
+slice is signed off.
 
 Top
 ---
@@ -200,8 +210,8 @@ clock checks pass at both levels.
 Still open
 ----------
 
-* The slice's next whole run, which can now pass, and a top run after it, in
-  which the slices' power counts.
+* A whole run of the top after the slice's passing run, in which the slices'
+  power counts.
 * The drop at the die's north and east corners (above).
 * The slice's utilization, 57.7 % against 58 to 64 % (``rtl_freeze.rst``).
 * The top's plain channel above the bond-type table (above).
