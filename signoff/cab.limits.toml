@@ -75,7 +75,17 @@ fakeram7_256x256 = 6.0
 fakeram_256x64 = 2.0
 
 # Sustained workload: four-atom, three-bond clusters at six iterations.
-# Four two-lane slices retire one cluster each every nine cycles.
+# A lane retires one bond correction per cycle, so each lane of a slice
+# retires one such cluster every 18 cycles. The slice has one lane, within the
+# accepted range of 1 to 2: two lanes synthesize to 168,924 cells, above the
+# 110,000 that sign-off of one level fits on this machine, and one lane is the
+# count nearest the planned size. Four one-lane slices: 4 x 1000 / 18 = 222.2.
 [[goal]]
 figure = "bench_clusters_per_kcycle"
-min = 444
+min = 222
+
+# Outline: two slices and one spine arm in each direction, near-square.
+# The slice outline of cab_slice.limits.toml with arms of up to about 73 um.
+[[goal]]
+figure = "die_area_um2"
+max = 205000

@@ -28,3 +28,11 @@ uncertainty_ns = [0.008, 0.300]
 [power.macro_mw]
 fakeram_256x128 = 3.0
 fakeram_256x64 = 2.0
+
+# Outline: revision A starts at 61 % of the core less the SRAMs. About
+# 16,700 um2 of placed cells and 7,725 um2 of SRAMs give a core of about
+# 35,100 um2 and, with the margin, a die of at most 36,000 um2. Revision B, in
+# the same outline with about 8 % more logic, comes to about 66 %.
+[[goal]]
+figure = "die_area_um2"
+max = 36000
