@@ -73,16 +73,27 @@ define estimate_recipe
 	  $(PNR_RUN) tests/targets/estimate.tcl > $(TARGETS_BUILD)/placed/$(1).log 2>&1
 endef
 
+# Flat timing reads the top's constraints as a session of the top alone reads
+# them, so that its port budgets are the ones of the top's own run.
+flat_top_sdc = $(TARGETS_BUILD)/flat/$(1)_$(2)_top.sdc
+
 flat-timing:
 	$(if $(filter placement,$(PARASITICS)),$(call estimate_recipe,cab_slice))
 	$(if $(filter placement,$(PARASITICS)),$(call estimate_recipe,cab))
 	rm -rf $(TARGETS_BUILD)/flat
 	mkdir -p $(TARGETS_BUILD)/flat
 	@$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(TARGETS_MODES), \
-	  echo "flat timing at $(corner) in $(mode)"; TARGETS_LEFS='$(FLAT_LEFS)' TARGETS_LIBS='$(CELL_LIBS_$(corner)) $(FLAT_MACRO_LIBS)' \
+	  echo "top's constraints at $(corner) in $(mode)"; TARGETS_STEP=budgets TARGETS_LEFS='$(targets_lefs_cab)' \
+	  TARGETS_LIBS='$(call targets_libs_cab,$(corner))' TARGETS_TOP_NETLIST=$(call targets_netlist,cab) \
+	  TARGETS_TOP_SPEF=$(call targets_spef,cab,$(corner)) TARGETS_SDC=constraints/cab_$(mode).sdc TARGETS_CLOCKS=$(CLOCKS) \
+	  TARGETS_TOP_SDC=$(call flat_top_sdc,$(corner),$(mode)) \
+	  $(PNR_RUN) tests/targets/flat_timing.tcl > $(TARGETS_BUILD)/flat/$(corner)_$(mode)_top.log 2>&1 \
+	  || { tail -n 5 $(TARGETS_BUILD)/flat/$(corner)_$(mode)_top.log; exit 1; }; \
+	  echo "flat timing at $(corner) in $(mode)"; TARGETS_STEP=flat TARGETS_LEFS='$(FLAT_LEFS)' \
+	  TARGETS_LIBS='$(CELL_LIBS_$(corner)) $(FLAT_MACRO_LIBS)' \
 	  TARGETS_TOP_NETLIST=$(call targets_netlist,cab) TARGETS_SLICE_NETLIST=$(call targets_netlist,cab_slice) \
 	  TARGETS_TOP_SPEF=$(call targets_spef,cab,$(corner)) TARGETS_SLICE_SPEF=$(call targets_spef,cab_slice,$(corner)) \
-	  TARGETS_SDC=constraints/cab_$(mode).sdc TARGETS_CLOCKS=$(CLOCKS) \
+	  TARGETS_TOP_SDC=$(call flat_top_sdc,$(corner),$(mode)) TARGETS_CLOCKS=$(CLOCKS) \
 	  TARGETS_OUT=$(TARGETS_BUILD)/flat/$(corner)_$(mode).txt TARGETS_PATHS=$(TARGETS_BUILD)/flat/$(corner)_$(mode)_paths.rpt \
 	  $(PNR_RUN) tests/targets/flat_timing.tcl > $(TARGETS_BUILD)/flat/$(corner)_$(mode).log 2>&1 \
 	  || { tail -n 5 $(TARGETS_BUILD)/flat/$(corner)_$(mode).log; exit 1; };))
