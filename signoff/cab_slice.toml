@@ -66,3 +66,14 @@ reason = "the inverse time step is revision B's; revision A's port list carries 
 what = "unread_input"
 names = ["rho_in_last"]
 reason = "rehoming packets are framed by count, three flits each, so the receiver does not read last (interface specification, rehoming links)"
+
+# The slice alone across core resets, from power-on and in mid-traffic
+[[extra_bench]]
+top = "cab_slice_reset_tb"
+files = [
+  "tb/models/fakeram_256x128.sv",
+  "tb/models/fakeram_256x64.sv",
+  "tb/models/ICGx1_ASAP7_75t_L.sv",
+  "tb/cab_slice_reset_tb.sv",
+]
+plusargs = ["+test=resets"]
