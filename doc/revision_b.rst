@@ -4,15 +4,16 @@ Cluster atom buffer: revision B
 Revision B adds RATTLE-style velocity correction. The constraint iterations
 of a step move every cluster atom by some net displacement, and the
 integrator must correct the atom's velocity by that displacement divided by
-the time step. Each working-set slot therefore keeps the sum of every
-correction applied to its atom during the step, and scatter sends that sum,
-multiplied by the inverse time step, in the 96-bit field of the atom's result
-that revision A drives to zero.
+the time step. Each working-set slot therefore keeps the position at which its
+atom was loaded, and scatter sends the difference between the final and the
+loaded position, multiplied by the inverse time step, in the 96-bit field of
+the atom's result that revision A drives to zero.
 
-Nothing else changes. The ports, the pin order, the register map, the result
-order and every behaviour in the interface specification stay as they are, so
-revision B is built in revision A's outlines, pins, macro places and lane
-count. Revision B is kept as a patch on revision A's RTL (see ``eco/``).
+The ports, the pin order, the register map, the result order and every
+behaviour in the interface specification stay as they are, so revision B is
+built in revision A's outlines, pins, macro places and lane count. Inside the
+slice, scatter needs more cycles for a cluster than in revision A (see
+Timing). Revision B is kept as a patch on revision A's RTL (see ``eco/``).
 
 
 Field format
@@ -77,91 +78,144 @@ In the first step after a descriptor write, the cluster's current positions
 serve as references, and the field is formed from that step's corrections as
 usual.
 
+Scatter takes ``INV_DT`` once for each cluster, in the cycle in which it takes
+the cluster from its buffer, and every field of that cluster uses that value.
+``INV_DT`` may be written during traffic, and which clusters see the new value
+first is not specified.
+
 The integrator owners have not approved this format yet. Both widths are
-parameters of ``cab_slice``: ``DISP_W`` (the displacement sums) and
+parameters of ``cab_slice``: ``DISP_W`` (the displacement) and
 ``INV_DT_FRAC`` (the fraction bits of ``INV_DT``, 16 here). The multiplier
 splits ``INV_DT`` at bit 16 whatever ``INV_DT_FRAC`` is, so a new fraction
 count changes only the final shift.
 
 
-Displacement sums
------------------
+Net displacement
+----------------
 
-Each slot holds three signed sums of ``DISP_W = 31`` bits. When gather writes
-a slot group, the group's sums are cleared. Whenever the accumulate adds a
-correction to a slot's position, it adds the same correction to the slot's
-sum in the same cycle. A dropped iteration (one marked last while no result
-space was free) adds nothing to either, and its repeat adds once. The sum is
-therefore the atom's position change since the load, which would also be
-``final - loaded`` in 32-bit arithmetic.
+When gather writes a slot group, each slot also keeps the low ``DISP_W = 31``
+bits of every component of the position that it loads (the start position).
+When the group finishes, scatter takes the final positions and the start
+positions into the same buffer entry, and forms each component's displacement
+as a 31-bit difference:
 
-Width of the sums
-~~~~~~~~~~~~~~~~~
+.. code-block:: text
+
+   D_c = signed_31((final_c - start_c) mod 2^31)
+
+No sum is kept. A dropped iteration (one marked last while no result space was
+free) changes no position, and its repeat changes it once, so ``D_c`` is the
+sum of the corrections that the step applied to the atom.
+
+Largest displacement
+~~~~~~~~~~~~~~~~~~~~
 
 The width follows from the largest net displacement that one step can give,
-not from the 32-bit components of the field.
+not from the 32-bit components of the field. The figures are those of the
+constraint arithmetic and the register map in the interface specification.
 
 #. One bond corrects one component of an atom by ``(k * r_c) >>> 22``, where
    ``k`` is ``ka`` or ``kb`` (``sat_24``, so ``|k| <= 2^23``) and ``r_c`` is a
    reference difference (``sat_20``, so ``|r_c| <= 2^19``). Hence
-   ``|da_c|, |db_c| <= 2^42 / 2^22 = 2^20`` LSB. The extreme is reached:
-   ``k = -2^23`` with ``r_c = -2^19`` gives exactly ``2^20``.
+   ``|da_c|, |db_c| <= 2^42 / 2^22 = 2^20`` LSB, or 16 length units. The
+   extreme is reached: ``k = -2^23`` with ``r_c = -2^19`` gives exactly
+   ``2^20``.
 #. A cluster has at most three bonds, so one iteration corrects an atom at
    most three times (the carbon of a methyl group), by at most
    ``3 * 2^20`` LSB.
-#. ``CAP`` is an 8-bit register, so a step runs at most 255 iterations
-   (``CAP = 0`` counts as one).
-#. ``|D_c| <= 255 * 3 * 2^20 = 802,160,640 < 2^30``, which a 31-bit two's
-   complement sum holds without wrapping.
+#. ``CAP`` is an 8-bit register, and an iteration is the last once its number
+   reaches ``CAP`` (``CAP = 0`` counts as one). A cluster's count never passes
+   255, even when ``CAP`` is lowered below it during the run, because the next
+   decision then ends the run. A step therefore applies at most 255
+   iterations.
+#. ``|D_c| <= 255 * 3 * 2^20 = 802,160,640 < 2^30`` LSB (12,240 length units).
 
-A slot thus needs 93 bits against 96 for the field, and a lane's 16 slots
-need 1,488. Note that the positions themselves wrap at 32 bits. Because
-``|D_c| < 2^31``, the sum is still the exact displacement of an atom whose
-position wrapped. With the reset value ``CAP = 8`` a step could not exceed
-``24 * 2^20`` and 26 bits would do, but ``CAP`` may be written at any time,
-so the sums are sized for 255.
+A signed 31-bit number holds every such ``D_c``, and 31 bits of difference
+are enough because ``|D_c| < 2^30``: the difference modulo ``2^31`` has only
+one value in the signed range, which is the true displacement. This holds even
+where the 32-bit position wraps. For example, a start x of ``32'h7FF0_0000``
+moved by ``+802,160,640`` ends at ``32'hAFC0_0000`` (negative as a 32-bit
+position), and the 31-bit difference still gives ``+802,160,640``.
 
-The unit testbench drives 765 corrections of ``+2^20`` into one slot, then of
-``-2^20`` into another, and checks that the sums reach exactly
-``+-802,160,640``.
+No register setting or input that the interface specification allows can take
+a step past this bound, so the displacement needs no saturation and no status
+bit. A narrower ``DISP_W`` would cover the reset value of ``CAP`` (8
+iterations stay below ``2^25``, so 26 bits would do), but it would then have
+to clamp and report the displacements of a larger cap, which costs logic and
+gives a wrong field for a legal setting. We keep 31 bits. A change that
+allowed more iterations, bonds or larger corrections must widen ``DISP_W`` to
+match.
+
+Storage
+~~~~~~~
+
+A slot needs 93 bits against 96 for the field, a lane's 16 slots 1,488, and
+scatter's two buffer entries another 744. These 2,232 flops, each with the
+usual synchronous reset and a load enable, are the largest part of revision B.
+Unlike the sums that they replace, they take nothing from the accumulate: no
+adder, no select of the corrected slot and no bypass to the result port.
 
 
 Timing
 ------
 
-The sums sit beside the slots' positions in the working set, and the result
-port shows a finishing group's sums with that cycle's corrections added, as it
-does for positions. Nothing in the lane reads them, so the 12-cycle iteration
-loop is unchanged. When a group turns over, scatter takes its sums into the
-same buffer entry as its positions.
+The start positions sit beside the slots' positions in the working set, and
+nothing in the lane reads them, so the 12-cycle iteration loop is unchanged.
+When a group turns over, scatter takes its start positions into the same
+buffer entry as its final positions.
 
-Scatter forms the fields while it serves a cluster. In the first cycle after
-it takes a cluster, the cluster's atoms start entering a two-stage multiplier,
-one atom per cycle (three components at once), and each result waits until
-its own field has come out. The first result of a cluster therefore leaves two
-cycles later than in revision A, and the others follow at one per cycle. With
-one lane a cluster finishes every 18 cycles at most, against about 8 cycles
-of scatter service, so the throughput is unchanged (222 clusters per 1,000
-cycles in the workload test, as in revision A). With two lanes the margin
-would be one cycle in nine.
+Scatter forms the fields with one multiplier, one component a cycle. In the
+cycle in which scatter takes a cluster, the x component of atom 0 enters,
+then its y and z, then atom 1 and so on, whatever the rehoming decision. Each
+component takes three stages: the 31-bit difference, the two halves of the
+product (the inverse time step split at bit 16), and the sum, shift and clamp
+into one 96-bit field register, which holds the field of the next result. A
+result leaves once its three components are in that register. Scatter thus
+serves a cluster that stays home in ``3 * natoms + 4`` cycles without
+back-pressure (16 for four atoms, against ``natoms + 2`` in revision A).
+
+With one lane at the workload (four atoms, three bonds, six iterations), the
+lane finishes a cluster every 18 cycles, so scatter keeps up and the workload
+figure stays at 222 clusters per 1,000 cycles. A lane with four busy groups
+finishes a cluster every ``3 * iterations`` cycles, so scatter becomes the
+limit for clusters that finish in five iterations or fewer, and four-atom
+clusters then leave every 16 cycles. With two lanes, one cluster every
+9 cycles at the workload, one multiplier would not keep up, and three (one for
+each component) would be needed.
+
+When a result is refused at the result port, the components of the next atom
+come out of the multiplier with nowhere to go. Scatter drops the first such
+component, flushes the two stages behind it, and feeds the multiplier again
+from that component, so only one field is ever held. The next result then
+leaves up to three cycles later than it would have, and the fields are the
+same whatever the back-pressure. While a moving cluster waits for its
+reservation, the same replay repeats until its results may leave.
 
 ``INV_DT`` reaches the slice on ``cfg_inv_dt``, where a pin register captures
-it. An atom's field uses the value present when the atom enters the
-multiplier. ``INV_DT`` may be written during traffic, and which results see
-the new value first is not specified.
+it, and scatter's own copy is taken as described under Field format.
 
 
 Verification
 ------------
 
-The unit test (``tests/unit/revb``) checks the working set's sums and
-positions against a model under random corrections, drops and group loads,
-and the extreme case above. It checks every result of scatter, record and
-field, against the formula of this page at inverse time steps of 1, 500.5,
-0, the largest value and a random one, with random back-pressure, and with
-rehoming on so that clusters also leave as moved. Two runs with a corrupted
-expectation must fail.
+The unit test (``tests/unit/revb``) checks the working set's positions and
+displacements against a model under random corrections, drops and group
+loads, and the extreme case above: 765 corrections of ``+2^20`` into one slot
+loaded just below the positive wrap of the position, then of ``-2^20`` into
+one loaded just above the negative wrap, which must give exactly
+``+-802,160,640``. It checks every result of scatter, record and field,
+against the formula of this page at inverse time steps of 1, 500.5, 0, the
+largest value, a random one and 2, with displacements at and beyond the bound
+set through the start positions, with random back-pressure (which makes
+scatter replay fields), and with rehoming on so that clusters also leave as
+moved. It requires that replays occurred, that nothing leaves the multiplier
+in the two cycles after a flush, and that 40 four-atom clusters back to back
+take at most 16 cycles each. The test runs in two states and in four, where an
+unknown bit in a result or a start position fails it. Two runs with a
+corrupted expectation must fail.
 
 Revision A's top-level testbench also runs on the patched RTL, with the field
 left out of its comparison and ``INV_DT`` held at 500.5 in every slice. Every
-test passes, and the arrived atoms' fields are checked to be zero.
+test passes, and the arrived atoms' fields are checked to be zero. The
+top-level model has no field, so the fields of a whole step are checked only
+by the unit test.

@@ -40,7 +40,8 @@ Targets, with the fragment included by the Makefile:
        libraries, constraints and parameters, then its cells, cell area and,
        once revision A's slice is placed, its utilization in that outline
    * - ``revb-unit``
-     - the unit test of the displacement sums and the field
+     - the unit test of the start positions and the field, in two states
+       and in four
    * - ``revb-bench``
      - revision A's top-level testbench on the patched RTL, with the field
        left out of the comparison

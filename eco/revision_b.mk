@@ -40,11 +40,13 @@ trial-revb: $(REVB_SYNTH)/synth.v
 	  --macro-libs $(SLICE_MACROS:%=$(LIB_DIR)/%.lib) --macro-lefs $(SLICE_MACROS:%=$(LEF_DIR)/%.lef)
 
 # Checks on the patched copy
-# revb-unit runs the unit test of the displacement sums and the field, and
+# revb-unit runs the unit test of the start positions and the field, in two
+# states and then in four, where an unknown bit in a result fails the test.
 # revb-bench runs revision A's top-level testbench with the field left out.
 .PHONY: revb-unit revb-bench
 revb-unit: $(REVB)/rtl/.patched
 	REVB_RTL=$(REVB)/rtl REVB_UNIT_BUILD=$(REVB)/unit bash tests/unit/revb/run.sh
+	SIM='$(SIM)' REVB_RTL=$(REVB)/rtl REVB_UNIT_BUILD=$(REVB)/unit_four_state bash tests/unit/revb/run.sh
 
 revb-bench: $(REVB)/rtl/.patched
 	REVB_RTL=$(REVB)/rtl REVB_BENCH_BUILD=$(REVB)/bench bash tests/unit/revb/full_bench.sh

@@ -16,7 +16,7 @@ diff -ruN a/rtl/cab_engine.sv b/rtl/cab_engine.sv
  
    output logic             fin_valid,
    output logic [383:0]     fin_pos,
-+  output logic [12*DISP_W-1:0] fin_disp,
++  output logic [12*DISP_W-1:0] fin_start,
    output logic             fin_capped,
    output logic [CTX_W-1:0] fin_ctx,
    input  logic             fin_credit,
@@ -37,91 +37,92 @@ diff -ruN a/rtl/cab_engine.sv b/rtl/cab_engine.sv
      .result_group (turn_group),
 -    .result_pos   (fin_pos)
 +    .result_pos   (fin_pos),
-+    .result_disp  (fin_disp)
++    .result_start (fin_start)
    );
  
    // Lane
 diff -ruN a/rtl/cab_field_scale.sv b/rtl/cab_field_scale.sv
 --- a/rtl/cab_field_scale.sv
 +++ b/rtl/cab_field_scale.sv
-@@ -0,0 +1,89 @@
-+// Velocity correction of one atom: its net displacement times the inverse time step
-+// The product is split at bit 16 of the inverse time step so that each
-+// cycle holds one 16-bit-wide product per component, and the second cycle adds
-+// the halves, drops FRAC fraction bits and clamps to 32 bits.
+@@ -0,0 +1,90 @@
++// Velocity correction of one component: the net displacement times the inverse time step
++// The displacement is the difference of the end and start positions' low
++// DISP_W bits. The product is split at bit 16 of the inverse time step, so that
++// each of the two cycles holds one 16-bit-wide product, and the output logic
++// adds the halves, drops FRAC fraction bits and clamps to 32 bits.
 +module cab_field_scale #(
 +  parameter int DISP_W = 31,
 +  parameter int FRAC   = 16
 +) (
-+  input  logic                  clk,
-+  input  logic                  rst_n,
++  input  logic              clk,
++  input  logic              rst_n,
++  input  logic              flush,
 +
-+  input  logic                  in_valid,
-+  input  logic [1:0]            in_index,
-+  input  logic [3*DISP_W-1:0]   in_disp,
-+  input  logic [31:0]           inv_dt,
++  input  logic              in_valid,
++  input  logic [3:0]        in_tag,
++  input  logic [DISP_W-1:0] in_end,
++  input  logic [DISP_W-1:0] in_start,
++  input  logic [31:0]       inv_dt,
 +
-+  output logic                  out_valid,
-+  output logic [1:0]            out_index,
-+  output logic [95:0]           out_field
++  output logic              out_valid,
++  output logic [3:0]        out_tag,
++  output logic [31:0]       out_value
 +);
 +
 +  localparam int PART_W = DISP_W + 17;
 +  localparam int FULL_W = DISP_W + 33;
 +
++  // Displacement
++  logic              disp_valid;
++  logic [3:0]        disp_tag;
++  logic [DISP_W-1:0] disp;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      disp_valid <= 1'b0;
++      disp_tag   <= '0;
++      disp       <= '0;
++    end else begin
++      disp_valid <= in_valid && !flush;
++      disp_tag   <= in_tag;
++      disp       <= in_end - in_start;
++    end
++  end
++
 +  // Partial products
 +  logic signed [16:0]       inv_dt_high;
 +  logic signed [16:0]       inv_dt_low;
-+  logic signed [PART_W-1:0] part_high [3];
-+  logic signed [PART_W-1:0] part_low  [3];
++  logic signed [PART_W-1:0] part_high;
++  logic signed [PART_W-1:0] part_low;
 +  logic                     part_valid;
-+  logic [1:0]               part_index;
++  logic [3:0]               part_tag;
 +
 +  assign inv_dt_high = {1'b0, inv_dt[31:16]};
 +  assign inv_dt_low  = {1'b0, inv_dt[15:0]};
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      for (int c = 0; c < 3; c++) begin
-+        part_high[c] <= '0;
-+        part_low[c]  <= '0;
-+      end
++      part_high  <= '0;
++      part_low   <= '0;
 +      part_valid <= 1'b0;
-+      part_index <= '0;
++      part_tag   <= '0;
 +    end else begin
-+      for (int c = 0; c < 3; c++) begin
-+        part_high[c] <= $signed(in_disp[DISP_W*c +: DISP_W]) * inv_dt_high;
-+        part_low[c]  <= $signed(in_disp[DISP_W*c +: DISP_W]) * inv_dt_low;
-+      end
-+      part_valid <= in_valid;
-+      part_index <= in_index;
++      part_high  <= $signed(disp) * inv_dt_high;
++      part_low   <= $signed(disp) * inv_dt_low;
++      part_valid <= disp_valid && !flush;
++      part_tag   <= disp_tag;
 +    end
 +  end
 +
 +  // Sum, scale and clamp
-+  logic signed [FULL_W-1:0] full [3];
-+  logic signed [FULL_W-1:0] scaled [3];
++  logic signed [FULL_W-1:0] full;
++  logic signed [FULL_W-1:0] scaled;
 +
-+  always_comb begin
-+    for (int c = 0; c < 3; c++) begin
-+      full[c]   = (FULL_W'(part_high[c]) <<< 16) + FULL_W'(part_low[c]);
-+      scaled[c] = full[c] >>> FRAC;
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      out_valid <= 1'b0;
-+      out_index <= '0;
-+      out_field <= '0;
-+    end else begin
-+      out_valid <= part_valid;
-+      out_index <= part_index;
-+      for (int c = 0; c < 3; c++) begin
-+        out_field[32*c +: 32] <= clamp(scaled[c]);
-+      end
-+    end
-+  end
++  assign full      = (FULL_W'(part_high) <<< 16) + FULL_W'(part_low);
++  assign scaled    = full >>> FRAC;
++  assign out_valid = part_valid;
++  assign out_tag   = part_tag;
++  assign out_value = clamp(scaled);
 +
 +  function automatic logic [31:0] clamp(input logic signed [FULL_W-1:0] value);
 +    if (value > FULL_W'(64'sh7FFF_FFFF)) begin
@@ -143,8 +144,8 @@ diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
  // results of kind moved or departed and as a packet, and then freed. The
 -// engine gets its credit back once the cluster has left the buffer.
 +// engine gets its credit back once the cluster has left the buffer. Each
-+// result carries its atom's velocity correction, which a two-stage multiplier
-+// forms from the net displacement while the cluster is in service.
++// result carries its atom's velocity correction, which one multiplier forms
++// a component at a time while the cluster is in service.
  module cab_scatter #(
 -  parameter int LANES     = 2,
 -  parameter int CTX_W     = 177,
@@ -166,7 +167,7 @@ diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
    // engines
    input  logic [LANES-1:0]       fin_valid,
    input  logic [LANES*384-1:0]   fin_pos,
-+  input  logic [LANES*12*DISP_W-1:0] fin_disp,
++  input  logic [LANES*12*DISP_W-1:0] fin_start,
    input  logic [LANES-1:0]       fin_capped,
    input  logic [LANES*CTX_W-1:0] fin_ctx,
    output logic [LANES-1:0]       fin_credit,
@@ -178,7 +179,7 @@ diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
  
    // Result buffers
    logic [383:0]     buf_pos    [LANES][FIN_DEPTH];
-+  logic [4*DISP_ATOM-1:0] buf_disp [LANES][FIN_DEPTH];
++  logic [4*DISP_ATOM-1:0] buf_start [LANES][FIN_DEPTH];
    logic [CTX_W-1:0] buf_ctx    [LANES][FIN_DEPTH];
    logic             buf_capped [LANES][FIN_DEPTH];
    logic [SLOT_W-1:0] write_slot [LANES];
@@ -186,7 +187,7 @@ diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
        if (!rst_n) begin
          for (int s = 0; s < FIN_DEPTH; s++) begin
            buf_pos[l][s]    <= '0;
-+          buf_disp[l][s]   <= '0;
++          buf_start[l][s]  <= '0;
            buf_ctx[l][s]    <= '0;
            buf_capped[l][s] <= 1'b0;
          end
@@ -194,52 +195,64 @@ diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
        end else begin
          if (fin_valid[l]) begin
            buf_pos[l][write_slot[l]]    <= fin_pos[384*l +: 384];
-+          buf_disp[l][write_slot[l]]   <= fin_disp[4*DISP_ATOM*l +: 4*DISP_ATOM];
++          buf_start[l][write_slot[l]]  <= fin_start[4*DISP_ATOM*l +: 4*DISP_ATOM];
            buf_ctx[l][write_slot[l]]    <= fin_ctx[CTX_W*l +: CTX_W];
            buf_capped[l][write_slot[l]] <= fin_capped[l];
            write_slot[l] <= (32'(write_slot[l]) == FIN_DEPTH - 1) ? '0 : write_slot[l] + 1'b1;
-@@ -127,6 +137,7 @@
- 
-   state_t       state;
-   logic [383:0] pos;
-+  logic [4*DISP_ATOM-1:0] disp;
-   logic [CTX_W-1:0] ctx;
-   logic         capped;
-   logic [35:0]  entries;
-@@ -137,6 +148,7 @@
-   logic [127:0] record [4];
- 
-   assign pos     = buf_pos[lane][read_slot[lane]];
-+  assign disp    = buf_disp[lane][read_slot[lane]];
-   assign ctx     = buf_ctx[lane][read_slot[lane]];
-   assign capped  = buf_capped[lane][read_slot[lane]];
-   assign entries = ctx[35:0];
-@@ -269,14 +281,68 @@
+@@ -269,14 +279,103 @@
      end
    end
  
 +  // Velocity correction fields
-+  // The atoms of the cluster in service enter the multiplier one a cycle from
-+  // the first cycle after IDLE, whatever the rehoming decision, and a result
-+  // waits until its field has come out. Every field has come out before the
-+  // last result leaves, so nothing is in flight when the next cluster starts.
-+  logic [2:0]  feed_index;
-+  logic        feed_valid;
-+  logic        field_valid;
-+  logic [1:0]  field_index;
-+  logic [95:0] field_value;
-+  logic [95:0] field [4];
-+  logic [3:0]  field_ready;
++  // The cluster's components enter the multiplier one a cycle, atom by atom,
++  // from the cycle in which scatter takes the cluster, and one field register
++  // collects the atom whose result is next. A component that comes out while
++  // that result is still refused is dropped, and the multiplier is flushed and
++  // fed again from that component, so no other field is held. INV_DT is taken
++  // once a cluster, so that every component of the cluster uses one value.
++  logic [LANE_W-1:0]      feed_lane;
++  logic [383:0]           feed_pos;
++  logic [4*DISP_ATOM-1:0] feed_start;
++  logic [2:0]             feed_atom;
++  logic [1:0]             feed_comp;
++  logic                   feed_valid;
++  logic [31:0]            scale;
++  logic                   scale_valid;
++  logic [3:0]             scale_tag;
++  logic [31:0]            scale_value;
++  logic [1:0]             next_atom;
++  logic [1:0]             next_have;
++  logic                   field_take;
++  logic                   field_drop;
++  logic [1:0]             field_have;
++  logic [95:0]            field;
 +
-+  assign feed_valid = (state != IDLE) && (feed_index < natoms);
++  assign feed_lane  = (state == IDLE) ? lane_next : lane;
++  assign feed_pos   = buf_pos[feed_lane][read_slot[feed_lane]];
++  assign feed_start = buf_start[feed_lane][read_slot[feed_lane]];
++  assign feed_valid = (state == IDLE) ? lane_found : (feed_atom < natoms);
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      feed_index <= '0;
-+    end else if (state == IDLE) begin
-+      feed_index <= '0;
++      feed_atom <= '0;
++      feed_comp <= '0;
++    end else if (done) begin
++      feed_atom <= '0;
++      feed_comp <= '0;
++    end else if (field_drop) begin
++      feed_atom <= {1'b0, scale_tag[3:2]};
++      feed_comp <= scale_tag[1:0];
 +    end else if (feed_valid) begin
-+      feed_index <= feed_index + 3'd1;
++      feed_atom <= (feed_comp == 2'd2) ? feed_atom + 3'd1 : feed_atom;
++      feed_comp <= (feed_comp == 2'd2) ? 2'd0 : feed_comp + 2'd1;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      scale <= '0;
++    end else if (state == IDLE) begin
++      scale <= inv_dt;
 +    end
 +  end
 +
@@ -249,26 +262,33 @@ diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
 +  ) u_field_scale (
 +    .clk       (clk),
 +    .rst_n     (rst_n),
++    .flush     (field_drop),
 +    .in_valid  (feed_valid),
-+    .in_index  (feed_index[1:0]),
-+    .in_disp   (disp[DISP_ATOM*feed_index[1:0] +: DISP_ATOM]),
-+    .inv_dt    (inv_dt),
-+    .out_valid (field_valid),
-+    .out_index (field_index),
-+    .out_field (field_value)
++    .in_tag    ({feed_atom[1:0], feed_comp}),
++    .in_end    (feed_pos[96*feed_atom[1:0] + 32*feed_comp +: DISP_W]),
++    .in_start  (feed_start[DISP_ATOM*feed_atom[1:0] + DISP_W*feed_comp +: DISP_W]),
++    .inv_dt    (scale),
++    .out_valid (scale_valid),
++    .out_tag   (scale_tag),
++    .out_value (scale_value)
 +  );
++
++  assign next_atom  = result_fire ? result_index[1:0] + 2'd1 : result_index[1:0];
++  assign next_have  = result_fire ? 2'd0 : field_have;
++  assign field_take = scale_valid && (scale_tag == {next_atom, next_have});
++  assign field_drop = scale_valid && !field_take;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      for (int a = 0; a < 4; a++) begin
-+        field[a] <= '0;
++      field      <= '0;
++      field_have <= '0;
++    end else if (done) begin
++      field_have <= '0;
++    end else begin
++      field_have <= next_have + {1'b0, field_take};
++      if (field_take) begin
++        field[32*scale_tag[1:0] +: 32] <= scale_value;
 +      end
-+      field_ready <= '0;
-+    end else if (state == IDLE) begin
-+      field_ready <= '0;
-+    end else if (field_valid) begin
-+      field[field_index]       <= field_value;
-+      field_ready[field_index] <= 1'b1;
 +    end
 +  end
 +
@@ -280,8 +300,8 @@ diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
    assign moved_entry  = dest_entries[9*result_index[1:0] +: 9];
 -  assign res_valid    = (state == SEND) && !results_sent;
 -  assign res_data     = {96'd0, record[result_index[1:0]]};
-+  assign res_valid    = (state == SEND) && !results_sent && field_ready[result_index[1:0]];
-+  assign res_data     = {field[result_index[1:0]], record[result_index[1:0]]};
++  assign res_valid    = (state == SEND) && !results_sent && (field_have == 2'd3);
++  assign res_data     = {field, record[result_index[1:0]]};
    assign res_tag      = (kind == KIND_MOVED) ? {dest[1:0], moved_entry} : {slice_id, result_entry};
    assign res_kind     = kind;
  
@@ -329,7 +349,7 @@ diff -ruN a/rtl/cab_slice.sv b/rtl/cab_slice.sv
    // Engines
    logic [LANES-1:0]       fin_valid;
    logic [LANES*384-1:0]   fin_pos;
-+  logic [LANES*12*DISP_W-1:0] fin_disp;
++  logic [LANES*12*DISP_W-1:0] fin_start;
    logic [LANES-1:0]       fin_capped;
    logic [LANES*CTX_W-1:0] fin_ctx;
    logic [LANES-1:0]       fin_credit;
@@ -347,7 +367,7 @@ diff -ruN a/rtl/cab_slice.sv b/rtl/cab_slice.sv
        .stage_ctx    (stage_ctx[CTX_W*l +: CTX_W]),
        .fin_valid    (fin_valid[l]),
        .fin_pos      (fin_pos[384*l +: 384]),
-+      .fin_disp     (fin_disp[12*DISP_W*l +: 12*DISP_W]),
++      .fin_start    (fin_start[12*DISP_W*l +: 12*DISP_W]),
        .fin_capped   (fin_capped[l]),
        .fin_ctx      (fin_ctx[CTX_W*l +: CTX_W]),
        .fin_credit   (fin_credit[l]),
@@ -373,7 +393,7 @@ diff -ruN a/rtl/cab_slice.sv b/rtl/cab_slice.sv
 +    .inv_dt              (inv_dt),
      .fin_valid           (fin_valid),
      .fin_pos             (fin_pos),
-+    .fin_disp            (fin_disp),
++    .fin_start           (fin_start),
      .fin_capped          (fin_capped),
      .fin_ctx             (fin_ctx),
      .fin_credit          (fin_credit),
@@ -420,8 +440,8 @@ diff -ruN a/rtl/cab_working_set.sv b/rtl/cab_working_set.sv
  // leave the lane, and a staged cluster overwrites its whole group in one cycle.
  // The result port shows a group's positions with that cycle's corrections added.
 -module cab_working_set (
-+// Every slot also sums the corrections applied to its atom since the group was
-+// loaded, which scatter turns into the velocity correction.
++// Every slot also keeps its atom's position as loaded, from which scatter forms
++// the net displacement and the velocity correction.
 +module cab_working_set #(
 +  parameter int DISP_W = 31
 +) (
@@ -434,54 +454,32 @@ diff -ruN a/rtl/cab_working_set.sv b/rtl/cab_working_set.sv
    input  logic [1:0]   result_group,
 -  output logic [383:0] result_pos
 +  output logic [383:0] result_pos,
-+  output logic [12*DISP_W-1:0] result_disp
++  output logic [12*DISP_W-1:0] result_start
  );
  
    logic [15:0][95:0] cur;
-@@ -147,5 +152,61 @@
-       end
+@@ -148,4 +153,33 @@
      end
    end
-+
-+  // Net displacement sums
-+  // A slot's sum takes exactly the corrections that its position takes, so it
-+  // equals the position's change since the load. DISP_W covers the largest sum
-+  // that a step can reach, so the sum never wraps.
+ 
++  // Start positions
++  // A slot keeps the low DISP_W bits of each component as loaded. The net
++  // displacement is the position's change since the load, and since it stays
++  // below 2^(DISP_W-1) in magnitude, the DISP_W-bit difference of the low bits
++  // is exact even where the 32-bit position wraps.
 +  localparam int DISP_SLOT = 3 * DISP_W;
 +
-+  logic [15:0][DISP_SLOT-1:0] disp;
-+  logic [DISP_SLOT-1:0]       disp_base_a;
-+  logic [DISP_SLOT-1:0]       disp_base_b;
-+  logic [DISP_SLOT-1:0]       disp_sum_a;
-+  logic [DISP_SLOT-1:0]       disp_sum_b;
-+
-+  always_comb begin
-+    disp_base_a = '0;
-+    disp_base_b = '0;
-+    for (int s = 0; s < 16; s++) begin
-+      disp_base_a = disp_base_a | ({DISP_SLOT{acc_hot_a[s]}} & disp[s]);
-+      disp_base_b = disp_base_b | ({DISP_SLOT{acc_hot_b[s]}} & disp[s]);
-+    end
-+  end
-+
-+  always_comb begin
-+    for (int c = 0; c < 3; c++) begin
-+      disp_sum_a[DISP_W*c +: DISP_W] = disp_base_a[DISP_W*c +: DISP_W] + {{(DISP_W-22){acc_da[22*c+21]}}, acc_da[22*c +: 22]};
-+      disp_sum_b[DISP_W*c +: DISP_W] = disp_base_b[DISP_W*c +: DISP_W] + {{(DISP_W-22){acc_db[22*c+21]}}, acc_db[22*c +: 22]};
-+    end
-+  end
++  logic [15:0][DISP_SLOT-1:0] start;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      disp <= '0;
-+    end else begin
++      start <= '0;
++    end else if (load) begin
 +      for (int s = 0; s < 16; s++) begin
-+        if (load && s[3:2] == load_group) begin
-+          disp[s] <= '0;
-+        end else if (acc_valid && acc_hot_a[s]) begin
-+          disp[s] <= disp_sum_a;
-+        end else if (acc_valid && acc_hot_b[s]) begin
-+          disp[s] <= disp_sum_b;
++        if (s[3:2] == load_group) begin
++          for (int c = 0; c < 3; c++) begin
++            start[s][DISP_W*c +: DISP_W] <= load_cur[96*s[1:0] + 32*c +: DISP_W];
++          end
 +        end
 +      end
 +    end
@@ -489,14 +487,8 @@ diff -ruN a/rtl/cab_working_set.sv b/rtl/cab_working_set.sv
 +
 +  always_comb begin
 +    for (int i = 0; i < 4; i++) begin
-+      if (acc_valid && acc_group == result_group && acc_pa == i[1:0]) begin
-+        result_disp[DISP_SLOT*i +: DISP_SLOT] = disp_sum_a;
-+      end else if (acc_valid && acc_group == result_group && acc_pb == i[1:0]) begin
-+        result_disp[DISP_SLOT*i +: DISP_SLOT] = disp_sum_b;
-+      end else begin
-+        result_disp[DISP_SLOT*i +: DISP_SLOT] = disp[{result_group, i[1:0]}];
-+      end
++      result_start[DISP_SLOT*i +: DISP_SLOT] = start[{result_group, i[1:0]}];
 +    end
 +  end
- 
++
  endmodule

@@ -1,4 +1,4 @@
-// Unit testbench of revision B: the working set's displacement sums and the
+// Unit testbench of revision B: the working set's start positions and the
 // velocity correction field that scatter puts on each result
 `timescale 1ps/1ps
 
@@ -63,7 +63,7 @@ module tb_revb;
   logic [65:0]  ws_acc_db = '0;
   logic [1:0]   ws_result_group = '0;
   logic [383:0] ws_result_pos;
-  logic [12*DISP_W-1:0] ws_result_disp;
+  logic [12*DISP_W-1:0] ws_result_start;
   logic [95:0]  ws_read [4];
 
   cab_working_set #(
@@ -91,7 +91,7 @@ module tb_revb;
     .acc_db       (ws_acc_db),
     .result_group (ws_result_group),
     .result_pos   (ws_result_pos),
-    .result_disp  (ws_result_disp)
+    .result_start (ws_result_start)
   );
 
   // Model: position and displacement of every slot
@@ -130,6 +130,7 @@ module tb_revb;
       slot = {group, i[1:0]};
       for (int c = 0; c < 3; c++) begin
         longint expect_disp;
+        longint got_disp;
         logic [31:0] expect_pos;
         expect_disp = model_disp[slot][c];
         expect_pos = model_pos[slot][c];
@@ -143,9 +144,14 @@ module tb_revb;
         if (corrupt == 1 && slot == 5 && c == 2) begin
           expect_disp += 1;
         end
-        if (disp_value(ws_result_disp[3*DISP_W*i + DISP_W*c +: DISP_W]) != expect_disp) begin
+        if ($isunknown(ws_result_start[3*DISP_W*i + DISP_W*c +: DISP_W])) begin
+          fail($sformatf("slot %0d component %0d: unknown start position", slot, c));
+        end
+        got_disp = disp_value(DISP_W'(ws_result_pos[96*i + 32*c +: DISP_W]
+                                      - ws_result_start[3*DISP_W*i + DISP_W*c +: DISP_W]));
+        if (got_disp != expect_disp) begin
           fail($sformatf("slot %0d component %0d: displacement %0d, expected %0d", slot, c,
-                         disp_value(ws_result_disp[3*DISP_W*i + DISP_W*c +: DISP_W]), expect_disp));
+                         got_disp, expect_disp));
         end
         if (ws_result_pos[96*i + 32*c +: 32] != expect_pos) begin
           fail($sformatf("slot %0d component %0d: position %08h, expected %08h", slot, c,
@@ -222,7 +228,9 @@ module tb_revb;
     end
   endtask
 
-  task automatic load_all_groups();
+  // With wrap set, slot 6 (group 1, atom 2) is loaded next to the wrap of
+  // the 32-bit position, on the side that the extreme run then crosses.
+  task automatic load_all_groups(input int wrap = 0);
     // Corrections still on their way are dropped first.
     @(negedge clk);
     ws_early_valid = 1'b0;
@@ -234,6 +242,12 @@ module tb_revb;
       ws_load_group = 2'(g);
       for (int w = 0; w < 12; w++) begin
         ws_load_cur[32*w +: 32] = $urandom;
+      end
+      if (g == 1 && wrap != 0) begin
+        for (int c = 0; c < 3; c++) begin
+          ws_load_cur[192 + 32*c +: 32] = (wrap > 0) ? 32'h7FF0_0000 + 32'($urandom_range(0, 255))
+                                                      : 32'h800F_FFFF - 32'($urandom_range(0, 255));
+        end
       end
       @(posedge clk);
       for (int i = 0; i < 4; i++) begin
@@ -258,7 +272,7 @@ module tb_revb;
   logic [31:0]            sc_inv_dt = 32'h0001_0000;
   logic                   sc_fin_valid = 1'b0;
   logic [383:0]           sc_fin_pos = '0;
-  logic [12*DISP_W-1:0]   sc_fin_disp = '0;
+  logic [12*DISP_W-1:0]   sc_fin_start = '0;
   logic [CTX_W-1:0]       sc_fin_ctx = '0;
   logic                   sc_fin_credit;
   logic [1:0]             sc_ref_write;
@@ -310,7 +324,7 @@ module tb_revb;
     .inv_dt              (sc_inv_dt),
     .fin_valid           (sc_fin_valid),
     .fin_pos             (sc_fin_pos),
-    .fin_disp            (sc_fin_disp),
+    .fin_start           (sc_fin_start),
     .fin_capped          (1'b0),
     .fin_ctx             (sc_fin_ctx),
     .fin_credit          (sc_fin_credit),
@@ -362,6 +376,36 @@ module tb_revb;
     end
   end
 
+  // Replays and the service time of back-to-back clusters
+  int replays = 0;
+  int measure = 0;
+  int last_pop = -1;
+  int longest_service = 0;
+  int services = 0;
+
+  // A dropped component flushes the multiplier, so nothing comes out in the
+  // two cycles before the component that was fed again.
+  int flushed = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && u_scatter.scale_valid && flushed != 0) begin
+      fail("multiplier output in the cycles after a flush");
+    end
+    flushed = (rst_n && u_scatter.field_drop) ? 2 : (flushed > 0) ? flushed - 1 : 0;
+    if (rst_n && u_scatter.field_drop) begin
+      replays++;
+    end
+    if (rst_n && sc_fin_credit) begin
+      if (measure != 0 && last_pop >= 0) begin
+        services++;
+        if (cycle - last_pop > longest_service) begin
+          longest_service = cycle - last_pop;
+        end
+      end
+      last_pop = (measure != 0) ? cycle : -1;
+    end
+  end
+
   // Result check
   always @(posedge clk) begin
     if (rst_n && sc_res_valid && sc_res_accept) begin
@@ -371,6 +415,9 @@ module tb_revb;
         fail("result with none expected");
       end else begin
         want = expected.pop_front();
+        if ($isunknown(sc_res_data)) begin
+          fail($sformatf("unknown bits in result %h", sc_res_data));
+        end
         if (sc_res_data[127:0] != want[127:0]) begin
           fail($sformatf("record %032h, expected %032h", sc_res_data[127:0], want[127:0]));
         end
@@ -397,28 +444,32 @@ module tb_revb;
   end
 
   // One cluster into the scatter buffer, with the results it must give
-  task automatic send_cluster(input int big);
+  task automatic send_cluster(input int big, input int atoms = 0, input int gap = 12);
     logic [2:0]   natoms;
     logic [127:0] record;
     longint       value;
+    longint       disp [12];
     logic [95:0]  field;
     @(negedge clk);
     while (credits == 0) @(negedge clk);
-    natoms = 3'($urandom_range(2, 4));
+    natoms = (atoms != 0) ? 3'(atoms) : 3'($urandom_range(2, 4));
     for (int w = 0; w < 12; w++) begin
       sc_fin_pos[32*w +: 32] = $urandom;
     end
     // Atom 0 in the node's NE quadrant with rehoming on, so the cluster asks to move.
     sc_fin_pos[31:0]  = $urandom_range(1, 32'h7FFF_FFFF);
     sc_fin_pos[63:32] = $urandom_range(1, 32'h7FFF_FFFF);
+    // Each displacement is set through the start position, from the end
+    // position already chosen.
     for (int k = 0; k < 12; k++) begin
-      if (big) begin
-        value = $urandom_range(0, 1) ? 64'sd1073741823 - longint'($urandom_range(0, 255))
-                                     : -64'sd1073741824 + longint'($urandom_range(0, 255));
-      end else begin
-        value = longint'($signed(21'($urandom)));
-      end
-      sc_fin_disp[DISP_W*k +: DISP_W] = DISP_W'(value);
+      case (big)
+        0: value = longint'($signed(21'($urandom)));
+        1: value = $urandom_range(0, 1) ? 64'sd1073741823 - longint'($urandom_range(0, 255))
+                                        : -64'sd1073741824 + longint'($urandom_range(0, 255));
+        default: value = $urandom_range(0, 1) ? 64'sd802160640 : -64'sd802160640;
+      endcase
+      disp[k] = value;
+      sc_fin_start[DISP_W*k +: DISP_W] = sc_fin_pos[96*(k/3) + 32*(k%3) +: DISP_W] - DISP_W'(value);
     end
     sc_fin_ctx[35:0]  = {9'd7, 9'd5, 9'd3, 9'd1};
     sc_fin_ctx[38:36] = natoms;
@@ -433,7 +484,7 @@ module tb_revb;
     for (int a = 0; a < natoms; a++) begin
       record = {sc_fin_ctx[49 + 32*a +: 32], sc_fin_pos[96*a +: 96]};
       for (int c = 0; c < 3; c++) begin
-        value = disp_value(sc_fin_disp[3*DISP_W*a + DISP_W*c +: DISP_W]);
+        value = disp[3*a + c];
         field[32*c +: 32] = field_of(value, sc_inv_dt);
         if (field[32*c +: 32] == 32'h7FFF_FFFF || field[32*c +: 32] == 32'h8000_0000) begin
           fields_clamped++;
@@ -448,7 +499,7 @@ module tb_revb;
       expected.push_back({2'd0, field, record});
     end
     clusters_sent++;
-    repeat ($urandom_range(0, 12)) @(negedge clk);
+    repeat ($urandom_range(0, gap)) @(negedge clk);
   endtask
 
   task automatic drain();
@@ -479,39 +530,59 @@ module tb_revb;
     load_all_groups();
     repeat (4000) working_set_cycle(0, 20);
 
-    // The largest sum of a step: 255 iterations of three bonds at 2^20 each,
-    // on one slot, both ways
-    load_all_groups();
+    // The largest displacement of a step: 255 iterations of three bonds at
+    // 2^20 each, on one slot, both ways, across the wrap of the position
+    load_all_groups(1);
     repeat (765) working_set_cycle(1, 0);
     repeat (5) working_set_cycle(3, 0);
     if (largest_disp < 64'sd802160640) begin
       fail($sformatf("largest displacement %0d, expected 802160640", largest_disp));
     end
-    load_all_groups();
+    load_all_groups(-1);
     repeat (765) working_set_cycle(2, 0);
     repeat (5) working_set_cycle(3, 0);
     $display("working set: largest displacement %0d LSB (bound 255 x 3 x 2^20 = 802160640)", largest_disp);
 
     // Fields at unit, typical, zero and largest inverse time steps, with
-    // back-pressure, then with rehoming on so that clusters leave as moved
-    for (int run = 0; run < 6; run++) begin
+    // back-pressure, then with rehoming on so that clusters leave as moved,
+    // then the largest displacement of a step at an inverse time step of 2
+    for (int run = 0; run < 7; run++) begin
       case (run)
         0: sc_inv_dt = 32'h0001_0000;
         1: sc_inv_dt = 32'h01F4_8000;
         2: sc_inv_dt = 32'd0;
         3: sc_inv_dt = 32'hFFFF_FFFF;
         4: sc_inv_dt = $urandom;
-        default: sc_inv_dt = 32'h0000_0003;
+        5: sc_inv_dt = 32'h0000_0003;
+        default: sc_inv_dt = 32'h0002_0000;
       endcase
       accept_percent = (run == 1) ? 100 : 60;
       sc_rehome_en = (run == 4);
-      repeat (60) send_cluster(run == 3 || run == 5);
+      repeat (60) send_cluster((run == 3 || run == 5) ? 1 : (run == 6) ? 2 : 0);
       drain();
     end
-    $display("scatter: %0d clusters, %0d results, %0d non-zero fields, %0d clamped components, %0d moved",
-             clusters_sent, results_seen, fields_nonzero, fields_clamped, moved_seen);
+    $display("scatter: %0d clusters, %0d results, %0d non-zero fields, %0d clamped components, %0d moved, %0d replays",
+             clusters_sent, results_seen, fields_nonzero, fields_clamped, moved_seen, replays);
     if (moved_seen == 0) begin
       fail("no cluster left as moved");
+    end
+    if (replays == 0) begin
+      fail("no field was refused and formed again");
+    end
+
+    // Four-atom clusters back to back with no back-pressure: scatter must
+    // take one every 16 cycles, inside the 18 cycles of a lane at the workload.
+    sc_inv_dt = 32'h01F4_8000;
+    accept_percent = 100;
+    sc_rehome_en = 1'b0;
+    repeat (4) send_cluster(0, 4, 0);
+    measure = 1;
+    repeat (40) send_cluster(0, 4, 0);
+    drain();
+    measure = 0;
+    $display("scatter: %0d back-to-back four-atom clusters, longest service %0d cycles", services, longest_service);
+    if (services < 30 || longest_service > 16) begin
+      fail($sformatf("service of %0d cycles over %0d clusters, expected at most 16", longest_service, services));
     end
 
     if (errors == 0) begin
