@@ -118,8 +118,11 @@ Cluster descriptor (64 bits)
      - ``natoms``, 2 to 4
    * - ``[40:39]``
      - ``nbonds``, 1 to 3, never more than ``natoms``
-   * - ``[51:41]``
+   * - ``[50:41]``
      - zero
+   * - ``[51]``
+     - copy or release mark (rehoming flits between a slice and the top only,
+       see Moves between nodes), else 0
    * - ``[59:52]``
      - destination descriptor index (rehoming flits only, else 0)
    * - ``[62:60]``
@@ -319,8 +322,9 @@ answer.
   last flit has been read from the slice's memories. No references are
   written at the source.
 * Granted for the router: the results leave with kind departed and the old
-  tags, the packet goes to the outbound transit buffer, and the entries and
-  descriptor are freed.
+  tags, the packet goes to the top, and the entries and descriptor are freed.
+  The answer comes only after the destination node has reserved entries (see
+  Moves between nodes).
 * Refused: the cluster stays home as above, and asks again after its next
   result.
 
@@ -337,10 +341,9 @@ Reservations are served one at a time in round-robin order over the four
 slices and the router's inbound buffer, so two requests never take the same
 entries.
 
-A packet from the router asks for a reservation once all three of its flits
-are in the inbound buffer, and waits at the head of the buffer until a slice
-grants it. The slices are asked in round-robin order, and
-after four refusals the top asks again 16 cycles later.
+A cluster that leaves the node is reserved at the destination node before
+the slice lets it go. The flits that do this are described under Moves
+between nodes.
 
 
 Top operation
@@ -426,10 +429,241 @@ packet is delivered whole to its slice first, because its entries are already
 taken there. When the link comes up and the inbound buffer is empty, the
 block returns 256 credits on ``rtr_in_credit``, one a cycle, and then one for
 each flit that leaves the inbound buffer. The transit buffers frame packets
-by count (three flits), and ``rtr_in_last`` is not read. The router does the same for ``rtr_out_``: the block sends
+by the kind in the first flit of each packet (one flit or three, see Moves
+between nodes), and ``rtr_in_last`` is not read. The router does the same
+for ``rtr_out_``: the block sends
 one flit for each credit pulse that it has received on ``rtr_out_credit``
 while the link was up. The inbound and outbound transit buffers hold 256
 flits each.
+
+
+Moves between nodes
+~~~~~~~~~~~~~~~~~~~
+
+A cluster that leaves the node keeps its home in its slice until the
+destination node has reserved entries for it. The two tops agree on this with
+five packet kinds on the router links. The router only carries them. It
+routes a request and a cancel by atom 0's x and y, as it routes a move, and
+an answer by the requester's node number. It must deliver the packets from one
+node to another in the order that they were sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - name
+     - flits
+     - sent by
+     - meaning
+   * - 0
+     - move
+     - 3
+     - source top
+     - the cluster, after a grant
+   * - 1
+     - request
+     - 1
+     - source top
+     - asks the destination node for ``natoms`` entries and a descriptor
+   * - 2
+     - answer
+     - 1
+     - destination top
+     - grant or refusal of one request
+   * - 3
+     - cancel
+     - 1
+     - source top
+     - gives up a request that has timed out, or a grant that no request
+       waits for
+   * - 4
+     - done
+     - 1
+     - destination top
+     - tells the source that a cancel has been carried out
+
+Every packet starts with the same 64-bit header in ``[63:0]`` of its first
+flit. Bits ``[40:0]`` are the descriptor's entries, ``natoms`` and ``nbonds``
+(those of the source node), and the rest is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[43:41]``
+     - kind
+   * - ``[44]``
+     - grant (answer), else 0
+   * - ``[45]``
+     - request tag, alternating for each request of one slice, 0 after reset
+   * - ``[47:46]``
+     - requester slice
+   * - ``[51:48]``
+     - requester node (``NODE`` register)
+   * - ``[55:52]``
+     - destination node of a move (the answer's sender), else 0
+   * - ``[62:60]``
+     - 4
+   * - ``[59:56]``, ``[63]``
+     - 0
+
+A request, an answer, a cancel and a done carry atom 0's record in
+``[191:64]`` and nothing else. A move keeps the three-flit layout of a rehoming packet. A top
+identifies a request by its requester node, slice and tag together with atom
+0's global id, and every answer, cancel and done repeats all four. The router
+routes a done like an answer. ``NODE`` is a new register (``8'h0E``,
+``[3:0]``, reset 0) that holds the node's number.
+
+Operation
+^^^^^^^^^
+
+#. A slice whose cluster leaves the node first sends a copy of the cluster's
+   packet to the top, marked by bit 51 of its descriptor word, and then asks
+   (``rsv_req_dest`` = 4). It keeps the cluster, its entries and its results
+   while it waits.
+#. The source top keeps atom 0's record from the copy and drops the rest. It
+   sends a request only while the link is up and the outbound buffer has
+   room for the request and for three flits more than the places already
+   held. That place is then held for the requester's move or cancel.
+   Otherwise it answers the slice with a refusal at once.
+#. The destination top takes a request from its inbound head only when its
+   outbound buffer has room for the answer beyond the places held for moves.
+   It asks its slices in round-robin order through ``rsv_ask_`` as it does for
+   a move inside a node, stops at the first grant or after four refusals, and
+   sends the answer. A grant is kept as the live reservation of that
+   requester (node and slice), with its slice, entries, descriptor, tag and
+   atom 0 id. A requester has at most one live reservation at a node. The top
+   keeps eight live reservations and refuses a request from a new requester
+   while all eight are in use. If a request comes from a requester that
+   already holds one, the same entries are granted again when ``natoms`` is
+   the same, and otherwise they are given back to their slice and a new
+   reservation is asked.
+#. When the answer reaches the source, the top compares it with the waiting
+   request. A grant is passed to the slice as ``rsv_ans_grant`` = 1. The slice
+   sends its results of kind departed and its packet, as for any move, and
+   then frees the entries. The top sends the packet into the held place as a
+   move with the destination node in its header. A refusal is passed to the
+   slice, which keeps the cluster as a home cluster until its next result.
+   The held place is released either way.
+#. When the move reaches the destination, the top sends it to the slice of its
+   requester's live reservation, with that reservation's entries and
+   descriptor in flit 0, and the reservation ends. The slice writes the
+   cluster and sends results of kind arrived.
+
+A reservation is given back to its slice by a release packet on ``rho_in_``:
+three flits, with the mark set in flit 0 and the reservation's entries,
+``natoms`` and descriptor index in its descriptor word. The slice frees those
+entries and the descriptor without writing its memories, and sends no result.
+
+A move takes its requester's live reservation and not the entries that the
+answer named, so that a grant that was taken for a later request of the same
+cluster still finds its place. For one cluster the integrator therefore sees
+either results of kind home at the source, or results of kind departed at the
+source and of kind arrived at the destination. With rehoming on, the step ends
+only when both have been received, so every atom has exactly one home at each
+step boundary.
+
+Timeouts and cancels
+^^^^^^^^^^^^^^^^^^^^
+
+The source top waits at most 4096 cycles for an answer, counted from the
+request leaving the outbound buffer. Then it refuses the slice and sends a
+cancel for the request in the held place. The destination releases the live
+reservation of that requester if tag and atom 0 id match, which gives the
+entries back to their slice, and sends a done in every case. The requester
+sends no new request until the done has arrived, and sends the cancel again
+if no done has come 4096 cycles later. Because the packets between two nodes
+stay in order, every answer to the cancelled request arrives before the done,
+and is dropped. Without this wait, a grant can outlive two later requests and
+be taken for a third with the same tag.
+
+An answer that matches no waiting or cancelled request is dropped, except
+that a grant is sent back as a cancel, and a done that matches nothing is
+dropped. The inbound head waits for outbound room for a cancel or done that it
+must send. The timeout is there for a destination that was reset and a link
+drop that lost a packet. A timeout under heavy load is also safe: it costs
+that cluster a step of delay and holds its slice's next move to another node
+for one round trip.
+
+Resets and link drops
+^^^^^^^^^^^^^^^^^^^^^
+
+A core reset of the source node clears its requests, held packets and the
+clusters that they belong to, like every other cluster of the node. An answer
+that was on its way is dropped or sent back as a cancel when it arrives. If
+the answer was lost with the reset, the destination's reservation stays until
+the same requester asks that node again, which takes it over, or until the
+destination's own reset or slice clear. ``CTRL.rehome_en`` is 0 after reset,
+and the integrator must set it again only at a step boundary at which the
+router links of every node are quiet. The request tag starts at 0 again after
+a reset, so an answer from before the reset could otherwise be taken for a
+new request of the same cluster.
+
+A core reset of the destination node clears its live reservations. A request
+that it lost times out at the source as above. A move that arrives after the
+reset finds no live reservation and is dropped, and its cluster is lost with
+the destination node's other clusters.
+
+A link drop without a reset drops the inbound buffer's packets and cuts the
+outbound packet as described under Router links. Requests and answers lost
+this way end in the timeout, and a cut move loses its cluster, as before.
+
+Decisions that the protocol model forced
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each rule below was found as a counterexample of the model of moves between
+nodes, and each counterexample is a testbench case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - counterexample without it
+   * - After a cancel, the next request of the slice waits for the cancel's
+       done.
+     - With no reset, a request of cluster 2 (tag 0) times out, cluster 1
+       asks (tag 1), cluster 2 asks again (tag 0), and the first grant, still
+       on its way, is taken for it, so the move finds no reservation. Once
+       cancels wait for nothing, requests and cancels of both nodes also fill
+       every buffer and the inbound heads wait for each other for good.
+   * - A request that times out is cancelled.
+     - The late grant stays live at the destination and is taken for a later
+       request, and a move finds no reservation.
+   * - A request from a requester that holds a live reservation takes it over.
+     - The destination keeps two reservations for one requester, and the
+       first is never used.
+   * - A request is taken from the inbound head only with outbound room for
+       its answer.
+     - The answer finds the outbound buffer full of held places and moves.
+   * - A request is sent only with an outbound place held for its move or
+       cancel.
+     - The move or the cancel finds the outbound buffer full of answers.
+
+The model also checks the design as written with each of four further checks
+left out: the match of an answer on tag and atom 0 id, the landing of a move on
+its requester's live reservation, the match of a cancel on tag and atom 0 id,
+and the return of an unmatched grant as a cancel. No counterexample needs
+them once the rules above hold. They are kept as cheap checks against a router
+that breaks the order between two nodes, which the model does not cover.
+
+The rule that rehoming is enabled again only at a quiet step boundary after a
+reset was forced by an earlier form of the model, in which cancels did not wait
+for their done. There, the tags started at 0 again, the same clusters asked
+again, and answers from before the reset were taken for the new requests. With
+the done rule in place, the model without this rule does not finish within five
+minutes, so it neither passes nor fails. The rule is kept.
+
+The model checks two nodes of two cluster places each, three clusters (the
+first node full), one requesting slice per node, buffers and router queues of
+two packets, a timeout at any time, and one core reset of either node at any
+time, after which the node's clusters are loaded again. A cancel is sent again
+only once it or its done has been lost, which keeps the run within five
+minutes. The model does not cover the slices inside a node, the crossbar,
+credits, flits within a packet, link drops without a reset, more than one
+requesting slice per node, a third node (which would give a requester
+reservations at two nodes), clusters of different sizes (so a takeover always
+keeps its entries), or the limit of eight live reservations.
 
 
 Link protocols

@@ -260,3 +260,103 @@ location after global placement: eight in each slice and eight in the top,
 with lockup latches where a chain changes clock, and no chain ending on a
 synchronizer's first stage. In scan shift mode every clock runs at 10 ns and
 ``scan_en`` is 1.
+
+
+Moves between nodes
+-------------------
+
+The specification's section on moves between nodes replaces the old rule, in
+which a packet from the router asked for entries only once it had reached the
+destination and then waited there. Most of the change lies in the top, but
+the slice needs two changes of behaviour, with its pins as they are:
+
+* Before it asks for a router destination, scatter sends a copy of the
+  cluster's packet, marked in its descriptor word. The top has only
+  ``rsv_req_count`` at that time, while the router needs atom 0's position to
+  route the request and the answer must name atom 0's global id.
+* The slice takes a release packet on ``rho_in_`` (three flits, flit 0 marked
+  like the copy, with the reservation's descriptor and entries), which clears
+  the reservation's taken entries and descriptor without writing the
+  memories. Today only a landing packet ends a reservation, and a cancel or a
+  takeover with another ``natoms`` must give one back.
+
+The units change as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+   * - ``cab_reservation``
+     - one remote requester per slice (waiting, cancelling, tag, atom 0 id,
+       a 12-bit timer and the held outbound place); eight live reservations
+       for other nodes' requesters, looked up by node and slice; request,
+       answer, cancel and done packets; the takeover rule; release packets to
+       a slice
+   * - ``cab_rehome_top``
+     - copy packets from the slices go to the reservation unit, not the
+       crossbar; moves leave with the destination node and the kind in flit 0
+   * - ``cab_transit_buffer``
+     - framing by the kind in each packet's first flit, one flit or three
+   * - ``cab_router_link``
+     - none beyond the framing; the link-down rules stay as they are
+   * - ``cab_regs``
+     - the ``NODE`` register
+   * - ``cab_scatter`` (slice)
+     - the copy before a router request
+   * - ``cab_slice_rehome``, ``cab_entry_state`` (slice)
+     - the release packet
+
+The message model of the node still lets a router arrival ask for entries at
+the inbound head. It is changed together with the RTL, so that a move arrives
+with its reservation and only its delivery to the slice is left to check.
+
+The live reservations (eight of about 80 bits) and the four requesters add
+roughly 1,500 flops to the top. The slice is signed off at its present RTL,
+so the slice change needs a new slice run and the top's runs that use its
+views.
+
+The testbench cases, each checked against the model of the specification,
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what is checked
+   * - move to a full node
+     - two testbench nodes joined by a router model; the destination refuses,
+       the cluster stays home with its results of kind home and its
+       references, and asks again after its next result
+   * - moves crossing between two nodes
+     - both nodes full but one place each, requests crossing on the links;
+       every cluster ends with exactly one home at each step boundary
+   * - reservation out across the source's reset
+     - the source is reset with a request out, with the grant in its inbound
+       buffer, and with the grant still in the router; the destination's
+       reservation is released by a returned cancel or taken over by the next
+       request, and no move lands twice
+   * - reservation out across the destination's reset
+     - the request times out, the cancel is sent again until its done comes
+       back, and the slice's next move to that node is served
+   * - stale grant after a timeout
+     - the model's counterexample: a request times out, the slice asks for
+       another cluster and then for the first again, and the late grant is
+       dropped, so no move lands without a reservation
+   * - stale answers after a reset
+     - the counterexamples with tags that start at 0 again: a stale refusal,
+       a stale grant returned as a cancel, and rehoming enabled again only at
+       a quiet step boundary
+   * - takeover
+     - a requester asks again while it holds a live reservation, once with the
+       same ``natoms`` (same entries granted) and once with another (release
+       packet, then a new reservation)
+   * - cancel of another cluster's reservation
+     - a returned cancel for an old cluster does not release the reservation
+       that the next cluster's request took over
+   * - outbound room
+     - the outbound buffer filled with held places and moves; requests wait
+       at the inbound head, and no buffer overflows
+   * - table full
+     - nine requesters from the router model; the ninth is refused
+

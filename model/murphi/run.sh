@@ -60,6 +60,14 @@ for rule in RULE_REQ_LOW RULE_WHOLE RULE_KEEP_CLAIMED RULE_GRANT_AFTER RULE_TAIL
   check "messages_without_$rule" "$messages" fail -e "$no_liveness" -e "s/^  $rule: true;/  $rule: false;/"
 done
 
+# Moves between nodes: requests, answers, moves, cancels and dones
+nodes=$here/node_moves.m
+check node_moves "$nodes" pass -e 's/^$//'
+check node_moves_without_RULE_DONE "$nodes" fail -e "$no_liveness" -e 's/^  RULE_DONE: true;/  RULE_DONE: false;/' -e 's/^  RESETS: 1;/  RESETS: 0;/'
+for rule in RULE_CANCEL RULE_REPLACE RULE_ANSWER_ROOM RULE_HOLD_ROOM; do
+  check "node_moves_without_$rule" "$nodes" fail -e "$no_liveness" -e "s/^  $rule: true;/  $rule: false;/"
+done
+
 # Allocation pipeline in a destination slice
 check allocation "$allocation" pass -e 's/^$//'
 check allocation_one_stage "$allocation" pass -e 's/^  ALLOC_STAGES: 2;/  ALLOC_STAGES: 1;/'

@@ -1,0 +1,520 @@
+-- Moves between nodes: request, answer, move, cancel and done packets on the router links
+
+const
+  NN: 2;            -- nodes
+  NC: 3;            -- clusters 1 and 2 start in node 0, 3 in node 1
+  SLOTS: 2;         -- cluster places per node
+  IB: 2;            -- inbound buffer, in packets
+  OB: 2;            -- outbound buffer, in packets
+  RQ: 2;            -- router queue each way, in packets
+  RESETS: 1;        -- core resets, of either node
+
+  -- Protocol rules. Each one set to false gives a counterexample.
+  RULE_DONE: true;           -- after a cancel, the next request waits for the cancel's done
+  RULE_CANCEL: true;         -- a request that timed out is cancelled at the destination
+  RULE_REPLACE: true;        -- a request replaces its requester's live reservation
+  RULE_ANSWER_ROOM: true;    -- a request is taken only with outbound room for its answer
+  RULE_HOLD_ROOM: true;      -- a request is sent only with outbound room for its move or cancel
+
+  -- Checks of the design that no counterexample needs once the rules above hold.
+  -- Without RULE_REHOME_AFTER the run does not finish within five minutes.
+  RULE_REHOME_AFTER: true;   -- after a reset, rehoming is enabled again only at a quiet step boundary
+  RULE_TAG: true;            -- an answer is taken only with its request's tag and atom 0 id
+  RULE_BY_REQUESTER: true;   -- a move lands on its requester's live reservation
+  RULE_CANCEL_ID: true;      -- a cancel releases only a reservation with its tag and atom 0 id
+  RULE_RETURN: true;         -- a grant that matches no waiting request is sent back as a cancel
+
+type
+  node_t: 0..NN-1;
+  cl_t: 0..NC;              -- 0 is none
+  cid_t: 1..NC;
+  slot_t: 0..SLOTS-1;
+  tag_t: 0..1;
+
+  kind_t: enum {REQ, ANS, MOVE, CAN, DONE};
+
+  msg_t: record
+    kind: kind_t;
+    cl: cid_t;              -- atom 0 id of the cluster
+    tag: tag_t;
+    grant: boolean;         -- answers only
+    epoch: 0..RESETS;       -- checking only: resets of the sender before it was sent
+  end;
+
+  queue_t: record
+    len: 0..4;
+    m: array [0..3] of msg_t;
+  end;
+
+  place_t: enum {FREE, TAKEN, HOLDS};
+
+  node_rec_t: record
+    place: array [slot_t] of place_t;
+    held: array [slot_t] of cl_t;
+    -- requester (one slice, one request at a time)
+    rehome: boolean;        -- CTRL.rehome_en
+    waiting: boolean;       -- the slice waits for its answer
+    cancelling: boolean;    -- a cancel is out and its done not back
+    rq_cl: cl_t;
+    rq_tag: tag_t;
+    next_tag: tag_t;
+    hold_room: 0..OB;       -- outbound places kept for moves and cancels
+    -- live reservation for the other node's requester
+    live: boolean;
+    live_tag: tag_t;
+    live_cl: cl_t;          -- atom 0 id of the request
+    live_slot: slot_t;
+    live_epoch: 0..RESETS;  -- checking only
+    inb: queue_t;
+    outb: queue_t;
+  end;
+
+  status_t: enum {HOME, TRANSIT, LOST};
+
+var
+  node: array [node_t] of node_rec_t;
+  router: array [node_t] of queue_t;   -- router[n] carries packets to node n
+  resets: 0..RESETS;
+
+  -- checking only
+  status: array [cid_t] of status_t;
+  home: array [cid_t] of node_t;
+  tried: array [cid_t] of boolean;
+  reset_seen: array [node_t] of boolean;
+  epoch: array [node_t] of 0..RESETS;
+
+procedure push(var q: queue_t; cap: 0..4; m: msg_t);
+begin
+  if q.len >= cap then
+    error "buffer overflow";
+  end;
+  q.m[q.len] := m;
+  q.len := q.len + 1;
+end;
+
+procedure pop(var q: queue_t);
+begin
+  for i: 0..2 do
+    if i + 1 < q.len then
+      q.m[i] := q.m[i+1];
+    end;
+  end;
+  q.len := q.len - 1;
+  undefine q.m[q.len];
+end;
+
+procedure empty(var q: queue_t);
+begin
+  q.len := 0;
+  undefine q.m;
+end;
+
+function other(n: node_t): node_t;
+begin
+  return 1 - n;
+end;
+
+function free_slot(n: node_t): slot_t;
+begin
+  for s: slot_t do
+    if node[n].place[s] = FREE then
+      return s;
+    end;
+  end;
+  error "no free slot";
+end;
+
+function has_free(n: node_t): boolean;
+begin
+  return exists s: slot_t do node[n].place[s] = FREE end;
+end;
+
+function slot_of(n: node_t; c: cid_t): slot_t;
+begin
+  for s: slot_t do
+    if node[n].place[s] = HOLDS & node[n].held[s] = c then
+      return s;
+    end;
+  end;
+  error "cluster has no slot at its home";
+end;
+
+function quiet(): boolean;
+begin
+  for n: node_t do
+    if node[n].waiting | node[n].cancelling | node[n].inb.len > 0 | node[n].outb.len > 0 | router[n].len > 0 then
+      return false;
+    end;
+  end;
+  return forall c: cid_t do status[c] != TRANSIT end;
+end;
+
+function has_kind(var q: queue_t; k1: kind_t; k2: kind_t): boolean;
+begin
+  return exists i: 0..3 do i < q.len & (q.m[i].kind = k1 | q.m[i].kind = k2) end;
+end;
+
+-- A cancel is sent again only once it or its done has been lost, since a
+-- repeated cancel changes nothing else.
+function cancel_lost(n: node_t): boolean;
+begin
+  return !has_kind(node[n].outb, CAN, CAN) & !has_kind(router[other(n)], CAN, CAN)
+       & !has_kind(node[other(n)].inb, CAN, CAN) & !has_kind(node[other(n)].outb, DONE, DONE)
+       & !has_kind(router[n], DONE, DONE) & !has_kind(node[n].inb, DONE, DONE);
+end;
+
+procedure answer(n: node_t; c: cid_t; t: tag_t; g: boolean);
+var m: msg_t;
+begin
+  m.kind := ANS;
+  m.cl := c;
+  m.tag := t;
+  m.grant := g;
+  m.epoch := epoch[n];
+  push(node[n].outb, OB, m);
+end;
+
+startstate "node 0 full, node 1 with one free place"
+begin
+  for n: node_t do
+    for s: slot_t do
+      node[n].place[s] := FREE;
+      node[n].held[s] := 0;
+    end;
+    node[n].rehome := true;
+    node[n].waiting := false;
+    node[n].cancelling := false;
+    node[n].rq_cl := 0;
+    undefine node[n].rq_tag;
+    node[n].next_tag := 0;
+    node[n].hold_room := 0;
+    node[n].live := false;
+    undefine node[n].live_tag;
+    undefine node[n].live_slot;
+    undefine node[n].live_epoch;
+    node[n].live_cl := 0;
+    empty(node[n].inb);
+    empty(node[n].outb);
+    empty(router[n]);
+    reset_seen[n] := false;
+    epoch[n] := 0;
+  end;
+  resets := RESETS;
+
+  node[0].place[0] := HOLDS;
+  node[0].held[0] := 1;
+  node[0].place[1] := HOLDS;
+  node[0].held[1] := 2;
+  node[1].place[0] := HOLDS;
+  node[1].held[0] := 3;
+  for c: cid_t do
+    status[c] := HOME;
+    tried[c] := false;
+  end;
+  home[1] := 0;
+  home[2] := 0;
+  home[3] := 1;
+end;
+
+-- source node
+
+ruleset n: node_t; c: cid_t do
+  rule "slice asks to move a cluster to the other node"
+    node[n].rehome & !node[n].waiting & !node[n].cancelling & status[c] = HOME & home[c] = n & !tried[c]
+    & node[n].outb.len + node[n].hold_room + (RULE_HOLD_ROOM ? 2 : 1) <= OB
+  ==>
+  var m: msg_t;
+  begin
+    tried[c] := true;
+    node[n].waiting := true;
+    node[n].rq_cl := c;
+    node[n].rq_tag := node[n].next_tag;
+    node[n].next_tag := 1 - node[n].next_tag;
+    if RULE_HOLD_ROOM then
+      node[n].hold_room := node[n].hold_room + 1;
+    end;
+    m.kind := REQ;
+    m.cl := c;
+    m.tag := node[n].rq_tag;
+    m.grant := false;
+    m.epoch := epoch[n];
+    push(node[n].outb, OB, m);
+  end;
+end;
+
+ruleset n: node_t do
+  rule "request times out"
+    node[n].waiting
+  ==>
+  var m: msg_t;
+  begin
+    node[n].waiting := false;
+    if RULE_CANCEL then
+      m.kind := CAN;
+      m.cl := node[n].rq_cl;
+      m.tag := node[n].rq_tag;
+      m.grant := false;
+      m.epoch := epoch[n];
+      if RULE_HOLD_ROOM then
+        node[n].hold_room := node[n].hold_room - 1;
+      end;
+      push(node[n].outb, OB, m);
+      node[n].cancelling := RULE_DONE;
+    elsif RULE_HOLD_ROOM then
+      node[n].hold_room := node[n].hold_room - 1;
+    end;
+    if !node[n].cancelling then
+      node[n].rq_cl := 0;
+      undefine node[n].rq_tag;
+    end;
+  end;
+
+  rule "cancel times out and is sent again"
+    node[n].cancelling & node[n].outb.len + node[n].hold_room < OB & cancel_lost(n)
+  ==>
+  var m: msg_t;
+  begin
+    m.kind := CAN;
+    m.cl := node[n].rq_cl;
+    m.tag := node[n].rq_tag;
+    m.grant := false;
+    m.epoch := epoch[n];
+    push(node[n].outb, OB, m);
+  end;
+
+  rule "outbound packet enters the router"
+    node[n].outb.len > 0 & router[other(n)].len < RQ
+  ==>
+  begin
+    push(router[other(n)], RQ, node[n].outb.m[0]);
+    pop(node[n].outb);
+  end;
+
+  rule "router delivers a packet"
+    router[n].len > 0 & node[n].inb.len < IB
+  ==>
+  begin
+    push(node[n].inb, IB, router[n].m[0]);
+    pop(router[n]);
+  end;
+
+  rule "top takes the inbound head"
+    node[n].inb.len > 0
+    & (node[n].inb.m[0].kind != REQ | !RULE_ANSWER_ROOM
+       | node[n].outb.len + node[n].hold_room < OB)
+    & (node[n].inb.m[0].kind != REQ | node[n].outb.len < OB)
+    & (node[n].inb.m[0].kind != ANS | !node[n].inb.m[0].grant
+       | node[n].outb.len + node[n].hold_room < OB)
+    & (node[n].inb.m[0].kind != CAN | node[n].outb.len + node[n].hold_room < OB)
+  ==>
+  var m: msg_t;
+      c: cid_t;
+      s: slot_t;
+  begin
+    m := node[n].inb.m[0];
+    pop(node[n].inb);
+    c := m.cl;
+    switch m.kind
+    case REQ:
+      if node[n].live & RULE_REPLACE then
+        node[n].live_tag := m.tag;
+        node[n].live_cl := c;
+        node[n].live_epoch := m.epoch;
+        answer(n, c, m.tag, true);
+      elsif has_free(n) then
+        s := free_slot(n);
+        node[n].place[s] := TAKEN;
+        node[n].live := true;
+        node[n].live_tag := m.tag;
+        node[n].live_slot := s;
+        node[n].live_cl := c;
+        node[n].live_epoch := m.epoch;
+        answer(n, c, m.tag, true);
+      else
+        answer(n, c, m.tag, false);
+      end;
+
+    case ANS:
+      if node[n].waiting & node[n].rq_cl = c & (node[n].rq_tag = m.tag | !RULE_TAG) then
+        if status[c] != HOME | home[c] != n then
+          error "answer for a cluster that is not at home here";
+        end;
+        node[n].waiting := false;
+        if m.grant then
+          s := slot_of(n, c);
+          node[n].place[s] := FREE;
+          node[n].held[s] := 0;
+          status[c] := TRANSIT;
+          undefine home[c];
+          m.kind := MOVE;
+          m.grant := false;
+          m.epoch := epoch[n];
+          if RULE_HOLD_ROOM then
+            node[n].hold_room := node[n].hold_room - 1;
+          end;
+          push(node[n].outb, OB, m);
+        elsif RULE_HOLD_ROOM then
+          node[n].hold_room := node[n].hold_room - 1;
+        end;
+        node[n].rq_cl := 0;
+        undefine node[n].rq_tag;
+      elsif node[n].cancelling & node[n].rq_cl = c & node[n].rq_tag = m.tag then
+        -- a late answer to the cancelled request; the cancel releases a grant
+      elsif m.grant & RULE_RETURN then
+        m.kind := CAN;
+        m.grant := false;
+        m.epoch := epoch[n];
+        push(node[n].outb, OB, m);
+      end;
+
+    case MOVE:
+      if status[c] != TRANSIT then
+        error "move of a cluster that is not in transit";
+      end;
+      if node[n].live & (RULE_BY_REQUESTER | node[n].live_tag = m.tag) then
+        s := node[n].live_slot;
+        if node[n].place[s] != TAKEN then
+          error "move onto a place that is not reserved";
+        end;
+        node[n].place[s] := HOLDS;
+        node[n].held[s] := c;
+        node[n].live := false;
+        undefine node[n].live_tag;
+        undefine node[n].live_slot;
+        undefine node[n].live_epoch;
+        node[n].live_cl := 0;
+        status[c] := HOME;
+        home[c] := n;
+      elsif reset_seen[n] then
+        status[c] := LOST;   -- reserved before this node's reset
+      else
+        error "move without a reservation";
+      end;
+
+    case CAN:
+      if node[n].live & node[n].live_tag = m.tag & (node[n].live_cl = c | !RULE_CANCEL_ID) then
+        node[n].place[node[n].live_slot] := FREE;
+        node[n].live := false;
+        undefine node[n].live_tag;
+        undefine node[n].live_slot;
+        undefine node[n].live_epoch;
+        node[n].live_cl := 0;
+      end;
+      m.kind := DONE;
+      m.epoch := epoch[n];
+      push(node[n].outb, OB, m);
+
+    case DONE:
+      if node[n].cancelling & node[n].rq_cl = c & node[n].rq_tag = m.tag then
+        node[n].cancelling := false;
+        node[n].rq_cl := 0;
+        undefine node[n].rq_tag;
+      end;
+    end;
+  end;
+
+  -- A reset clears the node's top and slices; the integrator then loads the
+  -- clusters that it knows at home here again. Packets already in the router
+  -- are delivered later in both directions.
+  rule "core reset of a node"
+    resets > 0
+  ==>
+  begin
+    resets := resets - 1;
+    reset_seen[n] := true;
+    node[n].rehome := !RULE_REHOME_AFTER;
+    epoch[n] := epoch[n] + 1;
+    for c: cid_t do
+      if status[c] = TRANSIT & exists k: 0..3 do
+           (k < node[n].outb.len & node[n].outb.m[k].kind = MOVE & node[n].outb.m[k].cl = c)
+           | (k < node[n].inb.len & node[n].inb.m[k].kind = MOVE & node[n].inb.m[k].cl = c)
+         end then
+        status[c] := LOST;
+      end;
+    end;
+    for s: slot_t do
+      if node[n].place[s] = TAKEN then
+        node[n].place[s] := FREE;
+      end;
+    end;
+    node[n].waiting := false;
+    node[n].cancelling := false;
+    node[n].rq_cl := 0;
+    undefine node[n].rq_tag;
+    node[n].next_tag := 0;
+    node[n].hold_room := 0;
+    node[n].live := false;
+    undefine node[n].live_tag;
+    undefine node[n].live_slot;
+    undefine node[n].live_epoch;
+    empty(node[n].inb);
+    empty(node[n].outb);
+    for c: cid_t do
+      if status[c] = HOME & home[c] = n then
+        tried[c] := false;
+      end;
+    end;
+  end;
+end;
+
+ruleset n: node_t do
+  rule "integrator enables rehoming at a quiet step boundary"
+    !node[n].rehome & quiet()
+  ==>
+  begin
+    node[n].rehome := true;
+  end;
+end;
+
+-- step boundary: the integrator has every result of the step, while stale
+-- answers and cancels may still be on their way
+
+rule "step ends"
+  forall n: node_t do !node[n].waiting end
+  & forall c: cid_t do status[c] != TRANSIT end
+==>
+begin
+  for c: cid_t do
+    tried[c] := false;
+  end;
+end;
+
+-- ownership
+
+invariant "a cluster has exactly one home or is on its way"
+  forall c: cid_t do
+    (status[c] = HOME ->
+       (exists s: slot_t do node[home[c]].place[s] = HOLDS & node[home[c]].held[s] = c end
+        & forall s: slot_t do
+            (node[other(home[c])].place[s] = HOLDS -> node[other(home[c])].held[s] != c)
+          end))
+    & (status[c] = TRANSIT ->
+       forall n: node_t do forall s: slot_t do
+         (node[n].place[s] = HOLDS -> node[n].held[s] != c) end end)
+  end;
+
+-- Only a reservation asked before its requester's reset may stay, and that
+-- requester's next request here takes it over.
+invariant "no reservation is left behind once the links are quiet"
+  forall n: node_t do
+    (quiet() & node[n].live) -> node[n].live_epoch != epoch[other(n)]
+  end;
+
+invariant "a cluster is lost only with a reset"
+  forall c: cid_t do status[c] = LOST -> (reset_seen[0] | reset_seen[1]) end;
+
+invariant "a taken place belongs to the live reservation"
+  forall n: node_t do forall s: slot_t do
+    node[n].place[s] = TAKEN -> (node[n].live & node[n].live_slot = s)
+  end end;
+
+invariant "a place holds a cluster that lives there"
+  forall n: node_t do forall s: slot_t do
+    node[n].place[s] = HOLDS -> (node[n].held[s] != 0
+      & status[node[n].held[s]] = HOME & home[node[n].held[s]] = n)
+  end end;
+
+-- deadlock
+
+liveness "a step can always end"
+  quiet();
