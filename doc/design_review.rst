@@ -119,6 +119,10 @@ First review
 Second review
 -------------
 
+Rows M1 to M10 are the review of the plan for moves between nodes, worked
+through that plan and the specification's section on moves between nodes, and
+their fixes are still open.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 36 8 30 22
@@ -178,3 +182,159 @@ Second review
        outside this block. The block sends a departure only when its own
        outbound buffer has room, which does not cure the case.
      - open, listed in the README
+   * - M1
+     - A move from node 9 (``NODE`` = 9, so header bit 51 is 1) reaches
+       node 3. The top there replaces only the entries, the descriptor index, the
+       destination and bit 63 of flit 0, as the section on router links
+       describes, so the slice sees the copy or release mark. It frees the
+       reservation without writing the cluster or sending results of kind
+       arrived, and the atoms, already reported as departed, have no home.
+       Bits 41 to 50 also reach the slice non-zero (kind, tag, requester slice
+       and node), which the descriptor format forbids.
+     - high
+     - Open. The destination top must write bits 41 to 51 of flit 0 to zero
+       when it replaces a move's entries and descriptor index, and the
+       specification must say so. Moving the requester node off bit 51 alone
+       would still leave bits 41 to 50 set.
+     - planned: the moves testbench cases run with node numbers 8 to 15 as
+       well as 0 and 1
+   * - M2
+     - Slice 0 has sent a move to slice 2 that waits at the crossbar, because
+       slice 2 is taking another packet. The next cluster leaves the node, so
+       the slice sends its copy behind that move and raises
+       ``rsv_req_valid``, which reaches the reservation unit through two flops
+       while the copy is still queued. Nothing in the source top's rules makes
+       it wait for the copy, so the request goes out with the previous copy's
+       atom 0 record. It is routed to the previous cluster's node and granted
+       there, and the move, routed by its own atom 0, finds no reservation and
+       is dropped with its cluster. A copy left over after a refusal at once
+       pairs with the wrong request in the same way.
+     - high
+     - Open. The source top serves a slice's router request only once that
+       slice's copy has arrived, and every request, including one refused at
+       once, uses up exactly the copy in front of it.
+     - planned: unit test of the rehoming top with the copy held behind a
+       packet to a busy slice, and with a refusal at once followed by a second
+       request
+   * - M3
+     - Node B comes out of a core reset. Its link comes up at once, and every
+       entry of its slices is free until its integrator loads the topology
+       again. A request from node A arrives, and slice 0 grants entries 0 to 3
+       and descriptor 0. The topology load then writes descriptor 0 of slice 0
+       with B's own cluster on entries 0 to 3, and A's move lands on the same
+       entries and descriptor, so two clusters claim one set of entries and
+       B's cluster is lost. ``CTRL.rehome_en`` only stops B's own slices from
+       asking, so a node with rehoming off grants in the same way.
+     - high
+     - Open. The top refuses every request while its own ``CTRL.rehome_en``
+       is 0. The integrator sets it only after the topology is loaded, at a
+       quiet step boundary, so no grant takes entries that the load will use.
+     - planned: testbench case with requests arriving at a destination during
+       its topology load after a reset, each answered with a refusal
+   * - M4
+     - Node A is reset while B's grant waits in A's inbound buffer, so B keeps
+       a live reservation for A's slice 0 on entries 10 to 13 of its slice 1.
+       The specification names a slice clear as one way to end it, but the
+       clear reaches only the slice and the top's table keeps the
+       reservation. After B reloads slice 1 with its cluster Y on entries 10
+       to 13, A's slice 0 asks B again with the same ``natoms``. The takeover
+       grants entries 10 to 13 again without asking the slice, and A's move
+       lands on Y. With another ``natoms`` the release packet frees Y's
+       entries instead.
+     - high
+     - Open. A slice clear also ends every live reservation on that slice in
+       the top, without a release packet, and the specification says so under
+       moves between nodes and under topology mode.
+     - planned: the takeover case repeated after a slice clear and reload,
+       once with each ``natoms`` case
+   * - M5
+     - A request's 4096th cycle of waiting is the cycle in which its grant
+       reaches the inbound head. The specification gives each event its own
+       action and no order between them. If both act, the slice gets a refusal
+       and a grant for one request, and the top writes a cancel and a
+       three-flit move into one three-flit held place. With the cancel ahead
+       of the move on the link, the cancel releases the reservation and the
+       move is dropped with its cluster after its results of kind departed.
+     - medium
+     - Open. The specification states the outcome. We suggest that an answer
+       taken at the head in the timeout's cycle wins and stops the timer, so
+       exactly one answer reaches the slice and one packet uses the held
+       place.
+     - planned: the stale grant case with the grant at the inbound head one
+       cycle before, in and one cycle after the timeout's cycle
+   * - M6
+     - The router drops the link while a whole move, whose live reservation
+       holds entries at this node, is second in the inbound buffer. The section
+       on router links delivers every packet whose reservation has been
+       granted, which is now every whole move, but the section on resets and
+       link drops says that a link drop drops the inbound buffer's packets.
+       Under the second rule the cluster has no home after its results of kind
+       departed, and its reservation keeps its entries until the requester
+       asks that node again.
+     - medium
+     - Open. The two sections must give one rule. We suggest delivering every
+       whole move in the inbound buffer whose requester holds a live
+       reservation, and dropping only cut moves and one-flit packets.
+     - planned: router case with a link drop while the inbound buffer holds a
+       whole move, a cut move and a request
+   * - M7
+     - The plan's requester in ``cab_reservation`` keeps the tag and atom 0's
+       id, but a cancel carries atom 0's whole record and the source's
+       entries, ``natoms`` and ``nbonds``, and the router routes it by atom
+       0's x and y. A cancel sent 4096 cycles after its request has no x and y
+       to be routed by, so it can reach a node other than the one that
+       granted. Its done never comes, the requester sends the cancel again
+       every 4096 cycles, and its slice never moves a cluster out of the node
+       again.
+     - medium
+     - Open. Each requester keeps atom 0's 128-bit record and header bits 0
+       to 40 until the done arrives, about 185 bits a requester. Eight live
+       reservations of 81 bits and four such requesters come to about 1,390
+       flops, within the plan's 1,500.
+     - planned: the destination-reset case, whose cancel must reach the
+       destination, run with atom 0 far from (0, 0)
+   * - M8
+     - Scatter serves one finished cluster at a time and stays in its ask
+       state until the answer, and the plan keeps that. While a router
+       request is out, the slice retires nothing once the lane's
+       finished-cluster buffer is full (two clusters in the present RTL, about
+       36 cycles at one cluster per 18 cycles), until the answer comes back
+       from the other node. A workload step is 128 x 18 = 2,304 cycles of lane
+       time per slice. Four router requests of 150 cycles each in one slice
+       add about 4 x (150 - 36) = 456 cycles, which brings 222 clusters per
+       1,000 cycles down to about 185. A refused cluster repeats the wait
+       every step, and a timeout after a destination's reset stops the slice
+       for 4,096 cycles, close to two steps.
+     - medium
+     - Open. Either scatter sets a cluster that waits for the router aside in
+       a place of its own and serves the others meanwhile, or the plan states
+       the throughput with moves. The workload run keeps steps back to back,
+       so it runs with rehoming off and cannot show this.
+     - planned: workload run with rehoming on, router moves and a full
+       destination
+   * - M9
+     - The header puts the answer's sender in bits 52 to 55 of a move, but an
+       answer carries 0 there and names its sender nowhere else, so the source
+       top has no value for that field of its move. No reader of the field is
+       given either, since the destination finds a move by its requester node
+       and slice.
+     - low
+     - Open. The destination writes its ``NODE`` into bits 52 to 55 of an
+       answer and the source copies it into the move, or the field is
+       dropped.
+     - planned: the router model checks every header field of each kind
+   * - M10
+     - Node B grants a request of node A and the answer leaves B, and then B
+       is reset. The answer still matches at A, which sends results of kind
+       departed and the move, and the move finds no live reservation at B and
+       is dropped. A was not reset, yet its cluster has no home, and A's
+       integrator waits for results of kind arrived that never come, so under
+       the rule that the step ends only when both have been received the step
+       never ends. The plan's case for the destination's reset loses only the
+       request.
+     - medium
+     - Open. Without an acknowledgement of the landing the block cannot keep
+       this cluster. The specification already says that the cluster is lost,
+       and must also say how the integrator ends that step.
+     - planned: the destination-reset case with the grant in the router and
+       in the source's inbound buffer at the reset
