@@ -15,7 +15,10 @@ set place_density 0.70
 set place_overflow 0.10
 
 # Scan
+# Nearly three quarters of the hold buffers sat on shift paths between flops
+# of different clock leaves, so the chains are gathered by leaf after the tree.
 set scan_chains 8
+set scan_reorder 1
 
 # Clock tree
 # Sign-off holds clock-pin slew to 60 ps at the typical corner and port

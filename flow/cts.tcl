@@ -13,6 +13,11 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size
 
+# Scan order by clock leaf
+if {[info exists scan_reorder] && $scan_reorder} {
+  source flow/scan_reorder.tcl
+}
+
 # Port budgets count from the mean clock arrival at the registers, which the
 # constraints find only once the tree is there, so they are read again.
 set ::clock_tree_built 1

@@ -26,25 +26,30 @@ CORNER_GAP = 2.0
 # Stacked SRAMs keep two rows apart: abutted, the wires to the pins next to the
 # shared edge broke M4 spacing against the other SRAM's pins.
 STACK_GAP = 0.54
+# The SRAMs stand this far below the slice's north core edge. Flush with it,
+# each channel between facing pin edges opened only to the south, and the
+# wires of some 540 pins met the router's limit at its mouth.
+NORTH_GAP = 10.8
 # Depth of the strip kept free of logic in front of an SRAM's pins at the top
 PIN_STRIP = 6.0
 
 # Slice sizing
-# The outline is sized for revision B, which must fit revision A's outline.
-# Revision B's trial placed 19,812 um2 of cells (19 % more than revision A,
-# not the planned 8 %), which filled 75.8 % of the first outline's free core
-# and did not route clean there. The core now leaves 30,018 um2 beside the
-# SRAMs, so that revision B places near 66 % and revision A near 55 %.
-SLICE_FREE_CORE = 19812.0 / 0.66
+# Revision A starts at 61 % of the core less the SRAMs, with about 16,700 um2
+# of placed cells. The core is the largest one on the site and row grid within
+# that free area, so that the die stays within its limit of 36,000 um2.
+# Revision B must fit the same outline near 66 %.
+SLICE_FREE_CORE = 16700.0 / 0.61
 SLICE_MARGIN = 1.08
 
 # Top sizing
-# The top's own logic synthesizes to about 70,000 cells, over twice its
-# estimate, and arms of 41 and 44 um left the centre of the cross at three
-# times its routing capacity, where the crossbar meets every slice bus. Both
-# arms are therefore about 70 um.
-VERTICAL_ARM = 70.0
-HORIZONTAL_ARM = 70.0
+# The bumps stand on a 25 um pitch, and the die is at most 18 pitches a side,
+# so that the array centred on it has a row and a column within half a pitch
+# of every edge. Two slices and an arm of about 70 um fill that span. The
+# arms are the widest that meet it, since the top's own logic is about 70,000
+# cells and the centre of the cross, where the crossbar meets every slice
+# bus, is its most crowded part.
+BUMP_PITCH = 25.0
+BUMP_COUNT = 18
 
 
 def lef_size(lef, master):
@@ -88,12 +93,11 @@ def netlist_ports(netlist, top):
     return ports
 
 
-def snap_up(value, step, residue=None, modulus=None):
-    """Smallest multiple count n of `step` with n * step >= value and n = residue (mod modulus)."""
-    count = math.ceil(value / step - 1e-9)
-    if modulus:
-        while count % modulus != residue:
-            count += 1
+def snap_down(value, step, residue, modulus):
+    """Largest count n with n * step <= value and n = residue (mod modulus)."""
+    count = math.floor(value / step + 1e-9)
+    while count % modulus != residue:
+        count -= 1
     return count
 
 
@@ -165,8 +169,8 @@ def slice_geometry(args):
     # mirrored copies at the top keep their pins on the top's tracks.
     cell_area = args.cell_area or netlist_cell_area(args.netlist, args.cell_lefs)
     side = math.sqrt(SLICE_FREE_CORE + macro_area)
-    sites = snap_up(side, SITE_WIDTH, 4, 8)
-    rows = snap_up(side, ROW_HEIGHT, 4, 8)
+    sites = snap_down(side, SITE_WIDTH, 4, 8)
+    rows = snap_down(side, ROW_HEIGHT, 4, 8)
     core_width = round(sites * SITE_WIDTH, 4)
     core_height = round(rows * ROW_HEIGHT, 4)
     left = bottom = SLICE_MARGIN
@@ -182,26 +186,27 @@ def slice_geometry(args):
     width64, height64 = ram64
     width128, height128 = ram128
     macros = []
+    band_top = top - NORTH_GAP
     for index, name in enumerate(("u_bond_0", "u_bond_1", "u_desc")):
         macros.append({"name": name, "master": "fakeram_256x64", "orient": "MY",
-                       "x": left, "y": round(top - (index + 1) * height64 - index * STACK_GAP, 4)})
+                       "x": left, "y": round(band_top - (index + 1) * height64 - index * STACK_GAP, 4)})
     x = left + width64 + CHANNEL
     for pair in (("u_cur_0", "u_cur_1"), ("u_ref_0", "u_ref_1")):
-        macros.append({"name": pair[0], "master": "fakeram_256x128", "orient": "R0", "x": x, "y": top - height128})
+        macros.append({"name": pair[0], "master": "fakeram_256x128", "orient": "R0", "x": x, "y": round(band_top - height128, 4)})
         macros.append({"name": pair[1], "master": "fakeram_256x128", "orient": "MY",
-                       "x": x + width128, "y": top - height128})
+                       "x": x + width128, "y": round(band_top - height128, 4)})
         x += 2 * width128 + CHANNEL
     band_right = x - CHANNEL
-    if band_right > right - CHANNEL or 3 * height64 + 2 * STACK_GAP > core_height - CHANNEL:
+    if band_right > right - CHANNEL or 3 * height64 + 2 * STACK_GAP + NORTH_GAP > core_height - CHANNEL:
         raise SystemExit("the macros do not fit the slice core")
 
     # Channels in front of pin edges
     # The placer keeps logic out of them (soft blockages) and leaves them to
     # the SRAMs' pin buffers.
     channels = [
-        [left + width64 + MACRO_HALO, top - height128, left + width64 + CHANNEL - MACRO_HALO, top],
-        [left + width64 + CHANNEL + 2 * width128 + MACRO_HALO, top - height128,
-         left + width64 + 2 * CHANNEL + 2 * width128 - MACRO_HALO, top],
+        [left + width64 + MACRO_HALO, band_top - height128, left + width64 + CHANNEL - MACRO_HALO, band_top],
+        [left + width64 + CHANNEL + 2 * width128 + MACRO_HALO, band_top - height128,
+         left + width64 + 2 * CHANNEL + 2 * width128 - MACRO_HALO, band_top],
     ]
 
     # Pins on the spine edges, from the south-east corner outward
@@ -221,7 +226,7 @@ def slice_geometry(args):
         "core": [left, bottom, round(right, 4), round(top, 4)],
         "orientation": "NW",
         "cell_area_planned": round(cell_area, 1),
-        "utilization_planned": round(cell_area / SLICE_FREE_CORE, 3),
+        "utilization_planned": round(cell_area / (core_width * core_height - macro_area), 3),
         "macro_halo": MACRO_HALO,
         "channel_max": CHANNEL,
         "macros": macros,
@@ -242,19 +247,22 @@ def top_geometry(args):
     # Die from the 2x2 array and the cross-shaped spine
     # The far slices stand on the top's M4 and M5 tracks, and the die is a whole
     # number of sites and rows, so that the core fills it. Each arm is the
-    # nearest width to its target that meets both.
-    def arm(slice_size, target, step):
+    # widest that meets both and keeps the die within the bump array's span.
+    span = BUMP_PITCH * BUMP_COUNT
+
+    def arm(slice_size, step):
         best = None
-        for tracks in range(math.floor((slice_size + target) / 0.048) - 60, math.floor((slice_size + target) / 0.048) + 60):
+        for tracks in range(math.floor(slice_size / 0.048), math.floor((span - slice_size) / 0.048) + 1):
             far_edge = tracks * 0.048
             total = slice_size + far_edge
-            if abs(total / step - round(total / step)) < 1e-6:
-                if best is None or abs(far_edge - slice_size - target) < abs(best - slice_size - target):
-                    best = far_edge
+            if abs(total / step - round(total / step)) < 1e-6 and total <= span + 1e-6:
+                best = far_edge
+        if best is None:
+            raise SystemExit("no arm fits the bump array")
         return round(best - slice_size, 4)
 
-    vertical_arm = arm(slice_width, VERTICAL_ARM, SITE_WIDTH)
-    horizontal_arm = arm(slice_height, HORIZONTAL_ARM, ROW_HEIGHT)
+    vertical_arm = arm(slice_width, SITE_WIDTH)
+    horizontal_arm = arm(slice_height, ROW_HEIGHT)
     width = round(2 * slice_width + vertical_arm, 4)
     height = round(2 * slice_height + horizontal_arm, 4)
     arm_left = slice_width

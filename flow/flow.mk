@@ -90,7 +90,7 @@ $(SLICE_BUILD)/$(1).odb: $(SLICE_BUILD)/$(1).sha
 	$$(call run_stage,$(SLICE_ENV) FLOW_DB=$(SLICE_BUILD)/$(2).odb,flow/$(3).tcl,$(SLICE_BUILD)/$(1).log)
 endef
 $(eval $(call slice_stage,2_place,1_floorplan,place,flow/scan_stitch.tcl))
-$(eval $(call slice_stage,3_cts,2_place,cts,))
+$(eval $(call slice_stage,3_cts,2_place,cts,flow/scan_reorder.tcl))
 $(eval $(call slice_stage,4_route,3_cts,route,))
 
 $(SLICE_BUILD)/final.def: $(SLICE_BUILD)/4_route.odb flow/final.tcl
@@ -158,7 +158,7 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sha
 	$$(call run_stage,$(TOP_ENV) FLOW_DB=$(TOP_BUILD)/$(2).odb,flow/$(3).tcl,$(TOP_BUILD)/$(1).log)
 endef
 $(eval $(call top_stage,2_place,1_floorplan,place,flow/scan_stitch.tcl))
-$(eval $(call top_stage,3_cts,2_place,cts,))
+$(eval $(call top_stage,3_cts,2_place,cts,flow/scan_reorder.tcl))
 $(eval $(call top_stage,4_route,3_cts,route,))
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/4_route.odb flow/final.tcl

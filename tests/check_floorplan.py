@@ -26,8 +26,11 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 
 TARGETS = {
     "cab_slice": {
-        "utilization": (50.0, 64.0),
+        "utilization": (58.0, 64.0),
         "macros": {"fakeram_256x128": 4, "fakeram_256x64": 3},
+        # The position SRAMs stand this far below the north core edge, so
+        # that their pin channels open at both ends.
+        "north_gap": 10.8,
         "pins": [("right", "M4", r"^(clk|rst_n|scan_|rho_|rsv_|cfg_|sts_)"),
                  ("bottom", "M5", r"^(dsp_in_|res_out_)")],
         "signal_layer": "M5",
@@ -203,7 +206,8 @@ def check_macros(level, targets, components, sizes, core, misses):
         left, bottom, right, top = core
         for name, box in boxes.items():
             if macros[name][0] == "fakeram_256x128":
-                misses.check(abs(box[3] - top) < FLUSH, f"macros: {name} is not on the north edge")
+                misses.check(abs(box[3] - (top - targets["north_gap"])) < FLUSH,
+                             f"macros: {name} is not {targets['north_gap']} um below the north edge")
             else:
                 misses.check(abs(box[0] - left) < FLUSH, f"macros: {name} is not on the west edge")
                 misses.check(macros[name][3] in ("FN", "S"), f"macros: pins of {name} do not face east")
