@@ -180,9 +180,15 @@ check: check-power-sources
 check-power-sources: $(TOP_BUILD)/power_sources.toml
 	cmp $< signoff/cab_power.toml
 
+# Sign-off of every level from its layout, the slice first, then the
+# project's own checks of what sign-off doesn't measure
 signoff:
+	$(MAKE) synth
+	$(MAKE) final-cab_slice views-cab_slice
+	$(MAKE) final-cab
 	$(SIGNOFF) signoff/cab_slice.toml
 	$(SIGNOFF) signoff/cab.toml
+	$(MAKE) scan-sim xcheck targets-cab_slice targets-cab flat-timing ir-flat
 
 # Protocol model, outside CI
 .PHONY: model

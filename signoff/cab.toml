@@ -11,6 +11,16 @@ synth = "build/cab/synth/synth.v"
 def = "build/cab/final.def"
 gds = "build/cab/final.gds"
 
+# The slice's views that the top builds on are committed (make views-commit);
+# each must equal the one that the slice's own layout gives.
+[[rebuilt]]
+committed = "$slice_views/*.lef"
+built = "build/cab_slice/*.lef"
+
+[[rebuilt]]
+committed = "$slice_views/*.lib"
+built = "build/cab_slice/*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cab_func.sdc"]
