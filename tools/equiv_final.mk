@@ -83,3 +83,6 @@ equiv-final-cab_slice equiv-final-cab: equiv-final-%:
 	tail -n 3 equiv/run.txt; \
 	echo "equivalence of $* against $(EQUIV_FINAL_GOLDEN_$*) took $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status
+
+# The slice unit by unit, for the step from its synthesis to the RTL
+include tools/equiv_unit.mk

@@ -31,6 +31,10 @@ def main():
     parser.add_argument("--reset-cycles", type=int, default=16)
     parser.add_argument("--golden-netlist", action="store_true",
                         help="the golden is a netlist of the level with the same register names")
+    parser.add_argument("--constants", nargs="*", default=["scan_en=0"], metavar="PORT=VALUE",
+                        help="inputs held at a value, scan_en=0 by default")
+    parser.add_argument("--option", nargs="*", default=[], metavar="KEY=VALUE",
+                        help="further keys of the job, written as they are")
     args = parser.parse_args()
 
     folder = Path(args.folder).resolve()
@@ -51,9 +55,11 @@ def main():
         lines.append("control_rule: off")
     else:
         lines += ["mode: replace", "golden_x: free", "coarse_cells: true"]
+    lines.append(f"clock: {quoted(args.clocks)}")
+    if args.constants:
+        held = ", ".join(item.replace("=", ": ") for item in args.constants)
+        lines.append(f"constants: {{{held}}}")
     lines += [
-        f"clock: {quoted(args.clocks)}",
-        "constants: {scan_en: 0}",
         f"threads: {args.threads}",
         f"budget_wall_s: {args.wall}",
         "report_json: 'equiv/report.json'",
@@ -67,6 +73,9 @@ def main():
         lines.append(f"reset_cycles: {args.reset_cycles}")
     if len(args.clocks) > 1 and not args.golden_netlist:
         lines.append("control_rule: off")
+    for item in args.option:
+        key, value = item.split("=", 1)
+        lines.append(f"{key}: {value}")
     (folder / "equiv").mkdir(exist_ok=True)
     (folder / "equiv.yaml").write_text("\n".join(lines) + "\n")
     print(folder / "equiv.yaml")

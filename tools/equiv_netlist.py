@@ -119,6 +119,15 @@ def tie_pins(body, cell, pin, width):
     return body, count
 
 
+def drop_modules(text, names):
+    """Removes the definitions of the named modules, which the job then takes as black boxes."""
+    for name in names:
+        start, end = module_span(text, name)
+        end = text.find("\n", end)
+        text = text[:start] + text[end + 1 if end >= 0 else len(text):]
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -129,10 +138,13 @@ def main():
                         help="input pins of a black box that are tied low in every instance")
     parser.add_argument("--boxes", help="the black boxes' ports, for the widths of tied pins")
     parser.add_argument("--keep-unconnected", action="store_true")
+    parser.add_argument("--drop-module", nargs="*", default=[],
+                        help="modules whose definitions are removed, so that they stay black boxes")
     args = parser.parse_args()
 
     text = Path(args.netlist).read_text()
     try:
+        text = drop_modules(text, args.drop_module)
         start, end = module_span(text, args.top)
         body = text[start:end]
         if args.remove_port:
@@ -156,6 +168,8 @@ def main():
     removed = ", ".join(args.remove_port) or "none"
     first = f"// Written by tools/equiv_netlist.py from {args.netlist}: ports removed {removed}"
     summary = [f"{dropped} unconnected cells dropped"] + notes
+    if args.drop_module:
+        summary.append("modules removed " + ", ".join(args.drop_module))
     # A tool's own stamp stays on the first line, where the checker looks for it.
     note = first + "; " + "; ".join(summary) + "\n"
     stamp = re.match(r"/\*[^\n]*generated-by[^\n]*\*/\n", text)

@@ -27,6 +27,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Hierarchy
+# Without SYNTH_KEEP_HIERARCHY the level is flattened. The modules it names keep
+# the ports of their text and are built in place, so that each can be proved
+# against its own RTL.
+if {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY) ne ""} {
+  set_keep_hierarchy -in_place {*}$::env(SYNTH_KEEP_HIERARCHY)
+}
+
 # Sources
 foreach file $::env(SYNTH_RTL) {
   read_rtl -top $top $file
