@@ -1,0 +1,223 @@
+Equivalence of the slice by unit
+================================
+
+The slice's layout netlist was proved only against its synthesized netlist,
+and the prover could not take the synthesized slice on to its RTL. The flat
+netlist has 99,786 cells and 19,152 registers, and the prover looks for a
+relation between all of them at once. We ran that proof again at commit
+24669f4, on the netlist that the layout uses today, with the RTL reference
+without ``scan_out``, ``scan_en`` at 0 and ``rst_n`` low for 16 cycles. It
+ended with no answer when its budget of 1,200 s ran out (1,163 s of search,
+20 minutes in all): no relation between the registers was found, and 31
+registers of the reference had no partner. Earlier runs had ended the same
+way after 1,414 s and 2,335 s.
+
+Synthesis with the units kept
+-----------------------------
+
+We split the proof along the slice's own hierarchy. A second synthesis
+(``make synth-slice-units``) keeps the seven largest units apart, each with
+the ports of its RTL and nothing optimised across its border: ``cab_engine``,
+``cab_entry_state``, ``cab_gather``, ``cab_scatter``, ``cab_slice_rehome``,
+``cab_ingress`` and ``cab_scheduler``. The pin registers, the SRAM arbiter,
+the memory wrappers and the result mux are small and stay flattened into
+``cab_slice``. The libraries, constraints, barred cells and register policy
+are those of the flat run. The setting that keeps the units is off by
+default, and with it off both levels synthesized again to the same netlists,
+byte for byte, as those that the layout uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - registers
+     - area (um2, with SRAMs)
+     - slack by the layout estimate
+     - WNS, ideal clocks
+     - TNS, ideal clocks
+   * - flat (the layout's input)
+     - 99,793
+     - 19,152
+     - 21,943.5
+     - +19 ps
+     - -144.6 ps
+     - -73.3 ns
+   * - units kept
+     - 107,103
+     - 19,153
+     - 22,202.0
+     - +9 ps
+     - -128.5 ps
+     - -34.6 ns
+
+The units cost 7.3 % more cells and 1.2 % more area, mostly in AO gates and
+inverters, and 10 ps of estimated slack. At 107,103 cells the slice would
+also sit close to the 110,000 cells that one sign-off run fits on this
+machine. The extra register is ``u_pins.arrive_last``: the rehome unit has it
+as an input port but never reads it, which the flat run can see and the
+hierarchical one can't.
+
+Proofs
+------
+
+Each unit is proved against its own RTL, with the parameters that
+``cab_slice`` gives it, and ``cab_slice`` is proved against its RTL with the
+seven units as black boxes that are compared at their pins (``make
+equiv-units``). Then the layout netlist is proved against the hierarchical
+netlist with the registers paired by name (``make equiv-final-units``). Both
+syntheses name their registers after the RTL, and the prover flattens the
+kept units with the same names as the flat run, so 19,153 registers paired
+and only ``u_pins.arrive_last`` was left over. The layout itself still starts
+from the flat netlist and needs no change. The layout netlist used here is
+the slice's routed netlist built from today's flat netlist, which first
+passed against that netlist register by register in 2 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - cells
+     - registers
+     - result
+     - time
+   * - ``cab_engine`` against its RTL
+     - 46,868
+     - 7,019
+     - equivalent three times, no answer once
+     - 137 s to 169 s, and 1,791 s
+   * - ``cab_entry_state``
+     - 15,988
+     - 2,560
+     - equivalent twice
+     - 1 s to 10 s
+   * - ``cab_slice_rehome``
+     - 9,543
+     - 1,418
+     - equivalent twice
+     - 1 s to 6 s
+   * - ``cab_ingress``
+     - 8,523
+     - 2,104
+     - equivalent twice
+     - 1 s to 6 s
+   * - ``cab_gather``
+     - 7,816
+     - 2,361
+     - equivalent twice
+     - 1 s to 6 s
+   * - ``cab_scheduler``
+     - 6,551
+     - 795
+     - equivalent twice
+     - 1 s to 5 s
+   * - ``cab_scatter``
+     - 6,164
+     - 1,235
+     - equivalent twice
+     - 16 s to 30 s
+   * - ``cab_slice``, units as black boxes
+     - 5,650
+     - 1,661
+     - equivalent twice, 14 boxes (7 units, 7 SRAMs)
+     - 1 s to 5 s
+   * - layout netlist against the hierarchical one
+     - 107,103 in the golden
+     - 19,153 paired
+     - equivalent
+     - 8 s
+   * - flat slice against its RTL (before)
+     - 99,786
+     - 19,152
+     - no answer, budget used up
+     - 1,163 s
+
+All ran on four threads, some beside a routing run of eight, with the
+machine's load between 3 and 20. The unit proofs hold ``rst_n`` low for 16
+cycles and ``scan_en`` at 0 where the unit has it (the engine's clock gate).
+The netlist against netlist step holds ``scan_en`` at 0, removes
+``scan_out`` from both sides and does not look for glitches on clocks and
+resets, as the proof of the layout against the flat synthesis already does.
+
+The engine is the open part. The same job on the same inputs passed three
+times in under three minutes, and the fourth time it used up its budget of
+1,800 s with 22 compare points undecided, all in bits 44 to 51 of the lane's
+correction product ``out_da``. The prover's search therefore does not repeat
+from run to run, and a CI step on the engine would fail at random. The other
+units and the slice's own logic passed in every run, in seconds.
+
+The pieces join as follows. Every unit takes ``core_rst_n``, which the pin
+registers drive one cycle behind ``rst_n``, so a unit sees the same 16 cycles
+of reset that the slice gets (the minimum of the interface specification,
+section Resets). A unit's proof leaves all its other inputs free, and the
+proof of ``cab_slice`` compares every pin that drives a unit, so each unit
+netlist sees the inputs that its RTL would see and answers as its RTL would.
+This argument is written here and is not a proof that the prover checked as
+a whole.
+
+What was tried on the engine
+----------------------------
+
+* The first runs gave the prover the inner stages of the hierarchical
+  synthesis as hints. The prover read none of them, because they describe the
+  whole slice and match no unit's ports, so the unit jobs now take no hints.
+  Without hints the engine passed once in 137 s and failed once as above.
+* The lane kept apart as an eighth unit (107,424 cells and 19,198 registers,
+  45 more than with the engine whole). The engine with the lane as a black
+  box passed in 4 s, but the lane alone (``TAG_W`` = 8) used up a budget of 900 s
+  twice, run side by side, with 5 compare points undecided in bits 0 to 4 of
+  the same ``out_da``. Keeping the lane apart makes the product no easier.
+* Not tried: the prover's options for a single hard unit, a longer budget,
+  and a split of the lane's product stages.
+
+Bad inputs
+----------
+
+Each new target was run once on a netlist with one AND2 made an OR2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - change
+     - result
+     - time
+   * - ``equiv-unit-cab_scatter``
+     - a gate in ``cab_scatter``
+     - not equivalent (exit 1)
+     - 10 s
+   * - ``equiv-unit-cab_slice``
+     - a gate in the slice's own logic
+     - not equivalent (exit 1)
+     - 6 s
+   * - ``equiv-final-units``
+     - a gate in the layout netlist
+     - no answer (exit 2)
+     - 29 s
+   * - ``equiv-unit-cab_engine``
+     - a gate in ``cab_engine``
+     - no answer (exit 2), budget used up
+     - 1,210 s
+
+In the layout case the unpaired register keeps the prover from calling the
+difference a fault, although it names the register whose input differs. In
+the engine the prover found neither a proof nor a difference. Each target
+fails either way, since only exit 0 passes.
+
+Open and not run
+----------------
+
+* The layout was not run from the hierarchical netlist, because the proof
+  chain does not need it. Its register names would also carry a ``/`` at
+  each unit border, which sign-off's lists of registers would have to follow.
+* With two lanes the engine appears twice and could come out in variants.
+  The synthesis target then fails rather than leave one unproved. Two lanes
+  were not tried.
+* The chain rests on both syntheses keeping the same registers under the same
+  names. A change of the RTL that lets the flat run join or drop registers
+  across a unit border would leave more of them unpaired, and the last step
+  would end with no answer. Giving the hierarchical run the flat netlist's
+  registers as its list was not tried.
+* Neither the whole ``make ci`` nor sign-off was run with the new targets.
+  Until the engine's proof repeats, the chain from the layout netlist to the
+  RTL is complete only in the runs where the engine passed.
