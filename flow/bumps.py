@@ -2,20 +2,21 @@
 """Bump map of the top, and the static-drop feed points that it gives."""
 
 import argparse
+import math
 import re
 from pathlib import Path
 
 # Bump map
-# Bumps stand on a 25 um grid from (12.5, 12.5) um, VDD where the column and
-# row numbers add up to an even number and VSS elsewhere, so that each rail's
-# bumps are 35 um apart on the diagonal. A pad is 16 um across. The M9 straps
-# run in VDD and VSS pairs under each bump column.
+# Bumps stand on a 25 um grid centred on the die, VDD where the column and row
+# numbers add up to an even number and VSS elsewhere, so that each rail's
+# bumps are 35 um apart on the diagonal. A pad is 16 um across. The die is at
+# most 18 pitches a side, so the centred array puts its first and last row and
+# column within half a pitch of every edge.
 PITCH = 25.0
-FIRST = 12.5
 PAD = 16.0
 
-# Each bump feeds its straps at three points under its pad, because one point
-# a bump overstates the drop of a wide pad.
+# Each bump feeds the straps of its rail at three points under its pad,
+# because one point a bump overstates the drop of a wide pad.
 POINTS = (-5.0, 0.0, 5.0)
 
 
@@ -33,6 +34,15 @@ def m9_straps(def_file):
     return die, straps
 
 
+def centres(size):
+    """Bump centres along one side: as many as fit with their whole pads, centred."""
+    count = math.floor((size - PAD) / PITCH + 1e-9) + 1
+    first = (size - (count - 1) * PITCH) / 2
+    if first > PITCH / 2 + 1e-9:
+        raise SystemExit(f"a side of {size} um leaves {first:.3f} um to its first bump, over half a pitch")
+    return [first + index * PITCH for index in range(count)]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", type=Path)
@@ -40,32 +50,29 @@ def main():
     args = parser.parse_args()
 
     (width, height), straps = m9_straps(args.def_file)
+    columns = centres(width)
+    rows = centres(height)
     sources = {"VDD": [], "VSS": []}
-    column = 0
-    # A bump stands only where its whole pad lies on the die.
-    while FIRST + column * PITCH + PAD / 2 <= width:
-        row = 0
-        while FIRST + row * PITCH + PAD / 2 <= height:
-            x = FIRST + column * PITCH
-            y = FIRST + row * PITCH
+    for column, x in enumerate(columns):
+        for row, y in enumerate(rows):
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
             under = [s for s in straps.get(net, []) if abs(s[0] - x) <= PAD / 2 and s[1] <= y + PAD / 2 and y - PAD / 2 <= s[2]]
             if not under:
-                raise SystemExit(f"bump {net} at ({x}, {y}) has no M9 strap of its net under its pad")
+                raise SystemExit(f"bump {net} at ({x:.3f}, {y:.3f}) has no M9 strap of its net under its pad")
             for strap in under:
                 for offset in POINTS:
                     point = (strap[0], min(max(y + offset, strap[1]), strap[2]))
                     if point not in sources[net]:
                         sources[net].append(point)
-            row += 1
-        column += 1
 
-    lines = [f"# Written by flow/bumps.py from {args.def_file.name}; edit that script, not this file", "[power]"]
+    lines = [f"# Written by flow/bumps.py from {args.def_file.name}; edit that script, not this file",
+             f"# {len(columns)} x {len(rows)} bumps from ({columns[0]:.3f}, {rows[0]:.3f}) um on a {PITCH:g} um pitch",
+             "[power]"]
     for net, points in sources.items():
         items = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{net} = [{items}]")
     args.out.write_text("\n".join(lines) + "\n")
-    print(f"{len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS feed points")
+    print(f"{len(columns)} x {len(rows)} bumps, {len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS feed points")
 
 
 if __name__ == "__main__":

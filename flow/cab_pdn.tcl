@@ -8,16 +8,19 @@ set_voltage_domain -power VDD -ground VSS
 
 # Cells of the spine and the mesh above the slices
 # M6 and M7 straps every 10.8 um cross the slices' M5 supply pins twice per
-# slice strap pitch. The M8 and M9 pairs stand 25 um apart, one pair under each
-# column and row of bumps, with VDD and VSS 8 um apart inside the 16 um pad.
+# slice strap pitch. M8 and M9 carry no signals, so their straps alternate
+# between VDD and VSS every 6.25 um over the whole die: every 16 um bump pad
+# covers a strap of each rail, and a strap of each rail runs within 9 um of
+# every die edge. With a pair under each bump column alone, the SRAMs in the
+# die's corners drew their current through up to 25 um of M7.
 define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 6.4 -pitch 25.0 -offset 8.5
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.4 -pitch 25.0 -offset 8.5
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

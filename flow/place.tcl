@@ -3,6 +3,47 @@
 source flow/read_design.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Units at the ends of the top's vertical arm
+# The force-return stages stand at their own ends of the arm, and the ring
+# node and register block at the south end beside the ring pins. Each end's
+# units are held to the column of the transit buffer there, beyond the buffer,
+# and in the north beyond the bond-type table. Left free, the placer spread the
+# north stage along the whole arm, since each of its flops has one wire to a
+# pin and one to the south stage, and drew the register block to the table,
+# which left the strips beyond the table and the south buffer bare.
+if {$design eq "cab"} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+      fakeram7_256x256 { lappend buffers [list [[$inst getBBox] yMin] [$inst getBBox]] }
+      fakeram_256x64 { set table [$inst getBBox] }
+    }
+  }
+  lassign [lmap item [lsort -integer -index 0 $buffers] {lindex $item 1}] south north
+  set arm_ends [list \
+    arm_north [list [$north xMin] [$table yMax] [$north xMax] [$die yMax]] {u_force_north} \
+    arm_south [list [$south xMin] [$die yMin] [$south xMax] [$south yMin]] {u_force_south u_ring u_regs}]
+  foreach {name box units} $arm_ends {
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}$box
+    foreach unit $units {
+      set count 0
+      foreach inst [$block getInsts] {
+        if {[string match "${unit}.*" [$inst getName]]} {
+          $region addInst $inst
+          incr count
+        }
+      }
+      if {$count == 0} {
+        error "place: no cells of $unit"
+      }
+      puts "place: $count cells of $unit held to $name \{[lmap value $box {expr {$value / double([$block getDbUnitsPerMicron])}}]\}"
+    }
+  }
+}
+
 # Global placement
 global_placement -timing_driven -density $place_density -overflow $place_overflow
 

@@ -13,8 +13,9 @@ We rebuilt the top's grid on its routed DEF (commit b8d855f) for each variant
 below, with copies of ``flow/cab_pdn.tcl`` and ``flow/bumps.py``, and ran the
 flat check on the result with ``IR_TOP_DEF`` and ``IR_SOURCES`` pointed at
 the variant. With the committed scripts this reproduced the committed wires,
-``signoff/cab_power.toml`` and the drop figures exactly. None of the variants
-is in the flow yet.
+``signoff/cab_power.toml`` and the drop figures exactly. The grid of
+variant d625o2 went into the flow with the next outline of the top, together
+with a centred bump map (see below).
 
 Cause
 -----
@@ -139,15 +140,18 @@ solver found every shape on both nets connected, and the worst drop is
 the base grid's DEF, because the VDD M9 straps there end at 442.3 um and the
 new edge row has none under its pads.
 
-Open points
+In the flow
 -----------
 
-* The edge row and column break the 25 um bump pitch. The centred map keeps
-  it and fails by 0.23 % (d625o2c, NW VDD 3.23 %).
-* Twice as many M7 to M8 via arrays are made. The deck's via rules and the
-  router on M7 under them were not checked, nor was sign-off's own IR check
-  of the top with the new feed points.
-* The grid was rebuilt on the routed top. A real run starts from the
-  floorplan, so ``signoff/cab_power.toml`` must be written anew from it.
-* None of the variants is in the flow yet. The chosen one goes in with the
-  next layout of the top, followed by a whole sign-off run.
+The study left two points open: the edge row and column broke the 25 um
+bump pitch, and the centred map on the old die failed by 0.23 %. The next
+outline holds the die to at most 18 pitches a side (449.928 x 448.200 um),
+so the centred 18 x 18 array on the 25 um pitch now has its first row and
+column 11.6 um to 12.5 um from every edge, about as close as the south-west
+corner here, which read 1.45 % and 1.76 %. The flow takes the M8 and M9
+straps of d625o2 and that map, ``flow/bumps.py`` writes the feed points from
+the floorplan, and ``signoff/cab_power.toml`` is its output. On that
+layout the flat check reads at most 1.80 % at a slice's SRAM and 1.45 % at
+the top's own cells, and sign-off's grid check passes; the figures, the
+split of the drop below M8 and what was not checked are in
+``runs/top_outline.rst``.
