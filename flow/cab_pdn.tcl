@@ -19,6 +19,24 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+
+# Sign-off's drop check feeds a slice's current into its M5 supply pins at
+# their middle, which the regular pairs miss by up to 5 um of 0.12 um strap, so
+# one more pair runs through the middle row of each row of slices.
+set slice_middles {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "cab_slice"} {
+    set box [$inst getBBox]
+    lappend slice_middles [expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  }
+}
+set slice_middles [lsort -real -unique $slice_middles]
+if {[llength $slice_middles] != 2} {
+  error "pdn: expected two rows of slices, found middles at $slice_middles"
+}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -number_of_straps 2 \
+  -pitch [expr {[lindex $slice_middles 1] - [lindex $slice_middles 0]}] -offset [expr {[lindex $slice_middles 0] - 0.336}]
+
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
