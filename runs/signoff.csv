@@ -14,15 +14,15 @@ cab,synth_cells,70447
 cab,timed_endpoints,103570
 cab,wire_length_um,1.79196e+06
 cab_slice,bench_clusters_per_kcycle,222
-cab_slice,cell_area_um2,17357.6
-cab_slice,core_area_um2,38043.5
-cab_slice,die_area_um2,38890.8
+cab_slice,cell_area_um2,17091.4
+cab_slice,core_area_um2,34989.9
+cab_slice,die_area_um2,35802.6
 cab_slice,excepted_endpoints,0
 cab_slice,exceptions,2
-cab_slice,hold_slack_ns,0.012666
+cab_slice,hold_slack_ns,0.013198
 cab_slice,period_ns,0.952
-cab_slice,power_mw,81.3036
-cab_slice,setup_slack_ns,0.033053
+cab_slice,power_mw,81.3334
+cab_slice,setup_slack_ns,0.029812
 cab_slice,synth_cells,99786
 cab_slice,timed_endpoints,79174
-cab_slice,wire_length_um,965644
+cab_slice,wire_length_um,972156
