@@ -120,8 +120,10 @@ Second review
 -------------
 
 Rows M1 to M10 are the review of the plan for moves between nodes, worked
-through that plan and the specification's section on moves between nodes, and
-their fixes are still open.
+through that plan and the specification's section on moves between nodes.
+Their fixes are in the plan and the specification. The RTL of moves between
+nodes is not written, so every row stays open until its testbench case
+passes.
 
 .. list-table::
    :header-rows: 1
@@ -192,12 +194,14 @@ their fixes are still open.
        Bits 41 to 50 also reach the slice non-zero (kind, tag, requester slice
        and node), which the descriptor format forbids.
      - high
-     - Open. The destination top must write bits 41 to 51 of flit 0 to zero
-       when it replaces a move's entries and descriptor index, and the
-       specification must say so. Moving the requester node off bit 51 alone
-       would still leave bits 41 to 50 set.
-     - planned: the moves testbench cases run with node numbers 8 to 15 as
-       well as 0 and 1
+     - Plan fixed; RTL not written. Before a move from the router goes to a
+       slice, the destination top rewrites flit 0 in bits 63 to 41 (bit 63
+       set, destination slice, descriptor index, bits 41 to 51 zero) as well
+       as the entries, so no header bit reaches a slice. The specification
+       states this under the rehoming packet, with a worked example from node
+       9.
+     - planned: the high node numbers case (nodes 9 to 3 and 15 to 8, slice
+       3, tag 1)
    * - M2
      - Slice 0 has sent a move to slice 2 that waits at the crossbar, because
        slice 2 is taking another packet. The next cluster leaves the node, so
@@ -210,12 +214,13 @@ their fixes are still open.
        is dropped with its cluster. A copy left over after a refusal at once
        pairs with the wrong request in the same way.
      - high
-     - Open. The source top serves a slice's router request only once that
-       slice's copy has arrived, and every request, including one refused at
-       once, uses up exactly the copy in front of it.
-     - planned: unit test of the rehoming top with the copy held behind a
-       packet to a busy slice, and with a refusal at once followed by a second
-       request
+     - Plan fixed; RTL not written. The source top serves a slice's router
+       request only once its requester has taken that slice's copy, and every
+       request, one refused at once included, uses up exactly that copy. The
+       requester takes a copy only while idle.
+     - model rules RULE_COPY_FIRST and RULE_COPY_USED (each variant fails:
+       a request made from another cluster's copy); planned: the copy behind
+       a busy crossbar case
    * - M3
      - Node B comes out of a core reset. Its link comes up at once, and every
        entry of its slices is free until its integrator loads the topology
@@ -226,11 +231,12 @@ their fixes are still open.
        B's cluster is lost. ``CTRL.rehome_en`` only stops B's own slices from
        asking, so a node with rehoming off grants in the same way.
      - high
-     - Open. The top refuses every request while its own ``CTRL.rehome_en``
-       is 0. The integrator sets it only after the topology is loaded, at a
-       quiet step boundary, so no grant takes entries that the load will use.
-     - planned: testbench case with requests arriving at a destination during
-       its topology load after a reset, each answered with a refusal
+     - Plan fixed; RTL not written. A node refuses every request while its
+       own ``CTRL.rehome_en`` is 0, which it is after reset. The integrator
+       sets it only after loading the topology, at a quiet step boundary, and
+       sends topology commands only with it at 0.
+     - model rule RULE_REFUSE_OFF (the variant fails: a topology load onto
+       a reserved place); planned: the requests during a topology load case
    * - M4
      - Node A is reset while B's grant waits in A's inbound buffer, so B keeps
        a live reservation for A's slice 0 on entries 10 to 13 of its slice 1.
@@ -242,11 +248,13 @@ their fixes are still open.
        lands on Y. With another ``natoms`` the release packet frees Y's
        entries instead.
      - high
-     - Open. A slice clear also ends every live reservation on that slice in
-       the top, without a release packet, and the specification says so under
-       moves between nodes and under topology mode.
-     - planned: the takeover case repeated after a slice clear and reload,
-       once with each ``natoms`` case
+     - Plan fixed; RTL not written. A slice clear also ends every live
+       reservation on that slice in the top, without a release packet. The
+       specification says so under topology mode and under moves between
+       nodes.
+     - model rule RULE_CLEAR_ENDS (the variant fails: a move onto a place
+       that is not reserved); planned: the slice clear with a live
+       reservation case, once with each ``natoms`` case
    * - M5
      - A request's 4096th cycle of waiting is the cycle in which its grant
        reaches the inbound head. The specification gives each event its own
@@ -256,12 +264,13 @@ their fixes are still open.
        of the move on the link, the cancel releases the reservation and the
        move is dropped with its cluster after its results of kind departed.
      - medium
-     - Open. The specification states the outcome. We suggest that an answer
-       taken at the head in the timeout's cycle wins and stops the timer, so
-       exactly one answer reaches the slice and one packet uses the held
-       place.
-     - planned: the stale grant case with the grant at the inbound head one
-       cycle before, in and one cycle after the timeout's cycle
+     - Plan fixed; RTL not written. An answer taken at the inbound head in
+       the cycle in which the count reaches 4096 wins and stops the timer, so
+       the slice gets exactly one answer and the held place takes the move or
+       nothing.
+     - model rule RULE_ANSWER_WINS (the variant, with both acting, fails:
+       the outbound buffer overflows); planned: the grant in the timeout's
+       cycle case, one cycle before, in and after
    * - M6
      - The router drops the link while a whole move, whose live reservation
        holds entries at this node, is second in the inbound buffer. The section
@@ -272,11 +281,13 @@ their fixes are still open.
        departed, and its reservation keeps its entries until the requester
        asks that node again.
      - medium
-     - Open. The two sections must give one rule. We suggest delivering every
-       whole move in the inbound buffer whose requester holds a live
-       reservation, and dropping only cut moves and one-flit packets.
-     - planned: router case with a link drop while the inbound buffer holds a
-       whole move, a cut move and a request
+     - Plan fixed; RTL not written. The router links and the resets and link
+       drops sections now give one rule: at a link drop every whole move whose
+       requester holds a live reservation is delivered, and cut moves, moves
+       with no reservation and one-flit packets are dropped. A request being
+       served is finished and its answer waits for the link.
+     - planned: the link drop with moves inside case; not in the model,
+       which has no link drop without a reset
    * - M7
      - The plan's requester in ``cab_reservation`` keeps the tag and atom 0's
        id, but a cancel carries atom 0's whole record and the source's
@@ -287,12 +298,12 @@ their fixes are still open.
        every 4096 cycles, and its slice never moves a cluster out of the node
        again.
      - medium
-     - Open. Each requester keeps atom 0's 128-bit record and header bits 0
-       to 40 until the done arrives, about 185 bits a requester. Eight live
-       reservations of 81 bits and four such requesters come to about 1,390
-       flops, within the plan's 1,500.
-     - planned: the destination-reset case, whose cancel must reach the
-       destination, run with atom 0 far from (0, 0)
+     - Plan fixed; RTL not written. Each requester keeps atom 0's record and
+       descriptor bits 0 to 40 of its copy until it is idle again, and builds
+       its cancels from them. The plan's count is 648 flops of live
+       reservations and 744 of requesters, about 1,450 with control, and
+       about 4,500 cells.
+     - planned: the destination-reset case with atom 0 far from (0, 0)
    * - M8
      - Scatter serves one finished cluster at a time and stays in its ask
        state until the answer, and the plan keeps that. While a router
@@ -306,12 +317,17 @@ their fixes are still open.
        every step, and a timeout after a destination's reset stops the slice
        for 4,096 cycles, close to two steps.
      - medium
-     - Open. Either scatter sets a cluster that waits for the router aside in
-       a place of its own and serves the others meanwhile, or the plan states
-       the throughput with moves. The workload run keeps steps back to back,
-       so it runs with rehoming off and cannot show this.
-     - planned: workload run with rehoming on, router moves and a full
-       destination
+     - Plan fixed; RTL not written. Scatter parks a cluster that waits for
+       the router in its finished-cluster place and serves the lane's other
+       place meanwhile; one cluster a slice is parked, and others that would
+       move stay home for the step. With rehoming off none of this is entered,
+       so the workload's 222 is kept on the same path. With rehoming on, the
+       plan derives about 209 clusters per 1,000 cycles with a 150-cycle
+       round trip, and a step up to 4,096 cycles longer after a destination's
+       reset.
+     - workload run with rehoming off (222, the limit); planned: the parked
+       cluster case (rehoming on, router moves, a full destination, figure
+       printed)
    * - M9
      - The header puts the answer's sender in bits 52 to 55 of a move, but an
        answer carries 0 there and names its sender nowhere else, so the source
@@ -319,10 +335,12 @@ their fixes are still open.
        given either, since the destination finds a move by its requester node
        and slice.
      - low
-     - Open. The destination writes its ``NODE`` into bits 52 to 55 of an
-       answer and the source copies it into the move, or the field is
-       dropped.
-     - planned: the router model checks every header field of each kind
+     - Plan fixed; RTL not written. An answer and a done carry their
+       sender's ``NODE`` in bits 52 to 55, the source copies the grant's
+       value into the move, and the destination drops a move whose field is
+       not its own ``NODE``.
+     - planned: the router model checks every header field of each kind, in
+       the high node numbers case
    * - M10
      - Node B grants a request of node A and the answer leaves B, and then B
        is reset. The answer still matches at A, which sends results of kind
@@ -333,8 +351,12 @@ their fixes are still open.
        never ends. The plan's case for the destination's reset loses only the
        request.
      - medium
-     - Open. Without an acknowledgement of the landing the block cannot keep
-       this cluster. The specification already says that the cluster is lost,
-       and must also say how the integrator ends that step.
-     - planned: the destination-reset case with the grant in the router and
-       in the source's inbound buffer at the reset
+     - Plan fixed; RTL not written. No acknowledgement of the landing is
+       added, since a reset loses every cluster of the node anyway. The
+       specification now says that the integrator ends the step without the
+       arrived results of clusters that departed towards the reset node and
+       loads them again with that node's topology from their departed
+       results.
+     - model run node_moves (a move that reaches a reset destination is
+       dropped, only a reset loses a cluster, no state is stuck); planned: the
+       grant lost with the destination's reset case

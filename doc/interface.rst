@@ -188,8 +188,12 @@ Rehoming packet (three 256-bit flits)
      - reference records of atoms 2 and 3 (unused: 0); ``last`` = 1
 
 Every packet has exactly three flits, and only the third has ``last`` set. On
-the router links the descriptor's entries and descriptor index are those of
-the node that sent it, and the receiving top replaces them.
+the router links bits 41 to 63 of flit 0 hold the header of Moves between
+nodes, and the descriptor's entries are those of the node that sent it. Before
+a move from the router goes to a slice, the receiving top rewrites flit 0: the
+entries and the descriptor index of the move's reservation, the destination
+slice in ``[62:60]``, bit 63 set, and bits 41 to 51 written to zero. So a slice
+never sees a router header, and bit 51 reaches it set only in a release packet.
 
 
 Constraint arithmetic
@@ -314,7 +318,13 @@ atom 0's constrained x and y choose its home:
 
 If that is the slice itself, or rehoming is off, the cluster stays. Otherwise
 the slice asks for a reservation and holds the cluster's results until the
-answer.
+answer. A request for another slice is answered within a few cycles, and
+scatter waits for it. A request for the router waits for another node, so
+scatter sets that cluster aside in its finished-cluster place and goes on with
+the clusters behind it. Only one cluster of a slice is set aside at a time,
+because the slice has one request on ``rsv_`` at a time. While it waits, every
+other cluster of the slice that would move stays home for this step, as if
+refused, and asks again after its next result.
 
 * Granted by another slice: the results leave with kind moved and the
   destination's tags, the cluster goes to the destination as one packet on
@@ -326,7 +336,8 @@ answer.
   The answer comes only after the destination node has reserved entries (see
   Moves between nodes).
 * Refused: the cluster stays home as above, and asks again after its next
-  result.
+  result. A cluster set aside for the router sends its results of kind home
+  and writes its references once the refusal comes.
 
 A slice grants a reservation when it has ``natoms`` free entries (neither in a
 cluster nor occupied) and a free descriptor. It takes the lowest-numbered free
@@ -382,9 +393,12 @@ A descriptor write stores the descriptor, marks it valid with no reference
 positions, and marks its atoms' entries as in a cluster. A bond write reads
 the bond-type table at ``type`` and stores that word with ``pa`` and ``pb``
 as the bond entry. A slice clear invalidates every descriptor of the slice and
-frees every entry. Topology commands are meant for an idle buffer; a command
-that touches a cluster in flight gives that cluster a result that is not
-specified, and never a hang.
+frees every entry. It also ends every live reservation that the top holds on
+that slice for another node (see Moves between nodes), without a release
+packet, since the clear has already freed its entries. Topology commands are
+meant for an idle buffer, sent at a step boundary with ``CTRL.rehome_en`` at 0;
+a command that touches a cluster in flight gives that cluster a result that is
+not specified, and never a hang.
 
 Integrator output
 ~~~~~~~~~~~~~~~~~
@@ -422,11 +436,15 @@ Both links carry rehoming packets as flits with ``valid`` and ``last``, under
 credit flow control. The link is up when this block's ``rtr_out_up`` and the
 router's ``rtr_in_up`` are both high. ``rtr_out_up`` is registered and low
 while ``rst_n`` is asserted. While the link is down, the block sends no flit,
-holds no credit for ``rtr_out_``, drops the rest of an outbound packet that
-the link cut, and drops every flit in or arriving at its inbound buffer,
-except a packet whose reservation is being asked or has been granted: that
-packet is delivered whole to its slice first, because its entries are already
-taken there. When the link comes up and the inbound buffer is empty, the
+holds no credit for ``rtr_out_``, and drops the rest of an outbound packet that
+the link cut. The inbound buffer is then emptied in order. A whole move (all
+three flits in the buffer) whose requester holds a live reservation here is
+delivered to its slice, because its results of kind departed have already
+left the source and its entries are already taken here. Every other packet is
+dropped: a cut move, a move with no live reservation, and every one-flit
+packet. A request whose slices are being asked at the drop is finished, and
+its answer waits in the outbound buffer for the link. When the link comes up
+and the inbound buffer is empty, the
 block returns 256 credits on ``rtr_in_credit``, one a cycle, and then one for
 each flit that leaves the inbound buffer. The transit buffers frame packets
 by the kind in the first flit of each packet (one flit or three, see Moves
@@ -502,59 +520,81 @@ flit. Bits ``[40:0]`` are the descriptor's entries, ``natoms`` and ``nbonds``
    * - ``[51:48]``
      - requester node (``NODE`` register)
    * - ``[55:52]``
-     - destination node of a move (the answer's sender), else 0
+     - the sender's ``NODE`` in an answer and a done; in a move, the
+       destination node, copied from its grant; 0 in a request and a cancel
    * - ``[62:60]``
      - 4
    * - ``[59:56]``, ``[63]``
      - 0
 
 A request, an answer, a cancel and a done carry atom 0's record in
-``[191:64]`` and nothing else. A move keeps the three-flit layout of a rehoming packet. A top
-identifies a request by its requester node, slice and tag together with atom
-0's global id, and every answer, cancel and done repeats all four. The router
-routes a done like an answer. ``NODE`` is a new register (``8'h0E``,
-``[3:0]``, reset 0) that holds the node's number.
+``[191:64]`` and nothing else. A move keeps the three-flit layout of a
+rehoming packet. A top identifies a request by its requester node, slice and
+tag together with atom 0's global id, and every answer, cancel and done
+repeats all four. The router routes a done like an answer. ``NODE`` is a
+register (``8'h0E``, ``[3:0]``, reset 0) that holds the node's number.
+
+Bits 41 to 55 overlap fields of the descriptor word that a slice reads (bit 51
+is the copy and release mark there). A top therefore builds the header only
+when a packet leaves it for the router, and rewrites flit 0 as described under
+Rehoming packet before a move goes to a slice. For example, a move from slice 3
+of node 9 with tag 1 reaches the top of node 3 with ``[51:41]`` =
+``11'b1001_11_1_0_000``, and slice 0 of node 3 receives it with ``[51:41]`` at
+zero.
 
 Operation
 ^^^^^^^^^
 
 #. A slice whose cluster leaves the node first sends a copy of the cluster's
-   packet to the top, marked by bit 51 of its descriptor word, and then asks
-   (``rsv_req_dest`` = 4). It keeps the cluster, its entries and its results
-   while it waits.
-#. The source top keeps atom 0's record from the copy and drops the rest. It
-   sends a request only while the link is up and the outbound buffer has
-   room for the request and for three flits more than the places already
-   held. That place is then held for the requester's move or cancel.
+   packet to the top on ``rho_out_``, marked by bit 51 of its descriptor word,
+   and then asks (``rsv_req_dest`` = 4). It keeps the cluster, its entries and
+   its results while it waits, and goes on with its other clusters (see
+   Rehoming).
+#. The source top has one requester for each slice. The requester takes a
+   copy from the slice's crossbar input only while it is idle, with no request
+   out and no cancel waiting for its done, and keeps atom 0's record and bits
+   0 to 40 of the copy's descriptor word until it is idle again. A slice's
+   router request is served only once its copy has been taken, and every
+   request uses up exactly the copy in front of it, whether it is sent or
+   refused at once. The copy can be a few packets behind the request, for
+   example behind a move to a slice whose crossbar output is busy, and without
+   these two rules the request would go out with the previous cluster's atom 0.
+#. The source top sends a request only while the link is up and the outbound
+   buffer has room for the request and for three flits more than the places
+   already held. That place is then held for the requester's move or cancel.
    Otherwise it answers the slice with a refusal at once.
 #. The destination top takes a request from its inbound head only when its
    outbound buffer has room for the answer beyond the places held for moves.
-   It asks its slices in round-robin order through ``rsv_ask_`` as it does for
-   a move inside a node, stops at the first grant or after four refusals, and
-   sends the answer. A grant is kept as the live reservation of that
-   requester (node and slice), with its slice, entries, descriptor, tag and
-   atom 0 id. A requester has at most one live reservation at a node. The top
-   keeps eight live reservations and refuses a request from a new requester
-   while all eight are in use. If a request comes from a requester that
-   already holds one, the same entries are granted again when ``natoms`` is
-   the same, and otherwise they are given back to their slice and a new
-   reservation is asked.
+   While its own ``CTRL.rehome_en`` is 0 it refuses every request. Otherwise it
+   asks its slices in round-robin order through ``rsv_ask_`` as it does for a
+   move inside a node, stops at the first grant or after four refusals, and
+   sends the answer with its ``NODE`` in ``[55:52]``. A grant is kept as the
+   live reservation of that requester (node and slice), with its slice,
+   entries, descriptor, tag and atom 0 id. A requester has at most one live
+   reservation at a node. The top keeps eight live reservations and refuses a
+   request from a new requester while all eight are in use. If a request comes
+   from a requester that already holds one, the same entries are granted again
+   when ``natoms`` is the same, and otherwise they are given back to their
+   slice and a new reservation is asked.
 #. When the answer reaches the source, the top compares it with the waiting
    request. A grant is passed to the slice as ``rsv_ans_grant`` = 1. The slice
    sends its results of kind departed and its packet, as for any move, and
    then frees the entries. The top sends the packet into the held place as a
-   move with the destination node in its header. A refusal is passed to the
-   slice, which keeps the cluster as a home cluster until its next result.
-   The held place is released either way.
-#. When the move reaches the destination, the top sends it to the slice of its
-   requester's live reservation, with that reservation's entries and
-   descriptor in flit 0, and the reservation ends. The slice writes the
-   cluster and sends results of kind arrived.
+   move, with the answer's ``[55:52]`` as its destination node. A refusal is
+   passed to the slice, which keeps the cluster as a home cluster until its
+   next result. The held place is released either way.
+#. When the move reaches the destination, the top checks that ``[55:52]`` is
+   its own ``NODE`` and sends the move to the slice of its requester's live
+   reservation, with flit 0 rewritten as described under Rehoming packet, and
+   the reservation ends. The slice writes the cluster and sends results of kind
+   arrived. A move for another node, or with no live reservation, is dropped.
 
 A reservation is given back to its slice by a release packet on ``rho_in_``:
 three flits, with the mark set in flit 0 and the reservation's entries,
 ``natoms`` and descriptor index in its descriptor word. The slice frees those
 entries and the descriptor without writing its memories, and sends no result.
+A slice clear in topology mode ends every live reservation on that slice
+without a release packet, and a core reset ends them all.
 
 A move takes its requester's live reservation and not the entries that the
 answer named, so that a grant that was taken for a later request of the same
@@ -569,7 +609,12 @@ Timeouts and cancels
 
 The source top waits at most 4096 cycles for an answer, counted from the
 request leaving the outbound buffer. Then it refuses the slice and sends a
-cancel for the request in the held place. The destination releases the live
+cancel for the request in the held place. The cancel is built from the
+requester's kept record and header bits, so the router takes it to the node
+that the request went to. If an answer to the waiting request is taken at the
+inbound head in the cycle in which the count reaches 4096, the answer wins and
+the timer stops: the slice gets that answer alone, and the held place takes
+the move or nothing, never a cancel as well. The destination releases the live
 reservation of that requester if tag and atom 0 id match, which gives the
 entries back to their slice, and sends a done in every case. The requester
 sends no new request until the done has arrived, and sends the cancel again
@@ -595,19 +640,34 @@ that was on its way is dropped or sent back as a cancel when it arrives. If
 the answer was lost with the reset, the destination's reservation stays until
 the same requester asks that node again, which takes it over, or until the
 destination's own reset or slice clear. ``CTRL.rehome_en`` is 0 after reset,
-and the integrator must set it again only at a step boundary at which the
-router links of every node are quiet. The request tag starts at 0 again after
-a reset, so an answer from before the reset could otherwise be taken for a
-new request of the same cluster.
+and the integrator sets it again only after it has loaded the node's
+topology, at a step boundary at which the router links of every node are
+quiet. The request tag starts at 0 again after a reset, so an answer from
+before the reset could otherwise be taken for a new request of the same
+cluster.
+
+A node's link comes up as soon as its reset ends, while every entry of its
+slices is still free. Because the node refuses every request while its
+``CTRL.rehome_en`` is 0, no grant takes entries that the topology load is
+about to use.
 
 A core reset of the destination node clears its live reservations. A request
 that it lost times out at the source as above. A move that arrives after the
 reset finds no live reservation and is dropped, and its cluster is lost with
-the destination node's other clusters.
+the destination node's other clusters. This holds also for a grant that had
+already left the destination: the source sends results of kind departed and
+the move, and no results of kind arrived follow. The integrator learns of the
+loss from the reset itself, which it has ordered. It ends the step without the
+arrived results of clusters that departed towards the reset node (known from
+atom 0's position in the departed results and the node regions), and loads
+them again with that node's topology from the positions in those results.
 
-A link drop without a reset drops the inbound buffer's packets and cuts the
-outbound packet as described under Router links. Requests and answers lost
-this way end in the timeout, and a cut move loses its cluster, as before.
+A link drop without a reset empties the inbound buffer and cuts the outbound
+packet as described under Router links. A whole move whose requester holds a
+live reservation still lands. Requests, answers, cancels and dones lost this
+way end in the timeout, and a cut move loses its cluster, as before. The
+reservation of a cut move stays until its requester asks this node again or
+the slice is cleared.
 
 Decisions that the protocol model forced
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -639,6 +699,28 @@ nodes, and each counterexample is a testbench case.
    * - A request is sent only with an outbound place held for its move or
        cancel.
      - The move or the cancel finds the outbound buffer full of answers.
+   * - A slice's router request is served only once its copy has been taken.
+     - The previous cluster asked, was answered and has left the requester's
+       record register. The next cluster's copy is still on its way when its
+       request is served, and the request goes out with the previous
+       cluster's atom 0.
+   * - Every request uses up its copy, also one refused at once.
+     - A request is refused at once for want of outbound room, and its copy
+       stays. The slice's next request, for its other cluster, is served from
+       that copy.
+   * - A node refuses every request while its ``CTRL.rehome_en`` is 0.
+     - A node is reset with its clusters not yet loaded again, grants a
+       request on an entry that the load is about to use, and the load then
+       finds the entry taken.
+   * - A slice clear ends the live reservations on that slice.
+     - The source is reset with its grant on the way, so the reservation
+       stays. The destination clears and loads its slices, which frees the
+       reserved place, and the source's next request takes over the stale
+       reservation without asking a slice. Its move lands on a free place,
+       which the next grant or topology load can give to another cluster.
+   * - An answer taken in the timeout's cycle wins and stops the timer.
+     - With both acting, the cancel and the move both go into the one held
+       place, and the outbound buffer overflows.
 
 The model also checks the design as written with each of four further checks
 left out: the match of an answer on tag and atom 0 id, the landing of a move on
@@ -656,14 +738,20 @@ minutes, so it neither passes nor fails. The rule is kept.
 
 The model checks two nodes of two cluster places each, three clusters (the
 first node full), one requesting slice per node, buffers and router queues of
-two packets, a timeout at any time, and one core reset of either node at any
-time, after which the node's clusters are loaded again. A cancel is sent again
-only once it or its done has been lost, which keeps the run within five
-minutes. The model does not cover the slices inside a node, the crossbar,
-credits, flits within a packet, link drops without a reset, more than one
-requesting slice per node, a third node (which would give a requester
-reservations at two nodes), clusters of different sizes (so a takeover always
-keeps its entries), or the limit of eight live reservations.
+two packets, a timeout at any time, one core reset of either node at any time,
+and one slice clear of either node at a quiet step boundary. After a reset or
+a clear every place is free until the integrator loads the node's clusters
+again. The copy travels from the slice to its requester separately from the
+request, so it can arrive late. A cancel is sent again only once it or its
+done has been lost, which keeps the run within five minutes. That every step
+can end is checked without the reset, since with it the run does not finish
+within five minutes. The model does not cover the slices inside a node, the
+crossbar, credits, flits within a packet, link drops without a reset, more
+than one requesting slice per node, the parking of a cluster in scatter, a
+third node (which would give a requester reservations at two nodes), clusters
+of different sizes (so a takeover always keeps its entries), the limit of
+eight live reservations, the header fields, or how the integrator loads a
+cluster lost with a destination's reset.
 
 
 Link protocols
@@ -682,7 +770,9 @@ transfer for each credit. Every receive buffer has at least four entries.
 The reservation ports ``rsv_`` are request and answer pulses. A requester
 holds ``rsv_req_valid`` with its destination and count until it sees
 ``rsv_ans_valid``, has one request at a time, and keeps ``rsv_req_valid`` low
-for at least one cycle after each answer. The top serves a requester again
+for at least one cycle after each answer. Before a request with destination 4
+the slice sends the cluster's copy on ``rho_out_``, and the top does not
+answer that request before the copy has reached it. The top serves a requester again
 only after it has seen that low cycle, since the request is still seen high
 for a few cycles after the answer through the boundary flops. A slice that sees
 ``rsv_ask_valid`` answers with one ``rsv_give_valid`` pulse within eight
@@ -815,7 +905,10 @@ Resets
 
 ``rst_n`` alone clears every ``clk``-domain flop: all descriptors become
 invalid, all entries free, every credit count 0, the registers take their
-reset values and the router link goes down. Memory contents are not cleared,
+reset values and the router link goes down. The requesters and live
+reservations of moves between nodes are cleared, and with ``CTRL.rehome_en``
+at 0 the node refuses every request from another node until the integrator
+sets it. Memory contents are not cleared,
 but nothing reads them before they are written again, so the topology must be
 loaded again. No port accepts a transfer while the logic behind it is in
 reset: ``int_in_ready``, ``int_out_valid``, ``rtr_out_up`` and the credit

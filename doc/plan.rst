@@ -268,12 +268,14 @@ Moves between nodes
 The specification's section on moves between nodes replaces the old rule, in
 which a packet from the router asked for entries only once it had reached the
 destination and then waited there. Most of the change lies in the top, but
-the slice needs two changes of behaviour, with its pins as they are:
+the slice needs three changes of behaviour, with its pins as they are:
 
 * Before it asks for a router destination, scatter sends a copy of the
   cluster's packet, marked in its descriptor word. The top has only
   ``rsv_req_count`` at that time, while the router needs atom 0's position to
   route the request and the answer must name atom 0's global id.
+* While a router request is out, scatter sets its cluster aside and serves the
+  clusters behind it (see below).
 * The slice takes a release packet on ``rho_in_`` (three flits, flit 0 marked
   like the copy, with the reservation's descriptor and entries), which clears
   the reservation's taken entries and descriptor without writing the
@@ -288,22 +290,30 @@ The units change as follows.
    * - unit
      - change
    * - ``cab_reservation``
-     - one remote requester per slice (waiting, cancelling, tag, atom 0 id,
-       a 12-bit timer and the held outbound place); eight live reservations
-       for other nodes' requesters, looked up by node and slice; request,
-       answer, cancel and done packets; the takeover rule; release packets to
-       a slice
+     - one remote requester per slice (idle, waiting or cancelling, tag, a
+       12-bit timer, the held outbound place, and the copy's atom 0 record and
+       descriptor bits 0 to 40, kept until the requester is idle again); a
+       router request served only once its copy has been taken, each request
+       using up one copy; eight live reservations for other nodes' requesters,
+       looked up by node and slice; request, answer, cancel and done packets;
+       every request refused while ``CTRL.rehome_en`` is 0; the takeover rule;
+       live reservations of a slice ended by its slice clear; an answer taken
+       in the timeout's cycle wins; release packets to a slice
    * - ``cab_rehome_top``
-     - copy packets from the slices go to the reservation unit, not the
-       crossbar; moves leave with the destination node and the kind in flit 0
+     - copy packets from the slices go to their requester, not the crossbar,
+       and wait at the crossbar input while it is busy; moves leave with the
+       header built from the kept bits, the kind and the grant's node; flit 0
+       of an arriving move rewritten in bits 63 to 41 and 35 to 0
    * - ``cab_transit_buffer``
      - framing by the kind in each packet's first flit, one flit or three
    * - ``cab_router_link``
-     - none beyond the framing; the link-down rules stay as they are
+     - at a link drop, whole moves with a live reservation delivered and every
+       other packet of the inbound buffer dropped
    * - ``cab_regs``
      - the ``NODE`` register
    * - ``cab_scatter`` (slice)
-     - the copy before a router request
+     - the copy before a router request; a parked bit in each finished-cluster
+       place, and the answer latched while another cluster is served
    * - ``cab_slice_rehome``, ``cab_entry_state`` (slice)
      - the release packet
 
@@ -311,10 +321,52 @@ The message model of the node still lets a router arrival ask for entries at
 the inbound head. It is changed together with the RTL, so that a move arrives
 with its reservation and only its delivery to the slice is left to check.
 
-The live reservations (eight of about 80 bits) and the four requesters add
-roughly 1,500 flops to the top. The slice is signed off at its present RTL,
-so the slice change needs a new slice run and the top's runs that use its
-views.
+Scatter serves one finished cluster at a time, and a request for another
+slice is answered within about ten cycles, so it waits for that answer. A
+request for the router is answered only after a round trip to another node,
+about 150 cycles and up to 4096 after a destination's reset. Scatter
+therefore leaves that cluster in its place of the lane's finished-cluster
+buffer, marks the place parked, and serves the lane's other place meanwhile.
+The engine's credit for the parked place comes back only when the cluster
+leaves. The slice has one request on ``rsv_`` at a time, so at most one
+cluster is parked, and a cluster behind it that would move anywhere stays home
+for that step and asks after its next result, as after a refusal. The answer
+pulse is latched, and the parked cluster is served next once scatter is free.
+No storage is added, since the cluster keeps the place that it already had.
+
+With one place left, the lane still never waits for scatter at the workload.
+Scatter needs about eight cycles for a cluster that stays home (one cycle
+each to choose and test it, then four results on the credit link), and the
+lane delivers one every 18 cycles. A lane whose clusters finish closer
+together than that repeats an iteration marked last, as the specification's
+result-space rule says, which costs 12 cycles of that group only while a
+cluster is parked.
+
+Throughput. The workload run keeps its steps back to back, which the
+specification allows only with rehoming off. With rehoming off, scatter goes
+from choosing a cluster straight to sending it, so the copy, the parking and
+the top's new units are never entered. The figure of 222 clusters per 1,000
+cycles is therefore kept by the same path as today, and the rehoming-off run
+is its check. With rehoming on, the integrator sends a step only after every
+result of the previous one, so a step's length is the lane time plus the fill
+and the drain, and moves can lengthen it only through the last parked cluster
+of the step. A slice's lane time is 128 x 18 = 2,304 cycles, and a router round
+trip of 150 cycles at the end of a step raises it to at most 2,454, so the
+four slices retire about 4 x 128 / 2,454 = 209 clusters per 1,000 cycles
+before fill and drain. Without parking, every request stalled the slice after
+its two finished places filled, which the review worked out as about 185. A
+timeout after a destination's reset delays the end of that step by up to 4,096
+cycles, once after each such reset.
+
+The live reservations (eight of 81 bits: requester node and slice, tag, atom 0
+id, slice, entries, descriptor and ``natoms``) come to 648 flops. Each of the
+four requesters keeps about 186 bits (atom 0 record, descriptor bits 0 to 40,
+tag, timer and state), 744 flops. With the held-place count and the inbound
+head's control, the top gains about 1,450 flops, or about 4,500 cells with
+their multiplexers, 6 % of the top's own 70,447. The slice gains the copy and
+release paths and the parked bits, under 1,000 cells. The slice is signed off
+at its present RTL, so the slice change needs a new slice run and the top's
+runs that use its views.
 
 The testbench cases, each checked against the model of the specification,
 are:
@@ -331,18 +383,51 @@ are:
    * - moves crossing between two nodes
      - both nodes full but one place each, requests crossing on the links;
        every cluster ends with exactly one home at each step boundary
+   * - high node numbers
+     - moves between nodes 9 and 3 and between 15 and 8, from slice 3 with tag
+       1; each slice sees bits 41 to 51 of flit 0 at zero, writes the cluster
+       and sends results of kind arrived; the router model checks every header
+       field of each kind, the sender's node in answers and dones included
+   * - copy behind a busy crossbar
+     - a unit test of the rehoming top: a slice's copy held behind its move to
+       a slice whose crossbar output is busy, and a refusal at once followed by
+       a second request; each request carries its own cluster's atom 0
+   * - parked cluster
+     - rehoming on, router moves with a round trip of 150 cycles, a full
+       destination and a second cluster for the router behind the parked one;
+       the lane issues in every cycle while a cluster is parked, the second
+       cluster stays home for the step, and the figure is printed
+   * - requests during a topology load
+     - a destination is reset, its link comes up, and requests arrive during
+       its topology load; each is refused, and none is granted before
+       ``CTRL.rehome_en`` is set
    * - reservation out across the source's reset
      - the source is reset with a request out, with the grant in its inbound
        buffer, and with the grant still in the router; the destination's
        reservation is released by a returned cancel or taken over by the next
        request, and no move lands twice
+   * - slice clear with a live reservation
+     - the reservation left by the source's reset, then a slice clear and
+       reload at the destination, then the same requester asks again, once
+       with the same ``natoms`` and once with another; the new grant takes
+       free entries and the reloaded cluster keeps its own
    * - reservation out across the destination's reset
      - the request times out, the cancel is sent again until its done comes
-       back, and the slice's next move to that node is served
+       back, and the slice's next move to that node is served; atom 0 far from
+       (0, 0), so the cancel reaches the node only by its kept record
+   * - grant lost with the destination's reset
+     - the destination is reset with its grant in the router and in the
+       source's inbound buffer; the source sends results of kind departed and
+       the move, the move is dropped, and the integrator model ends the step
+       and loads the cluster again at the destination
    * - stale grant after a timeout
      - the model's counterexample: a request times out, the slice asks for
        another cluster and then for the first again, and the late grant is
        dropped, so no move lands without a reservation
+   * - grant in the timeout's cycle
+     - the grant at the inbound head one cycle before, in, and one cycle after
+       the cycle in which the count reaches 4096; the slice gets exactly one
+       answer and exactly one packet uses the held place
    * - stale answers after a reset
      - the counterexamples with tags that start at 0 again: a stale refusal,
        a stale grant returned as a cancel, and rehoming enabled again only at
@@ -354,9 +439,13 @@ are:
    * - cancel of another cluster's reservation
      - a returned cancel for an old cluster does not release the reservation
        that the next cluster's request took over
+   * - link drop with moves inside
+     - the router drops the link while the inbound buffer holds a request, a
+       whole move with a live reservation and a cut move; the whole move lands
+       with results of kind arrived, the rest is dropped, and credits return
+       only once the buffer is empty
    * - outbound room
      - the outbound buffer filled with held places and moves; requests wait
        at the inbound head, and no buffer overflows
    * - table full
      - nine requesters from the router model; the ninth is refused
-

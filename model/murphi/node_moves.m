@@ -8,6 +8,9 @@ const
   OB: 2;            -- outbound buffer, in packets
   RQ: 2;            -- router queue each way, in packets
   RESETS: 1;        -- core resets, of either node
+  CLEARS: 1;        -- slice clears and topology loads without a reset
+  CQ: 2;            -- copies waiting at a slice's crossbar input
+  LATE_COPY: true;  -- the copy may reach the requester after the request
 
   -- Protocol rules. Each one set to false gives a counterexample.
   RULE_DONE: true;           -- after a cancel, the next request waits for the cancel's done
@@ -15,9 +18,15 @@ const
   RULE_REPLACE: true;        -- a request replaces its requester's live reservation
   RULE_ANSWER_ROOM: true;    -- a request is taken only with outbound room for its answer
   RULE_HOLD_ROOM: true;      -- a request is sent only with outbound room for its move or cancel
+  RULE_COPY_FIRST: true;     -- a slice's router request is served only once its copy has arrived
+  RULE_COPY_USED: true;      -- every request, also one refused at once, uses up its copy
+  RULE_REFUSE_OFF: true;     -- a node refuses every request while its rehome_en is 0
+  RULE_CLEAR_ENDS: true;     -- a slice clear ends the live reservations on that slice
+  RULE_ANSWER_WINS: true;    -- an answer taken in the timeout's cycle wins and stops the timer
 
   -- Checks of the design that no counterexample needs once the rules above hold.
-  -- Without RULE_REHOME_AFTER the run does not finish within five minutes.
+  -- Without RULE_REHOME_AFTER an earlier form of the model did not finish
+  -- within five minutes, and the variant is not run.
   RULE_REHOME_AFTER: true;   -- after a reset, rehoming is enabled again only at a quiet step boundary
   RULE_TAG: true;            -- an answer is taken only with its request's tag and atom 0 id
   RULE_BY_REQUESTER: true;   -- a move lands on its requester's live reservation
@@ -48,12 +57,24 @@ type
 
   place_t: enum {FREE, TAKEN, HOLDS};
 
+  copies_t: record
+    len: 0..CQ;
+    c: array [0..CQ-1] of cl_t;
+  end;
+
   node_rec_t: record
     place: array [slot_t] of place_t;
     held: array [slot_t] of cl_t;
-    -- requester (one slice, one request at a time)
+    pending: array [slot_t] of cl_t;  -- checking only: the integrator's next topology load
+    loading: boolean;       -- the topology is not loaded yet
     rehome: boolean;        -- CTRL.rehome_en
-    waiting: boolean;       -- the slice waits for its answer
+    -- slice: the cluster whose router request is on its pins
+    asking: cl_t;
+    copies: copies_t;       -- copies between the slice and the requester
+    -- requester (one slice, one request at a time)
+    kept: cl_t;             -- atom 0 record register, from the last copy taken
+    fresh: boolean;         -- that copy is not used yet
+    waiting: boolean;       -- the request is out and its answer not back
     cancelling: boolean;    -- a cancel is out and its done not back
     rq_cl: cl_t;
     rq_tag: tag_t;
@@ -80,6 +101,7 @@ var
   status: array [cid_t] of status_t;
   home: array [cid_t] of node_t;
   tried: array [cid_t] of boolean;
+  clears: 0..CLEARS;
   reset_seen: array [node_t] of boolean;
   epoch: array [node_t] of 0..RESETS;
 
@@ -107,6 +129,15 @@ procedure empty(var q: queue_t);
 begin
   q.len := 0;
   undefine q.m;
+end;
+
+procedure clear_live(n: node_t);
+begin
+  node[n].live := false;
+  undefine node[n].live_tag;
+  undefine node[n].live_slot;
+  undefine node[n].live_epoch;
+  node[n].live_cl := 0;
 end;
 
 function other(n: node_t): node_t;
@@ -142,7 +173,8 @@ end;
 function quiet(): boolean;
 begin
   for n: node_t do
-    if node[n].waiting | node[n].cancelling | node[n].inb.len > 0 | node[n].outb.len > 0 | router[n].len > 0 then
+    if node[n].waiting | node[n].cancelling | node[n].asking != 0 | node[n].copies.len > 0
+       | node[n].inb.len > 0 | node[n].outb.len > 0 | router[n].len > 0 then
       return false;
     end;
   end;
@@ -180,8 +212,15 @@ begin
     for s: slot_t do
       node[n].place[s] := FREE;
       node[n].held[s] := 0;
+      node[n].pending[s] := 0;
     end;
+    node[n].loading := false;
     node[n].rehome := true;
+    node[n].asking := 0;
+    node[n].copies.len := 0;
+    undefine node[n].copies.c;
+    node[n].kept := 0;
+    node[n].fresh := false;
     node[n].waiting := false;
     node[n].cancelling := false;
     node[n].rq_cl := 0;
@@ -200,6 +239,7 @@ begin
     epoch[n] := 0;
   end;
   resets := RESETS;
+  clears := CLEARS;
 
   node[0].place[0] := HOLDS;
   node[0].held[0] := 1;
@@ -216,29 +256,86 @@ begin
   home[3] := 1;
 end;
 
--- source node
-
-ruleset n: node_t; c: cid_t do
-  rule "slice asks to move a cluster to the other node"
-    node[n].rehome & !node[n].waiting & !node[n].cancelling & status[c] = HOME & home[c] = n & !tried[c]
-    & node[n].outb.len + node[n].hold_room + (RULE_HOLD_ROOM ? 2 : 1) <= OB
-  ==>
-  var m: msg_t;
-  begin
-    tried[c] := true;
+procedure serve(n: node_t);
+var m: msg_t;
+begin
+  if node[n].outb.len + node[n].hold_room + (RULE_HOLD_ROOM ? 2 : 1) <= OB then
+    if node[n].kept != node[n].asking then
+      error "request made from another cluster's copy";
+    end;
+    node[n].fresh := false;
     node[n].waiting := true;
-    node[n].rq_cl := c;
+    node[n].rq_cl := node[n].kept;
     node[n].rq_tag := node[n].next_tag;
     node[n].next_tag := 1 - node[n].next_tag;
     if RULE_HOLD_ROOM then
       node[n].hold_room := node[n].hold_room + 1;
     end;
     m.kind := REQ;
-    m.cl := c;
+    m.cl := node[n].kept;
     m.tag := node[n].rq_tag;
     m.grant := false;
     m.epoch := epoch[n];
     push(node[n].outb, OB, m);
+  else
+    -- refused at once; the cluster stays home until its next result
+    if RULE_COPY_USED then
+      node[n].fresh := false;
+    end;
+    node[n].asking := 0;
+  end;
+end;
+
+-- source node
+
+ruleset n: node_t; c: cid_t do
+  rule "slice sends a copy and asks to move a cluster to the other node"
+    node[n].rehome & !node[n].loading & node[n].asking = 0
+    & status[c] = HOME & home[c] = n & !tried[c]
+    & (LATE_COPY | (!node[n].waiting & !node[n].cancelling))
+  ==>
+  begin
+    tried[c] := true;
+    node[n].asking := c;
+    if LATE_COPY then
+      if node[n].copies.len >= CQ then
+        error "copy overflow";
+      end;
+      node[n].copies.c[node[n].copies.len] := c;
+      node[n].copies.len := node[n].copies.len + 1;
+    else
+      -- copy taken and request served in one step
+      node[n].kept := c;
+      node[n].fresh := true;
+      serve(n);
+    end;
+  end;
+end;
+
+ruleset n: node_t do
+  rule "requester takes the copy from the crossbar input"
+    node[n].copies.len > 0 & !node[n].fresh & !node[n].waiting & !node[n].cancelling
+  ==>
+  begin
+    node[n].kept := node[n].copies.c[0];
+    node[n].fresh := true;
+    for i: 0..CQ-2 do
+      if i + 1 < node[n].copies.len then
+        node[n].copies.c[i] := node[n].copies.c[i+1];
+      end;
+    end;
+    node[n].copies.len := node[n].copies.len - 1;
+    undefine node[n].copies.c[node[n].copies.len];
+  end;
+
+  -- The top serves the request from the record register; without the copy
+  -- rules that register can still hold an earlier cluster's copy.
+  rule "top serves the slice's router request"
+    LATE_COPY & node[n].asking != 0 & !node[n].waiting & !node[n].cancelling & node[n].kept != 0
+    & (node[n].fresh | !RULE_COPY_FIRST)
+  ==>
+  begin
+    serve(n);
   end;
 end;
 
@@ -249,6 +346,7 @@ ruleset n: node_t do
   var m: msg_t;
   begin
     node[n].waiting := false;
+    node[n].asking := 0;
     if RULE_CANCEL then
       m.kind := CAN;
       m.cl := node[n].rq_cl;
@@ -316,7 +414,9 @@ ruleset n: node_t do
     c := m.cl;
     switch m.kind
     case REQ:
-      if node[n].live & RULE_REPLACE then
+      if !node[n].rehome & RULE_REFUSE_OFF then
+        answer(n, c, m.tag, false);
+      elsif node[n].live & RULE_REPLACE then
         node[n].live_tag := m.tag;
         node[n].live_cl := c;
         node[n].live_epoch := m.epoch;
@@ -340,6 +440,7 @@ ruleset n: node_t do
           error "answer for a cluster that is not at home here";
         end;
         node[n].waiting := false;
+        node[n].asking := 0;
         if m.grant then
           s := slot_of(n, c);
           node[n].place[s] := FREE;
@@ -378,11 +479,7 @@ ruleset n: node_t do
         end;
         node[n].place[s] := HOLDS;
         node[n].held[s] := c;
-        node[n].live := false;
-        undefine node[n].live_tag;
-        undefine node[n].live_slot;
-        undefine node[n].live_epoch;
-        node[n].live_cl := 0;
+        clear_live(n);
         status[c] := HOME;
         home[c] := n;
       elsif reset_seen[n] then
@@ -394,11 +491,7 @@ ruleset n: node_t do
     case CAN:
       if node[n].live & node[n].live_tag = m.tag & (node[n].live_cl = c | !RULE_CANCEL_ID) then
         node[n].place[node[n].live_slot] := FREE;
-        node[n].live := false;
-        undefine node[n].live_tag;
-        undefine node[n].live_slot;
-        undefine node[n].live_epoch;
-        node[n].live_cl := 0;
+        clear_live(n);
       end;
       m.kind := DONE;
       m.epoch := epoch[n];
@@ -413,9 +506,46 @@ ruleset n: node_t do
     end;
   end;
 
-  -- A reset clears the node's top and slices; the integrator then loads the
-  -- clusters that it knows at home here again. Packets already in the router
-  -- are delivered later in both directions.
+  -- Both events acting in one cycle, as the design must not: the slice takes
+  -- the grant, and the cancel and the move both go into the one held place.
+  rule "grant at the inbound head in the timeout's cycle, both acting"
+    !RULE_ANSWER_WINS & node[n].waiting & node[n].inb.len > 0
+    & node[n].inb.m[0].kind = ANS & node[n].inb.m[0].grant
+    & node[n].inb.m[0].cl = node[n].rq_cl & node[n].inb.m[0].tag = node[n].rq_tag
+  ==>
+  var m: msg_t;
+      c: cid_t;
+      s: slot_t;
+  begin
+    m := node[n].inb.m[0];
+    pop(node[n].inb);
+    c := m.cl;
+    node[n].waiting := false;
+    node[n].asking := 0;
+    m.kind := CAN;
+    m.epoch := epoch[n];
+    m.grant := false;
+    push(node[n].outb, OB, m);
+    node[n].cancelling := RULE_DONE;
+    s := slot_of(n, c);
+    node[n].place[s] := FREE;
+    node[n].held[s] := 0;
+    status[c] := TRANSIT;
+    undefine home[c];
+    m.kind := MOVE;
+    push(node[n].outb, OB, m);
+    if RULE_HOLD_ROOM then
+      node[n].hold_room := node[n].hold_room - 1;
+    end;
+    if !node[n].cancelling then
+      node[n].rq_cl := 0;
+      undefine node[n].rq_tag;
+    end;
+  end;
+
+  -- A reset clears the node's top and slices, and every entry is free until
+  -- the integrator loads the node's topology again. Packets already in the
+  -- router are delivered later in both directions.
   rule "core reset of a node"
     resets > 0
   ==>
@@ -433,20 +563,25 @@ ruleset n: node_t do
       end;
     end;
     for s: slot_t do
-      if node[n].place[s] = TAKEN then
-        node[n].place[s] := FREE;
+      if node[n].place[s] = HOLDS then
+        node[n].pending[s] := node[n].held[s];
       end;
+      node[n].place[s] := FREE;
+      node[n].held[s] := 0;
     end;
+    node[n].loading := true;
+    node[n].asking := 0;
+    node[n].copies.len := 0;
+    undefine node[n].copies.c;
+    node[n].kept := 0;
+    node[n].fresh := false;
     node[n].waiting := false;
     node[n].cancelling := false;
     node[n].rq_cl := 0;
     undefine node[n].rq_tag;
     node[n].next_tag := 0;
     node[n].hold_room := 0;
-    node[n].live := false;
-    undefine node[n].live_tag;
-    undefine node[n].live_slot;
-    undefine node[n].live_epoch;
+    clear_live(n);
     empty(node[n].inb);
     empty(node[n].outb);
     for c: cid_t do
@@ -455,11 +590,50 @@ ruleset n: node_t do
       end;
     end;
   end;
+
+  -- Without a reset, the integrator clears and loads a node only at a quiet
+  -- step boundary with rehoming off there. Only a reservation left by its
+  -- requester's reset can still be live.
+  rule "integrator clears the node's slices"
+    clears > 0 & quiet() & !node[n].loading
+  ==>
+  begin
+    clears := clears - 1;
+    node[n].rehome := false;
+    for s: slot_t do
+      if node[n].place[s] = HOLDS then
+        node[n].pending[s] := node[n].held[s];
+      end;
+      node[n].place[s] := FREE;
+      node[n].held[s] := 0;
+    end;
+    node[n].loading := true;
+    if RULE_CLEAR_ENDS then
+      clear_live(n);
+    end;
+  end;
+
+  rule "integrator loads the node's topology"
+    node[n].loading
+  ==>
+  begin
+    for s: slot_t do
+      if node[n].pending[s] != 0 then
+        if node[n].place[s] != FREE then
+          error "topology load onto a reserved place";
+        end;
+        node[n].place[s] := HOLDS;
+        node[n].held[s] := node[n].pending[s];
+        node[n].pending[s] := 0;
+      end;
+    end;
+    node[n].loading := false;
+  end;
 end;
 
 ruleset n: node_t do
   rule "integrator enables rehoming at a quiet step boundary"
-    !node[n].rehome & quiet()
+    !node[n].rehome & !node[n].loading & quiet()
   ==>
   begin
     node[n].rehome := true;
@@ -470,7 +644,7 @@ end;
 -- answers and cancels may still be on their way
 
 rule "step ends"
-  forall n: node_t do !node[n].waiting end
+  forall n: node_t do !node[n].waiting & node[n].asking = 0 end
   & forall c: cid_t do status[c] != TRANSIT end
 ==>
 begin
@@ -484,7 +658,9 @@ end;
 invariant "a cluster has exactly one home or is on its way"
   forall c: cid_t do
     (status[c] = HOME ->
-       (exists s: slot_t do node[home[c]].place[s] = HOLDS & node[home[c]].held[s] = c end
+       (exists s: slot_t do
+          (node[home[c]].place[s] = HOLDS & node[home[c]].held[s] = c)
+          | (node[home[c]].loading & node[home[c]].pending[s] = c) end
         & forall s: slot_t do
             (node[other(home[c])].place[s] = HOLDS -> node[other(home[c])].held[s] != c)
           end))

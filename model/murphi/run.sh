@@ -60,11 +60,13 @@ for rule in RULE_REQ_LOW RULE_WHOLE RULE_KEEP_CLAIMED RULE_GRANT_AFTER RULE_TAIL
   check "messages_without_$rule" "$messages" fail -e "$no_liveness" -e "s/^  $rule: true;/  $rule: false;/"
 done
 
-# Moves between nodes: requests, answers, moves, cancels and dones
+# Moves between nodes: safety and stuck states at full size, progress without the reset
 nodes=$here/node_moves.m
-check node_moves "$nodes" pass -e 's/^$//'
-check node_moves_without_RULE_DONE "$nodes" fail -e "$no_liveness" -e 's/^  RULE_DONE: true;/  RULE_DONE: false;/' -e 's/^  RESETS: 1;/  RESETS: 0;/'
-for rule in RULE_CANCEL RULE_REPLACE RULE_ANSWER_ROOM RULE_HOLD_ROOM; do
+no_reset='s/^  RESETS: 1;/  RESETS: 0;/'
+check node_moves "$nodes" pass -e "$no_liveness"
+check node_moves_progress "$nodes" pass -e "$no_reset"
+check node_moves_without_RULE_DONE "$nodes" fail -e "$no_liveness" -e 's/^  RULE_DONE: true;/  RULE_DONE: false;/' -e "$no_reset" -e 's/^  CLEARS: 1;/  CLEARS: 0;/' -e 's/^  LATE_COPY: true;/  LATE_COPY: false;/'
+for rule in RULE_CANCEL RULE_REPLACE RULE_ANSWER_ROOM RULE_HOLD_ROOM RULE_COPY_FIRST RULE_COPY_USED RULE_REFUSE_OFF RULE_CLEAR_ENDS RULE_ANSWER_WINS; do
   check "node_moves_without_$rule" "$nodes" fail -e "$no_liveness" -e "s/^  $rule: true;/  $rule: false;/"
 done
 
