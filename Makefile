@@ -130,6 +130,7 @@ include flow/flow.mk
 # Scan shift simulation of the stitched levels, and the reset X check
 include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
+include tests/compare/compare.mk
 
 # Targets that sign-off doesn't measure, and flat timing
 include tests/targets/targets.mk
