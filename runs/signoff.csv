@@ -1,18 +1,18 @@
 name,figure,value
 cab,bench_clusters_per_kcycle,222
-cab,cell_area_um2,15502.5
-cab,core_area_um2,215867
-cab,die_area_um2,215867
+cab,cell_area_um2,15595.6
+cab,core_area_um2,201658
+cab,die_area_um2,201658
 cab,excepted_endpoints,270
 cab,exceptions,8
-cab,hold_slack_ns,0.008163
+cab,hold_slack_ns,0.003093
 cab,max_delays_ns,0.952
 cab,period_ns,0.952
-cab,power_mw,75.956
-cab,setup_slack_ns,0.080695
+cab,power_mw,403.925
+cab,setup_slack_ns,0.081792
 cab,synth_cells,70447
 cab,timed_endpoints,103570
-cab,wire_length_um,1.79196e+06
+cab,wire_length_um,1.82086e+06
 cab_slice,bench_clusters_per_kcycle,222
 cab_slice,cell_area_um2,17091.4
 cab_slice,core_area_um2,34989.9

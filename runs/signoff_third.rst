@@ -73,3 +73,78 @@ figure is 28 of 30 (93.3 %, against at least 85 %). Survivor 22 only changes
 the order in which clusters start, which the specification leaves free. The
 equivalence check of the slice's own netlist against its RTL passed with 845
 of 58,836 compare points resting on 20,000 random cycles, as its note says.
+
+Top
+---
+
+::
+
+   signoff run -j 4 signoff/cab.toml --record
+
+The run took 85 minutes on the layout of commit a40c6b8, with the slice's
+views of commit c386af8 (its ``rebuilt`` check found them equal to the
+slice's layout) and the slice's passing run above on the same GDS, so that
+each slice counted with its 81.3 mW and the levels check passed. Every check
+passed but the drop, which is on the pending list::
+
+   PASS  rebuilt      4 of 4 items passed, 3 s
+   PASS  equiv        6 of 6 items passed, 474 s
+   PASS  power        4 of 4 items passed, 1023 s
+           note: each cab_slice counts with the 81.33 mW of its own run
+   OPEN  ir           0 of 2 items passed, 1436 s
+           fail drop/VDD: 3.5574 % (at most 2), 24.9 mV at u_slice_1 (355.356, 353.7)
+           fail drop/VSS: 4.3656 % (at most 2), 30.6 mV at u_slice_3 (355.548, 94.5)
+   PASS  slack        36 of 36 items passed, 1462 s
+   PASS  mutants      2 of 2 items passed, 3369 s
+   PASS  drc          3 of 3 items passed, 5078 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF OPEN cab (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, faults, record
+
+(The text of the pending row that the run printed beside the two ``ir``
+lines was the row's earlier wording; the row now gives these figures.)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 449.928 x 448.200 um (201,658 um2)
+   * - setup slack (func, SS)
+     - +81.8 ps
+   * - hold slack (FF; SS)
+     - +3.1 ps; +6.1 ps
+   * - clock latency, skew, port skew (SS)
+     - 523 ps, 29.2 ps, 18.0 ps
+   * - clock-pin slew (TT)
+     - 42.8 ps
+   * - power (workload, TT, the four slices included)
+     - 403.9 mW
+   * - top's own cells, cells of all levels
+     - 70,447 synthesized, 97,200 placed; 467,074
+   * - DRC, router markers
+     - 0, 0
+   * - mutants caught (top draw)
+     - 26 of 30; 19 of 20 in control logic
+
+The drop check feeds each slice's whole power into one node at the slice's
+centre (``u_slice_1,VDD,M1,355.3560,353.7000`` is the only row of that
+instance in ``ir/VDD.voltage.csv``), and both worst points are those nodes.
+In the first run of this grid, on an abstract of the slice's clock-tree
+database, the check read 7.49 % and 7.89 % there; the M6 pair through the
+slices' middle rows (commit a40c6b8) took it to 3.56 % and 4.37 %. A slice
+draws its current through 35 M5 straps of each rail over its whole area, so
+the row in ``signoff/pending`` starts with 'tool:', and the flat check,
+which places every cell of the slices on their own grids, stands in::
+
+   PASS VDD u_slice_1: worst drop 1.783 % at (440.49, 415.49) um on u_slice_1/u_bond_0.u_ram, at most 3 %
+   PASS VSS u_slice_3: worst drop 1.797 % at (440.49, 33.10) um on u_slice_3/u_bond_0.u_ram, at most 3 %
+   PASS VDD top: worst drop 1.339 % at (216.37, 370.37) um on u_btt.u_btt_ram.u_ram, at most 2 %
+   PASS VSS top: worst drop 1.395 % at (216.37, 369.98) um on u_btt.u_btt_ram.u_ram, at most 2 %
+
+Flat timing on the two runs' netlists and parasitics passes in both modes
+(``make flat-timing``): setup +0.2 ps at SS, hold +6.0 ps at SS and +3.1 ps
+at FF. Not run here: ``make scan-sim`` and ``make xcheck`` on these
+layouts outside CI, and a second whole run of the top after the pending
+row's new wording.
