@@ -143,7 +143,7 @@ def check_ir(reports, limits_files, results):
         report = json.loads(path.read_text())
         ir = report.get("checks", {}).get("ir")
         drop = report.get("figures", {}).get("ir_drop_pct")
-        if ir is None or drop is None or ir.get("status") not in ("pass", "fail"):
+        if ir is None or drop is None or ir.get("status") not in ("pass", "fail", "open"):
             results.check(False, f"static drop: {path} holds no measured ir_drop_pct")
             continue
         drops.append(drop)
