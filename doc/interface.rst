@@ -932,6 +932,13 @@ to the slices, and each synchronizer needs two cycles of its clock; 16 cycles
 cover both with margin. The ring reset must outlast the ring side's
 acknowledge synchronizer (two cycles) and one register stage of the ring.
 
+Inside the block, a slice's pin registers are reset by the slice's
+``rst_n`` delayed one cycle, so a slice drops any input that arrives in the
+first cycle after its ``rst_n`` rises. The top's link registers that drive a
+slice come out of the same reset stage in the same cycle and hold their reset
+value in that cycle, so nothing is sent then. A bench of the slice alone
+starts its transfers in the second cycle.
+
 
 Ports of ``cab``
 ----------------
