@@ -104,6 +104,7 @@ module cab (
   logic [31:0] cfg_y_mid;
   logic [31:0] cfg_y_hi;
   logic [31:0] cfg_inv_dt;
+  logic [3:0]  cfg_node;
 
   logic        btt_write_en;
   logic [7:0]  btt_write_addr;
@@ -148,6 +149,7 @@ module cab (
     .cfg_y_mid        (cfg_y_mid),
     .cfg_y_hi         (cfg_y_hi),
     .cfg_inv_dt       (cfg_inv_dt),
+    .cfg_node         (cfg_node),
     .btt_write_en     (btt_write_en),
     .btt_write_addr   (btt_write_addr),
     .btt_write_data   (btt_write_data),
@@ -279,10 +281,21 @@ module cab (
   logic [3:0]    give_grant;
   logic [143:0]  give_entries;
   logic [31:0]   give_desc;
+  logic [3:0]    slice_clear;
+
+  // A slice clear also ends the live reservations that the top holds on that slice
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slice_clear[s] = dsp_valid[s] && dsp_kind == 2'd3;
+    end
+  end
 
   cab_rehome_top u_rehome (
     .clk           (clk),
     .rst_n         (top_rst_n[RESET_REHOME]),
+    .node_id       (cfg_node),
+    .rehome_en     (cfg_rehome_en),
+    .slice_clear   (slice_clear),
     .up_valid      (up_valid),
     .up_last       (up_last),
     .up_data       (up_data),

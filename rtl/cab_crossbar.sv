@@ -2,8 +2,10 @@
 // outbound buffer out, whole three-flit packets routed by flit 0 bits [62:60].
 // Every input's head is a register, and each output picks a packet round-robin in
 // one cycle and then moves it a flit a cycle, so the data multiplexer sees only
-// registers on its data and its select. A slice packet with a destination above 4
-// is read and dropped so that its input never hangs.
+// registers on its data and its select. A slice packet marked in bit 51 is a copy
+// for the slice's router requester, read out of its input only while that requester
+// can take it, and one with a destination above 4 is read and dropped so that its
+// input never hangs.
 module cab_crossbar (
   input  logic          clk,
   input  logic          rst_n,
@@ -22,15 +24,25 @@ module cab_crossbar (
   input  logic [255:0]  arrival_data,
   input  logic [1:0]    arrival_dest,
   output logic          arrival_pop,
+  input  logic          outbound_hold,
+  output logic          outbound_busy,
   output logic          outbound_valid,
-  output logic [255:0]  outbound_data
+  output logic          outbound_last,
+  output logic [1:0]    outbound_source,
+  output logic [255:0]  outbound_data,
+
+  input  logic [3:0]    copy_ready,
+  output logic [3:0]    copy_take,
+  output logic [511:0]  copy_data
 );
 
   localparam int INPUTS  = 5;
-  localparam int OUTPUTS = 6;
+  localparam int OUTPUTS = 7;
   localparam int BODY    = 3;
   localparam int DEPTH   = BODY + 1;
+  localparam int OUTBOUND = 4;
   localparam int DROP    = 5;
+  localparam int COPY    = 6;
 
   // Reset copies
 
@@ -114,7 +126,13 @@ module cab_crossbar (
       end else if (fill) begin
         head_last[i]   <= next_head[256];
         head_data[i]   <= next_head[255:0];
-        head_output[i] <= (next_head[62:60] <= 3'd4) ? next_head[62:60] : 3'(DROP);
+        if (next_head[51]) begin
+          head_output[i] <= 3'(COPY);
+        end else if (next_head[62:60] <= 3'd4) begin
+          head_output[i] <= next_head[62:60];
+        end else begin
+          head_output[i] <= 3'(DROP);
+        end
       end
     end
 
@@ -193,8 +211,15 @@ module cab_crossbar (
   logic [3:0][5:0]                 credits;
   logic [3:0]                      has_credit;
 
+  logic [INPUTS-1:0]               copy_open;
+
   // An output's owner is zero while it is idle, so the owner alone gates a move
-  assign open = {2'b11, has_credit};
+  assign open = {3'b111, has_credit};
+
+  // A copy leaves its input only for an idle requester, and the arrival path never
+  // carries one. No new packet starts to the outbound buffer while the reservation
+  // unit holds it for a one-flit packet.
+  assign copy_open = {1'b0, copy_ready};
 
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_arbiter
     logic [2*INPUTS-1:0] doubled;
@@ -203,7 +228,13 @@ module cab_crossbar (
     logic [2*INPUTS-1:0] first;
 
     for (genvar i = 0; i < INPUTS; i++) begin : g_request
-      assign request[o][i] = head_valid[i] && !locked[i] && head_output[i] == 3'(o);
+      if (o == COPY) begin : g_copy
+        assign request[o][i] = head_valid[i] && !locked[i] && head_output[i] == 3'(o) && copy_open[i];
+      end else if (o == OUTBOUND) begin : g_outbound
+        assign request[o][i] = head_valid[i] && !locked[i] && head_output[i] == 3'(o) && !outbound_hold;
+      end else begin : g_other
+        assign request[o][i] = head_valid[i] && !locked[i] && head_output[i] == 3'(o);
+      end
     end
 
     // Inputs after the last owner come first; the doubled vector wraps the search
@@ -318,16 +349,40 @@ module cab_crossbar (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!output_rst_n[4]) begin
-      outbound_valid <= 1'b0;
-      outbound_data  <= '0;
-    end else begin
-      outbound_valid <= move[4];
-      if (move[4]) begin
-        outbound_data <= selected[4];
+  // Outbound buffer and copies
+
+  logic [1:0] outbound_owner;
+
+  always_comb begin
+    outbound_owner = 2'd0;
+    for (int i = 0; i < 4; i++) begin
+      if (owner[OUTBOUND][i]) begin
+        outbound_owner = 2'(i);
       end
     end
+  end
+
+  assign outbound_busy = busy[OUTBOUND];
+
+  always_ff @(posedge clk) begin
+    if (!output_rst_n[4]) begin
+      outbound_valid  <= 1'b0;
+      outbound_last   <= 1'b0;
+      outbound_source <= 2'd0;
+      outbound_data   <= '0;
+    end else begin
+      outbound_valid <= move[OUTBOUND];
+      outbound_last  <= move[OUTBOUND] && |(owner[OUTBOUND] & head_last);
+      if (move[OUTBOUND]) begin
+        outbound_source <= outbound_owner;
+        outbound_data   <= selected[OUTBOUND];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_copy_out
+    assign copy_take[i]            = head_pop[i] && owner[COPY][i];
+    assign copy_data[128*i +: 128] = head_data[i][127:0];
   end
 
 endmodule

@@ -26,6 +26,7 @@ module cab_regs (
   output logic [31:0] cfg_y_mid,
   output logic [31:0] cfg_y_hi,
   output logic [31:0] cfg_inv_dt,
+  output logic [3:0]  cfg_node,
 
   output logic        btt_write_en,
   output logic [7:0]  btt_write_addr,
@@ -67,7 +68,7 @@ module cab_regs (
   // that the decode stays out of the path to the register enables.
   logic        take;
   logic        taken;
-  logic [13:1] write_target;
+  logic [14:1] write_target;
 
   assign take = request_sync & !acknowledge & !taken;
 
@@ -81,7 +82,7 @@ module cab_regs (
       access_write <= held_write;
       access_addr  <= held_addr;
       access_data  <= held_data;
-      for (int a = 1; a <= 13; a++) begin
+      for (int a = 1; a <= 14; a++) begin
         write_target[a] <= held_addr == 8'(a);
       end
     end
@@ -126,6 +127,7 @@ module cab_regs (
       btt_addr      <= '0;
       btt_lo        <= '0;
       btt_hi        <= '0;
+      cfg_node      <= '0;
     end else if (write_access) begin
       if (write_target[1]) begin
         cfg_load_mode <= access_data[0];
@@ -167,6 +169,9 @@ module cab_regs (
       if (write_target[13]) begin
         btt_hi   <= access_data;
         btt_addr <= btt_addr + 1'b1;
+      end
+      if (write_target[14]) begin
+        cfg_node <= access_data[3:0];
       end
     end
   end
@@ -220,6 +225,7 @@ module cab_regs (
         case (access_addr[1:0])
           2'd0:    read_mux = btt_lo;
           2'd1:    read_mux = btt_hi;
+          2'd2:    read_mux = {28'd0, cfg_node};
           default: read_mux = '0;
         endcase
       end

@@ -1,7 +1,7 @@
 // East-edge stage of both router links, with the link-up rule and both credit counts.
-// While the link is down the inbound buffer is flushed, except for a packet that
-// holds a reservation, and the rest of a partly sent outbound packet is dropped.
-// The 256 inbound credits are granted only once the link is up and that flush is done.
+// From a link drop the reservation unit drains the inbound buffer in order, and the
+// rest of a partly sent outbound packet is dropped. The 256 inbound credits are
+// granted only once the link is up, the buffer is empty and its head is idle.
 module cab_router_link (
   input  logic         clk,
   input  logic         rst_n,
@@ -19,10 +19,10 @@ module cab_router_link (
   output logic         link_up,
   output logic         inbound_valid,
   output logic [255:0] inbound_data,
-  output logic         inbound_flush,
+  output logic         draining,
   input  logic         inbound_pop,
   input  logic [8:0]   inbound_count,
-  input  logic         inbound_claimed,
+  input  logic         inbound_idle,
   input  logic         outbound_valid,
   input  logic         outbound_last,
   input  logic [255:0] outbound_data,
@@ -33,7 +33,6 @@ module cab_router_link (
   logic [255:0] in_data_q;
   logic         in_up_q;
   logic         out_credit_q;
-  logic         flush_pending;
   logic         granted;
   logic [8:0]   owed;
   logic [8:0]   held;
@@ -63,19 +62,29 @@ module cab_router_link (
   assign inbound_valid = in_valid_q && link_up;
   assign inbound_data  = in_data_q;
 
-  // Inbound flush
-
-  assign inbound_flush = flush_pending && !inbound_claimed;
+  // Drain after a drop
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flush_pending <= 1'b0;
+      draining <= 1'b0;
     end else begin
-      flush_pending <= !link_up || (flush_pending && inbound_claimed);
+      draining <= !link_up || (draining && !(inbound_count == 9'd0 && inbound_idle));
     end
   end
 
   // Inbound credits
+
+  // A flit's credit goes back a cycle after it leaves the buffer, which keeps the
+  // pop, decoded from the buffer's head, off the credit count
+  logic popped;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      popped <= 1'b0;
+    end else begin
+      popped <= inbound_pop;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -88,13 +97,13 @@ module cab_router_link (
       rtr_in_credit <= 1'b0;
     end else if (!granted) begin
       rtr_in_credit <= 1'b0;
-      if (!flush_pending && inbound_count == 9'd0) begin
+      if (!draining && inbound_count == 9'd0) begin
         granted <= 1'b1;
         owed    <= 9'd256;
       end
     end else begin
       rtr_in_credit <= owed != 9'd0;
-      owed          <= owed - {8'd0, owed != 9'd0} + {8'd0, inbound_pop};
+      owed          <= owed - {8'd0, owed != 9'd0} + {8'd0, popped};
     end
   end
 

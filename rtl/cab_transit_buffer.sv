@@ -4,7 +4,8 @@
 // which is read only in cycles without an arrival. Reads are issued without looking at
 // this cycle's pop, which keeps the pop off the macro's address path, and the third
 // queue entry keeps the drain at a flit a cycle. The macro is one flit wide, so last
-// is not stored: every packet is three flits and every third flit out is marked.
+// is not stored: the kind in bits 43 to 41 of a packet's first flit frames it, three
+// flits for a move (kind 0) and one for every other kind.
 module cab_transit_buffer (
   input  logic         clk,
   input  logic         rst_n,
@@ -28,7 +29,7 @@ module cab_transit_buffer (
   logic [1:0]   queue_read;
   logic [1:0]   queue_write;
   logic [2:0][255:0] queue;
-  logic [1:0]   position;
+  logic [1:0]   remaining;
 
   logic         pop;
   logic         bypass;
@@ -108,22 +109,42 @@ module cab_transit_buffer (
     end
   end
 
-  // Packet framing
+  // Occupancy, kept as a register so that room and framing decisions start from a flop
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      position <= 2'd0;
+      count <= 9'd0;
     end else if (flush) begin
-      position <= 2'd0;
+      count <= 9'd0;
+    end else begin
+      count <= count + 9'(bypass || ram_write) - 9'(pop);
+    end
+  end
+
+  // Packet framing
+
+  logic move;
+
+  assign move = out_data[43:41] == 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      remaining <= 2'd0;
+    end else if (flush) begin
+      remaining <= 2'd0;
     end else if (pop) begin
-      position <= (position == 2'd2) ? 2'd0 : position + 2'd1;
+      if (out_first) begin
+        remaining <= move ? 2'd2 : 2'd0;
+      end else begin
+        remaining <= remaining - 2'd1;
+      end
     end
   end
 
   assign out_valid = queued != 2'd0;
-  assign out_first = position == 2'd0;
-  assign out_last  = position == 2'd2;
-  assign count     = stored + {7'd0, queued} + {8'd0, read_pending};
+  assign out_first = remaining == 2'd0;
+  assign out_last  = out_first ? !move : remaining == 2'd1;
+
 
   always_comb begin
     case (queue_read)

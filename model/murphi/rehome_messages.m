@@ -4,7 +4,7 @@ const
   NS: 2;            -- slices; port NS is the router
   E: 4;             -- atom entries per slice
   D: 2;             -- descriptors per slice
-  C: 3;             -- clusters 1 and 2 start in slices, 3 and 4 come from the router
+  C: 3;             -- clusters 1 and 2 start in slices, 3 comes from another node
   XDEPTH: 3;        -- crossbar receive buffers and slice rho_in buffers
   IB: 3;            -- inbound transit buffer
   OB: 3;            -- outbound transit buffer
@@ -14,9 +14,9 @@ const
 
   -- Protocol rules. Each one set to false gives a counterexample.
   RULE_REQ_LOW: true;       -- a slice is served again only after its request was seen low
-  RULE_WHOLE: true;         -- the inbound head is reserved only when its three flits are in
-  RULE_KEEP_CLAIMED: true;  -- a link-down flush waits for a reserved inbound packet to leave
-  RULE_GRANT_AFTER: true;   -- the 256 link-up credits wait for that flush
+  RULE_WHOLE: true;         -- the inbound head is sent to its slice only when its three flits are in
+  RULE_DELIVER_WHOLE: true; -- from a link drop, whole moves are still delivered
+  RULE_GRANT_AFTER: true;   -- the 256 link-up credits wait for the drain
   RULE_TAIL_DROP: true;     -- the rest of a partly sent outbound packet is dropped at link down
 
 type
@@ -76,7 +76,7 @@ type
     idx: idx_t;
   end;
 
-  status_t: enum {UNBORN, HOME, TRANSIT, DEPARTED, LOST};
+  status_t: enum {UNBORN, REMOTE, HOME, TRANSIT, DEPARTED, LOST};
 
 var
   -- slices
@@ -96,10 +96,9 @@ var
   rs_target: slice_t;
   seen: array [slice_t] of boolean;
   served: array [slice_t] of boolean;
-  claim: enum {CL_NONE, CL_ASK, CL_REL};
+  claim: enum {CL_NONE, CL_REL};
   ib_ptr: slice_t;
   ib_refusals: 0..NS;
-  ib_backoff: boolean;
   ib_dest: slice_t;
   ib_mask: mask_t;
   ib_first: boolean;
@@ -129,6 +128,7 @@ var
   rt_granted: boolean;
   rt_rx: receiver_t;
   rt_tx: receiver_t;
+  rt_granted_move: boolean; -- the other node's cluster holds its reservation here
   next_ext: 3..C+1;
 
   -- checking only
@@ -201,9 +201,6 @@ end;
 procedure drop(f: flit_t);
 begin
   flits[f.cl] := flits[f.cl] - 1;
-  if pend[f.cl] then
-    error "a reserved packet was dropped";
-  end;
   lose(f.cl);
 end;
 
@@ -368,7 +365,6 @@ begin
   claim := CL_NONE;
   ib_ptr := 0;
   ib_refusals := 0;
-  ib_backoff := false;
   ib_first := false;
   out_rsv := 0;
 
@@ -388,6 +384,7 @@ begin
   rt_granted := true;
   rt_rx.cl := 0;
   rt_tx.cl := 0;
+  rt_granted_move := false;
   next_ext := 3;
 end;
 
@@ -474,7 +471,7 @@ ruleset s: slice_t do
       desc_used[s] := desc_used[s] + 1;
       give[s].grant := true;
       give[s].mask := m;
-      if pend[c] | (status[c] != HOME & status[c] != TRANSIT) then
+      if pend[c] | (status[c] != HOME & status[c] != TRANSIT & status[c] != REMOTE) then
         error "a cluster was reserved twice or after it left";
       end;
       pend[c] := true;
@@ -502,13 +499,9 @@ ruleset s: slice_t do
       rs_busy := false;
       undefine rs_asker;
       undefine rs_target;
-    elsif inb.len = 0 then
-    error "inbound packet was dropped while its reservation was asked";
-  elsif give[s].grant then
-      claim := CL_REL;
-      ib_dest := s;
-      ib_mask := give[s].mask;
-      ib_first := true;
+    elsif give[s].grant then
+      -- the other node's request is granted, and its move may now be sent
+      rt_granted_move := true;
       ib_ptr := (s + 1) % NS;
       ib_refusals := 0;
       rs_busy := false;
@@ -517,17 +510,13 @@ ruleset s: slice_t do
     else
       ib_refusals := ib_refusals + 1;
       ib_ptr := (ib_ptr + 1) % NS;
-      if ib_refusals = NS | !link then
-        if ib_refusals = NS then
-          ib_backoff := true;
-        end;
+      if ib_refusals = NS then
         ib_refusals := 0;
-        claim := CL_NONE;
         rs_busy := false;
         undefine rs_asker;
         undefine rs_target;
       else
-        send_ask(ib_ptr, size[inb.f[0].cl], inb.f[0].cl);
+        send_ask(ib_ptr, size[rt_tx.cl], rt_tx.cl);
         rs_target := ib_ptr;
       end;
     end;
@@ -661,28 +650,38 @@ ruleset s: slice_t do
   end;
 end;
 
--- inbound reservations
+-- moves between nodes
 
-rule "reservation unit takes the inbound head"
-  !rs_busy & claim = CL_NONE & !ib_backoff & link & !flush_pend
-  & ((RULE_WHOLE & inb.len >= 3) | (!RULE_WHOLE & inb.len >= 1))
+-- The other node's request and its answer are one-flit packets, which the model of
+-- moves between nodes checks; here the request is served by the reservation unit
+-- like a slice's, and the move is sent only once it has been granted.
+rule "reservation unit serves another node's request"
+  !rs_busy & rt_tx.cl != 0 & !rt_granted_move & rt_tx.idx = 0
 ==>
 begin
-  if inb.f[0].idx != 0 then
-    error "inbound head is not the start of a packet";
-  end;
-  claim := CL_ASK;
-  send_ask(ib_ptr, size[inb.f[0].cl], inb.f[0].cl);
+  send_ask(ib_ptr, size[rt_tx.cl], rt_tx.cl);
   rs_busy := true;
   rs_asker := NS;
   rs_target := ib_ptr;
 end;
 
-rule "inbound retry delay ends"
-  ib_backoff
+rule "inbound head is sent to its reservation"
+  claim = CL_NONE & inb.len > 0
+  & ((RULE_WHOLE & contains(inb, inb.f[0].cl, 2)) | (!RULE_WHOLE & !flush_pend))
 ==>
+var c: cid_t;
 begin
-  ib_backoff := false;
+  c := inb.f[0].cl;
+  if inb.f[0].idx != 0 then
+    error "inbound head is not the start of a packet";
+  end;
+  if !pend[c] then
+    error "a move arrived without its reservation";
+  end;
+  claim := CL_REL;
+  ib_dest := pdest[c];
+  ib_mask := pmask[c];
+  ib_first := true;
 end;
 
 -- crossbar
@@ -776,11 +775,7 @@ begin
   if RULE_TAIL_DROP & out_mid then
     out_drop := true;
   end;
-  if RULE_KEEP_CLAIMED then
-    flush_pend := true;
-  else
-    drop_all(inb);
-  end;
+  flush_pend := true;
 end;
 
 rule "link comes up"
@@ -791,11 +786,24 @@ begin
   toggles := toggles - 1;
 end;
 
-rule "inbound buffer is flushed"
-  flush_pend & claim = CL_NONE
+-- A cut move keeps its reservation until its requester asks again or the slice is
+-- cleared, neither of which the model has, so here it stays for good.
+rule "inbound flit is dropped in the drain"
+  flush_pend & claim = CL_NONE & inb.len > 0
+  & (!RULE_DELIVER_WHOLE | !contains(inb, inb.f[0].cl, 2))
 ==>
 begin
-  drop_all(inb);
+  if inb.f[0].idx = 0 & contains(inb, inb.f[0].cl, 2) then
+    error "a whole move with its reservation was dropped";
+  end;
+  drop(inb.f[0]);
+  pop(inb);
+end;
+
+rule "drain ends"
+  flush_pend & claim = CL_NONE & inb.len = 0
+==>
+begin
   flush_pend := false;
 end;
 
@@ -815,15 +823,19 @@ ruleset z: 0..1 do
     rt_tx.cl := next_ext;
     rt_tx.idx := 0;
     size[next_ext] := 2 + 2 * z;
-    status[next_ext] := TRANSIT;
+    status[next_ext] := REMOTE;
+    rt_granted_move := false;
     next_ext := next_ext + 1;
   end;
 end;
 
 rule "router sends a flit"
-  link & rt_tx.cl != 0 & rt_cred > 0 & !win.valid
+  link & rt_tx.cl != 0 & rt_granted_move & rt_cred > 0 & !win.valid
 ==>
 begin
+  if rt_tx.idx = 0 then
+    status[rt_tx.cl] := TRANSIT;
+  end;
   win.valid := true;
   win.f.cl := rt_tx.cl;
   flits[rt_tx.cl] := flits[rt_tx.cl] + 1;
@@ -835,6 +847,7 @@ begin
   if rt_tx.idx = 2 then
     rt_tx.cl := 0;
     undefine rt_tx.idx;
+    rt_granted_move := false;
   else
     rt_tx.idx := rt_tx.idx + 1;
   end;
@@ -946,15 +959,18 @@ invariant "a reservation's entries stay taken until its packet lands"
     pend[c] -> forall e: entry_t do pmask[c][e] -> taken[pdest[c]][e] end
   end;
 
-invariant "a reserved cluster is on its way"
+invariant "a reserved cluster is on its way, or was cut by a link drop"
   forall c: cid_t do
-    pend[c] -> (status[c] = HOME | status[c] = TRANSIT)
+    pend[c] -> (status[c] = HOME | status[c] = TRANSIT | status[c] = REMOTE | (status[c] = LOST & c >= 3))
   end;
 
 invariant "a cluster in transit has a packet somewhere"
   forall c: cid_t do
     status[c] = TRANSIT -> (flits[c] > 0 | rt_tx.cl = c)
   end;
+
+invariant "the other node sends its move only with its reservation here"
+  (rt_tx.cl != 0 & rt_tx.idx > 0) -> pend[rt_tx.cl];
 
 invariant "descriptors match clusters and reservations"
   forall s: slice_t do
