@@ -88,7 +88,10 @@
       "+test=router",
       "+test=resets",
       "+test=ring_resets",
-      "+test=overlap"
+      "+test=overlap",
+      "+test=nodes",
+      "+test=node_resets",
+      "+test=node_races"
     ]
   },
   "spec": "doc/interface.rst",

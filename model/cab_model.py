@@ -4,6 +4,11 @@ Clusters are evaluated as soon as their last atom is loaded, and rehoming
 reservations are granted in that order. The hardware serves reservations in
 an order of its own, so the allocation here matches it only while one
 reservation per destination is in progress at a time.
+
+Moves between nodes are modelled at the packets of the router links. The
+other node is not modelled here: its packets come in through router_packet,
+and the ones for it leave in packets_out. A request waits until the caller
+brings its answer or calls timeout, so the model knows nothing of cycles.
 """
 
 SLICES = 4
@@ -31,6 +36,7 @@ REG_INV_DT = 0x0A
 REG_BTT_ADDR = 0x0B
 REG_BTT_LO = 0x0C
 REG_BTT_HI = 0x0D
+REG_NODE = 0x0E
 REG_STS_CLUSTERS = 0x10
 REG_STS_CAPPED = 0x14
 REG_STS_MOVES = 0x18
@@ -52,6 +58,7 @@ RESET_REGS = {
     REG_BTT_ADDR: 0,
     REG_BTT_LO: 0,
     REG_BTT_HI: 0,
+    REG_NODE: 0,
 }
 
 REG_MASKS = {
@@ -59,7 +66,19 @@ REG_MASKS = {
     REG_CAP: 0xFF,
     REG_TOL: 0xFFFF,
     REG_BTT_ADDR: 0xFF,
+    REG_NODE: 0xF,
 }
+
+# Packet kinds on the router links
+MOVE = 0
+REQUEST = 1
+ANSWER = 2
+CANCEL = 3
+DONE = 4
+PACKET_FLITS = {MOVE: 3, REQUEST: 1, ANSWER: 1, CANCEL: 1, DONE: 1}
+
+LIVE_RESERVATIONS = 8
+TIMEOUT_CYCLES = 4096
 
 
 # Integer helpers
@@ -208,6 +227,75 @@ def pack_packet(descriptor, bond_words, records):
     return [flit0, flit1, flit2]
 
 
+def pack_header(kind, source_bits, tag, requester_slice, requester_node, sender=0, grant=0):
+    """First 64 bits of a packet on the router links."""
+    word = source_bits & ((1 << 41) - 1)
+    word |= (kind & 7) << 41
+    word |= (grant & 1) << 44
+    word |= (tag & 1) << 45
+    word |= (requester_slice & 3) << 46
+    word |= (requester_node & 0xF) << 48
+    word |= (sender & 0xF) << 52
+    word |= ROUTER << 60
+    return word
+
+
+def unpack_header(word):
+    return {
+        "source_bits": field(word, 0, 41),
+        "kind": field(word, 41, 3),
+        "grant": field(word, 44, 1),
+        "tag": field(word, 45, 1),
+        "slice": field(word, 46, 2),
+        "node": field(word, 48, 4),
+        "sender": field(word, 52, 4),
+    }
+
+
+def short_packet(header, record):
+    """A request, answer, cancel or done: one flit with atom 0's record."""
+    return [header | (record << 64)]
+
+
+def packet_kind(flits):
+    return field(flits[0], 41, 3)
+
+
+def packet_atom_id(flits):
+    """Atom 0's global id, by which the testbench matches packets."""
+    if packet_kind(flits) == MOVE:
+        return field(flits[1], 96, 24)
+    return field(flits[0], 64 + 96, 24)
+
+
+def with_fields(header, **changes):
+    """The header with some of its fields replaced."""
+    values = unpack_header(header)
+    values.update(changes)
+    return pack_header(values["kind"], values["source_bits"], values["tag"], values["slice"], values["node"], values["sender"], values["grant"])
+
+
+class Requester:
+    """The source top's requester of one slice."""
+
+    def __init__(self):
+        self.state = "idle"
+        self.tag = 0
+        self.header = 0
+        self.record = 0
+        self.cluster = None
+        self.pending = None
+
+
+class LiveReservation:
+    def __init__(self, slice_index, entries, descriptor, tag, atom_id):
+        self.slice_index = slice_index
+        self.entries = entries
+        self.descriptor = descriptor
+        self.tag = tag
+        self.atom_id = atom_id
+
+
 class Result:
     def __init__(self, kind, slice_index, entry, record, last=False):
         self.kind = kind
@@ -243,13 +331,15 @@ class Slice:
         self.owner = [None] * ENTRIES
         self.occupied = [False] * ENTRIES
         self.loaded = [False] * ENTRIES
+        self.taken = set()
+        self.taken_descriptors = set()
 
     def free_entries(self):
-        return [e for e in range(ENTRIES) if self.owner[e] is None and not self.occupied[e]]
+        return [e for e in range(ENTRIES) if self.owner[e] is None and not self.occupied[e] and e not in self.taken]
 
     def reserve(self, count):
         free = self.free_entries()
-        descriptors = [d for d in range(DESCRIPTORS) if self.descriptor[d] is None]
+        descriptors = [d for d in range(DESCRIPTORS) if self.descriptor[d] is None and d not in self.taken_descriptors]
         if len(free) < count or not descriptors:
             return None
         return free[:count], descriptors[0]
@@ -267,6 +357,14 @@ class Slice:
             self.owner[entry] = index
             self.occupied[entry] = False
             self.loaded[entry] = False
+
+    def take(self, entries, descriptor):
+        self.taken.update(entries)
+        self.taken_descriptors.add(descriptor)
+
+    def give_back(self, entries, descriptor):
+        self.taken.difference_update(entries)
+        self.taken_descriptors.discard(descriptor)
 
     def release(self, index):
         cluster = self.descriptor[index]
@@ -298,6 +396,12 @@ class CabModel:
         self.inbound = []
         self.results = []
         self.packets_out = []
+        self.requesters = [Requester() for _ in range(SLICES)]
+        self.parked = [None] * SLICES
+        self.ask_order = list(range(SLICES))
+        self.live = {}
+        self.outbound_room = True
+        self.dropped = []
 
     # Registers
 
@@ -363,6 +467,8 @@ class CabModel:
             s.bond[entry] = word | (pa << 60) | (pb << 62)
         elif opcode == 0x03:
             s.clear()
+            for key in [k for k, v in self.live.items() if v.slice_index == s.index]:
+                del self.live[key]
 
     def load(self, s, entry, record):
         index = s.owner[entry]
@@ -373,7 +479,8 @@ class CabModel:
             if all(s.loaded[e] for e in cluster.entries):
                 self.run_cluster(s, index)
         elif field(record, 120, 8) == EMPTY_CLASS:
-            s.occupied[entry] = False
+            if entry not in s.taken:
+                s.occupied[entry] = False
         else:
             s.occupied[entry] = True
             self.results.append(Result(KIND_HOME, s.index, entry, record))
@@ -405,9 +512,16 @@ class CabModel:
             s.capped += 1
 
         destination = self.home_of(final[0]) if self.regs[REG_CTRL] & 2 else s.index
-        if destination != s.index:
-            if self.rehome(s, index, destination, records):
+        if destination != s.index and self.parked[s.index] is None:
+            if destination == ROUTER:
+                if self.ask_router(s, index, records):
+                    return
+            elif self.rehome(s, index, destination, records):
                 return
+        self.stay_home(s, index, records)
+
+    def stay_home(self, s, index, records):
+        cluster = s.descriptor[index]
         for n, (entry, record) in enumerate(zip(cluster.entries, records)):
             s.reference[entry] = record
             self.results.append(Result(KIND_HOME, s.index, entry, record, n == len(records) - 1))
@@ -428,55 +542,199 @@ class CabModel:
     def rehome(self, s, index, destination, records):
         cluster = s.descriptor[index]
         bond_words = [s.bond[cluster.entries[b]] for b in range(cluster.nbonds)]
-        if destination == ROUTER:
-            descriptor = pack_descriptor(cluster.entries, cluster.nbonds, index, ROUTER)
-            self.packets_out.append(pack_packet(descriptor, bond_words, records))
-            for n, (entry, record) in enumerate(zip(cluster.entries, records)):
-                self.results.append(Result(KIND_DEPARTED, s.index, entry, record, n == len(records) - 1))
-        else:
-            target = self.slices[destination]
-            grant = target.reserve(len(cluster.entries))
-            if grant is None:
-                return False
-            entries, new_index = grant
-            target.write_descriptor(new_index, entries, cluster.nbonds, has_reference=True)
-            for b, word in enumerate(bond_words):
-                target.bond[entries[b]] = word
-            for n, (entry, record) in enumerate(zip(entries, records)):
-                target.reference[entry] = record
-                self.results.append(Result(KIND_MOVED, destination, entry, record, n == len(records) - 1))
+        target = self.slices[destination]
+        grant = target.reserve(len(cluster.entries))
+        if grant is None:
+            return False
+        entries, new_index = grant
+        target.write_descriptor(new_index, entries, cluster.nbonds, has_reference=True)
+        for b, word in enumerate(bond_words):
+            target.bond[entries[b]] = word
+        for n, (entry, record) in enumerate(zip(entries, records)):
+            target.reference[entry] = record
+            self.results.append(Result(KIND_MOVED, destination, entry, record, n == len(records) - 1))
         s.moves += 1
         s.release(index)
         return True
 
+    # Moves between nodes, source side
+
+    def node(self):
+        return self.regs[REG_NODE]
+
+    def source_bits(self, s, index):
+        cluster = s.descriptor[index]
+        return pack_descriptor(cluster.entries, cluster.nbonds) & ((1 << 41) - 1)
+
+    def ask_router(self, s, index, records):
+        """A cluster for the router parks and asks, or is refused at once and stays."""
+        requester = self.requesters[s.index]
+        if requester.state == "idle" and not (self.link_up and self.outbound_room):
+            return False
+        self.parked[s.index] = (index, records)
+        if requester.state == "idle":
+            self.send_request(s.index)
+        return True
+
+    def send_request(self, slice_index):
+        requester = self.requesters[slice_index]
+        index, records = self.parked[slice_index]
+        requester.header = pack_header(REQUEST, self.source_bits(self.slices[slice_index], index), requester.tag, slice_index, self.node())
+        requester.record = records[0]
+        requester.state = "waiting"
+        self.packets_out.append(short_packet(requester.header, requester.record))
+
+    def requester_matches(self, header, record, state):
+        fields = unpack_header(header)
+        if fields["node"] != self.node():
+            return None
+        requester = self.requesters[fields["slice"]]
+        if requester.state != state or requester.tag != fields["tag"]:
+            return None
+        if field(requester.record, 96, 24) != field(record, 96, 24):
+            return None
+        return fields["slice"]
+
+    def finish_request(self, slice_index):
+        requester = self.requesters[slice_index]
+        requester.state = "idle"
+        requester.tag ^= 1
+        self.parked[slice_index] = None
+
+    def take_answer(self, header, record):
+        fields = unpack_header(header)
+        slice_index = self.requester_matches(header, record, "waiting")
+        if slice_index is None:
+            if fields["grant"] and self.requester_matches(header, record, "cancelling") is None:
+                self.packets_out.append(short_packet(with_fields(header, kind=CANCEL, grant=0, sender=0), record))
+            else:
+                self.dropped.append(("answer", fields))
+            return
+        s = self.slices[slice_index]
+        index, records = self.parked[slice_index]
+        requester = self.requesters[slice_index]
+        if fields["grant"]:
+            cluster = s.descriptor[index]
+            bond_words = [s.bond[cluster.entries[b]] for b in range(cluster.nbonds)]
+            move_header = with_fields(requester.header, kind=MOVE, sender=fields["sender"])
+            self.packets_out.append(pack_packet(move_header, bond_words, records))
+            for n, (entry, result) in enumerate(zip(cluster.entries, records)):
+                self.results.append(Result(KIND_DEPARTED, s.index, entry, result, n == len(records) - 1))
+            s.moves += 1
+            s.release(index)
+        else:
+            self.stay_home(s, index, records)
+        self.finish_request(slice_index)
+
+    def timeout(self, slice_index):
+        """The requester's 4096 cycles ran out: refuse the slice and cancel."""
+        requester = self.requesters[slice_index]
+        assert requester.state == "waiting"
+        index, records = self.parked[slice_index]
+        self.stay_home(self.slices[slice_index], index, records)
+        self.parked[slice_index] = None
+        requester.state = "cancelling"
+        self.send_cancel(slice_index)
+
+    def send_cancel(self, slice_index):
+        requester = self.requesters[slice_index]
+        assert requester.state == "cancelling"
+        self.packets_out.append(short_packet(with_fields(requester.header, kind=CANCEL), requester.record))
+
+    def take_done(self, header, record):
+        slice_index = self.requester_matches(header, record, "cancelling")
+        if slice_index is None:
+            self.dropped.append(("done", unpack_header(header)))
+            return
+        requester = self.requesters[slice_index]
+        requester.state = "idle"
+        requester.tag ^= 1
+        if self.parked[slice_index] is not None:
+            self.send_request(slice_index)
+
+    # Moves between nodes, destination side
+
+    def take_request(self, header, record):
+        fields = unpack_header(header)
+        key = (fields["node"], fields["slice"])
+        natoms = field(fields["source_bits"], 36, 3)
+        atom_id = field(record, 96, 24)
+        grant = 0
+        live = self.live.get(key)
+        if not self.regs[REG_CTRL] & 2:
+            pass
+        elif live is not None and len(live.entries) == natoms:
+            live.tag = fields["tag"]
+            live.atom_id = atom_id
+            grant = 1
+        else:
+            if live is not None:
+                self.end_reservation(key)
+            if len(self.live) < LIVE_RESERVATIONS:
+                for slice_index in self.ask_order:
+                    target = self.slices[slice_index]
+                    reserved = target.reserve(natoms)
+                    if reserved is not None:
+                        entries, descriptor = reserved
+                        target.take(entries, descriptor)
+                        self.live[key] = LiveReservation(slice_index, entries, descriptor, fields["tag"], atom_id)
+                        grant = 1
+                        break
+        self.packets_out.append(short_packet(with_fields(header, kind=ANSWER, sender=self.node(), grant=grant), record))
+
+    def end_reservation(self, key):
+        """Gives a live reservation back to its slice (the release packet)."""
+        live = self.live.pop(key)
+        self.slices[live.slice_index].give_back(live.entries, live.descriptor)
+
+    def take_cancel(self, header, record):
+        fields = unpack_header(header)
+        key = (fields["node"], fields["slice"])
+        live = self.live.get(key)
+        if live is not None and live.tag == fields["tag"] and live.atom_id == field(record, 96, 24):
+            self.end_reservation(key)
+        self.packets_out.append(short_packet(with_fields(header, kind=DONE, sender=self.node()), record))
+
+    def take_move(self, flits):
+        fields = unpack_header(field(flits[0], 0, 64))
+        key = (fields["node"], fields["slice"])
+        live = self.live.get(key)
+        if fields["sender"] != self.node() or live is None:
+            self.dropped.append(("move", fields))
+            return
+        del self.live[key]
+        target = self.slices[live.slice_index]
+        target.give_back(live.entries, live.descriptor)
+        nbonds = field(fields["source_bits"], 39, 2)
+        target.write_descriptor(live.descriptor, live.entries, nbonds, has_reference=True)
+        for b in range(nbonds):
+            target.bond[live.entries[b]] = field(flits[0], 64 * (b + 1), 64)
+        refs = [field(flits[1], 0, 128), field(flits[1], 128, 128), field(flits[2], 0, 128), field(flits[2], 128, 128)]
+        for n, (entry, record) in enumerate(zip(live.entries, refs)):
+            target.reference[entry] = record
+            self.results.append(Result(KIND_ARRIVED, target.index, entry, record, n == len(live.entries) - 1))
+
     # Router
 
     def router_packet(self, flits):
-        """A whole packet from the router joins the inbound buffer."""
-        self.inbound.append(flits)
-
-    def serve_arrivals(self, slice_order=range(SLICES)):
-        """Grants waiting packets in order while some slice has room."""
-        while self.inbound:
-            flits = self.inbound[0]
-            entries, nbonds = unpack_descriptor(field(flits[0], 0, 64))
-            natoms = len(entries)
-            for slice_index in slice_order:
-                target = self.slices[slice_index]
-                grant = target.reserve(natoms)
-                if grant is not None:
-                    break
-            else:
-                return
-            self.inbound.pop(0)
-            new_entries, new_index = grant
-            target.write_descriptor(new_index, new_entries, nbonds, has_reference=True)
-            for b in range(nbonds):
-                target.bond[new_entries[b]] = field(flits[0], 64 * (b + 1), 64)
-            refs = [field(flits[1], 0, 128), field(flits[1], 128, 128), field(flits[2], 0, 128), field(flits[2], 128, 128)]
-            for entry, record in zip(new_entries, refs):
-                target.reference[entry] = record
-                self.results.append(Result(KIND_ARRIVED, target.index, entry, record))
+        """A whole packet from the router, taken at the inbound head."""
+        if not self.link_up:
+            return
+        header = field(flits[0], 0, 64)
+        record = field(flits[0], 64, 128)
+        kind = packet_kind(flits)
+        if kind == MOVE:
+            self.take_move(flits)
+        elif kind == REQUEST:
+            self.take_request(header, record)
+        elif kind == ANSWER:
+            self.take_answer(header, record)
+        elif kind == CANCEL:
+            self.take_cancel(header, record)
+        elif kind == DONE:
+            self.take_done(header, record)
+        else:
+            self.dropped.append(("kind", kind))
 
     def link_down(self):
         self.link_up = False

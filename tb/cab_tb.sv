@@ -3,8 +3,8 @@
 
 module cab_tb;
 
-  localparam int STIM_DEPTH = 8192;
-  localparam int EXP_DEPTH = 16384;
+  localparam int STIM_DEPTH = 16384;
+  localparam int EXP_DEPTH = 65536;
   localparam int FLIT_DEPTH = 2048;
   localparam int MAX_ERRORS_SHOWN = 30;
 
@@ -30,6 +30,18 @@ module cab_tb;
   localparam logic [7:0] OP_BURST = 8'h13;
   localparam logic [7:0] OP_ROUTER_WAIT = 8'h14;
   localparam logic [7:0] OP_EXPECT_QUIET = 8'h15;
+  localparam logic [7:0] OP_AWAIT_PACKET = 8'h16;
+  localparam logic [7:0] OP_FLIT_AFTER = 8'h17;
+  localparam logic [7:0] OP_PEER = 8'h18;
+  localparam logic [7:0] OP_PEER_RELEASE = 8'h19;
+  localparam logic [7:0] OP_EITHER = 8'h1A;
+
+  // Packet kinds on the router links
+  localparam logic [2:0] KIND_MOVE = 3'd0;
+  localparam logic [2:0] KIND_REQUEST = 3'd1;
+  localparam logic [2:0] KIND_ANSWER = 3'd2;
+  localparam logic [2:0] KIND_CANCEL = 3'd3;
+  localparam logic [2:0] KIND_DONE = 3'd4;
 
   // Register addresses used by the bench itself
   localparam logic [7:0] REG_CAP = 8'h02;
@@ -257,9 +269,46 @@ module cab_tb;
     return $sformatf("x %0d y %0d z %0d id %06h class %02h field %024h", $signed(value[31:0]), $signed(value[63:32]), $signed(value[95:64]), value[119:96], value[127:120], value[223:128]);
   endfunction
 
+  // Races: two groups of expectations, of which the first result or packet picks one
+
+  int either_a = -1;
+  int either_b = -1;
+  int race_outcomes [2] = '{0, 0};
+
+  function automatic bit race_group(input int group);
+    return either_a >= 0 && (group == either_a || group == either_b);
+  endfunction
+
+  task automatic drop_group(input int group);
+    foreach (exp_index_by_id[id]) begin
+      for (int q = exp_index_by_id[id].size() - 1; q >= 0; q--) begin
+        if (int'(expected[exp_index_by_id[id][q]][255:240]) == group) exp_index_by_id[id].delete(q);
+      end
+    end
+    for (int i = 0; i < exp_count; i++) begin
+      if (int'(expected[i][255:240]) == group) exp_done[i] = 1'b1;
+    end
+    pending_by_group[group] = 0;
+    flits_pending_by_group[group] = 0;
+    for (int p = 0; p < packet_count; p++) begin
+      if (int'(flits_expected[packet_start[p]][287:272]) == group) packet_done[p] = 1'b1;
+    end
+  endtask
+
+  task automatic resolve_race(input int group);
+    int other;
+    other = (group == either_a) ? either_b : either_a;
+    race_outcomes[group == either_a ? 0 : 1]++;
+    $display("race: outcome %0d of groups %0d and %0d at cycle %0d", group == either_a ? 1 : 2, either_a, either_b, cycle);
+    either_a = -1;
+    either_b = -1;
+    drop_group(other);
+  endtask
+
   task automatic take_result(input logic [223:0] value, input logic [10:0] tag, input logic [1:0] kind);
     int id;
     int index;
+    int position;
     logic [287:0] word;
     int step;
     results_received++;
@@ -277,8 +326,20 @@ module cab_tb;
       fail($sformatf("unexpected result: kind %0d tag %03h %s", kind, tag, describe(value)));
       return;
     end
-    index = exp_index_by_id[id].pop_front();
+    position = 0;
+    if (either_a >= 0) begin
+      // While a race is open, a result may belong to either outcome, so take the first entry of its kind.
+      for (int q = 0; q < exp_index_by_id[id].size(); q++) begin
+        if (expected[exp_index_by_id[id][q]][236:235] == kind && race_group(int'(expected[exp_index_by_id[id][q]][255:240]))) begin
+          position = q;
+          break;
+        end
+      end
+    end
+    index = exp_index_by_id[id][position];
+    exp_index_by_id[id].delete(position);
     word = expected[index];
+    if (race_group(int'(word[255:240]))) resolve_race(int'(word[255:240]));
     if (word[236:235] != kind) begin
       fail($sformatf("atom %06h: kind %0d, expected %0d", id, kind, word[236:235]));
     end
@@ -365,7 +426,12 @@ module cab_tb;
   logic [256:0] stray_flit;
   logic [255:0] rx_packet [$];
   int flit_count = 0;
+  int packet_count = 0;
+  int packet_start [FLIT_DEPTH];
+  int packet_length [FLIT_DEPTH];
+  longint packet_cycle [FLIT_DEPTH];
   bit packet_done [FLIT_DEPTH];
+  longint rx_first_cycle;
   int flits_pending_by_group [int];
   int flits_sent = 0;
   int flits_received = 0;
@@ -376,26 +442,43 @@ module cab_tb;
   int burst_flits = 0;
   int burst_credits = 0;
 
+  // Atom 0's id sits in flit 1 of a move and in the record of a one-flit packet
+  function automatic logic [23:0] packet_atom(input logic [255:0] first, input logic [255:0] second);
+    return (first[43:41] == KIND_MOVE) ? second[119:96] : first[183:160];
+  endfunction
+
   task automatic take_packet();
     int found;
+    logic [2:0] kind;
+    logic [23:0] atom;
+    logic [255:0] first;
+    kind = rx_packet[0][43:41];
+    atom = packet_atom(rx_packet[0], rx_packet.size() > 1 ? rx_packet[1] : '0);
     found = -1;
-    for (int p = 0; p < flit_count / 3; p++) begin
-      if (!packet_done[p] && flits_expected[3*p+1][119:96] == rx_packet[1][119:96]) begin
+    for (int p = 0; p < packet_count; p++) begin
+      first = flits_expected[packet_start[p]][255:0];
+      if (!packet_done[p] && first[43:41] == kind && packet_atom(first, flits_expected[packet_start[p] + 1][255:0]) == atom) begin
         found = p;
         break;
       end
     end
     if (found < 0) begin
-      fail($sformatf("unexpected packet on rtr_out_ (atom 0 id %06h): %064h", rx_packet[1][119:96], rx_packet[0]));
+      fail($sformatf("unexpected packet on rtr_out_ (kind %0d, atom 0 id %06h): %064h", kind, atom, rx_packet[0]));
       return;
     end
-    for (int f = 0; f < 3; f++) begin
-      if (flits_expected[3*found+f][255:0] != rx_packet[f]) begin
-        fail($sformatf("packet %0d flit %0d: received %064h\n  expected %064h", found, f, rx_packet[f], flits_expected[3*found+f][255:0]));
+    for (int f = 0; f < packet_length[found]; f++) begin
+      if (flits_expected[packet_start[found]+f][255:0] != rx_packet[f]) begin
+        fail($sformatf("packet %0d (kind %0d) flit %0d: received %064h\n  expected %064h", found, kind, f, rx_packet[f], flits_expected[packet_start[found]+f][255:0]));
       end
     end
     packet_done[found] = 1'b1;
-    flits_pending_by_group[int'(flits_expected[3*found][287:272])]--;
+    packet_cycle[found] = rx_first_cycle;
+    if (!flits_expected[packet_start[found]][259]) begin
+      flits_pending_by_group[int'(flits_expected[packet_start[found]][287:272])]--;
+    end
+    if (race_group(int'(flits_expected[packet_start[found]][287:272]))) resolve_race(int'(flits_expected[packet_start[found]][287:272]));
+    if (verbose) $display("packet %0d (kind %0d, atom %06h) at cycle %0d", found, kind, atom, rx_first_cycle);
+    peer_take(rx_packet[0], rx_first_cycle);
   endtask
 
   always @(posedge clk) begin
@@ -417,16 +500,19 @@ module cab_tb;
       if (router_space < 256) begin
         router_space++;
       end
+      if (rx_packet.size() == 0) rx_first_cycle = cycle;
       rx_packet.push_back(rtr_out_data);
-      if (rtr_out_last) begin
-        if (rx_packet.size() != 3) begin
-          fail($sformatf("packet on rtr_out_ with %0d flits", rx_packet.size()));
-        end else if (check_mode != 0) begin
+      // Packets are framed by the kind in their first flit, and last must agree
+      if (rx_packet.size() == ((rx_packet[0][43:41] == KIND_MOVE) ? 3 : 1)) begin
+        if (!rtr_out_last) begin
+          fail($sformatf("packet of kind %0d on rtr_out_ without last on its final flit", rx_packet[0][43:41]));
+        end
+        if (check_mode != 0) begin
           take_packet();
         end
         rx_packet.delete();
-      end else if (rx_packet.size() >= 3) begin
-        fail("third flit on rtr_out_ without last");
+      end else if (rtr_out_last) begin
+        fail($sformatf("last on flit %0d of a packet of kind %0d on rtr_out_", rx_packet.size() - 1, rx_packet[0][43:41]));
         rx_packet.delete();
       end
     end
@@ -492,6 +578,49 @@ module cab_tb;
         router_space--;
         if (credit_mode == 2) router_budget--;
       end
+    end
+  end
+
+  // Peer node: answers requests and cancels from the other side of the router
+
+  typedef struct {
+    longint due;
+    logic [255:0] flit;
+  } peer_item_t;
+
+  peer_item_t peer_queue [$];
+  bit peer_on = 1'b0;
+  bit peer_hold = 1'b0;
+  bit peer_dones = 1'b0;
+  bit peer_answers_off = 1'b0;
+  logic [3:0] peer_node = '0;
+  logic [3:0] peer_refuse = '0;
+  int peer_delay = 0;
+  int peer_answers = 0;
+  int peer_grants = 0;
+
+  task automatic peer_take(input logic [255:0] first, input longint at);
+    peer_item_t item;
+    if (!peer_on) return;
+    item.due = at + peer_delay;
+    item.flit = first;
+    item.flit[55:52] = peer_node;
+    if (first[43:41] == KIND_REQUEST && !peer_answers_off) begin
+      item.flit[43:41] = KIND_ANSWER;
+      item.flit[44] = !peer_refuse[first[47:46]];
+      peer_answers++;
+      if (item.flit[44]) peer_grants++;
+      peer_queue.push_back(item);
+    end else if (first[43:41] == KIND_CANCEL && peer_dones) begin
+      item.flit[43:41] = KIND_DONE;
+      peer_queue.push_back(item);
+    end
+  endtask
+
+  always @(posedge clk) begin
+    while (peer_queue.size() > 0 && !peer_hold && peer_queue[0].due <= cycle + 1) begin
+      router_tx.push_back({1'b1, peer_queue[0].flit});
+      void'(peer_queue.pop_front());
     end
   end
 
@@ -620,11 +749,13 @@ module cab_tb;
   // Integrator input
 
   task automatic send_beat(input logic [511:0] data, input int gap);
+    int waited;
     for (int g = 0; g < gap && !abort; g++) @(negedge clk);
     if (abort) return;
     int_in_valid = 1'b1;
     int_in_data = data;
     // Ready is sampled a quarter period before the edge that takes the beat
+    waited = 0;
     forever begin
       bit accepted;
       #(period_ns / 4.0);
@@ -632,6 +763,12 @@ module cab_tb;
       @(posedge clk);
       if (accepted || abort) break;
       @(negedge clk);
+      waited++;
+      if (waited > 30000) begin
+        fail("beat on int_in_ not taken within 30000 cycles");
+        report_missing(65535);
+        finish_run();
+      end
     end
     if (verbose && !abort) $display("beat accepted at cycle %0d: %032h", cycle, data[127:0]);
     @(negedge clk);
@@ -697,8 +834,8 @@ module cab_tb;
     foreach (flits_pending_by_group[g]) begin
       if (g < group) flits_pending_by_group[g] = 0;
     end
-    for (int p = 0; p < flit_count / 3; p++) begin
-      if (int'(flits_expected[3*p][287:272]) < group) packet_done[p] = 1'b1;
+    for (int p = 0; p < packet_count; p++) begin
+      if (int'(flits_expected[packet_start[p]][287:272]) < group) packet_done[p] = 1'b1;
     end
     if (verbose) $display("resume at cycle %0d: %0d expected results dropped", cycle, dropped);
   endtask
@@ -804,13 +941,13 @@ module cab_tb;
       for (int i = 0; i < exp_count; i++) begin
         if (!exp_done[i] && pending_by_group[int'(expected[i][255:240])] > 0) missing++;
       end
-      for (int p = 0; p < flit_count / 3; p++) begin
-        if (!packet_done[p]) missing_packets++;
+      for (int p = 0; p < packet_count; p++) begin
+        if (!packet_done[p] && !flits_expected[packet_start[p]][259]) missing_packets++;
       end
     end
     if (missing > 0) fail($sformatf("%0d expected results never arrived", missing));
     if (missing_packets > 0) fail($sformatf("%0d expected packets never left on rtr_out_", missing_packets));
-    $display("run %s: %0d cycles, %0d results, %0d flits in, %0d flits out, %0d ring accesses, %0d force beats checked", test_name, cycle, results_received, flits_sent, flits_received, ring_accesses, force_checked);
+    $display("run %s: %0d cycles, %0d results, %0d flits in, %0d flits out, %0d ring accesses, %0d force beats checked, %0d answers from the peer (%0d grants)", test_name, cycle, results_received, flits_sent, flits_received, ring_accesses, force_checked, peer_answers, peer_grants);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -844,15 +981,25 @@ module cab_tb;
     while (flit_count < FLIT_DEPTH && flits_expected[flit_count][287:272] != 16'hFFFF) begin
       flit_count++;
     end
-    for (int p = 0; p < flit_count / 3; p++) begin
-      packet_done[p] = 1'b0;
-      if (!flits_pending_by_group.exists(int'(flits_expected[3*p][287:272]))) flits_pending_by_group[int'(flits_expected[3*p][287:272])] = 0;
-      flits_pending_by_group[int'(flits_expected[3*p][287:272])]++;
+    for (int f = 0; f < flit_count; f++) begin
+      if (flits_expected[f][258]) begin
+        packet_start[packet_count] = f;
+        packet_length[packet_count] = 0;
+        packet_done[packet_count] = 1'b0;
+        packet_cycle[packet_count] = -1;
+        packet_count++;
+      end
+      if (packet_count > 0) packet_length[packet_count - 1]++;
     end
-    $display("run %s: %0d expected results, %0d expected flits", test_name, exp_count, flit_count);
+    // Optional packets are checked if they come, and not waited for
+    for (int p = 0; p < packet_count; p++) begin
+      if (!flits_pending_by_group.exists(int'(flits_expected[packet_start[p]][287:272]))) flits_pending_by_group[int'(flits_expected[packet_start[p]][287:272])] = 0;
+      if (!flits_expected[packet_start[p]][259]) flits_pending_by_group[int'(flits_expected[packet_start[p]][287:272])]++;
+    end
+    $display("run %s: %0d expected results, %0d expected packets in %0d flits", test_name, exp_count, packet_count, flit_count);
   endtask
 
-  task automatic throughput(input int first_step, input int last_step);
+  task automatic throughput(input int first_step, input int last_step, input string name);
     int clusters;
     longint span;
     clusters = 0;
@@ -866,7 +1013,25 @@ module cab_tb;
     end
     span = step_first[last_step + 1] - step_first[first_step];
     $display("steady state: %0d clusters in %0d cycles (steps %0d to %0d)", clusters, span, first_step, last_step);
-    $display("FIGURE clusters_per_kcycle %0d", (longint'(clusters) * 1000) / span);
+    if (name == "") begin
+      $display("FIGURE clusters_per_kcycle %0d", (longint'(clusters) * 1000) / span);
+    end else begin
+      $display("FIGURE %s %0d", name, (longint'(clusters) * 1000) / span);
+    end
+  endtask
+
+  task automatic await_packet(input int index, input int limit);
+    longint start;
+    start = cycle;
+    while (!packet_done[index] && !abort) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("packet %0d (kind %0d, group %0d) did not leave on rtr_out_ within %0d cycles", index, flits_expected[packet_start[index]][43:41], flits_expected[packet_start[index]][287:272], limit));
+        report_missing(65535);
+        finish_run();
+      end
+    end
+    @(negedge clk);
   endtask
 
   task automatic delay_core_reset(input int delay, input int length, input bit with_ring);
@@ -994,7 +1159,39 @@ module cab_tb;
         end
         OP_CHECK: check_mode = int'(a);
         OP_RESET_SWEEP: reset_sweep(int'(a), int'(b));
-        OP_THROUGHPUT: throughput(int'(a), int'(b));
+        OP_THROUGHPUT: throughput(int'(a[15:0]), int'(b), a[16] ? "rehome_clusters_per_kcycle" : "");
+        OP_AWAIT_PACKET: await_packet(int'(a), int'(b));
+        OP_FLIT_AFTER: begin
+          // the flit reaches rtr_in_ a fixed number of cycles after the packet that it answers left rtr_out_
+          await_packet(int'(a[15:0]), 20000);
+          while (cycle + 1 < packet_cycle[int'(a[15:0])] + longint'(b) && !abort) @(posedge clk);
+          router_tx.push_back({a[16], data[255:0]});
+          @(negedge clk);
+        end
+        OP_PEER: begin
+          peer_node = a[3:0];
+          peer_on = a[4];
+          peer_hold = a[5];
+          peer_dones = a[6];
+          peer_answers_off = a[7];
+          peer_refuse = a[11:8];
+          peer_delay = int'(b);
+        end
+        OP_EITHER: begin
+          if (a == 24'hFFFFFF) begin
+            // a sweep across a boundary must show both outcomes
+            $display("races: outcome 1 in %0d, outcome 2 in %0d", race_outcomes[0], race_outcomes[1]);
+            if (race_outcomes[0] == 0 || race_outcomes[1] == 0) fail("the sweep did not reach both outcomes of the race");
+          end else begin
+            either_a = int'(a);
+            either_b = int'(b);
+          end
+        end
+        OP_PEER_RELEASE: begin
+          peer_hold = 1'b0;
+          for (int i = 0; i < peer_queue.size(); i++) peer_queue[i].due = cycle;
+          @(negedge clk);
+        end
         OP_BURST: begin
           if (a[0]) begin
             burst_on = 1'b1;
@@ -1007,7 +1204,15 @@ module cab_tb;
           end
         end
         OP_ROUTER_WAIT: begin
-          while (router_tx.size() > 0 && !abort) @(negedge clk);
+          longint start;
+          start = cycle;
+          while (router_tx.size() > 0 && !abort) begin
+            @(negedge clk);
+            if (cycle - start > 30000) begin
+              fail($sformatf("%0d flits for rtr_in_ still waiting for credits after 30000 cycles", router_tx.size()));
+              finish_run();
+            end
+          end
         end
         OP_EXPECT_QUIET: begin
           quiet = int'(a);

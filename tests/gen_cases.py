@@ -4,6 +4,7 @@
 Usage: python3 tests/gen_cases.py [run ...]
 """
 
+import copy
 import math
 import os
 import random
@@ -39,6 +40,11 @@ OP_THROUGHPUT = 0x12
 OP_BURST = 0x13
 OP_ROUTER_WAIT = 0x14
 OP_EXPECT_QUIET = 0x15
+OP_AWAIT_PACKET = 0x16
+OP_FLIT_AFTER = 0x17
+OP_PEER = 0x18
+OP_PEER_RELEASE = 0x19
+OP_EITHER = 0x1A
 
 # Masses (atomic mass units) of the mass classes
 MASS = {"H": 1.008, "C": 12.011, "N": 14.007, "O": 15.999}
@@ -130,6 +136,17 @@ class Case:
         self.packet_mark = 0
         self.wildcard = False
         self.loose = set()
+        self.packets = []
+        self.peer_on = False
+        self.peer_hold = False
+        self.peer_dones = False
+        self.peer_node = 0
+        self.peer_refuse = 0
+        self.peer_pending = []
+        self.peer_tags = {}
+        self.peer_answers = True
+        self.optional = False
+        self.pass_on = set()
 
     # Stimulus words
 
@@ -137,16 +154,113 @@ class Case:
         self.stim.append((code << 568) | ((a & 0xFFFFFF) << 544) | ((b & 0xFFFFFFFF) << 512) | data)
 
     def collect(self):
-        results = self.model.results[self.result_mark:]
-        self.result_mark = len(self.model.results)
-        for result in results:
-            self.expected.append((result, self.group, self.step, self.wildcard or result.atom_id in self.loose))
-            self.follow(result)
-        packets = self.model.packets_out[self.packet_mark:]
-        self.packet_mark = len(self.model.packets_out)
-        for packet in packets:
-            for i, flit in enumerate(packet):
-                self.flits.append((flit, i == 2, self.group))
+        while True:
+            results = self.model.results[self.result_mark:]
+            self.result_mark = len(self.model.results)
+            for result in results:
+                self.expected.append((result, self.group, self.step, self.wildcard or result.atom_id in self.loose))
+                self.follow(result)
+            packets = self.model.packets_out[self.packet_mark:]
+            self.packet_mark = len(self.model.packets_out)
+            for packet in packets:
+                self.expect_packet(packet)
+                self.peer_take(packet)
+            if not self.peer_pending or self.peer_hold:
+                return
+            self.peer_deliver()
+
+    def expect_packet(self, packet):
+        self.packets.append(packet)
+        for i, flit in enumerate(packet):
+            self.flits.append((flit, i == len(packet) - 1, self.group, i == 0, self.optional))
+
+    def last_packet(self, kind=None):
+        """Index of the last expected packet (of one kind), for the waits of the stimulus."""
+        for index in range(len(self.packets) - 1, -1, -1):
+            if kind is None or m.packet_kind(self.packets[index]) == kind:
+                return index
+        raise LookupError(kind)
+
+    # The peer node behind the router, as the testbench plays it
+
+    def peer(self, node, refuse=0, delay=0, hold=False, dones=True, on=True, answers=True, model_hold=False):
+        """refuse: a mask of the requester slices whose requests the peer refuses.
+
+        With model_hold the bench answers after its delay, but the model takes the answers only at
+        peer_deliver_now, for a delay in which later clusters of the slice finish.
+        """
+        self.op(OP_PEER, node | (int(on) << 4) | (int(hold) << 5) | (int(dones) << 6) | (int(not answers) << 7) | (refuse << 8), delay)
+        self.peer_answers = answers
+        self.peer_on = on
+        self.peer_hold = hold or model_hold
+        self.peer_dones = dones
+        self.peer_node = node
+        self.peer_refuse = refuse
+
+    def peer_take(self, packet):
+        if not self.peer_on:
+            return
+        header = packet[0] & ((1 << 64) - 1)
+        record = m.field(packet[0], 64, 128)
+        fields = m.unpack_header(header)
+        if fields["kind"] == m.REQUEST and self.peer_answers:
+            grant = 0 if self.peer_refuse >> fields["slice"] & 1 else 1
+            answer = m.with_fields(header, kind=m.ANSWER, sender=self.peer_node, grant=grant)
+            self.peer_pending.append(m.short_packet(answer, record))
+        elif fields["kind"] == m.CANCEL and self.peer_dones:
+            done = m.with_fields(header, kind=m.DONE, sender=self.peer_node)
+            self.peer_pending.append(m.short_packet(done, record))
+
+    def peer_deliver(self):
+        pending = self.peer_pending
+        self.peer_pending = []
+        for packet in pending:
+            self.model.router_packet(packet)
+
+    def peer_deliver_now(self):
+        """The model takes the answers that the bench has sent on its own."""
+        held = self.peer_hold
+        self.peer_hold = False
+        self.collect()
+        self.peer_hold = held
+
+    def peer_release(self):
+        """The held answers and dones go into the router now."""
+        self.op(OP_PEER_RELEASE)
+        self.peer_hold = False
+        self.collect()
+
+    def await_packet(self, index=None, limit=20000):
+        self.op(OP_AWAIT_PACKET, self.last_packet() if index is None else index, limit)
+
+    def send_packet(self, flits, after=None, offset=0):
+        """Flits from the router. With after, the first flit reaches rtr_in_ offset cycles after that packet left."""
+        for i, flit in enumerate(flits):
+            last = int(i == len(flits) - 1)
+            if after is not None and i == 0:
+                self.op(OP_FLIT_AFTER, after | (last << 16), offset, flit)
+            else:
+                self.op(OP_ROUTER_FLIT, last, 0, flit)
+        self.model.router_packet(flits)
+        self.collect()
+
+    def remote_request(self, node, slice_index, molecule, tag=None, entries=None):
+        """A request of another node's slice for this node. Returns its header for the move that may follow."""
+        key = (node, slice_index)
+        if tag is None:
+            tag = self.peer_tags.get(key, 0)
+            self.peer_tags[key] = tag ^ 1
+        entries = entries or list(range(len(molecule.atoms)))
+        bits = m.pack_descriptor(entries, molecule.nbonds) & ((1 << 41) - 1)
+        header = m.pack_header(m.REQUEST, bits, tag, slice_index, node)
+        return header, m.short_packet(header, molecule.atoms[0].record())
+
+    def remote_move(self, header, molecule, sender):
+        """The move that follows a grant; sender is this node's NODE as the grant gave it."""
+        flits = self.packet(molecule)
+        move = m.with_fields(header, kind=m.MOVE, sender=sender)
+        flits[0] = (flits[0] & ~((1 << 64) - 1)) | move
+        return flits
 
     def follow(self, result):
         """Keeps the integrator's view of where every atom lives."""
@@ -193,7 +307,6 @@ class Case:
     def beat(self, data, gap=0):
         self.op(OP_BEAT, gap, 0, data)
         self.model.beat(data)
-        self.model.serve_arrivals()
         self.collect()
 
     # Atoms and molecules
@@ -329,6 +442,7 @@ class Case:
         for entry in entries:
             if (slice_index, entry) not in self.places:
                 atom = self.pass_on_atom(centre)
+                self.pass_on.add(atom.atom_id)
                 atom.place = (slice_index, entry)
                 self.places[atom.place] = atom
 
@@ -356,8 +470,8 @@ class Case:
             out.write(hexword(0xFFFF << 240, 288) + "\n")
         with open(os.path.join(folder, "flits.hex"), "w") as out:
             out.write(HEADER + "\n")
-            for flit, last, group in self.flits:
-                out.write(hexword(flit | (int(last) << 256) | (group << 272), 288) + "\n")
+            for flit, last, group, first, optional in self.flits:
+                out.write(hexword(flit | (int(last) << 256) | (int(first) << 258) | (int(optional) << 259) | (group << 272), 288) + "\n")
             out.write(hexword(0xFFFF << 272, 288) + "\n")
         print("%-12s %5d ops %6d results %4d flits" % (self.name, len(self.stim), len(self.expected), len(self.flits)))
 
@@ -452,14 +566,14 @@ def run_mixed():
     case.op(OP_RING_FRAME, 0, 0, frame(0x83, 0x00, 0) | (frame(0x82, 0x00, 0) << 48))
 
     # registers: reset values, read-only and unused addresses
-    for address in [m.REG_ID, m.REG_CTRL, m.REG_CAP, m.REG_TOL, m.REG_X_LO, m.REG_X_MID, m.REG_X_HI, m.REG_Y_LO, m.REG_Y_MID, m.REG_Y_HI, m.REG_INV_DT, m.REG_BTT_ADDR, m.REG_STS_LINK, 0x0E, 0x1F, 0xFF]:
+    for address in [m.REG_ID, m.REG_CTRL, m.REG_CAP, m.REG_TOL, m.REG_X_LO, m.REG_X_MID, m.REG_X_HI, m.REG_Y_LO, m.REG_Y_MID, m.REG_Y_HI, m.REG_INV_DT, m.REG_BTT_ADDR, m.REG_NODE, m.REG_STS_LINK, 0x0F, 0x1F, 0xFF]:
         case.ring_read(address)
     case.ring_write(m.REG_ID, 0x12345678)
-    case.ring_write(0x0E, 0xFFFFFFFF)
+    case.ring_write(0x0F, 0xFFFFFFFF)
     case.ring_write(m.REG_CAP, 0xFFFFFF08)
     case.ring_write(m.REG_TOL, 0xFFFF0000)
     case.ring_read(m.REG_ID)
-    case.ring_read(0x0E)
+    case.ring_read(0x0F)
     case.ring_read(m.REG_CAP)
     case.ring_read(m.REG_TOL)
     case.ring_sync()
@@ -630,17 +744,18 @@ def run_rehome():
     case.ring_read(m.REG_STS_LINK)
 
     # step 2: 0 to 1, 3 to 0, 3 to the full slice 2 (refused, design review finding 6), 1 to the router
+    # The router gives no credit until the step is in, so the request waits in the outbound buffer.
+    case.peer(6, delay=40)
     case.perturb()
     case.move(movers[(0, 400)], (600, 0, 0))
     case.move(movers[(3, 420)], (-700, 700, 0))
     case.move(movers[(3, 410)], (-700, 0, 0))
     case.move(movers[(1, 300)], (900, 0, 0))
     case.step_beats()
-    case.barrier(router=False)
-    case.op(OP_EXPECT_QUIET, 200)
+    case.idle(200)
     case.op(OP_ROUTER_CREDITS, 2, 2)
     case.idle(100)
-    case.op(OP_ROUTER_CREDITS, 2, 1)
+    case.op(OP_ROUTER_CREDITS, 2, 2)
     case.barrier()
     for s in range(4):
         case.ring_read(m.REG_STS_MOVES + s)
@@ -650,18 +765,25 @@ def run_rehome():
     case.step_beats()
     case.barrier()
 
-    # step 4: every quadrant cluster leaves past Y_HI or Y_LO, and a region change between steps
-    # The router holds its credits until the step is in, so the four slices send packets back to back and
-    # contend for the outbound buffer, which then drains on credits that trickle in.
+    # step 4: a cluster of each slice leaves past Y_HI or Y_LO, and a region change between steps
+    # The router holds its credits until the step is in, so the four slices' requests contend for the
+    # outbound buffer, which then drains on credits that trickle in. The peer holds its answers until
+    # the four requests are out. Only one cluster of a slice leaves, since a slice parks one at a time
+    # and the order in which its clusters finish is not specified.
     case.op(OP_ROUTER_CREDITS, 1)
+    case.peer(6, hold=True)
     case.perturb()
     case.move(movers[(1, 330)], (0, -2000, 0))
     for slice_index, index, _, molecule in clusters:
-        if index < 12:
+        if index == 0 and slice_index != 1:
             case.move(molecule, (0, 2000 * QUADRANT[slice_index][1], 0))
+    requests = len(case.packets)
     case.step_beats()
     case.idle(400)
     case.op(OP_ROUTER_CREDITS, 3, 20)
+    for index in range(requests, len(case.packets)):
+        case.await_packet(index)
+    case.peer_release()
     case.barrier()
     case.ring_write(m.REG_X_MID, (-5000 * UNIT) & 0xFFFFFFFF)
     case.ring_write(m.REG_X_LO, (-10000 * UNIT) & 0xFFFFFFFF)
@@ -689,13 +811,12 @@ def run_rehome():
     region(case, 1000)
     case.ring_read(m.REG_Y_MID)
     clusters = []
+    # The eight clusters move to slice 1 and may take its entries in any order. Slice 2 sends one
+    # cluster to the router meanwhile, which is the only one, since a slice parks one cluster at a time.
     for index in range(8):
-        centre = quadrant_centre(rng, 1) if index < 2 else (rng.uniform(1200, 1500), rng.uniform(100, 400), 0)
-        molecule = case.molecule("methyl", centre)
+        molecule = case.molecule("methyl", quadrant_centre(rng, 1))
         clusters.append((0, index, [100 + 4 * index + i for i in range(4)], molecule))
-        # Two clusters move to slice 1 and may take its entries in either order.
-        if index < 2:
-            case.loose.update(atom.atom_id for atom in molecule.atoms)
+        case.loose.update(atom.atom_id for atom in molecule.atoms)
     for index in range(64):
         molecule = case.molecule("ch", quadrant_centre(rng, 1))
         clusters.append((1, index, [4 * index, 256 + 4 * index], molecule))
@@ -703,6 +824,8 @@ def run_rehome():
         for index in range(4):
             molecule = case.molecule("methyl", quadrant_centre(rng, slice_index))
             clusters.append((slice_index, index, [4 * index + i for i in range(4)], molecule))
+    molecule = case.molecule("methyl", (rng.uniform(-1500, -1200), rng.uniform(-400, -100), 0))
+    clusters.append((2, 4, [16, 17, 18, 19], molecule))
     case.load_topology(clusters, ctrl_after=2)
     case.perturb()
     case.step_beats()
@@ -738,27 +861,32 @@ def run_full():
     region(case, 1000)
     case.load_topology(clusters, ctrl_after=2)
 
-    # step 1 fills every entry; then an arrival finds no room and waits (design review finding 6)
+    # step 1 fills every entry; then a request of node 5 finds no room and is refused (design review finding 6)
+    case.peer(5)
     case.perturb()
     case.step_beats()
     case.barrier()
     visitor = case.molecule("methyl", quadrant_centre(rng, 2))
-    flits = case.packet(visitor, [7, 9, 11, 13], 77)
-    for i, flit in enumerate(flits):
-        case.op(OP_ROUTER_FLIT, int(i == 2), 0, flit)
-    case.model.router_packet(flits)
-    case.model.serve_arrivals()
-    case.collect()
-    case.op(OP_EXPECT_QUIET, 400)
+    header, request = case.remote_request(5, 1, visitor, entries=[7, 9, 11, 13])
+    case.send_packet(request)
+    case.await_packet()
+    case.barrier()
     case.ring_read(m.REG_STS_LINK)
     case.ring_sync()
 
-    # step 2: both leavers depart, the arrival gets entries 260, 300, 301 and 400 (design review finding 7); a move into a full slice is refused
+    # step 2: both leavers depart to node 5, a move into a full slice is refused
     case.perturb()
     for molecule in leavers:
         case.move(molecule, (0, -1500, 0))
     case.move(refused, (500, 0, 0))
     case.step_beats()
+    case.barrier()
+
+    # node 5 asks again and gets entries 260, 300, 301 and 400 (design review finding 7), then sends the cluster
+    header, request = case.remote_request(5, 1, visitor, entries=[7, 9, 11, 13])
+    case.send_packet(request)
+    case.await_packet()
+    case.send_packet(case.remote_move(header, visitor, 0))
     case.barrier()
     case.ring_read(m.REG_STS_LINK)
 
@@ -815,16 +943,18 @@ def run_router():
     case.step_beats()
     case.barrier()
 
-    # 30-flit burst, all into slice 3 (design review finding 9)
-    case.op(OP_BURST, 1)
-    for n in range(10):
+    # eight requests, all granted by slice 3, then a 24-flit burst of their moves (design review finding 9)
+    case.peer(0, on=False)
+    moves = []
+    for n in range(8):
         molecule = case.molecule(rng.choice(["methyl", "water", "amine", "ch", "chain"]), quadrant_centre(rng, 3))
-        flits = case.packet(molecule, [rng.randrange(512) for _ in molecule.atoms], rng.randrange(256))
-        for i, flit in enumerate(flits):
-            case.op(OP_ROUTER_FLIT, int(i == 2), 0, flit)
-        case.model.router_packet(flits)
-    case.model.serve_arrivals()
-    case.collect()
+        header, request = case.remote_request(1 + n // 4, n % 4, molecule, entries=rng.sample(range(512), len(molecule.atoms)))
+        case.send_packet(request)
+        moves.append(case.remote_move(header, molecule, 0))
+    case.await_packet()
+    case.op(OP_BURST, 1)
+    for flits in moves:
+        case.send_packet(flits)
     case.barrier()
     case.op(OP_BURST, 0)
 
@@ -834,11 +964,11 @@ def run_router():
     case.step_beats()
     case.barrier()
 
-    # link down by the router with half a packet in and a stray flit in the cycle it falls (design review finding 5)
+    # link down by the router with half a move in and a stray flit in the cycle it falls (design review finding 5)
     lost = case.molecule("methyl", quadrant_centre(rng, 3))
     for atom in lost.atoms:
         del case.atoms[atom.atom_id]
-    flits = case.packet(lost)
+    flits = case.remote_move(case.remote_request(3, 0, lost)[0], lost, 0)
     case.op(OP_ROUTER_FLIT, 0, 0, flits[0])
     case.op(OP_ROUTER_FLIT, 0, 0, flits[1])
     case.op(OP_ROUTER_WAIT)
@@ -849,19 +979,17 @@ def run_router():
     case.ring_read(m.REG_STS_LINK)
     case.ring_sync()
 
-    # link up: a credit at once, a whole packet at the first credit back; it waits for room
+    # link up: a request at the first credit back finds every slice full and is refused
     case.op(OP_LINK, 1)
     case.model.link_up = True
     arrival = case.molecule("water", quadrant_centre(rng, 3))
-    flits = case.packet(arrival)
-    for i, flit in enumerate(flits):
-        case.op(OP_ROUTER_FLIT, int(i == 2), 0, flit)
-    case.model.router_packet(flits)
-    case.op(OP_EXPECT_QUIET, 200)
+    header, request = case.remote_request(4, 2, arrival)
+    case.send_packet(request)
+    case.await_packet()
     case.ring_read(m.REG_STS_LINK)
     case.ring_sync()
 
-    # three entries of slice 3 are emptied, so the arrival takes them
+    # three entries of slice 3 are emptied, so the next request takes them
     freed = [(3, 500), (3, 501), (3, 502)]
     for place in freed:
         atom = case.places.pop(place)
@@ -869,27 +997,14 @@ def run_router():
     case.perturb()
     case.step_beats()
     case.barrier()
+    header, request = case.remote_request(4, 2, arrival)
+    case.send_packet(request)
+    case.await_packet()
+    case.send_packet(case.remote_move(header, arrival, 0))
+    case.barrier()
     case.perturb()
     case.step_beats()
     case.barrier()
-    case.ring_read(m.REG_STS_LINK)
-    case.ring_sync()
-
-    # every slice is full again, and the link falls while a new arrival is being refused, so it is dropped
-    lost = case.molecule("water", quadrant_centre(rng, 2))
-    for atom in lost.atoms:
-        del case.atoms[atom.atom_id]
-    flits = case.packet(lost)
-    for i, flit in enumerate(flits):
-        case.op(OP_ROUTER_FLIT, int(i == 2), 0, flit)
-    case.model.router_packet(flits)
-    case.model.serve_arrivals()
-    # The arrival asks the four slices in about 45 cycles and then waits 16, so the link falls during its third ask.
-    case.op(OP_ROUTER_WAIT)
-    case.idle(30)
-    case.op(OP_LINK, 0)
-    case.model.link_down()
-    case.idle(40)
     case.ring_read(m.REG_STS_LINK)
     case.ring_sync()
     # The router comes back with no credits to give, so that the next packet waits in the outbound buffer.
@@ -897,15 +1012,21 @@ def run_router():
     case.op(OP_LINK, 1)
     case.model.link_up = True
 
-    # a departure whose packet the link cuts after its first flit; the rest is dropped
+    # a departure whose move the link cuts after its first flit; the rest is dropped
+    # The link goes down and up first, so that the block holds no credit from before.
+    cut_link(case, (2, 0))
+    case.peer(7, delay=20)
     leaver = [c for c in clusters if c[0] == 0][0][3]
     case.perturb()
     case.move(leaver, (2000, 0, 0))
-    sent = len(case.flits)
+    case.op(OP_ROUTER_CREDITS, 2, 1)
+    sent = len(case.packets)
     case.step_beats()
+    assert [m.packet_kind(p) for p in case.packets[sent:]] == [m.REQUEST, m.MOVE], "a request and a move must leave in this step"
+    case.await_packet(sent)
     case.barrier(router=False)
-    assert len(case.flits) == sent + 3, "exactly one packet must leave in this step"
-    del case.flits[sent:]
+    del case.flits[-3:]
+    case.packets.pop()
     case.op(OP_ROUTER_CREDITS, 2, 1)
     case.idle(100)
     case.op(OP_LINK, 0)
@@ -922,7 +1043,7 @@ def run_router():
     case.write()
 
 
-def reset_tail(case, clusters, ctrl_after=0, cap=4, tol=50, wildcard_arrival=False):
+def reset_tail(case, clusters, ctrl_after=0, cap=4, tol=50, remote_request=False):
     """After a core reset: a beat in the first cycle, then registers, table and topology again."""
     case.collect()
     case.model.reset()
@@ -941,22 +1062,15 @@ def reset_tail(case, clusters, ctrl_after=0, cap=4, tol=50, wildcard_arrival=Fal
         data |= atom.record() << (128 * i)
     case.beat(data)
 
-    if wildcard_arrival:
-        # the router's first flit after the link comes back; any slice may take it
-        case.wildcard = True
+    if remote_request:
+        # a request at the router's first credit after the link comes back, refused while rehoming is off
         arrival = case.molecule("water", (0, 0, 0))
-        flits = case.packet(arrival)
-        for i, flit in enumerate(flits):
-            case.op(OP_ROUTER_FLIT, int(i == 2), 0, flit)
         for atom in arrival.atoms:
             del case.atoms[atom.atom_id]
-        case.model.router_packet(flits)
-        case.model.serve_arrivals()
-        case.collect()
+        case.send_packet(case.remote_request(9, 1, arrival)[1])
+        case.await_packet()
         case.barrier()
-        case.wildcard = False
         case.ring_read(m.REG_STS_LINK)
-        case.topology_commands([m.pack_command(0x03, s, 0, 0) for s in range(4)])
     else:
         case.barrier()
 
@@ -1017,7 +1131,7 @@ def run_resets():
     for _ in range(400):
         case.op(OP_BEAT, 0, 0, case.rng.getrandbits(512))
     clusters = fresh_clusters(6)
-    reset_tail(case, clusters, ctrl_after=2, wildcard_arrival=True)
+    reset_tail(case, clusters, ctrl_after=2, remote_request=True)
     case.op(OP_READY_MODE, 0)
     region(case, 1000)
     case.settle()
@@ -1025,7 +1139,9 @@ def run_resets():
     case.step_beats()
     case.barrier()
 
-    # core reset in mid-step with the router running, while a departure trickles out
+    # core reset in mid-step with the router running, while a cluster asks node 9
+    # The peer refuses, so that an answer that comes back after the reset is dropped and is not returned as a cancel.
+    case.peer(9, refuse=0xF, delay=30)
     case.op(OP_ROUTER_CREDITS, 3, 6)
     case.perturb()
     case.move(clusters[3][3], (0, 3000, 0))
@@ -1107,6 +1223,583 @@ def run_overlap():
     case.write()
 
 
+def node_setup(case, node, room, per_slice=6, ctrl_after=2):
+    """Clusters in their own quadrants, slices 0 to 2 full, and the entries in room left free in slice 3."""
+    rng = case.rng
+    clusters = []
+    for slice_index in range(4):
+        for index in range(per_slice):
+            molecule = case.molecule(rng.choice(["methyl", "water", "amine", "ch"]), quadrant_centre(rng, slice_index, 100, 300))
+            clusters.append((slice_index, index, [4 * index + i for i in range(len(molecule.atoms))], molecule))
+    for slice_index in range(4):
+        sx, sy = QUADRANT[slice_index]
+        used = {e for c in clusters if c[0] == slice_index for e in c[2]}
+        free = room if slice_index == 3 else ()
+        case.fill_pass_on(slice_index, (sx * 200, sy * 200, 0), [e for e in range(512) if e not in used and e not in free])
+    case.load_btt()
+    region(case, 1000)
+    case.ring_write(m.REG_NODE, node)
+    case.load_topology(clusters, ctrl_after=ctrl_after)
+    return clusters
+
+
+def outside(slice_index, distance=1500):
+    """A move that takes a quadrant cluster out of the node's region, away from (0, 0)."""
+    sx, sy = QUADRANT[slice_index]
+    return (sx * distance, sy * distance, 0)
+
+
+def free_places(case, places):
+    """The integrator sends these entries empty from the next step on."""
+    for place in places:
+        atom = case.places.pop(place, None)
+        if atom is not None:
+            atom.place = None
+
+
+def run_nodes():
+    """Moves between nodes with the testbench's peer node behind the router."""
+    case = Case("nodes", 10)
+    rng = case.rng
+    room = set(range(400, 512))
+    clusters = node_setup(case, 3, room)
+    by_slice = {s: [c[3] for c in clusters if c[0] == s] for s in range(4)}
+
+    # NODE holds four bits
+    case.ring_read(m.REG_NODE)
+    case.ring_write(m.REG_NODE, 0xFFFFFFF3)
+    case.ring_read(m.REG_NODE)
+    case.ring_write(m.REG_NODE, 3)
+    case.ring_sync()
+    case.perturb()
+    case.step_beats()
+    case.barrier()
+
+    # move to a full node: node 9 refuses slice 3's request, the cluster stays home and asks again after its next result
+    leaver = by_slice[3][1]
+    case.peer(9, refuse=0x8, delay=60)
+    case.perturb()
+    case.move(leaver, outside(3))
+    case.step_beats()
+    case.barrier()
+    case.peer(9, delay=60)
+    case.perturb()
+    case.step_beats()
+    case.barrier()
+
+    # high node numbers: node 9 slice 3 with tag 1 moves a cluster to node 3
+    # Every bit of the move's header from 41 to 55 is set or checked here, and the slice must see them at zero.
+    visitor = case.molecule("methyl", quadrant_centre(rng, 3, 100, 300))
+    header, request = case.remote_request(9, 3, visitor, tag=1, entries=[5, 6, 7, 8])
+    assert m.field(header, 41, 11) == 0b1001_11_1_0_001
+    case.send_packet(request)
+    case.await_packet()
+    move = case.remote_move(header, visitor, 3)
+    assert m.field(move[0], 41, 11) == 0b1001_11_1_0_000
+    case.send_packet(move)
+    case.barrier()
+
+    # nodes 15 and 8, both ways, again from slice 3 with tag 1
+    case.ring_write(m.REG_NODE, 15)
+    case.ring_sync()
+    case.idle(16)
+    leaver = by_slice[3][2]
+    case.peer(8, refuse=0x8, delay=30)
+    case.perturb()
+    case.move(leaver, outside(3))
+    case.step_beats()
+    case.barrier()
+    case.peer(8, delay=30)
+    case.perturb()
+    case.step_beats()
+    case.barrier()
+    visitor = case.molecule("water", quadrant_centre(rng, 3, 100, 300))
+    header, request = case.remote_request(8, 3, visitor, tag=1, entries=[500, 2, 300])
+    case.send_packet(request)
+    case.await_packet()
+    case.send_packet(case.remote_move(header, visitor, 15))
+    case.barrier()
+
+    # takeover with the same natoms: the second grant names the same entries, and the move lands there
+    visitor = case.molecule("amine", quadrant_centre(rng, 3, 100, 300))
+    header, request = case.remote_request(9, 2, visitor)
+    case.send_packet(request)
+    case.await_packet()
+    header, request = case.remote_request(9, 2, visitor)
+    case.send_packet(request)
+    case.await_packet()
+    case.send_packet(case.remote_move(header, visitor, 15))
+    case.barrier()
+
+    # takeover with another natoms: the reservation goes back to its slice and a new one is asked
+    # A step between the two requests frees two pass-on entries below the first grant, so the second
+    # grant takes them whether or not the release packet has reached the slice by then. The release
+    # shows when the next four-atom request gets the first grant's entries.
+    visitor = case.molecule("methyl", quadrant_centre(rng, 3, 100, 300))
+    small = case.molecule("ch", quadrant_centre(rng, 3, 100, 300))
+    header, request = case.remote_request(9, 2, visitor)
+    case.send_packet(request)
+    case.await_packet()
+    released = case.model.live[(9, 2)].entries
+    below = [e for e in range(released[0]) if (3, e) in case.places and case.places[(3, e)].atom_id in case.pass_on][:2]
+    assert len(below) == 2
+    free_places(case, [(3, e) for e in below])
+    case.perturb()
+    case.step_beats()
+    case.barrier()
+    header, request = case.remote_request(9, 2, small)
+    case.send_packet(request)
+    case.await_packet()
+    assert case.model.live[(9, 2)].entries == below
+    for atom in visitor.atoms:
+        del case.atoms[atom.atom_id]
+    case.send_packet(case.remote_move(header, small, 15))
+    case.barrier()
+    follower = case.molecule("methyl", quadrant_centre(rng, 3, 100, 300))
+    header, request = case.remote_request(9, 1, follower)
+    case.send_packet(request)
+    case.await_packet()
+    assert case.model.live[(9, 1)].entries == released
+    case.send_packet(case.remote_move(header, follower, 15))
+    case.barrier()
+    case.perturb()
+    case.step_beats()
+    case.barrier()
+
+    # table full: nine requesters, the ninth refused; then each of the eight cancels and gets its done
+    waiting = []
+    for n in range(9):
+        molecule = case.molecule("ch", quadrant_centre(rng, 3, 100, 300))
+        header, request = case.remote_request(1 + n // 4, n % 4, molecule)
+        case.send_packet(request)
+        waiting.append((header, molecule))
+    case.await_packet()
+    assert m.unpack_header(case.packets[-1][0])["grant"] == 0
+    assert all(m.unpack_header(p[0])["grant"] == 1 for p in case.packets[-9:-1])
+    for header, molecule in waiting:
+        for atom in molecule.atoms:
+            del case.atoms[atom.atom_id]
+        case.send_packet(m.short_packet(m.with_fields(header, kind=m.CANCEL), molecule.atoms[0].record()))
+    case.await_packet()
+    case.barrier()
+
+    # moves crossing: slice 3 keeps one free place, node 9 one; each asks the other at once
+    keep = [508, 509, 510, 511]
+    case.fill_pass_on(3, (200, -200, 0), [e for e in range(512) if e not in keep])
+    case.perturb()
+    case.step_beats()
+    case.barrier()
+    assert case.model.slices[3].free_entries() == keep
+    case.ring_read(m.REG_STS_LINK)
+    leaver = by_slice[0][3]
+    visitor = case.molecule("methyl", quadrant_centre(rng, 3, 100, 300))
+    case.peer(9, hold=True)
+    case.perturb()
+    case.move(leaver, outside(0))
+    case.step_beats()
+    asked = case.last_packet(m.REQUEST)
+    header, request = case.remote_request(9, 0, visitor)
+    case.send_packet(request, after=asked, offset=0)
+    case.await_packet()
+    case.peer_release()
+    case.send_packet(case.remote_move(header, visitor, 15))
+    case.barrier()
+    case.perturb()
+    case.step_beats()
+    case.barrier()
+    for s in range(4):
+        case.ring_read(m.REG_STS_MOVES + s)
+    case.ring_sync()
+    parked_section(case)
+    case.write()
+
+
+def node_reset(case, delay=0):
+    """A core reset of this node; what it takes away is no longer expected."""
+    case.op(OP_CORE_RESET, 16, delay)
+    case.barrier()
+    case.collect()
+    case.model.reset()
+    case.result_mark = 0
+    case.packet_mark = 0
+    case.places = {}
+    for atom in case.atoms.values():
+        atom.place = None
+    case.op(OP_RESUME, case.group)
+    case.op(OP_CHECK, 1)
+
+
+def node_reload(case, node, room):
+    """Topology again after a reset, one step with rehoming off, then rehoming on at a quiet step boundary."""
+    clusters = node_setup(case, node, room, ctrl_after=0)
+    case.perturb()
+    case.step_beats()
+    case.barrier()
+    case.ring_write(m.REG_CTRL, 2)
+    case.settle()
+    return {s: [c[3] for c in clusters if c[0] == s] for s in range(4)}
+
+
+def reload_slice(case, slice_index, clusters):
+    """Clears one slice with rehoming off and describes its clusters again; its pass-on atoms come back with the next step."""
+    case.topology_commands([m.pack_command(0x03, slice_index, 0, 0)])
+    case.load_topology(clusters)
+
+
+def grant_for(case, index, sender):
+    """The grant of the peer node for the request that left as packet index."""
+    first = case.packets[index][0]
+    answer = m.with_fields(first & ((1 << 64) - 1), kind=m.ANSWER, sender=sender, grant=1)
+    return m.short_packet(answer, m.field(first, 64, 128))
+
+
+def run_node_resets():
+    """Resets and slice clears of either node with reservations out between them."""
+    case = Case("node_resets", 11)
+    rng = case.rng
+    room = set(range(400, 512))
+    clusters = node_setup(case, 3, room)
+    by_slice = {s: [c[3] for c in clusters if c[0] == s] for s in range(4)}
+    case.perturb()
+    case.step_beats()
+    case.barrier()
+
+    # destination reset: no answer and no done, so the request times out and the cancel goes out twice
+    # Atom 0 is far from (0, 0), so only the kept record can route the cancel.
+    leaver = by_slice[0][0]
+    case.peer(9, answers=False, dones=False)
+    case.perturb()
+    case.move(leaver, outside(0, 20000))
+    case.step_beats()
+    case.await_packet()
+    case.model.timeout(0)
+    case.collect()
+    case.await_packet(limit=m.TIMEOUT_CYCLES + 400)
+    case.model.send_cancel(0)
+    case.collect()
+    case.await_packet(limit=m.TIMEOUT_CYCLES + 400)
+    case.barrier()
+
+    # the next step's request waits for the done, then goes out and is granted
+    case.perturb()
+    case.step_beats()
+    case.idle(300)
+    case.peer(9, delay=40)
+    requester = case.model.requesters[0]
+    done = m.with_fields(requester.header, kind=m.DONE, sender=9)
+    case.send_packet(m.short_packet(done, requester.record))
+    case.barrier()
+
+    # slice 0 is filled again, so that slice 3 is the only one with room
+    case.fill_pass_on(0, (-200, 200, 0))
+    case.perturb()
+    case.step_beats()
+    case.barrier()
+
+    # slice clear with a live reservation: node 9 holds entries in slice 3 and is reset; slice 3 is cleared and
+    # loaded again with a cluster on those entries, and the next request (same natoms, then another) takes others
+    slice_clusters = [c for c in clusters if c[0] == 3]
+    for variant, (first, second) in enumerate([("methyl", "methyl"), ("methyl", "amine")]):
+        visitor = case.molecule(first, quadrant_centre(rng, 3, 100, 300))
+        header, request = case.remote_request(9, variant, visitor, tag=0)
+        case.send_packet(request)
+        case.await_packet()
+        taken = case.model.live[(9, variant)].entries
+        keeper = case.molecule(first, quadrant_centre(rng, 3, 100, 300))
+        for atom in visitor.atoms:
+            del case.atoms[atom.atom_id]
+        slice_clusters.append((3, 100 + variant, taken, keeper))
+        reload_slice(case, 3, slice_clusters)
+        case.perturb()
+        case.step_beats()
+        case.barrier()
+        case.ring_write(m.REG_CTRL, 2)
+        case.settle()
+        visitor = case.molecule(second, quadrant_centre(rng, 3, 100, 300))
+        header, request = case.remote_request(9, variant, visitor, tag=0)
+        case.send_packet(request)
+        case.await_packet()
+        assert not set(case.model.live[(9, variant)].entries) & set(taken)
+        case.send_packet(case.remote_move(header, visitor, 3))
+        case.barrier()
+        case.perturb()
+        case.step_beats()
+        case.barrier()
+
+    # grant lost with this node's reset: the move that comes after the reset is dropped, and the integrator
+    # loads the cluster here again from the positions of its departed results
+    visitor = case.molecule("water", quadrant_centre(rng, 3, 100, 300))
+    header, request = case.remote_request(9, 2, visitor)
+    case.send_packet(request)
+    case.await_packet()
+    node_reset(case)
+    case.send_packet(case.remote_move(header, visitor, 3))
+    case.idle(200)
+    by_slice = node_reload(case, 3, room)
+    case.load_topology([(3, 99, [420, 421, 422], visitor)], ctrl_after=2)
+    case.perturb()
+    case.step_beats()
+    case.barrier()
+
+    # source reset with the request out: the late refusal is dropped, and requests during the topology load are refused
+    leaver = by_slice[1][0]
+    case.peer(9, refuse=0xF, hold=True)
+    case.perturb()
+    case.move(leaver, outside(1))
+    case.step_beats()
+    case.await_packet()
+    node_reset(case)
+    case.peer_release()
+    early = case.molecule("ch", quadrant_centre(rng, 3, 100, 300))
+    for atom in early.atoms:
+        del case.atoms[atom.atom_id]
+    case.send_packet(case.remote_request(5, 1, early)[1])
+    case.await_packet()
+    case.ring_write(m.REG_CTRL, 1)
+    case.ring_sync()
+    case.send_packet(case.remote_request(5, 1, early)[1])
+    case.await_packet()
+    case.ring_write(m.REG_CTRL, 0)
+    case.ring_sync()
+    by_slice = node_reload(case, 3, room)
+    header, request = case.remote_request(5, 1, early)
+    case.send_packet(request)
+    case.await_packet()
+    assert m.unpack_header(case.packets[-1][0])["grant"] == 1
+    case.send_packet(m.short_packet(m.with_fields(header, kind=m.CANCEL), early.atoms[0].record()))
+    case.await_packet()
+
+    # source reset with the grant in its inbound buffer: the grant is lost, and the cluster's next request is granted
+    leaver = by_slice[1][1]
+    case.peer(9, answers=False)
+    case.perturb()
+    case.move(leaver, outside(1))
+    case.step_beats()
+    case.await_packet()
+    asked = case.last_packet()
+    case.op(OP_FLIT_AFTER, asked | (1 << 16), 40, grant_for(case, asked, 9)[0])
+    node_reset(case, delay=2)
+    by_slice = node_reload(case, 3, room)
+    leaver = by_slice[1][1]
+    case.peer(9, delay=40)
+    case.perturb()
+    case.move(leaver, outside(1))
+    case.step_beats()
+    case.barrier()
+
+    # source reset with the grant still in the router: it comes back after the reset and is returned as a cancel
+    leaver = by_slice[2][0]
+    case.peer(9, hold=True)
+    case.perturb()
+    case.move(leaver, outside(2))
+    case.step_beats()
+    case.await_packet()
+    node_reset(case)
+    case.peer_release()
+    case.await_packet()
+    assert m.packet_kind(case.packets[-1]) == m.CANCEL
+    case.idle(200)
+    node_reload(case, 3, room)
+    case.ring_sync()
+    case.write()
+
+
+def cut_link(case, credits):
+    """The router drops the link and brings it back; afterwards it gives credits as credits says."""
+    case.op(OP_LINK, 0)
+    case.model.link_down()
+    case.idle(40)
+    case.op(OP_ROUTER_CREDITS, *credits)
+    case.op(OP_LINK, 1)
+    case.model.link_up = True
+    case.idle(300)
+
+
+def race_trial(case, offset):
+    """Slice 0 holds one cluster, whose grant reaches rtr_in_ offset cycles after its request left."""
+    rng = case.rng
+    case.topology_commands([m.pack_command(0x03, 0, 0, 0)])
+    free_places(case, [(0, e) for e in range(4)])
+    racer = case.molecule("methyl", quadrant_centre(rng, 0, 100, 300))
+    case.load_topology([(0, 0, [0, 1, 2, 3], racer)], ctrl_after=2)
+    case.peer(9, answers=False)
+    case.perturb()
+    case.move(racer, outside(0))
+    case.step_beats()
+    case.await_packet()
+    asked = case.last_packet()
+    grant = grant_for(case, asked, 9)
+    case.barrier()
+
+    # outcome 1: the grant is taken, and the cluster leaves
+    branch = copy.deepcopy(case.model)
+    marks = (case.result_mark, case.packet_mark)
+    first = case.group
+    case.model.router_packet(grant)
+    case.collect()
+    case.group += 1
+
+    # outcome 2: the timeout wins, the late grant matches the cancelled request and is dropped, then the done comes
+    case.model = branch
+    case.result_mark, case.packet_mark = marks
+    case.peer_hold = True
+    case.model.timeout(0)
+    case.collect()
+    case.model.router_packet(grant)
+    case.peer_hold = False
+    case.collect()
+    case.group += 1
+
+    case.op(OP_EITHER, first, first + 1)
+    case.op(OP_FLIT_AFTER, asked | (1 << 16), offset, grant[0])
+    case.op(OP_BARRIER, first + 1)
+
+
+def run_node_races():
+    """Answers, cancels and timeouts that meet, a full outbound buffer and a link drop with moves inside."""
+    case = Case("node_races", 12)
+    rng = case.rng
+    room = set(range(400, 512))
+    clusters = node_setup(case, 3, room)
+    by_slice = {s: [c[3] for c in clusters if c[0] == s] for s in range(4)}
+    case.perturb()
+    case.step_beats()
+    case.barrier()
+
+    # cancel of another cluster's reservation: the requester's next cluster took the reservation over
+    older = case.molecule("methyl", quadrant_centre(rng, 3, 100, 300))
+    newer = case.molecule("methyl", quadrant_centre(rng, 3, 100, 300))
+    old_header, request = case.remote_request(9, 1, older)
+    case.send_packet(request)
+    case.await_packet()
+    new_header, request = case.remote_request(9, 1, newer)
+    case.send_packet(request)
+    case.await_packet()
+    for atom in older.atoms:
+        del case.atoms[atom.atom_id]
+    case.send_packet(m.short_packet(m.with_fields(old_header, kind=m.CANCEL), older.atoms[0].record()))
+    case.await_packet()
+    case.send_packet(case.remote_move(new_header, newer, 3))
+    case.barrier()
+
+    # stale grant after a timeout: the grant of the first cluster comes after its cancel, the slice then
+    # asks for another cluster and for the first again, and the stale grant is never taken for them
+    first = by_slice[0][1]
+    second = by_slice[0][0]
+    case.peer(9, hold=True)
+    case.perturb()
+    case.move(first, outside(0))
+    case.step_beats()
+    case.await_packet()
+    case.model.timeout(0)
+    case.collect()
+    case.await_packet(limit=m.TIMEOUT_CYCLES + 400)
+    case.peer_release()
+    case.barrier()
+    case.peer(9, hold=True)
+    case.perturb()
+    case.move(second, outside(0))
+    case.step_beats()
+    case.await_packet()
+    case.idle(200)
+    case.peer_release()
+    case.barrier()
+    case.peer(9, delay=40)
+    case.perturb()
+    case.step_beats()
+    case.barrier()
+
+    # slice 0 is filled again, so that slice 3 is the only one with room
+    case.fill_pass_on(0, (-200, 200, 0))
+    case.perturb()
+    case.step_beats()
+    case.barrier()
+
+    # outbound room: the router gives no credit, answers fill the outbound buffer, the rest of 300 requests wait
+    # at the inbound head, and a cluster that asks meanwhile is refused at once; then everything drains
+    cut_link(case, (2, 0))
+    visitor = case.molecule("amine", quadrant_centre(rng, 3, 100, 300))
+    for _ in range(300):
+        header, request = case.remote_request(9, 0, visitor)
+        case.send_packet(request)
+    case.idle(4000)
+    case.ring_read(m.REG_STS_LINK, alternative=3)
+    leaver = by_slice[2][0]
+    case.model.outbound_room = False
+    case.perturb()
+    case.move(leaver, outside(2))
+    case.step_beats()
+    case.barrier(router=False)
+    case.model.outbound_room = True
+    case.op(OP_ROUTER_CREDITS, 0)
+    case.barrier()
+
+    # link drop with moves inside: requests wait behind a full outbound buffer, then a whole move with a
+    # live reservation and a cut move; only the whole move lands, and credits return once the buffer is empty
+    cut_link(case, (2, 0))
+    case.optional = True
+    extra = case.molecule("ch", quadrant_centre(rng, 3, 100, 300))
+    for atom in extra.atoms:
+        del case.atoms[atom.atom_id]
+    for _ in range(300):
+        case.send_packet(case.remote_request(9, 1, extra)[1])
+    case.optional = False
+    case.send_packet(case.remote_move(header, visitor, 3))
+    lost = case.molecule("water", quadrant_centre(rng, 3, 100, 300))
+    for atom in lost.atoms:
+        del case.atoms[atom.atom_id]
+    cut = case.remote_move(case.remote_request(9, 3, lost)[0], lost, 3)
+    case.op(OP_ROUTER_FLIT, 0, 0, cut[0])
+    case.op(OP_ROUTER_FLIT, 0, 0, cut[1])
+    case.op(OP_ROUTER_WAIT)
+    case.idle(20)
+    cut_link(case, (0,))
+    case.barrier()
+    case.ring_read(m.REG_STS_LINK)
+    case.perturb()
+    case.step_beats()
+    case.barrier()
+
+    # grant in the timeout's cycle: the grant reaches rtr_in_ at offsets around 4096 cycles after the request
+    # The pass-on atoms are sent empty from here on, which frees their entries and keeps the steps short.
+    free_places(case, [place for place, atom in case.places.items() if atom.atom_id in case.pass_on])
+    for offset in range(4086, 4101):
+        race_trial(case, offset)
+    case.op(OP_EITHER, 0xFFFFFF, 0)
+    case.ring_sync()
+    case.write()
+
+
+def parked_section(case):
+    """Workload clusters with rehoming on; two clusters of slices 0 and 1 ask a full node in every step."""
+    rng = case.rng
+    case.clear_slices()
+    clusters = []
+    for slice_index in range(4):
+        for index in range(128):
+            molecule = case.molecule("methyl", quadrant_centre(rng, slice_index, 100, 800))
+            clusters.append((slice_index, index, [4 * index + i for i in range(4)], molecule))
+    case.ring_write(m.REG_CAP, 6)
+    case.ring_write(m.REG_TOL, 0)
+    case.ring_sync()
+    case.load_topology(clusters, ctrl_after=2)
+
+    # The first cluster of each pair parks for a round trip of 150 cycles, and the second finishes
+    # a few cycles later, while it is parked, so it stays home for the step.
+    for slice_index, index, _, molecule in clusters:
+        if slice_index in (0, 1) and index in (0, 1):
+            case.move(molecule, outside(slice_index))
+    case.peer(8, refuse=0x3, delay=150, model_hold=True)
+    first = case.step + 1
+    for _ in range(5):
+        case.perturb()
+        case.step_beats()
+        case.peer_deliver_now()
+        case.barrier()
+    case.peer(8, on=False)
+    case.op(OP_THROUGHPUT, (first + 1) | 0x10000, first + 3)
+
+
 RUNS = {
     "workload": run_workload,
     "mixed": run_mixed,
@@ -1117,6 +1810,9 @@ RUNS = {
     "resets": run_resets,
     "ring_resets": run_ring_resets,
     "overlap": run_overlap,
+    "nodes": run_nodes,
+    "node_resets": run_node_resets,
+    "node_races": run_node_races,
 }
 
 
