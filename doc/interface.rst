@@ -257,13 +257,17 @@ Loads
 A position beat for a slice carries four records for entries ``base`` to
 ``base+3``. For each record, in order:
 
-* The entry is in a cluster: the record is written as the entry's current
-  position, and the entry is marked loaded. If the entry is still marked
-  loaded from an earlier beat (its cluster has not been gathered yet), the
-  beat waits until it is not.
+* The entry is in a cluster and the record is not empty: the record is
+  written as the entry's current position, and the entry is marked loaded.
+  If the entry is still marked loaded from an earlier beat (its cluster has
+  not been gathered yet), the beat waits until it is not.
+* The entry is in a cluster or taken by a reservation, and the mass class is
+  ``8'hFF``: the record is dropped and no result is produced. This is the
+  empty record that the integrator sends to an entry that a reservation took
+  before its packet arrived, and the arrived cluster then waits for its own
+  atoms in the next step.
 * The entry is not in a cluster, not taken by a reservation, and the mass
   class is ``8'hFF``: the entry is marked free, and no result is produced.
-  An empty record never frees an entry that a reservation has taken.
 * Otherwise the atom is passed on unchanged as a result of kind home, with
   its own tag and the 96-bit field at zero, and the entry is marked occupied.
 

@@ -116,6 +116,7 @@ module cab_ingress (
   logic         atom_in_cluster;
   logic         atom_loaded;
   logic         atom_empty;
+  logic         taken_empty;
   logic         beat;
   logic         record_done;
 
@@ -131,8 +132,11 @@ module cab_ingress (
   assign atom_empty      = (atom[127:120] == 8'hFF);
 
   // Cluster atom
-  assign cur_write_req[0] = beat && atom_in_cluster && !atom_loaded && !entry[0];
-  assign cur_write_req[1] = beat && atom_in_cluster && !atom_loaded && entry[0];
+  // An entry that a reservation has taken is marked in a cluster before its
+  // packet arrives, and the integrator still sends it an empty record in that
+  // step. That record is dropped, so that the cluster waits for its own atoms.
+  assign cur_write_req[0] = beat && atom_in_cluster && !atom_empty && !atom_loaded && !entry[0];
+  assign cur_write_req[1] = beat && atom_in_cluster && !atom_empty && !atom_loaded && entry[0];
   assign cur_write_addr   = entry[8:1];
   assign cur_write_data   = atom;
   assign load_mark        = |(cur_write_req & cur_write_grant);
@@ -144,8 +148,9 @@ module cab_ingress (
   assign pass_tag     = {slice_id, entry};
   assign occupy_set   = pass_valid && pass_accept;
   assign occupy_clear = beat && !atom_in_cluster && atom_empty;
+  assign taken_empty  = beat && atom_in_cluster && atom_empty;
 
-  assign record_done = load_mark || occupy_set || occupy_clear;
+  assign record_done = load_mark || occupy_set || occupy_clear || taken_empty;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
