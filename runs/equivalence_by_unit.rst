@@ -167,8 +167,75 @@ What was tried on the engine
   box passed in 4 s, but the lane alone (``TAG_W`` = 8) used up a budget of 900 s
   twice, run side by side, with 5 compare points undecided in bits 0 to 4 of
   the same ``out_da``. Keeping the lane apart makes the product no easier.
-* Not tried: the prover's options for a single hard unit, a longer budget,
-  and a split of the lane's product stages.
+* The prover's own settings, and the lane alone once more, are in the next
+  section. Not tried: a longer budget, and a split of the lane's product
+  stages.
+
+Where the engine's proof stalls
+-------------------------------
+
+We ran the engine's job again with the prover's search printed, on a copy of
+the RTL of commit 731a30b, whose engine and sub-units are those of the runs
+above. The hierarchical synthesis of that copy gave the same netlist, byte for
+byte. In all runs the relation between the registers was found within a
+second, and all but a few hundred compare points closed in seconds. What is
+left lies in the lane's correction products ``ka_s8 * r_s8[c]`` (24 by 20
+bits) and ``kb_s8 * r_neg_s8[c]`` (24 by 21 bits), of which ``out_da`` and
+``out_db`` keep bits 22 to 43. The prover first tries to close each product as
+one word. Where that fails, the kept bits go to the bit-level search, with a
+cone of 6,000 to 12,000 gates over 44 or 45 inputs for each bit. That search
+closed them in 39 s to 121 s in the runs that passed. In the runs that failed it
+had not closed them when the budget ran out, and once the sum that forms
+``e_s4`` stayed open beside them. Which product is left over changes from run
+to run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - runs
+     - result
+     - time
+   * - engine, the job that ``make equiv-unit-cab_engine`` writes
+     - 3
+     - equivalent twice; no answer once, with 51 points open, among them
+       ``out_da`` bits 22 to 37 and six bits of ``e_s4``
+     - 101 s, 298 s; 893 s (budget 900 s)
+   * - engine, one thread
+     - 2
+     - equivalent twice, with different search figures
+     - 244 s, 306 s
+   * - engine, the search budget counted in steps instead of seconds
+     - 1
+     - no answer, budget used up
+     - 900 s
+   * - engine, with the inner stages of a synthesis of the engine alone as
+       hints
+     - 1
+     - stopped with 62 of 74 points open in the step from sums to cells of
+       the product ``e_wa``
+     - about 450 s
+   * - lane kept apart as a second level, the lane alone
+     - 1 (3 with the earlier runs)
+     - no answer, the same five points as before (``out_da`` bits 0 to 4)
+     - 592 s (budget 600 s)
+
+The runs shared the machine with other jobs at a load of 6 to 15. Reading the
+golden's word cells as gates needs another form of golden than the reference
+that synthesis writes, so it was not run.
+
+Neither idea gives a proof that ends decided every time. The products are the
+same gates in the flat and the hierarchical netlist (the layout netlist pairs
+with the hierarchical one in 8 s), so no split of the hierarchy makes them
+easier. The lane alone has stalled in every run so far, while the engine with
+the lane as a black box passes in seconds. Of the prover's settings, one
+thread made the passing runs slower without making them repeat exactly, and a
+budget in steps took the products one at a time and ran out. The hints of a
+synthesis of the engine alone only moved the hard step to the mapping of
+another product.
+The engine therefore stays outside CI. A separate proof of the lane's product
+gates against plain multipliers, which the unit proof could then take as
+given, was not tried.
 
 Bad inputs
 ----------
