@@ -183,7 +183,10 @@ passes.
        destination node, through the node router, whose protocol lies
        outside this block. The block sends a departure only when its own
        outbound buffer has room, which does not cure the case.
-     - open, listed in the README
+     - model runs rehome_messages (a move from another node is sent only
+       after its grant and lands on its reservation) and node_moves; the
+       rehoming unit test's cases of moves between nodes (router_move to
+       outbound_room); the top-level testbench cases are still open
    * - M1
      - A move from node 9 (``NODE`` = 9, so header bit 51 is 1) reaches
        node 3. The top there replaces only the entries, the descriptor index, the
@@ -200,8 +203,9 @@ passes.
        as the entries, so no header bit reaches a slice. The specification
        states this under the rehoming packet, with a worked example from node
        9.
-     - planned: the high node numbers case (nodes 9 to 3 and 15 to 8, slice
-       3, tag 1)
+     - rehoming unit test, high_nodes case (a move from node 9, slice 3,
+       tag 1 and one from node 15 reach their slices with bits 41 to 51 at
+       zero); planned: the top-level high node numbers case
    * - M2
      - Slice 0 has sent a move to slice 2 that waits at the crossbar, because
        slice 2 is taking another packet. The next cluster leaves the node, so
@@ -219,8 +223,12 @@ passes.
        request, one refused at once included, uses up exactly that copy. The
        requester takes a copy only while idle.
      - model rules RULE_COPY_FIRST and RULE_COPY_USED (each variant fails:
-       a request made from another cluster's copy); planned: the copy behind
-       a busy crossbar case
+       a request made from another cluster's copy); rehoming unit test,
+       copy_behind_move case (a copy held behind a move to a busy slice, and
+       a refusal at once followed by a second request, each request with its
+       own atom 0); slice unit test, router and park cases (every router
+       request follows the copy of its own cluster, and no copy leaves while
+       a request is out)
    * - M3
      - Node B comes out of a core reset. Its link comes up at once, and every
        entry of its slices is free until its integrator loads the topology
@@ -236,7 +244,9 @@ passes.
        sets it only after loading the topology, at a quiet step boundary, and
        sends topology commands only with it at 0.
      - model rule RULE_REFUSE_OFF (the variant fails: a topology load onto
-       a reserved place); planned: the requests during a topology load case
+       a reserved place); rehoming unit test, high_nodes case (a request
+       refused with ``CTRL.rehome_en`` at 0 and no slice asked); planned: the
+       requests during a topology load case
    * - M4
      - Node A is reset while B's grant waits in A's inbound buffer, so B keeps
        a live reservation for A's slice 0 on entries 10 to 13 of its slice 1.
@@ -253,8 +263,10 @@ passes.
        specification says so under topology mode and under moves between
        nodes.
      - model rule RULE_CLEAR_ENDS (the variant fails: a move onto a place
-       that is not reserved); planned: the slice clear with a live
-       reservation case, once with each ``natoms`` case
+       that is not reserved); rehoming unit test, table_full case (after a
+       slice clear the same requester is asked for again, not taken over);
+       planned: the slice clear with a live reservation case, once with each
+       ``natoms``
    * - M5
      - A request's 4096th cycle of waiting is the cycle in which its grant
        reaches the inbound head. The specification gives each event its own
@@ -269,8 +281,10 @@ passes.
        the slice gets exactly one answer and the held place takes the move or
        nothing.
      - model rule RULE_ANSWER_WINS (the variant, with both acting, fails:
-       the outbound buffer overflows); planned: the grant in the timeout's
-       cycle case, one cycle before, in and after
+       the outbound buffer overflows); rehoming unit test, answer_wins cases
+       (the grant taken one cycle before, in and after the cycle in which the
+       count reaches 4096: one answer to the slice, and one move or one
+       cancel); planned: the top-level case
    * - M6
      - The router drops the link while a whole move, whose live reservation
        holds entries at this node, is second in the inbound buffer. The section
@@ -286,8 +300,12 @@ passes.
        requester holds a live reservation is delivered, and cut moves, moves
        with no reservation and one-flit packets are dropped. A request being
        served is finished and its answer waits for the link.
-     - planned: the link drop with moves inside case; not in the model,
-       which has no link drop without a reset
+     - rehoming unit test, link_drop case (a request being asked, a whole
+       move with its reservation, a request and a cut move in the inbound
+       buffer: the move lands, the answer leaves after the link is back, the
+       rest is dropped, credits only after the drain); model rule
+       RULE_DELIVER_WHOLE of rehome_messages (the variant fails: a whole move
+       dropped); planned: the top-level case
    * - M7
      - The plan's requester in ``cab_reservation`` keeps the tag and atom 0's
        id, but a cancel carries atom 0's whole record and the source's
@@ -303,7 +321,11 @@ passes.
        its cancels from them. The plan's count is 648 flops of live
        reservations and 744 of requesters, about 1,450 with control, and
        about 4,500 cells.
-     - planned: the destination-reset case with atom 0 far from (0, 0)
+     - rehoming unit test, timeout case (no answer: the refusal and the
+       cancel 4,101 cycles after the request reached the router, built from
+       the kept record of an atom 0 far from (0, 0), the cancel sent again
+       4,096 cycles later, a late grant dropped, the done ending it);
+       planned: the destination-reset case
    * - M8
      - Scatter serves one finished cluster at a time and stays in its ask
        state until the answer, and the plan keeps that. While a router
@@ -325,9 +347,15 @@ passes.
        plan derives about 209 clusters per 1,000 cycles with a 150-cycle
        round trip, and a step up to 4,096 cycles longer after a destination's
        reset.
-     - workload run with rehoming off (222, the limit); planned: the parked
-       cluster case (rehoming on, router moves, a full destination, figure
-       printed)
+     - workload run with rehoming off (222, the limit); slice unit test,
+       park case, run in the simulator and in Verilator with one lane and
+       with two (rehoming on, one cluster in eight leaving the node and
+       refused after 150 cycles, one in eight asking for slice 1: every lane
+       issues in every steady cycle while a cluster is parked, 18.0 cycles a
+       cluster with one lane as with rehoming off, answers taken while
+       another cluster is served, clusters behind a parked one staying home,
+       and refused clusters asking again); planned: the top-level parked
+       cluster case (router moves, a full destination, figure printed)
    * - M9
      - The header puts the answer's sender in bits 52 to 55 of a move, but an
        answer carries 0 there and names its sender nowhere else, so the source
@@ -339,8 +367,10 @@ passes.
        sender's ``NODE`` in bits 52 to 55, the source copies the grant's
        value into the move, and the destination drops a move whose field is
        not its own ``NODE``.
-     - planned: the router model checks every header field of each kind, in
-       the high node numbers case
+     - rehoming unit test (every header field of the request, move, answer,
+       cancel and done that the top sends, the grant's node in the move, and
+       a move for another node dropped); planned: the router model of the
+       top-level high node numbers case
    * - M10
      - Node B grants a request of node A and the answer leaves B, and then B
        is reset. The answer still matches at A, which sends results of kind

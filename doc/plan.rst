@@ -307,8 +307,13 @@ The units change as follows.
    * - ``cab_transit_buffer``
      - framing by the kind in each packet's first flit, one flit or three
    * - ``cab_router_link``
-     - at a link drop, whole moves with a live reservation delivered and every
-       other packet of the inbound buffer dropped
+     - at a link drop the inbound buffer is drained in order by the
+       reservation unit's inbound head, which delivers whole moves with a live
+       reservation and drops every other packet; credits once it is empty
+   * - ``cab_crossbar``
+     - a slice packet marked in bit 51 goes to its slice's requester, only
+       while that requester is idle; no new packet starts to the outbound
+       buffer while the reservation unit writes a one-flit packet there
    * - ``cab_regs``
      - the ``NODE`` register
    * - ``cab_scatter`` (slice)

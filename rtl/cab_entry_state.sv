@@ -2,9 +2,11 @@
 // Every unit posts set and clear requests here, and the bits are updated in
 // one place. Requests that mark or free a whole cluster share one decoder, so
 // one of them is served a cycle, in the order reservation, departure, arrival
-// and topology write, and the others wait for their grant. A slice clear wins
-// over everything else. It leaves in_flight alone, so that clusters still in
-// the lanes finish and release their descriptors as usual.
+// and topology write, and the others wait for their grant. A released
+// reservation comes in on the arrival's request and frees what the
+// reservation took. A slice clear wins over everything else. It leaves
+// in_flight alone, so that clusters still in the lanes finish and release
+// their descriptors as usual.
 module cab_entry_state (
   input  logic         clk,
   input  logic         rst_n,
@@ -46,8 +48,9 @@ module cab_entry_state (
   input  logic [35:0]  take_entries,
   input  logic [2:0]   take_natoms,
 
-  // packet written
+  // packet written, or reservation released
   input  logic         arrive,
+  input  logic         arrive_release,
   input  logic [7:0]   arrive_desc,
   input  logic [35:0]  arrive_entries,
   input  logic [2:0]   arrive_natoms,
@@ -91,6 +94,7 @@ module cab_entry_state (
   logic         mark;
   logic         freeing;
   logic         arriving;
+  logic         releasing;
   logic         topology;
   logic [7:0]   cluster_desc;
   logic [35:0]  cluster_entries;
@@ -100,7 +104,8 @@ module cab_entry_state (
   assign arrive_grant = !take && !free;
   assign topo_grant   = !take && !free && !arrive;
   assign freeing      = free && free_grant;
-  assign arriving     = arrive && arrive_grant;
+  assign arriving     = arrive && arrive_grant && !arrive_release;
+  assign releasing    = arrive && arrive_grant && arrive_release;
   assign topology     = topo_desc_write && topo_grant;
   assign mark         = take || arriving || topology;
 
@@ -134,7 +139,7 @@ module cab_entry_state (
   always_comb begin
     cluster_entry_mask = cluster_mask(cluster_entries, cluster_natoms);
     mark_mask          = mark ? cluster_entry_mask : '0;
-    free_mask          = freeing ? cluster_entry_mask : '0;
+    free_mask          = (freeing || releasing) ? cluster_entry_mask : '0;
     load_mask          = entry_bit(1'b1, load_entry);
     unload_mask        = entry_bit(unload[0], unload_entry[8:0]) | entry_bit(unload[1], unload_entry[17:9]);
   end
@@ -183,7 +188,7 @@ module cab_entry_state (
     ref_set       = (arriving ? cluster_desc_mask : '0) | retire_mask;
     ref_clear     = topology ? cluster_desc_mask : '0;
     reserve_set   = take ? cluster_desc_mask : '0;
-    reserve_clear = arriving ? cluster_desc_mask : '0;
+    reserve_clear = (arriving || releasing) ? cluster_desc_mask : '0;
   end
 
   always_ff @(posedge clk) begin

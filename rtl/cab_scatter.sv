@@ -1,10 +1,8 @@
-// Takes finished clusters from the engines and sends them on.
-// Each lane has a buffer of FIN_DEPTH clusters, which the engine's result
-// credits keep from overflowing. Clusters are served one at a time, lanes in
-// turn: a cluster that stays home writes its references and sends its
-// results, and one that leaves is first granted a reservation, then sent as
-// results of kind moved or departed and as a packet, and then freed. The
-// engine gets its credit back once the cluster has left the buffer.
+// Scatter takes finished clusters from the engines one at a time, lanes in
+// turn, and sends each one home or to its new slice. A cluster that leaves the
+// node first sends a copy of its packet and asks the top for a place. It then
+// stays parked in its buffer place while we serve the rest, and is served
+// again once the latched answer is there.
 module cab_scatter #(
   parameter int LANES     = 2,
   parameter int CTX_W     = 177,
@@ -79,23 +77,54 @@ module cab_scatter #(
   localparam logic [1:0] KIND_MOVED    = 2'd1;
   localparam logic [1:0] KIND_DEPARTED = 2'd2;
 
-  // Result buffers
-  logic [383:0]     buf_pos    [LANES][FIN_DEPTH];
-  logic [CTX_W-1:0] buf_ctx    [LANES][FIN_DEPTH];
-  logic             buf_capped [LANES][FIN_DEPTH];
-  logic [SLOT_W-1:0] write_slot [LANES];
-  logic [SLOT_W-1:0] read_slot  [LANES];
-  logic [LANES-1:0] buf_nonempty;
-  logic [$clog2(FIN_DEPTH+1)-1:0] buf_count [LANES];
-  logic             done;
-  logic [LANE_W-1:0] lane;
+  localparam logic [2:0] DEST_ROUTER = 3'd4;
+
+  // First set bit at or after a place, in ring order
+  function automatic logic [SLOT_W-1:0] ring_first(input logic [FIN_DEPTH-1:0] bits,
+                                                   input logic [SLOT_W-1:0] from);
+    logic [SLOT_W-1:0] found;
+    found = from;
+    for (int i = FIN_DEPTH - 1; i >= 0; i--) begin
+      if (bits[(32'(from) + i) % FIN_DEPTH]) begin
+        found = SLOT_W'((32'(from) + i) % FIN_DEPTH);
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic logic [SLOT_W-1:0] ring_next(input logic [SLOT_W-1:0] slot);
+    return (32'(slot) == FIN_DEPTH - 1) ? '0 : slot + 1'b1;
+  endfunction
+
+  // Finished-cluster places
+  // Places fill and empty in ring order, so without a parked cluster they
+  // behave as a FIFO. A parked place is skipped by both pointers until its
+  // cluster leaves.
+  logic [383:0]         buf_pos    [LANES][FIN_DEPTH];
+  logic [CTX_W-1:0]     buf_ctx    [LANES][FIN_DEPTH];
+  logic                 buf_capped [LANES][FIN_DEPTH];
+  logic [FIN_DEPTH-1:0] full       [LANES];
+  logic [FIN_DEPTH-1:0] parked     [LANES];
+  logic [SLOT_W-1:0]    write_slot [LANES];
+  logic [SLOT_W-1:0]    read_slot  [LANES];
+  logic [SLOT_W-1:0]    serve_slot [LANES];
+  logic [LANES-1:0]     lane_ready;
+  logic                 done;
+  logic                 parking;
+  logic [LANE_W-1:0]    lane;
+  logic [SLOT_W-1:0]    place;
 
   for (genvar l = 0; l < LANES; l++) begin : g_buffer
-    logic pop;
+    logic              pop;
+    logic              park;
+    logic [SLOT_W-1:0] fill_slot;
 
-    assign pop             = done && (lane == LANE_W'(l));
-    assign buf_nonempty[l] = (buf_count[l] != '0);
-    assign fin_credit[l]   = pop;
+    assign fill_slot      = ring_first(~full[l], write_slot[l]);
+    assign serve_slot[l]  = ring_first(full[l] & ~parked[l], read_slot[l]);
+    assign lane_ready[l]  = |(full[l] & ~parked[l]);
+    assign pop            = done && (lane == LANE_W'(l));
+    assign park           = parking && (lane == LANE_W'(l));
+    assign fin_credit[l]  = pop;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -104,41 +133,67 @@ module cab_scatter #(
           buf_ctx[l][s]    <= '0;
           buf_capped[l][s] <= 1'b0;
         end
+        full[l]       <= '0;
+        parked[l]     <= '0;
         write_slot[l] <= '0;
         read_slot[l]  <= '0;
-        buf_count[l]  <= '0;
       end else begin
         if (fin_valid[l]) begin
-          buf_pos[l][write_slot[l]]    <= fin_pos[384*l +: 384];
-          buf_ctx[l][write_slot[l]]    <= fin_ctx[CTX_W*l +: CTX_W];
-          buf_capped[l][write_slot[l]] <= fin_capped[l];
-          write_slot[l] <= (32'(write_slot[l]) == FIN_DEPTH - 1) ? '0 : write_slot[l] + 1'b1;
+          buf_pos[l][fill_slot]    <= fin_pos[384*l +: 384];
+          buf_ctx[l][fill_slot]    <= fin_ctx[CTX_W*l +: CTX_W];
+          buf_capped[l][fill_slot] <= fin_capped[l];
+          full[l][fill_slot]       <= 1'b1;
+          write_slot[l]            <= ring_next(fill_slot);
+        end
+        if (park) begin
+          parked[l][place] <= 1'b1;
         end
         if (pop) begin
-          read_slot[l] <= (32'(read_slot[l]) == FIN_DEPTH - 1) ? '0 : read_slot[l] + 1'b1;
+          full[l][place]   <= 1'b0;
+          parked[l][place] <= 1'b0;
+          read_slot[l]     <= ring_next(place);
         end
-        buf_count[l] <= buf_count[l] + fin_valid[l] - pop;
+      end
+    end
+  end
+
+  // Parked cluster
+  logic              held;
+  logic [LANE_W-1:0] parked_lane;
+  logic [SLOT_W-1:0] parked_slot;
+
+  always_comb begin
+    held        = 1'b0;
+    parked_lane = '0;
+    parked_slot = '0;
+    for (int l = 0; l < LANES; l++) begin
+      for (int s = 0; s < FIN_DEPTH; s++) begin
+        if (parked[l][s]) begin
+          held        = 1'b1;
+          parked_lane = LANE_W'(l);
+          parked_slot = SLOT_W'(s);
+        end
       end
     end
   end
 
   // Cluster in service
-  typedef enum logic [1:0] {IDLE, TEST, ASK, SEND} state_t;
+  typedef enum logic [2:0] {IDLE, TEST, ASK, COPY, SEND} state_t;
 
-  state_t       state;
-  logic [383:0] pos;
+  state_t           state;
+  logic [383:0]     pos;
   logic [CTX_W-1:0] ctx;
-  logic         capped;
-  logic [35:0]  entries;
-  logic [2:0]   natoms;
-  logic [1:0]   nbonds;
-  logic [7:0]   desc;
-  logic [127:0] ident;
-  logic [127:0] record [4];
+  logic             capped;
+  logic [35:0]      entries;
+  logic [2:0]       natoms;
+  logic [1:0]       nbonds;
+  logic [7:0]       desc;
+  logic [127:0]     ident;
+  logic [127:0]     record [4];
 
-  assign pos     = buf_pos[lane][read_slot[lane]];
-  assign ctx     = buf_ctx[lane][read_slot[lane]];
-  assign capped  = buf_capped[lane][read_slot[lane]];
+  assign pos     = buf_pos[lane][place];
+  assign ctx     = buf_ctx[lane][place];
+  assign capped  = buf_capped[lane][place];
   assign entries = ctx[35:0];
   assign natoms  = ctx[38:36];
   assign nbonds  = ctx[40:39];
@@ -160,7 +215,7 @@ module cab_scatter #(
     lane_found = 1'b0;
     lane_next  = '0;
     for (int i = LANES; i >= 1; i--) begin
-      if (buf_nonempty[(32'(last_lane) + i) % LANES]) begin
+      if (lane_ready[(32'(last_lane) + i) % LANES]) begin
         lane_found = 1'b1;
         lane_next  = LANE_W'((32'(last_lane) + i) % LANES);
       end
@@ -177,7 +232,7 @@ module cab_scatter #(
 
   always_comb begin
     if ((x < $signed(x_lo)) || (x >= $signed(x_hi)) || (y < $signed(y_lo)) || (y >= $signed(y_hi))) begin
-      region = 3'd4;
+      region = DEST_ROUTER;
     end else if (y >= $signed(y_mid)) begin
       region = (x < $signed(x_mid)) ? 3'd0 : 3'd1;
     end else begin
@@ -197,25 +252,37 @@ module cab_scatter #(
   logic        packet_sent;
   logic        result_fire;
   logic        finished;
+  logic        waiting;
+  logic        answered;
+  logic        answer_grant;
+  logic [2:0]  parked_natoms;
 
   assign results_sent = (result_index >= natoms);
   assign refs_written = (kind != KIND_HOME) || (write_index >= natoms);
   assign finished     = (state == SEND) && results_sent && refs_written && packet_sent;
   assign done         = finished && ((kind == KIND_HOME) || free_grant);
   assign result_fire  = res_valid && res_accept;
+  assign parking      = (state == COPY) && depart_done;
 
+  // While a cluster is parked no other cluster asks, so the copy's entries
+  // and descriptor stay in dest_entries and dest_desc for its move.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state        <= IDLE;
-      lane         <= '0;
-      last_lane    <= LANE_W'(LANES - 1);
-      kind         <= KIND_HOME;
-      dest         <= '0;
-      dest_entries <= '0;
-      dest_desc    <= '0;
-      result_index <= '0;
-      write_index  <= '0;
-      packet_sent  <= 1'b0;
+      state         <= IDLE;
+      lane          <= '0;
+      place         <= '0;
+      last_lane     <= LANE_W'(LANES - 1);
+      kind          <= KIND_HOME;
+      dest          <= '0;
+      dest_entries  <= '0;
+      dest_desc     <= '0;
+      result_index  <= '0;
+      write_index   <= '0;
+      packet_sent   <= 1'b0;
+      waiting       <= 1'b0;
+      answered      <= 1'b0;
+      answer_grant  <= 1'b0;
+      parked_natoms <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -223,16 +290,30 @@ module cab_scatter #(
           write_index  <= '0;
           kind         <= KIND_HOME;
           packet_sent  <= 1'b1;
-          if (lane_found) begin
+          if (answered) begin
+            lane        <= parked_lane;
+            place       <= parked_slot;
+            dest        <= DEST_ROUTER;
+            kind        <= answer_grant ? KIND_DEPARTED : KIND_HOME;
+            packet_sent <= !answer_grant;
+            answered    <= 1'b0;
+            state       <= SEND;
+          end else if (lane_found) begin
             lane      <= lane_next;
+            place     <= serve_slot[lane_next];
             last_lane <= lane_next;
             state     <= rehome_en ? TEST : SEND;
           end
         end
         TEST: begin
           dest <= region;
-          if (region == {1'b0, slice_id}) begin
+          if ((region == {1'b0, slice_id}) || held) begin
             state <= SEND;
+          end else if (region == DEST_ROUTER) begin
+            dest_entries <= entries;
+            dest_desc    <= desc;
+            packet_sent  <= 1'b0;
+            state        <= COPY;
           end else begin
             state <= ASK;
           end
@@ -241,11 +322,18 @@ module cab_scatter #(
           if (ans_valid) begin
             state <= SEND;
             if (ans_grant) begin
-              kind         <= (dest == 3'd4) ? KIND_DEPARTED : KIND_MOVED;
-              dest_entries <= (dest == 3'd4) ? entries : ans_entries;
-              dest_desc    <= (dest == 3'd4) ? desc : ans_desc;
+              kind         <= KIND_MOVED;
+              dest_entries <= ans_entries;
+              dest_desc    <= ans_desc;
               packet_sent  <= 1'b0;
             end
+          end
+        end
+        COPY: begin
+          if (depart_done) begin
+            waiting       <= 1'b1;
+            parked_natoms <= natoms;
+            state         <= IDLE;
           end
         end
         SEND: begin
@@ -266,6 +354,12 @@ module cab_scatter #(
           state <= IDLE;
         end
       endcase
+
+      if (waiting && ans_valid) begin
+        waiting      <= 1'b0;
+        answered     <= 1'b1;
+        answer_grant <= ans_grant;
+      end
     end
   end
 
@@ -293,12 +387,15 @@ module cab_scatter #(
   assign ref_write_data = record[write_index[1:0]];
 
   // Reservation
-  assign req_valid = (state == ASK);
-  assign req_dest  = dest;
-  assign req_count = natoms;
+  // A router request stays up while other clusters are served, so its
+  // destination and count come from the parked cluster.
+  assign req_valid = (state == ASK) || waiting;
+  assign req_dest  = waiting ? DEST_ROUTER : dest;
+  assign req_count = waiting ? parked_natoms : natoms;
 
   // Departure
   logic [35:0] packet_entries;
+  logic        copy_mark;
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
@@ -307,8 +404,9 @@ module cab_scatter #(
     end
   end
 
-  assign depart_valid        = (state == SEND) && !packet_sent;
-  assign depart_word         = {1'b0, dest, dest_desc, 11'd0, nbonds, natoms, packet_entries};
+  assign copy_mark           = (state == COPY);
+  assign depart_valid        = ((state == SEND) || (state == COPY)) && !packet_sent;
+  assign depart_word         = {1'b0, dest, dest_desc, copy_mark, 10'd0, nbonds, natoms, packet_entries};
   assign depart_bond_entries = entries;
 
   // Entry state

@@ -253,6 +253,7 @@ module cab_slice #(
   logic [7:0]   arrive_desc;
   logic [35:0]  arrive_entries;
   logic [2:0]   arrive_natoms;
+  logic         arrive_release;
 
   cab_entry_state u_state (
     .clk             (clk),
@@ -286,6 +287,7 @@ module cab_slice #(
     .arrive_desc     (arrive_desc),
     .arrive_entries  (arrive_entries),
     .arrive_natoms   (arrive_natoms),
+    .arrive_release  (arrive_release),
     .arrive_grant    (arrive_grant),
     .in_cluster      (in_cluster),
     .occupied        (occupied),
@@ -719,6 +721,7 @@ module cab_slice #(
     .arrive_desc         (arrive_desc),
     .arrive_entries      (arrive_entries),
     .arrive_natoms       (arrive_natoms),
+    .arrive_release      (arrive_release),
     .arrive_grant        (arrive_grant),
     .arrival_valid       (arrival_valid),
     .arrival_data        (arrival_data),

@@ -3,7 +3,8 @@
 // lowest free entries and the lowest free descriptor, which are marked taken
 // in the cycle of the answer. Arriving flits wait in a four-flit buffer while
 // their descriptor, bonds and references are written, and a departing cluster
-// has its bond entries read back before its three flits are sent.
+// has its bond entries read back before its three flits are sent. A release
+// packet writes nothing and only frees what its reservation took.
 module cab_slice_rehome (
   input  logic         clk,
   input  logic         rst_n,
@@ -36,6 +37,7 @@ module cab_slice_rehome (
   output logic [7:0]   arrive_desc,
   output logic [35:0]  arrive_entries,
   output logic [2:0]   arrive_natoms,
+  output logic         arrive_release,
   input  logic         arrive_grant,
   output logic         arrival_valid,
   output logic [223:0] arrival_data,
@@ -258,6 +260,8 @@ module cab_slice_rehome (
   logic [2:0]   packet_natoms;
   logic [1:0]   packet_nbonds;
   logic         packet_from_router;
+  logic         packet_release;
+  logic         head_release;
   logic         desc_written;
   logic [2:0]   bonds_written;
   logic [1:0]   refs_written;
@@ -275,9 +279,10 @@ module cab_slice_rehome (
   logic [2:0]   atom_index [2];
   logic         result_slot;
 
-  assign head_valid  = (arrive_count != 3'd0);
-  assign head        = flit_buf[arrive_head];
-  assign head_nbonds = (flit_index == 2'd0) ? head[40:39] : packet_nbonds;
+  assign head_valid   = (arrive_count != 3'd0);
+  assign head         = flit_buf[arrive_head];
+  assign head_release = head[51];
+  assign head_nbonds  = (flit_index != 2'd0) ? packet_nbonds : head_release ? 2'd0 : head[40:39];
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
@@ -286,7 +291,7 @@ module cab_slice_rehome (
   end
 
   // Flit 0: descriptor and bonds
-  assign desc_write_req  = head_valid && (flit_index == 2'd0) && !desc_written;
+  assign desc_write_req  = head_valid && (flit_index == 2'd0) && !desc_written && !head_release;
   assign desc_write_addr = head[59:52];
   assign desc_write_data = {23'd0, head[40:0]};
 
@@ -308,8 +313,10 @@ module cab_slice_rehome (
     for (int j = 0; j < 2; j++) begin
       atom_index[j]    = 3'({flit_index == 2'd2, 1'(j)});
       atom_entry[j]    = packet_entries[9*atom_index[j][1:0] +: 9];
-      ref_needed[j]    = head_valid && (flit_index != 2'd0) && (atom_index[j] < packet_natoms) && !refs_written[j];
-      result_needed[j] = head_valid && (flit_index != 2'd0) && (atom_index[j] < packet_natoms) && packet_from_router && !results_sent[j];
+      ref_needed[j]    = head_valid && (flit_index != 2'd0) && (atom_index[j] < packet_natoms) && !packet_release
+                      && !refs_written[j];
+      result_needed[j] = head_valid && (flit_index != 2'd0) && (atom_index[j] < packet_natoms) && !packet_release
+                      && packet_from_router && !results_sent[j];
     end
   end
 
@@ -346,7 +353,7 @@ module cab_slice_rehome (
   always_comb begin
     if (flit_index == 2'd0) begin
       flit_done = head_valid
-               && (desc_written || desc_done_now)
+               && (desc_written || desc_done_now || head_release)
                && (((bonds_written | bond_done_now) & bonds_wanted) == bonds_wanted);
     end else begin
       flit_done = head_valid
@@ -363,6 +370,7 @@ module cab_slice_rehome (
   assign arrive_desc    = packet_desc;
   assign arrive_entries = packet_entries;
   assign arrive_natoms  = packet_natoms;
+  assign arrive_release = packet_release;
 
   always_comb begin
     bond_done_now = '0;
@@ -381,6 +389,7 @@ module cab_slice_rehome (
       packet_natoms      <= '0;
       packet_nbonds      <= '0;
       packet_from_router <= 1'b0;
+      packet_release     <= 1'b0;
       desc_written       <= 1'b0;
       bonds_written      <= '0;
       refs_written       <= '0;
@@ -397,6 +406,7 @@ module cab_slice_rehome (
         packet_natoms      <= head[38:36];
         packet_nbonds      <= head[40:39];
         packet_from_router <= head[63];
+        packet_release     <= head_release;
       end
     end else begin
       desc_written  <= desc_written || desc_done_now;
