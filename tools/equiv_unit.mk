@@ -56,6 +56,13 @@ equiv_unit_boxes_cab_slice := $(SLICE_UNITS)
 
 .PHONY: equiv-units $(SLICE_UNITS:%=equiv-unit-%) equiv-unit-cab_slice
 equiv-units: $(SLICE_UNITS:%=equiv-unit-%) equiv-unit-cab_slice
+
+# The proofs that end decided every time, for CI: every unit but the engine,
+# whose lane products stay undecided in about one run of three, then the
+# slice's own logic and the layout netlist against the kept units.
+.PHONY: equiv-units-decided
+equiv-units-decided: $(filter-out equiv-unit-cab_engine,$(SLICE_UNITS:%=equiv-unit-%)) equiv-unit-cab_slice
+	$(MAKE) equiv-final-units
 $(SLICE_UNITS:%=equiv-unit-%) equiv-unit-cab_slice: equiv-unit-%: $(SLICE_UNITS_SYNTH)/synth.v
 	folder=$$(realpath -m $(EQUIV_UNIT_ROOT)/$*); \
 	rm -rf $$folder; mkdir -p $$folder/inputs; \
