@@ -139,6 +139,9 @@ include tests/ir/ir.mk
 # Revision B: the patch on a copy of the RTL, and its trial synthesis
 include eco/revision_b.mk
 
+# Hand-off views of both levels and both revisions
+include flow/handoff.mk
+
 # Sign-off
 # early judges each level's constraints on its placed DEF, or on the netlist
 # while the level has not been placed.
@@ -204,6 +207,8 @@ ci:
 	$(MAKE) synth
 	$(MAKE) final
 	$(MAKE) equiv-final-cab_slice equiv-final-cab
+	$(MAKE) synth-slice-units
+	$(MAKE) equiv-units-decided
 	$(MAKE) early
 	$(MAKE) check
 	$(MAKE) scan-sim xcheck
