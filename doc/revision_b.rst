@@ -195,6 +195,58 @@ reservation, the same replay repeats until its results may leave.
 it, and scatter's own copy is taken as described under Field format.
 
 
+Layout
+------
+
+Revision B is laid out in revision A's floorplan database of each level, so
+its outline, rows, tracks, pins, SRAM and slice places, tap cells, placement
+blockages and power grid are revision A's by construction. Nothing in the
+stage places a pin or a macro, draws a grid or sizes an outline. The stage
+takes two sessions of the router:
+
+#. ``flow/eco_start.tcl`` reads revision A's ``1_floorplan.odb`` and takes out
+   revision A's logic, which is every cell that the floorplan leaves unplaced,
+   with the nets that reach no port. Port nets stay, because a port goes with
+   its net. It writes what is left as ``0_start.def``, and lists the tap cells
+   in ``0_start_cells.tcl``.
+#. ``flow/eco_floorplan.tcl`` links revision B's netlist, reads the start as a
+   floorplan DEF, creates the tap cells at their places and swaps the flops
+   for scan flops. It stops if a macro or a signal pin was left without a
+   place, or if a supply has no grid.
+
+A floorplan DEF only places cells and ports that the linked netlist already
+has. The tap cells are therefore created from the list, and the supply nets
+and pins (``VDD``, ``VSS``) are created before the DEF is read, or the grid
+and the supply pins would be dropped without an error. Revision A's
+placement, clock tree, routing and final stages then run unchanged on the new
+database.
+
+At the top, revision B's RTL is revision A's, and so is the netlist. The top
+still goes through the same stage on its own floorplan, with revision B's
+slice views, because revision A's top database holds revision A's slice
+abstract. The top must be routed around the obstructions of revision B's
+slice and timed against its timing views, and the slice's pins are the same,
+so no slice moves.
+
+Two checks hold revision B to revision A's floorplan:
+
+* ``make compare-layouts`` compares the final DEFs of both revisions of each
+  level, pin by pin (shape, layer, place and edge order) and macro by macro.
+* The sign-off configurations ``cab_slice_revb`` and ``cab_revb`` have a
+  ``[frozen]`` table that keeps the outline, the pins, the pin order and the
+  place of every cell of the start. The start is ``0_start.def`` rather than
+  revision A's whole floorplan, because that database still holds revision
+  A's unplaced logic, which the check would count as removed cells.
+
+The configurations share revision A's locked limits and port budgets. The
+slice's utilization (cell area over the core less the SRAMs, taps and fill
+aside) is held to 66 % within 3 points, as revision A is held to 61 % within
+3 points.
+
+``make handoff`` builds the views of both revisions side by side under
+``build/handoff/revision_a`` and ``build/handoff/revision_b``. Both revisions
+have the same slice pin order, and ``cab_slice_pins.csv`` lists it for each.
+
 Verification
 ------------
 

@@ -1,4 +1,4 @@
-# Revision B: the patched copy of the RTL and its trial synthesis
+# Revision B: the patched copy of the RTL, its trial synthesis, checks and layout
 
 REVB       := $(BUILD)/revb
 REVB_PATCH := eco/revision_b.patch
@@ -50,3 +50,142 @@ revb-unit: $(REVB)/rtl/.patched
 
 revb-bench: $(REVB)/rtl/.patched
 	REVB_RTL=$(REVB)/rtl REVB_BENCH_BUILD=$(REVB)/bench bash tests/unit/revb/full_bench.sh
+
+# Layout
+# Revision B is laid out in revision A's floorplan database of each level. The
+# outline, rows, tracks, pins, macros, tap cells, blockages and grid are taken
+# from it as they are, the new netlist takes the place of revision A's logic,
+# and placement, clock tree, routing and the final stage are revision A's
+# scripts. At the top the netlist is revision A's, and only the slice's views
+# change, so the top goes through the same stage with revision B's views.
+REVB_SLICE := $(REVB)/cab_slice
+REVB_TOP   := $(REVB)/cab
+REVB_SLICE_START ?= $(SLICE_BUILD)/1_floorplan.odb
+REVB_TOP_START   ?= $(TOP_BUILD)/1_floorplan.odb
+REVB_SLICE_NETLIST ?= $(REVB_SYNTH)/synth.v
+REVB_TOP_NETLIST   ?= $(TOP_NETLIST)
+
+in_folder = $(patsubst FLOW_BUILD=%,FLOW_BUILD=$(1),$(2))
+REVB_SLICE_ENV = $(call in_folder,$(REVB_SLICE),$(SLICE_ENV))
+REVB_TOP_ENV   = $(call in_folder,$(REVB_TOP),$(subst $(SLICE_VIEWS)/,$(REVB_SLICE)/,$(TOP_ENV)))
+REVB_SLICE_VIEWS := $(REVB_SLICE)/cab_slice_ss.lib $(REVB_SLICE)/cab_slice_ff.lib $(REVB_SLICE)/cab_slice.lef
+
+.PHONY: revb-floorplan revb-place revb-final revb-views revb-top-final
+revb-floorplan: $(REVB_SLICE)/1_floorplan.odb
+revb-place: $(REVB_SLICE)/2_place.odb
+revb-final: $(REVB_SLICE)/final.def $(REVB_SLICE)/final.gds
+revb-views: $(SLICE_VIEW_FILES:%=$(REVB_SLICE)/%)
+revb-top-final: $(REVB_TOP)/final.def $(REVB_TOP)/final.gds
+
+# Start: revision A's floorplan without its logic
+# $(call revb_start,FOLDER,ENVIRONMENT,START)
+define revb_start
+$(1)/0_start.def: $(3) flow/eco_start.tcl
+	mkdir -p $(1)
+	$$(call run_stage,$(2) FLOW_DB=$(3),flow/eco_start.tcl,$(1)/0_start.log)
+$(1)/0_start_cells.tcl: $(1)/0_start.def
+	@test -f $$@
+endef
+$(eval $(call revb_start,$(REVB_SLICE),$(REVB_SLICE_ENV),$(REVB_SLICE_START)))
+$(eval $(call revb_start,$(REVB_TOP),$(REVB_TOP_ENV),$(REVB_TOP_START)))
+
+# Floorplan: the new netlist in the start
+$(REVB_SLICE)/1_floorplan.sha: STAMP_TEXT = $(REVB_SLICE_ENV)
+$(REVB_SLICE)/1_floorplan.sha: $(REVB_SLICE)/0_start.def $(REVB_SLICE)/0_start_cells.tcl $(REVB_SLICE_NETLIST) \
+    constraints/cab_slice_func.sdc flow/eco_floorplan.tcl flow/cab_slice.tcl $(FLOW_SCRIPTS) FORCE
+	$(stamp_recipe)
+$(REVB_SLICE)/1_floorplan.odb: $(REVB_SLICE)/1_floorplan.sha
+	$(call run_stage,$(REVB_SLICE_ENV) FLOW_NETLIST=$(REVB_SLICE_NETLIST),flow/eco_floorplan.tcl,$(REVB_SLICE)/1_floorplan.log)
+
+$(REVB_TOP)/1_floorplan.sha: STAMP_TEXT = $(REVB_TOP_ENV)
+$(REVB_TOP)/1_floorplan.sha: $(REVB_TOP)/0_start.def $(REVB_TOP)/0_start_cells.tcl $(REVB_TOP_NETLIST) \
+    constraints/cab_func.sdc flow/eco_floorplan.tcl flow/cab.tcl $(FLOW_SCRIPTS) $(REVB_SLICE_VIEWS) FORCE
+	$(stamp_recipe)
+$(REVB_TOP)/1_floorplan.odb: $(REVB_TOP)/1_floorplan.sha
+	$(call run_stage,$(REVB_TOP_ENV) FLOW_NETLIST=$(REVB_TOP_NETLIST),flow/eco_floorplan.tcl,$(REVB_TOP)/1_floorplan.log)
+
+# Placement, clock tree and routing, each from the last stage's database
+# $(call revb_stage,FOLDER,ENVIRONMENT,LEVEL,STAGE,LAST,SCRIPT,INPUTS)
+define revb_stage
+$(1)/$(4).sha: STAMP_TEXT = $(2)
+$(1)/$(4).sha: $(1)/$(5).odb flow/$(6).tcl flow/read_design.tcl flow/$(3).tcl constraints/$(3)_func.sdc $(7) FORCE
+	$$(stamp_recipe)
+$(1)/$(4).odb: $(1)/$(4).sha
+	$$(call run_stage,$(2) FLOW_DB=$(1)/$(5).odb,flow/$(6).tcl,$(1)/$(4).log)
+endef
+$(eval $(call revb_stage,$(REVB_SLICE),$(REVB_SLICE_ENV),cab_slice,2_place,1_floorplan,place,flow/scan_stitch.tcl))
+$(eval $(call revb_stage,$(REVB_SLICE),$(REVB_SLICE_ENV),cab_slice,3_cts,2_place,cts,flow/scan_reorder.tcl))
+$(eval $(call revb_stage,$(REVB_SLICE),$(REVB_SLICE_ENV),cab_slice,4_route,3_cts,route,))
+$(eval $(call revb_stage,$(REVB_TOP),$(REVB_TOP_ENV),cab,2_place,1_floorplan,place,flow/scan_stitch.tcl $(REVB_SLICE_VIEWS)))
+$(eval $(call revb_stage,$(REVB_TOP),$(REVB_TOP_ENV),cab,3_cts,2_place,cts,flow/scan_reorder.tcl $(REVB_SLICE_VIEWS)))
+$(eval $(call revb_stage,$(REVB_TOP),$(REVB_TOP_ENV),cab,4_route,3_cts,route,$(REVB_SLICE_VIEWS)))
+
+# Final stage and GDS
+$(REVB_SLICE)/final.def: $(REVB_SLICE)/4_route.odb flow/final.tcl
+	$(call run_stage,$(REVB_SLICE_ENV) FLOW_DB=$<,flow/final.tcl,$(REVB_SLICE)/5_final.log)
+
+$(REVB_SLICE)/final.gds: $(REVB_SLICE)/final.def flow/gds_merge.py
+	$(KLAYOUT_PYTHON) flow/gds_merge.py $< --tech $(KLAYOUT_TECH) --lefs $(CELL_LEFS) $(SLICE_MACRO_LEFS) \
+	  --gds $(CELL_GDS) --allow-empty 'fakeram.*' --out $@
+
+$(REVB_TOP)/final.def: $(REVB_TOP)/4_route.odb flow/final.tcl
+	$(call run_stage,$(REVB_TOP_ENV) FLOW_DB=$<,flow/final.tcl,$(REVB_TOP)/5_final.log)
+
+$(REVB_TOP)/final.gds: $(REVB_TOP)/final.def flow/gds_merge.py $(REVB_SLICE)/final.gds
+	$(KLAYOUT_PYTHON) flow/gds_merge.py $< --tech $(KLAYOUT_TECH) --lefs $(CELL_LEFS) \
+	  $(subst $(SLICE_VIEWS)/,$(REVB_SLICE)/,$(TOP_MACRO_LEFS)) \
+	  --gds $(CELL_GDS) $(REVB_SLICE)/final.gds --allow-empty 'fakeram.*' --out $@
+
+# Slice views
+# As for revision A, one session a corner and no driving cells.
+revb_view_header = sed -i -e '1s|generated-by: [^*]*|generated from revision B'"'"'s routed slice by flow/abstract.tcl (make revb-views) |' $(1)
+$(REVB_SLICE)/cab_slice.lef: $(REVB_SLICE)/4_route.odb flow/abstract.tcl
+	$(call run_stage,$(call in_folder,$(REVB_SLICE),$(SLICE_SS_ENV)) FLOW_DB=$< FLOW_VIEW=lef,flow/abstract.tcl,$(REVB_SLICE)/5_abstract_lef.log)
+	$(call revb_view_header,$@)
+
+$(REVB_SLICE)/cab_slice_ss.lib: $(REVB_SLICE)/4_route.odb flow/abstract.tcl constraints/cab_slice_func.sdc
+	$(call run_stage,$(call in_folder,$(REVB_SLICE),$(SLICE_SS_ENV)) \
+	  FLOW_DB=$< FLOW_VIEW=ss SDC_NO_DRIVERS=1,flow/abstract.tcl,$(REVB_SLICE)/5_abstract_ss.log)
+	$(call revb_view_header,$@)
+
+$(REVB_SLICE)/cab_slice_tt.lib: $(REVB_SLICE)/4_route.odb flow/abstract.tcl constraints/cab_slice_func.sdc
+	$(call run_stage,$(call in_folder,$(REVB_SLICE),$(call stage_env,cab_slice,$(SLICE_MACRO_LEFS),$(TT_CELL_LIBS) $(SLICE_MACRO_LIBS))) \
+	  FLOW_DB=$< FLOW_VIEW=tt SDC_NO_DRIVERS=1,flow/abstract.tcl,$(REVB_SLICE)/5_abstract_tt.log)
+	$(call revb_view_header,$@)
+
+$(REVB_SLICE)/cab_slice_ff.lib: $(REVB_SLICE)/4_route.odb flow/abstract.tcl constraints/cab_slice_func.sdc
+	$(call run_stage,$(call in_folder,$(REVB_SLICE),$(call stage_env,cab_slice,$(SLICE_MACRO_LEFS),$(FF_CELL_LIBS) $(SLICE_MACRO_LIBS))) \
+	  FLOW_DB=$< FLOW_VIEW=ff SDC_NO_DRIVERS=1,flow/abstract.tcl,$(REVB_SLICE)/5_abstract_ff.log)
+	$(call revb_view_header,$@)
+
+# Design descriptions for sign-off
+# Revision A's, with the patched RTL and the copy of the top-level bench that
+# leaves the field out of its comparison. The bench run that writes the copy
+# must pass first.
+REVB_BENCH := $(REVB)/bench/cab_tb_field_open.sv
+$(REVB_BENCH): $(REVB)/rtl/.patched tb/cab_tb.sv tests/unit/revb/full_bench.sh
+	REVB_RTL=$(REVB)/rtl REVB_BENCH_BUILD=$(REVB)/bench bash tests/unit/revb/full_bench.sh
+
+$(REVB)/%.json: designs/%.json $(REVB_BENCH) eco/revb_design.py
+	$(PYTHON) eco/revb_design.py $< --rtl $(REVB)/rtl --added $(REVB_FILES) --bench $(REVB_BENCH) --out $@
+
+.PHONY: revb-design
+revb-design: $(REVB)/cab_slice.json $(REVB)/cab.json
+
+# Top views for the chip
+# $(call revb_top_view,CORNER,CELL_LIBS)
+REVB_TOP_MACRO_LIBS = $(subst $(SLICE_VIEWS)/,$(REVB_SLICE)/,$(call TOP_MACRO_LIBS,$(1)))
+define revb_top_view
+$(REVB_TOP)/cab_$(1).lib: $(REVB_TOP)/4_route.odb flow/abstract.tcl constraints/cab_func.sdc $(REVB_SLICE)/cab_slice_$(1).lib
+	$$(call run_stage,$$(call in_folder,$(REVB_TOP),$$(call stage_env,cab,$$(subst $$(SLICE_VIEWS)/,$(REVB_SLICE)/,$$(TOP_MACRO_LEFS)),$(2) $$(call REVB_TOP_MACRO_LIBS,$(1)))) \
+	  FLOW_DB=$$< FLOW_VIEW=$(1) SDC_NO_DRIVERS=1,flow/abstract.tcl,$(REVB_TOP)/5_abstract_$(1).log)
+endef
+$(eval $(call revb_top_view,ss,$(SS_CELL_LIBS)))
+$(eval $(call revb_top_view,tt,$(TT_CELL_LIBS)))
+$(eval $(call revb_top_view,ff,$(FF_CELL_LIBS)))
+
+$(REVB_TOP)/cab.lef: $(REVB_TOP)/4_route.odb flow/abstract.tcl
+	$(call run_stage,$(REVB_TOP_ENV) FLOW_DB=$< FLOW_VIEW=lef,flow/abstract.tcl,$(REVB_TOP)/5_abstract_lef.log)
+
+.PHONY: revb-top-views
+revb-top-views: $(REVB_TOP)/cab.lef $(REVB_TOP)/cab_ss.lib $(REVB_TOP)/cab_tt.lib $(REVB_TOP)/cab_ff.lib
