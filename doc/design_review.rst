@@ -121,9 +121,10 @@ Second review
 
 Rows M1 to M10 are the review of the plan for moves between nodes, worked
 through that plan and the specification's section on moves between nodes.
-Their fixes are in the plan and the specification. The RTL of moves between
-nodes is not written, so every row stays open until its testbench case
-passes.
+Their fixes are in the plan, the specification and the RTL, and each row
+names the model rule, unit test case and top-level testbench run that cover
+it. The top-level runs nodes, node_resets and node_races were written from
+the specification by an engineer who did not write the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -179,14 +180,16 @@ passes.
      - A cluster sent to a full node waits in that node's inbound buffer with
        no home entry, and drops out of the simulation.
      - high
-     - Still open: a move between nodes needs a reservation answered by the
-       destination node, through the node router, whose protocol lies
-       outside this block. The block sends a departure only when its own
-       outbound buffer has room, which does not cure the case.
+     - Fixed: a cluster leaves the node only after the destination node has
+       reserved entries for it, by request and answer packets on the router
+       links (specification, Moves between nodes). A refusal keeps it at the
+       source until the next step.
      - model runs rehome_messages (a move from another node is sent only
        after its grant and lands on its reservation) and node_moves; the
        rehoming unit test's cases of moves between nodes (router_move to
-       outbound_room); the top-level testbench cases are still open
+       outbound_room); top-level runs nodes (move to a full node, moves
+       crossing), node_resets (a reservation out across either node's reset)
+       and node_races (the model's counterexamples)
    * - M1
      - A move from node 9 (``NODE`` = 9, so header bit 51 is 1) reaches
        node 3. The top there replaces only the entries, the descriptor index, the
@@ -197,7 +200,7 @@ passes.
        Bits 41 to 50 also reach the slice non-zero (kind, tag, requester slice
        and node), which the descriptor format forbids.
      - high
-     - Plan fixed; RTL not written. Before a move from the router goes to a
+     - Fixed in the plan, the specification and the RTL. Before a move from the router goes to a
        slice, the destination top rewrites flit 0 in bits 63 to 41 (bit 63
        set, destination slice, descriptor index, bits 41 to 51 zero) as well
        as the entries, so no header bit reaches a slice. The specification
@@ -205,7 +208,7 @@ passes.
        9.
      - rehoming unit test, high_nodes case (a move from node 9, slice 3,
        tag 1 and one from node 15 reach their slices with bits 41 to 51 at
-       zero); planned: the top-level high node numbers case
+       zero); top-level run nodes, high node numbers case
    * - M2
      - Slice 0 has sent a move to slice 2 that waits at the crossbar, because
        slice 2 is taking another packet. The next cluster leaves the node, so
@@ -218,7 +221,7 @@ passes.
        is dropped with its cluster. A copy left over after a refusal at once
        pairs with the wrong request in the same way.
      - high
-     - Plan fixed; RTL not written. The source top serves a slice's router
+     - Fixed in the plan, the specification and the RTL. The source top serves a slice's router
        request only once its requester has taken that slice's copy, and every
        request, one refused at once included, uses up exactly that copy. The
        requester takes a copy only while idle.
@@ -239,14 +242,14 @@ passes.
        B's cluster is lost. ``CTRL.rehome_en`` only stops B's own slices from
        asking, so a node with rehoming off grants in the same way.
      - high
-     - Plan fixed; RTL not written. A node refuses every request while its
+     - Fixed in the plan, the specification and the RTL. A node refuses every request while its
        own ``CTRL.rehome_en`` is 0, which it is after reset. The integrator
        sets it only after loading the topology, at a quiet step boundary, and
        sends topology commands only with it at 0.
      - model rule RULE_REFUSE_OFF (the variant fails: a topology load onto
        a reserved place); rehoming unit test, high_nodes case (a request
-       refused with ``CTRL.rehome_en`` at 0 and no slice asked); planned: the
-       requests during a topology load case
+       refused with ``CTRL.rehome_en`` at 0 and no slice asked); top-level run
+       node_resets, requests during a topology load case
    * - M4
      - Node A is reset while B's grant waits in A's inbound buffer, so B keeps
        a live reservation for A's slice 0 on entries 10 to 13 of its slice 1.
@@ -258,14 +261,14 @@ passes.
        lands on Y. With another ``natoms`` the release packet frees Y's
        entries instead.
      - high
-     - Plan fixed; RTL not written. A slice clear also ends every live
+     - Fixed in the plan, the specification and the RTL. A slice clear also ends every live
        reservation on that slice in the top, without a release packet. The
        specification says so under topology mode and under moves between
        nodes.
      - model rule RULE_CLEAR_ENDS (the variant fails: a move onto a place
        that is not reserved); rehoming unit test, table_full case (after a
        slice clear the same requester is asked for again, not taken over);
-       planned: the slice clear with a live reservation case, once with each
+       top-level run node_resets, slice clear with a live reservation case, once with each
        ``natoms``
    * - M5
      - A request's 4096th cycle of waiting is the cycle in which its grant
@@ -276,7 +279,7 @@ passes.
        of the move on the link, the cancel releases the reservation and the
        move is dropped with its cluster after its results of kind departed.
      - medium
-     - Plan fixed; RTL not written. An answer taken at the inbound head in
+     - Fixed in the plan, the specification and the RTL. An answer taken at the inbound head in
        the cycle in which the count reaches 4096 wins and stops the timer, so
        the slice gets exactly one answer and the held place takes the move or
        nothing.
@@ -284,7 +287,8 @@ passes.
        the outbound buffer overflows); rehoming unit test, answer_wins cases
        (the grant taken one cycle before, in and after the cycle in which the
        count reaches 4096: one answer to the slice, and one move or one
-       cancel); planned: the top-level case
+       cancel); top-level run node_races, grant in the timeout's cycle
+       (offsets 4086 to 4100)
    * - M6
      - The router drops the link while a whole move, whose live reservation
        holds entries at this node, is second in the inbound buffer. The section
@@ -295,7 +299,7 @@ passes.
        departed, and its reservation keeps its entries until the requester
        asks that node again.
      - medium
-     - Plan fixed; RTL not written. The router links and the resets and link
+     - Fixed in the plan, the specification and the RTL. The router links and the resets and link
        drops sections now give one rule: at a link drop every whole move whose
        requester holds a live reservation is delivered, and cut moves, moves
        with no reservation and one-flit packets are dropped. A request being
@@ -305,7 +309,7 @@ passes.
        buffer: the move lands, the answer leaves after the link is back, the
        rest is dropped, credits only after the drain); model rule
        RULE_DELIVER_WHOLE of rehome_messages (the variant fails: a whole move
-       dropped); planned: the top-level case
+       dropped); top-level run node_races, link drop with moves inside
    * - M7
      - The plan's requester in ``cab_reservation`` keeps the tag and atom 0's
        id, but a cancel carries atom 0's whole record and the source's
@@ -316,7 +320,7 @@ passes.
        every 4096 cycles, and its slice never moves a cluster out of the node
        again.
      - medium
-     - Plan fixed; RTL not written. Each requester keeps atom 0's record and
+     - Fixed in the plan, the specification and the RTL. Each requester keeps atom 0's record and
        descriptor bits 0 to 40 of its copy until it is idle again, and builds
        its cancels from them. The plan's count is 648 flops of live
        reservations and 744 of requesters, about 1,450 with control, and
@@ -325,7 +329,7 @@ passes.
        cancel 4,101 cycles after the request reached the router, built from
        the kept record of an atom 0 far from (0, 0), the cancel sent again
        4,096 cycles later, a late grant dropped, the done ending it);
-       planned: the destination-reset case
+       top-level run node_resets, reservation out across the destination's reset
    * - M8
      - Scatter serves one finished cluster at a time and stays in its ask
        state until the answer, and the plan keeps that. While a router
@@ -339,7 +343,7 @@ passes.
        every step, and a timeout after a destination's reset stops the slice
        for 4,096 cycles, close to two steps.
      - medium
-     - Plan fixed; RTL not written. Scatter parks a cluster that waits for
+     - Fixed in the plan, the specification and the RTL. Scatter parks a cluster that waits for
        the router in its finished-cluster place and serves the lane's other
        place meanwhile; one cluster a slice is parked, and others that would
        move stay home for the step. With rehoming off none of this is entered,
@@ -354,8 +358,9 @@ passes.
        issues in every steady cycle while a cluster is parked, 18.0 cycles a
        cluster with one lane as with rehoming off, answers taken while
        another cluster is served, clusters behind a parked one staying home,
-       and refused clusters asking again); planned: the top-level parked
-       cluster case (router moves, a full destination, figure printed)
+       and refused clusters asking again); top-level run nodes, parked
+       cluster case (router moves, a full destination; 205 clusters per
+       1,000 cycles with fill and drain)
    * - M9
      - The header puts the answer's sender in bits 52 to 55 of a move, but an
        answer carries 0 there and names its sender nowhere else, so the source
@@ -363,14 +368,14 @@ passes.
        given either, since the destination finds a move by its requester node
        and slice.
      - low
-     - Plan fixed; RTL not written. An answer and a done carry their
+     - Fixed in the plan, the specification and the RTL. An answer and a done carry their
        sender's ``NODE`` in bits 52 to 55, the source copies the grant's
        value into the move, and the destination drops a move whose field is
        not its own ``NODE``.
      - rehoming unit test (every header field of the request, move, answer,
        cancel and done that the top sends, the grant's node in the move, and
-       a move for another node dropped); planned: the router model of the
-       top-level high node numbers case
+       a move for another node dropped); the router model of the
+       top-level run nodes, high node numbers case
    * - M10
      - Node B grants a request of node A and the answer leaves B, and then B
        is reset. The answer still matches at A, which sends results of kind
@@ -381,12 +386,12 @@ passes.
        never ends. The plan's case for the destination's reset loses only the
        request.
      - medium
-     - Plan fixed; RTL not written. No acknowledgement of the landing is
+     - Fixed in the plan, the specification and the RTL. No acknowledgement of the landing is
        added, since a reset loses every cluster of the node anyway. The
        specification now says that the integrator ends the step without the
        arrived results of clusters that departed towards the reset node and
        loads them again with that node's topology from their departed
        results.
      - model run node_moves (a move that reaches a reset destination is
-       dropped, only a reset loses a cluster, no state is stuck); planned: the
+       dropped, only a reset loses a cluster, no state is stuck); top-level run node_resets,
        grant lost with the destination's reset case
