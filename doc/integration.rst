@@ -158,6 +158,15 @@ Router links, east edge
      - in the same group
      - 475 / 0 ps input delay
 
+The router only carries flits, but it must route them as the interface
+specification's section on moves between nodes says. A move, a request and a
+cancel go by atom 0's x and y in the packet, and an answer and a done go to
+the requester's node (bits 51 to 48 of flit 0). Packets from one node to
+another must arrive in the order in which they were sent. Each node's
+``NODE`` register (``8'h0E``) must hold its own number before
+``CTRL.rehome_en`` is set, and a request that has no answer after 4,096
+cycles is cancelled by the block itself.
+
 Force-return pass-through, north to south
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -614,7 +623,7 @@ Open items
 * No bench or assertion at the top checks the slice pins in the first cycle
   after a slice's reset. The rule above rests on reading the RTL.
 * Revision B's pins and pin order have not been compared with revision A's.
-* Moves between nodes, as the interface specification now gives them
-  (packet kinds on the router links and the ``NODE`` register), are not yet
-  in the RTL. The register block of the present layout reads 0 at ``8'h0E``.
-  The ports do not change.
+* Moves between nodes (packet kinds on the router links and the ``NODE``
+  register) are in the RTL from commit 1eebe43 on, and the ports did not
+  change. The testbench plays the other node. No two copies of the block
+  have been simulated together.
