@@ -169,3 +169,29 @@ The flat run with placement parasitics (``PARASITICS=placement``) was not run
 after the change. The TT corner is not part of the flat run. The top's
 sign-off was not rerun, and the constraints are unchanged, so its figures
 stand as they were.
+
+Setup margin at SS
+------------------
+
+On the layouts of commits c386af8 (slice) and a40c6b8 (top), the flat run
+met setup at SS by only +0.2 ps, on a path inside ``u_slice_1``'s lane
+(``r_s8[1][3]`` to ``out_da[36]``), while the slice's own sign-off run had
++62.2 ps on that endpoint and +29.8 ps at its worst. We timed the same path
+in a session of the slice alone, with the same libraries, netlist and
+parasitics, and compared each stage. Clock arrivals, slews and loads were the
+same, and the clock reconvergence credit took the top's tree out exactly. The
+difference lay in a few gates whose delay was larger in the flat session with
+equal input slew and load, for example::
+
+   remap18652 (AO21x1, B fall to Y fall)   alone 27.41 ps   flat 34.19 ps
+   remap18653 (AOI21x1)                    alone 17.11 ps   flat 22.51 ps
+
+The delay calculation of the flat session adds a term for inputs that switch
+together (``Inputs that switch together: delay 6.45``), which the session of
+the slice alone did not add. The flat session is run in the place-and-route
+tool, and we read the term as its timer's model of simultaneous switching.
+Why it appears only in the flat session we did not establish; wider arrival
+windows through the top's longer clock tree are our guess. Sign-off's timer
+does not add the term, so the flat figure is the more pessimistic of the two. We
+keep it as the flat check's figure and have not changed the script: the term
+is a real effect, and the check passes with it.
