@@ -13,7 +13,8 @@ The ports, the pin order, the register map, the result order and every
 behaviour in the interface specification stay as they are, so revision B is
 built in revision A's outlines, pins, macro places and lane count. Inside the
 slice, scatter needs more cycles for a cluster than in revision A (see
-Timing). Revision B is kept as a patch on revision A's RTL (see ``eco/``).
+Timing). Revision B is kept as a patch on revision A's RTL, testbench, model
+and case generator (see ``eco/``).
 
 
 Field format
@@ -80,6 +81,8 @@ usual.
 
 Scatter takes ``INV_DT`` once for each cluster, in the cycle in which it takes
 the cluster from its buffer, and every field of that cluster uses that value.
+A cluster that parks while it asks another node for a place is taken again
+once the answer is there, and its fields use the value of that second take.
 ``INV_DT`` may be written during traffic, and which clusters see the new value
 first is not specified.
 
@@ -174,6 +177,12 @@ result leaves once its three components are in that register. Scatter thus
 serves a cluster that stays home in ``3 * natoms + 4`` cycles without
 back-pressure (16 for four atoms, against ``natoms + 2`` in revision A).
 
+The multiplier reads the final positions through scatter's own select of
+the cluster in service, which the patch also points at the cluster being
+taken while scatter is idle. Revision A uses that select only outside the
+idle state, so one 384-bit read of the buffer serves both. A second read for
+the multiplier alone cost 2,566 cells (140 um2) in synthesis.
+
 With one lane at the workload (four atoms, three bonds, six iterations), the
 lane finishes a cluster every 18 cycles, so scatter keeps up and the workload
 figure stays at 222 clusters per 1,000 cycles. A lane with four busy groups
@@ -190,6 +199,16 @@ from that component, so only one field is ever held. The next result then
 leaves up to three cycles later than it would have, and the fields are the
 same whatever the back-pressure. While a moving cluster waits for its
 reservation, the same replay repeats until its results may leave.
+
+A cluster bound for another node sends its copy and then parks in its buffer
+place, and scatter serves other clusters until the answer comes. Parking ends
+the cluster's service as its last result does: the feed and the field
+register start again from atom 0, and the multiplier is flushed as well,
+because the parked cluster's replayed components are still in its two stages
+then and would otherwise land in the next cluster's field. When the answer is
+there, scatter takes the parked cluster again and forms its fields from the
+start, so the departed (or refused) results carry the same fields as any
+other.
 
 ``INV_DT`` reaches the slice on ``cfg_inv_dt``, where a pin register captures
 it, and scatter's own copy is taken as described under Field format.
@@ -247,6 +266,54 @@ aside) is held to 66 % within 3 points, as revision A is held to 61 % within
 ``build/handoff/revision_a`` and ``build/handoff/revision_b``. Both revisions
 have the same slice pin order, and ``cab_slice_pins.csv`` lists it for each.
 
+Layout figures
+~~~~~~~~~~~~~~
+
+Both levels were laid out through this stage, starting from revision A's
+current floorplan databases, with revision A's top netlist. Figures are from
+the flow's logs (SS, extracted wires at the final stage, hold over the SS and
+FF corners). Utilization is cell area over the slice core less the SRAMs
+(27,265.3 um2), taps and fill aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A slice
+     - revision B slice
+     - revision B top
+   * - synthesized cells (cell area)
+     - 99,912 (14,403 um2)
+     - 110,790 (16,031 um2)
+     - revision A's netlist
+   * - utilization placed, routed
+     - 60.9 %, 62.4 %
+     - 67.7 %, 70.0 %
+     -
+   * - setup slack placed, final (ps)
+     - +60.7, +30.3
+     - +67.2, +19.1
+     - final +80.2
+   * - hold slack final (ps)
+     - +10.7
+     - +13.5
+     - +11.6
+   * - router markers, wiring faults
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+The routed slice is 1.0 point above the bound of 69 %, so the utilization goal
+of ``cab_slice_revb`` will fail until the added area comes down. The
+addition is 1,627 um2 of synthesized cells (11.3 %). The start flops take
+about 915 um2 of it (2,232 flops with the reset and load enable that every
+flop of the design has), the multiplier about 300 um2, and the field
+register, feed and selects most of the rest. Routing adds 2.3 points against
+1.5 for revision A, mostly resized cells and hold buffers. The comparison of
+revision B's final DEFs with revision A's (``make compare-layouts-cab_slice``
+and ``compare-layouts-cab``) passes at both levels: 1,705 and 2,677 pins and
+7 macros at each level in the same places.
+
 Verification
 ------------
 
@@ -266,8 +333,74 @@ take at most 16 cycles each. The test runs in two states and in four, where an
 unknown bit in a result or a start position fails it. Two runs with a
 corrupted expectation must fail.
 
-Revision A's top-level testbench also runs on the patched RTL, with the field
-left out of its comparison and ``INV_DT`` held at 500.5 in every slice. Every
-test passes, and the arrived atoms' fields are checked to be zero. The
-top-level model has no field, so the fields of a whole step are checked only
-by the unit test.
+Revision B's top-level testbench is revision A's with three changes, all in
+the patch: the model adds up every correction of an atom and forms its field
+from that sum and ``INV_DT``, the case generator writes the field into each
+expected result, and the bench compares all 224 bits of every result and
+reads its cases from the folder that ``+cases`` names. The sum is kept
+independently of the RTL, which takes a difference of positions instead, and
+the model stops if a sum passes the bound above. ``INV_DT`` is written over the
+register ring like any other register. Every run sets it to 500.5 with its
+first topology load, and again after each core reset (which clears it to
+zero), so every cluster result of every run carries a field from the model.
+``make revb-cases`` generates the cases into the patched copy
+(``build/revb/tests/cases``), and they are not committed.
+
+The runs are revision A's twelve, with these additions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - revision B's addition
+   * - ``mixed``
+     - ``INV_DT`` changed through the ring between steps (4951.6, 1.07, 10 and
+       then 2^-16, whose fields round towards minus infinity); hydrogens put
+       far too close to their hub under the largest ``INV_DT``, so that 23
+       field components clamp, in both directions; a hydrogen carried across
+       the positive and the negative wrap of x in one iteration; two clusters
+       a slice at the cap of 255 with a tolerance of zero
+   * - ``resets``
+     - the write that the ring reset cuts in mid-step goes to ``X_MID``
+       (unread while rehoming is off) instead of ``INV_DT``, because a new
+       ``INV_DT`` would reach some of the step's clusters and not others
+   * - every other run
+     - the fields of every result, ``INV_DT`` at 500.5
+
+``INV_DT`` changes only between steps, after the ring is idle and 16 more
+cycles, since which cluster sees a new value first is left open. The
+step-2 write of ``mixed`` that revision A makes during traffic is therefore
+made before that step in revision B.
+
+Both sign-off configurations run the bench (``--only design,bench``) and pass
+all twelve runs in about 14 s of simulation, with the workload at 222
+clusters per 1,000 cycles. Each new check was seen to fail on a bad input:
+one flipped field bit in the expected results of ``mixed`` fails that run; an
+RTL copy whose multiplier does not clamp upwards fails ``mixed``; and an RTL
+copy in which parking neither ends the service nor flushes the multiplier
+fails ``rehome``, ``router``, ``nodes``, ``node_resets`` and ``node_races``.
+
+Sign-off's coverage and mutant checks on the same RTL gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - lines, branches
+     - mutants caught, all and control
+     - survivors
+   * - ``cab_slice_revb``
+     - 99.87 %, 99.71 %
+     - 28 of 30, 19 of 20
+     - 10, 25, 101
+   * - ``cab_revb``
+     - 99.76 %, 99.68 %
+     - 27 of 30, 18 of 20
+     - 5, 22, 25, 98, 103
+
+Only survivor 10 of the slice lies in revision B's logic. It holds bit 13
+of the low partial product at 1 in the multiplier's sum. The high product
+enters that sum shifted by 16 bits, so the low 16 bits of the low product
+never carry and are dropped by the shift, and no field can change. The
+others lie in revision A's scheduler, scatter reset, crossbar, integrator
+output stage, SRAM wrapper, rehoming and reservation logic.

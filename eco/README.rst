@@ -3,8 +3,9 @@ Revision B
 
 Revision B adds the velocity correction to the slice: displacement sums in the
 working set and the scaled field on every result. Its specification is the
-revision B page of the documentation. Revision A's RTL stays as it is, and
-revision B is kept here as a patch that make applies to a copy of ``rtl/``.
+revision B page of the documentation. Revision A's files stay as they are, and
+revision B is kept here as a patch that make applies to a copy of ``rtl/``,
+``tb/cab_tb.sv``, ``model/cab_model.py`` and ``tests/gen_cases.py``.
 
 .. list-table::
    :header-rows: 1
@@ -12,7 +13,7 @@ revision B is kept here as a patch that make applies to a copy of ``rtl/``.
    * - file
      - content
    * - ``revision_b.patch``
-     - unified diff against revision A's ``rtl/``, applied with ``patch -p1``
+     - unified diff against revision A's files, applied with ``patch -p1``
        in the folder that holds the copy
    * - ``revision_b.mk``
      - make targets for the patched copy, its trial synthesis, its checks,
@@ -22,13 +23,16 @@ revision B is kept here as a patch that make applies to a copy of ``rtl/``.
        placed outline
    * - ``revb_design.py``
      - revision B's design description of a level for sign-off, written from
-       revision A's with the patched RTL and the bench copy that leaves the
-       field out
+       revision A's with the patched RTL, bench and model and revision B's
+       cases
 
-The patch changes ``cab_slice``, ``cab_slice_pins``, ``cab_engine``,
-``cab_working_set`` and ``cab_scatter``, and adds ``cab_field_scale`` (the
-multiplier). A file list for revision B is revision A's with
-``cab_field_scale.sv`` added (``REVB_FILES`` in the make fragment).
+In the RTL the patch changes ``cab_slice``, ``cab_slice_pins``,
+``cab_engine``, ``cab_working_set`` and ``cab_scatter``, and adds
+``cab_field_scale`` (the multiplier). The slice's port list is revision A's.
+A file list for revision B is revision A's with ``cab_field_scale.sv`` added
+(``REVB_FILES`` in the make fragment). The model forms each result's field,
+the generator writes it into the expected results and sets ``INV_DT`` over
+the ring, and the bench compares the whole result.
 
 Targets, with the fragment included by the Makefile:
 
@@ -38,8 +42,12 @@ Targets, with the fragment included by the Makefile:
    * - target
      - result
    * - ``revb-rtl``
-     - the patched copy in ``$(BUILD)/revb/rtl``, made again when the patch or
-       any file of ``rtl/`` changes
+     - the patched copy in ``$(BUILD)/revb`` (``rtl/``, ``tb/``, ``model/``,
+       ``tests/``), made again when the patch or any file that it patches
+       changes
+   * - ``revb-cases``
+     - revision B's cases in ``$(BUILD)/revb/tests/cases``, from the patched
+       generator and model
    * - ``trial-revb``
      - synthesis of revision B's ``cab_slice`` with revision A's script,
        libraries, constraints and parameters, then its cells, cell area and,
@@ -48,8 +56,9 @@ Targets, with the fragment included by the Makefile:
      - the unit test of the start positions and the field, in two states
        and in four
    * - ``revb-bench``
-     - revision A's top-level testbench on the patched RTL, with the field
-       left out of the comparison
+     - revision B's top-level testbench under sign-off (``design`` and
+       ``bench`` of ``signoff/cab_revb.toml``), every result and field
+       against the model
    * - ``revb-floorplan``
      - revision B's slice floorplan in ``$(BUILD)/revb/cab_slice``, from
        revision A's floorplan database (``REVB_SLICE_START``)
@@ -62,7 +71,7 @@ Targets, with the fragment included by the Makefile:
        DEF and GDS, and its LEF and timing views
    * - ``revb-design``
      - the design descriptions that ``signoff/cab_slice_revb.toml`` and
-       ``signoff/cab_revb.toml`` read, once the bench copy has passed
+       ``signoff/cab_revb.toml`` read
 
 The layout stage is described in the revision B page of the documentation
 (Layout). Its scripts are ``flow/eco_start.tcl`` and ``flow/eco_floorplan.tcl``,
@@ -73,13 +82,10 @@ from a copy of revision A's database, for example::
 
    make revb-final BUILD=build/try REVB_SLICE_START=build/try/a/1_floorplan.odb
 
-Sign-off's design check refuses the bench copy, because it forces
-``cfg_inv_dt`` inside each slice. Revision B's sign-off needs a bench that
-writes ``INV_DT`` over the ring and a model that forms the field, and neither
-is written yet.
-
 To change revision B, edit a patched copy and write the patch again from the
-parent folder of both trees, for example with
-``diff -ruN a/rtl b/rtl > eco/revision_b.patch``, where ``a/rtl`` is a clean
-copy of revision A's ``rtl/``. A hunk that no longer applies after a change to
-revision A stops ``revb-rtl``, and the patch must then be made again.
+parent folder of both trees, for example with ``diff -ruN a b``, where ``a``
+holds clean copies of the four patched parts of revision A and ``b`` the
+edited ones, each at its path in the repository. Keep the first line of the
+patch, which ``patch`` skips. A hunk that no longer applies after a change to
+revision A stops ``revb-rtl``, and the patch must then be made again and
+checked with ``patch -p1`` on a clean copy.

@@ -9,24 +9,35 @@ from pathlib import Path
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", type=Path, help="revision A's description, designs/LEVEL.json")
-    parser.add_argument("--rtl", required=True, help="folder of the patched RTL")
+    parser.add_argument("--copy", required=True, help="folder of the patched copy, with rtl/, tb/, model/ and tests/cases/")
     parser.add_argument("--added", nargs="*", default=[], help="files that only revision B has, as rtl/NAME.sv")
-    parser.add_argument("--bench", required=True, help="copy of the bench that leaves the field out")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
     design = json.loads(args.design.read_text())
+    copy = args.copy.rstrip("/")
+    patched = {"tb/cab_tb.sv", "model/cab_model.py"}
 
-    def patched(path):
-        return args.rtl + path[len("rtl"):] if path.startswith("rtl/") else path
+    def in_copy(path):
+        if path.startswith("rtl/") or path in patched:
+            return f"{copy}/{path}"
+        return path
 
     # The added files go first, since the RTL files of a level are listed
     # leaves before the modules that use them.
-    design["files"] = [patched(path) for path in args.added + design["files"]]
+    design["files"] = [in_copy(path) for path in args.added + design["files"]]
+    design["model"] = in_copy(design["model"])
+
     bench = design["bench"]
-    if "tb/cab_tb.sv" not in bench["files"]:
-        raise SystemExit(f"{args.design}: the bench has no tb/cab_tb.sv to replace")
-    bench["files"] = [args.bench if path == "tb/cab_tb.sv" else patched(path) for path in bench["files"]]
+    if "tb/cab_tb.sv" not in bench["files"] or bench["data"] != ["tests/cases"]:
+        raise SystemExit(f"{args.design}: the bench no longer reads tb/cab_tb.sv and tests/cases")
+    bench["files"] = [in_copy(path) for path in bench["files"]]
+
+    # Revision B's cases are generated into the copy, and the bench finds
+    # them there through +cases.
+    cases = f"{copy}/tests/cases"
+    bench["data"] = [cases]
+    bench["plusargs"] = [f"{plusargs} +cases={cases}" for plusargs in bench["plusargs"]]
 
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text(json.dumps(design, indent=2) + "\n")

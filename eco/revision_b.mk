@@ -1,22 +1,33 @@
-# Revision B: the patched copy of the RTL, its trial synthesis, checks and layout
+# Revision B: the patched copy of the RTL, bench and model, its trial synthesis, checks and layout
 
 REVB       := $(BUILD)/revb
 REVB_PATCH := eco/revision_b.patch
 REVB_FILES := rtl/cab_field_scale.sv
 REVB_SLICE_RTL := $(patsubst rtl/%,$(REVB)/rtl/%,$(REVB_FILES) $(SLICE_RTL))
+REVB_BASE  := $(wildcard rtl/*.sv) tb/cab_tb.sv model/cab_model.py tests/gen_cases.py
 
 # Patched copy
-# The copy is made again whenever the patch or any file of revision A changes,
-# and a hunk that no longer applies stops the build.
-$(REVB)/rtl/.patched: $(REVB_PATCH) $(wildcard rtl/*.sv)
-	rm -rf $(REVB)/rtl
-	mkdir -p $(REVB)
+# The copy is made again whenever the patch or any file that it patches
+# changes, and a hunk that no longer applies stops the build.
+$(REVB)/rtl/.patched: $(REVB_PATCH) $(REVB_BASE)
+	rm -rf $(REVB)/rtl $(REVB)/tb $(REVB)/model $(REVB)/tests
+	mkdir -p $(REVB)/tb $(REVB)/model $(REVB)/tests
 	cp -r rtl $(REVB)/rtl
+	cp tb/cab_tb.sv $(REVB)/tb
+	cp model/cab_model.py $(REVB)/model
+	cp tests/gen_cases.py $(REVB)/tests
 	patch -p1 -s --no-backup-if-mismatch -d $(REVB) -i $(abspath $(REVB_PATCH))
 	touch $@
 
-.PHONY: revb-rtl trial-revb
+# Revision B's cases, from the patched generator and model
+$(REVB)/tests/cases/.generated: $(REVB)/rtl/.patched
+	rm -rf $(REVB)/tests/cases
+	$(PYTHON) $(REVB)/tests/gen_cases.py > $(REVB)/tests/gen_cases.log
+	touch $@
+
+.PHONY: revb-rtl revb-cases trial-revb
 revb-rtl: $(REVB)/rtl/.patched
+revb-cases: $(REVB)/tests/cases/.generated
 
 # Trial synthesis
 # Same script, libraries, constraints and parameters as revision A's slice.
@@ -42,14 +53,15 @@ trial-revb: $(REVB_SYNTH)/synth.v
 # Checks on the patched copy
 # revb-unit runs the unit test of the start positions and the field, in two
 # states and then in four, where an unknown bit in a result fails the test.
-# revb-bench runs revision A's top-level testbench with the field left out.
+# revb-bench runs revision B's top-level bench under sign-off, every field
+# against the model.
 .PHONY: revb-unit revb-bench
 revb-unit: $(REVB)/rtl/.patched
 	REVB_RTL=$(REVB)/rtl REVB_UNIT_BUILD=$(REVB)/unit bash tests/unit/revb/run.sh
 	SIM='$(SIM)' REVB_RTL=$(REVB)/rtl REVB_UNIT_BUILD=$(REVB)/unit_four_state bash tests/unit/revb/run.sh
 
-revb-bench: $(REVB)/rtl/.patched
-	REVB_RTL=$(REVB)/rtl REVB_BENCH_BUILD=$(REVB)/bench bash tests/unit/revb/full_bench.sh
+revb-bench: $(REVB)/cab.json
+	$(SIGNOFF) signoff/cab_revb.toml --only design,bench --out $(REVB)/bench
 
 # Layout
 # Revision B is laid out in revision A's floorplan database of each level. The
@@ -159,15 +171,9 @@ $(REVB_SLICE)/cab_slice_ff.lib: $(REVB_SLICE)/4_route.odb flow/abstract.tcl cons
 	$(call revb_view_header,$@)
 
 # Design descriptions for sign-off
-# Revision A's, with the patched RTL and the copy of the top-level bench that
-# leaves the field out of its comparison. The bench run that writes the copy
-# must pass first.
-REVB_BENCH := $(REVB)/bench/cab_tb_field_open.sv
-$(REVB_BENCH): $(REVB)/rtl/.patched tb/cab_tb.sv tests/unit/revb/full_bench.sh
-	REVB_RTL=$(REVB)/rtl REVB_BENCH_BUILD=$(REVB)/bench bash tests/unit/revb/full_bench.sh
-
-$(REVB)/%.json: designs/%.json $(REVB_BENCH) eco/revb_design.py
-	$(PYTHON) eco/revb_design.py $< --rtl $(REVB)/rtl --added $(REVB_FILES) --bench $(REVB_BENCH) --out $@
+# Revision A's, with the patched RTL, bench and model, and revision B's cases.
+$(REVB)/%.json: designs/%.json $(REVB)/tests/cases/.generated eco/revb_design.py
+	$(PYTHON) eco/revb_design.py $< --copy $(REVB) --added $(REVB_FILES) --out $@
 
 .PHONY: revb-design
 revb-design: $(REVB)/cab_slice.json $(REVB)/cab.json

@@ -1,4 +1,199 @@
-Revision B of the slice RTL, a patch on revision A's rtl/ that applies with patch -p1
+Revision B of the slice RTL, with its testbench, model and case generator, a patch on revision A's files that applies with patch -p1
+diff -ruN a/model/cab_model.py b/model/cab_model.py
+--- a/model/cab_model.py
++++ b/model/cab_model.py
+@@ -5,6 +5,11 @@
+ an order of its own, so the allocation here matches it only while one
+ reservation per destination is in progress at a time.
+ 
++Each cluster result carries the velocity correction of revision B, the net
++displacement that the step's corrections gave the atom times INV_DT. The
++displacement is kept as the sum of the corrections, and INV_DT is the value
++held when the cluster is evaluated.
++
+ Moves between nodes are modelled at the packets of the router links. The
+ other node is not modelled here: its packets come in through router_packet,
+ and the ones for it leave in packets_out. A request waits until the caller
+@@ -77,6 +82,11 @@
+ DONE = 4
+ PACKET_FLITS = {MOVE: 3, REQUEST: 1, ANSWER: 1, CANCEL: 1, DONE: 1}
+ 
++# Velocity correction: fraction bits of INV_DT, and the bound on a net
++# displacement (255 iterations of three corrections of at most 2^20 LSB)
++INV_DT_FRAC = 16
++DISPLACEMENT_BOUND = 255 * 3 * (1 << 20)
++
+ LIVE_RESERVATIONS = 8
+ TIMEOUT_CYCLES = 4096
+ 
+@@ -145,12 +155,14 @@
+     return wa, wb
+ 
+ 
+-def solve_cluster(positions, references, bonds, cap, tol):
++def solve_cluster(positions, references, bonds, cap, tol, displacement=None):
+     """Iterates one cluster. bonds holds (pa, pb, d2, wa, wb).
+ 
+-    Returns (final positions, iterations, passed at the last iteration).
++    Returns (final positions, iterations, passed at the last iteration). A
++    displacement list, if given, receives each atom's sum of corrections.
+     """
+     current = [list(p) for p in positions]
++    moved = [[0, 0, 0] for _ in positions]
+     limit = max(cap, 1)
+     iteration = 0
+     while True:
+@@ -166,10 +178,23 @@
+             for c in range(3):
+                 current[pa][c] = wrap32(current[pa][c] + da[c])
+                 current[pb][c] = wrap32(current[pb][c] + db[c])
++                moved[pa][c] += da[c]
++                moved[pb][c] += db[c]
+         if all_passed or iteration == limit:
++            if displacement is not None:
++                displacement[:] = [tuple(d) for d in moved]
+             return [tuple(p) for p in current], iteration, all_passed
+ 
+ 
++def velocity_field(displacement, inv_dt):
++    """The 96-bit field of a result: each component's displacement times INV_DT, clamped."""
++    word = 0
++    for c, d in enumerate(displacement):
++        assert abs(d) <= DISPLACEMENT_BOUND, "displacement %d beyond the bound" % d
++        word |= (sat((d * inv_dt) >> INV_DT_FRAC, 32) & 0xFFFFFFFF) << (32 * c)
++    return word
++
++
+ # Formats
+ 
+ def pack_record(x, y, z, atom_id, mass_class):
+@@ -297,11 +322,12 @@
+ 
+ 
+ class Result:
+-    def __init__(self, kind, slice_index, entry, record, last=False):
++    def __init__(self, kind, slice_index, entry, record, last=False, field=0):
+         self.kind = kind
+         self.last = last
+         self.tag = make_tag(slice_index, entry)
+         self.record = record
++        self.field = field
+ 
+     @property
+     def atom_id(self):
+@@ -501,7 +527,9 @@
+         for b in range(cluster.nbonds):
+             pa, pb, d2, wa, wb = unpack_bond(s.bond[cluster.entries[b]])
+             bonds.append((pa, pb, d2, wa, wb))
+-        final, _, passed = solve_cluster(positions, references, bonds, self.regs[REG_CAP], self.regs[REG_TOL])
++        displacement = []
++        final, _, passed = solve_cluster(positions, references, bonds, self.regs[REG_CAP], self.regs[REG_TOL], displacement)
++        fields = [velocity_field(d, self.regs[REG_INV_DT]) for d in displacement]
+         records = []
+         for (x, y, z), load in zip(final, loads):
+             _, atom_id, mass_class = unpack_record(load)
+@@ -514,17 +542,17 @@
+         destination = self.home_of(final[0]) if self.regs[REG_CTRL] & 2 else s.index
+         if destination != s.index and self.parked[s.index] is None:
+             if destination == ROUTER:
+-                if self.ask_router(s, index, records):
++                if self.ask_router(s, index, records, fields):
+                     return
+-            elif self.rehome(s, index, destination, records):
++            elif self.rehome(s, index, destination, records, fields):
+                 return
+-        self.stay_home(s, index, records)
++        self.stay_home(s, index, records, fields)
+ 
+-    def stay_home(self, s, index, records):
++    def stay_home(self, s, index, records, fields):
+         cluster = s.descriptor[index]
+-        for n, (entry, record) in enumerate(zip(cluster.entries, records)):
++        for n, (entry, record, word) in enumerate(zip(cluster.entries, records, fields)):
+             s.reference[entry] = record
+-            self.results.append(Result(KIND_HOME, s.index, entry, record, n == len(records) - 1))
++            self.results.append(Result(KIND_HOME, s.index, entry, record, n == len(records) - 1, word))
+         cluster.has_reference = True
+ 
+     def home_of(self, position):
+@@ -539,7 +567,7 @@
+             return 1 if east else 0
+         return 3 if east else 2
+ 
+-    def rehome(self, s, index, destination, records):
++    def rehome(self, s, index, destination, records, fields):
+         cluster = s.descriptor[index]
+         bond_words = [s.bond[cluster.entries[b]] for b in range(cluster.nbonds)]
+         target = self.slices[destination]
+@@ -550,9 +578,9 @@
+         target.write_descriptor(new_index, entries, cluster.nbonds, has_reference=True)
+         for b, word in enumerate(bond_words):
+             target.bond[entries[b]] = word
+-        for n, (entry, record) in enumerate(zip(entries, records)):
++        for n, (entry, record, word) in enumerate(zip(entries, records, fields)):
+             target.reference[entry] = record
+-            self.results.append(Result(KIND_MOVED, destination, entry, record, n == len(records) - 1))
++            self.results.append(Result(KIND_MOVED, destination, entry, record, n == len(records) - 1, word))
+         s.moves += 1
+         s.release(index)
+         return True
+@@ -566,19 +594,19 @@
+         cluster = s.descriptor[index]
+         return pack_descriptor(cluster.entries, cluster.nbonds) & ((1 << 41) - 1)
+ 
+-    def ask_router(self, s, index, records):
++    def ask_router(self, s, index, records, fields):
+         """A cluster for the router parks and asks, or is refused at once and stays."""
+         requester = self.requesters[s.index]
+         if requester.state == "idle" and not (self.link_up and self.outbound_room):
+             return False
+-        self.parked[s.index] = (index, records)
++        self.parked[s.index] = (index, records, fields)
+         if requester.state == "idle":
+             self.send_request(s.index)
+         return True
+ 
+     def send_request(self, slice_index):
+         requester = self.requesters[slice_index]
+-        index, records = self.parked[slice_index]
++        index, records, _ = self.parked[slice_index]
+         requester.header = pack_header(REQUEST, self.source_bits(self.slices[slice_index], index), requester.tag, slice_index, self.node())
+         requester.record = records[0]
+         requester.state = "waiting"
+@@ -611,27 +639,27 @@
+                 self.dropped.append(("answer", fields))
+             return
+         s = self.slices[slice_index]
+-        index, records = self.parked[slice_index]
++        index, records, velocities = self.parked[slice_index]
+         requester = self.requesters[slice_index]
+         if fields["grant"]:
+             cluster = s.descriptor[index]
+             bond_words = [s.bond[cluster.entries[b]] for b in range(cluster.nbonds)]
+             move_header = with_fields(requester.header, kind=MOVE, sender=fields["sender"])
+             self.packets_out.append(pack_packet(move_header, bond_words, records))
+-            for n, (entry, result) in enumerate(zip(cluster.entries, records)):
+-                self.results.append(Result(KIND_DEPARTED, s.index, entry, result, n == len(records) - 1))
++            for n, (entry, result, word) in enumerate(zip(cluster.entries, records, velocities)):
++                self.results.append(Result(KIND_DEPARTED, s.index, entry, result, n == len(records) - 1, word))
+             s.moves += 1
+             s.release(index)
+         else:
+-            self.stay_home(s, index, records)
++            self.stay_home(s, index, records, velocities)
+         self.finish_request(slice_index)
+ 
+     def timeout(self, slice_index):
+         """The requester's 4096 cycles ran out: refuse the slice and cancel."""
+         requester = self.requesters[slice_index]
+         assert requester.state == "waiting"
+-        index, records = self.parked[slice_index]
+-        self.stay_home(self.slices[slice_index], index, records)
++        index, records, velocities = self.parked[slice_index]
++        self.stay_home(self.slices[slice_index], index, records, velocities)
+         self.parked[slice_index] = None
+         requester.state = "cancelling"
+         self.send_cancel(slice_index)
 diff -ruN a/rtl/cab_engine.sv b/rtl/cab_engine.sv
 --- a/rtl/cab_engine.sv
 +++ b/rtl/cab_engine.sv
@@ -138,14 +333,14 @@ diff -ruN a/rtl/cab_field_scale.sv b/rtl/cab_field_scale.sv
 diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
 --- a/rtl/cab_scatter.sv
 +++ b/rtl/cab_scatter.sv
-@@ -4,11 +4,15 @@
- // turn: a cluster that stays home writes its references and sends its
- // results, and one that leaves is first granted a reservation, then sent as
- // results of kind moved or departed and as a packet, and then freed. The
--// engine gets its credit back once the cluster has left the buffer.
-+// engine gets its credit back once the cluster has left the buffer. Each
-+// result carries its atom's velocity correction, which one multiplier forms
-+// a component at a time while the cluster is in service.
+@@ -2,11 +2,15 @@
+ // turn, and sends each one home or to its new slice. A cluster that leaves the
+ // node first sends a copy of its packet and asks the top for a place. It then
+ // stays parked in its buffer place while we serve the rest, and is served
+-// again once the latched answer is there.
++// again once the latched answer is there. Each result carries its atom's
++// velocity correction, which one multiplier forms a component at a time while
++// the cluster is in service.
  module cab_scatter #(
 -  parameter int LANES     = 2,
 -  parameter int CTX_W     = 177,
@@ -158,7 +353,7 @@ diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
  ) (
    input  logic                   clk,
    input  logic                   rst_n,
-@@ -21,10 +25,12 @@
+@@ -19,10 +23,12 @@
    input  logic [31:0]            y_lo,
    input  logic [31:0]            y_mid,
    input  logic [31:0]            y_hi,
@@ -171,19 +366,24 @@ diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
    input  logic [LANES-1:0]       fin_capped,
    input  logic [LANES*CTX_W-1:0] fin_ctx,
    output logic [LANES-1:0]       fin_credit,
-@@ -78,9 +84,11 @@
-   localparam logic [1:0] KIND_HOME     = 2'd0;
-   localparam logic [1:0] KIND_MOVED    = 2'd1;
-   localparam logic [1:0] KIND_DEPARTED = 2'd2;
-+  localparam int          DISP_ATOM     = 3 * DISP_W;
+@@ -79,6 +85,8 @@
  
-   // Result buffers
-   logic [383:0]     buf_pos    [LANES][FIN_DEPTH];
-+  logic [4*DISP_ATOM-1:0] buf_start [LANES][FIN_DEPTH];
-   logic [CTX_W-1:0] buf_ctx    [LANES][FIN_DEPTH];
-   logic             buf_capped [LANES][FIN_DEPTH];
-   logic [SLOT_W-1:0] write_slot [LANES];
+   localparam logic [2:0] DEST_ROUTER = 3'd4;
+ 
++  localparam int DISP_ATOM = 3 * DISP_W;
++
+   // First set bit at or after a place, in ring order
+   function automatic logic [SLOT_W-1:0] ring_first(input logic [FIN_DEPTH-1:0] bits,
+                                                    input logic [SLOT_W-1:0] from);
 @@ -101,6 +109,7 @@
+   // behave as a FIFO. A parked place is skipped by both pointers until its
+   // cluster leaves.
+   logic [383:0]         buf_pos    [LANES][FIN_DEPTH];
++  logic [4*DISP_ATOM-1:0] buf_start [LANES][FIN_DEPTH];
+   logic [CTX_W-1:0]     buf_ctx    [LANES][FIN_DEPTH];
+   logic                 buf_capped [LANES][FIN_DEPTH];
+   logic [FIN_DEPTH-1:0] full       [LANES];
+@@ -130,6 +139,7 @@
        if (!rst_n) begin
          for (int s = 0; s < FIN_DEPTH; s++) begin
            buf_pos[l][s]    <= '0;
@@ -191,15 +391,27 @@ diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
            buf_ctx[l][s]    <= '0;
            buf_capped[l][s] <= 1'b0;
          end
-@@ -110,6 +119,7 @@
+@@ -140,6 +150,7 @@
        end else begin
          if (fin_valid[l]) begin
-           buf_pos[l][write_slot[l]]    <= fin_pos[384*l +: 384];
-+          buf_start[l][write_slot[l]]  <= fin_start[4*DISP_ATOM*l +: 4*DISP_ATOM];
-           buf_ctx[l][write_slot[l]]    <= fin_ctx[CTX_W*l +: CTX_W];
-           buf_capped[l][write_slot[l]] <= fin_capped[l];
-           write_slot[l] <= (32'(write_slot[l]) == FIN_DEPTH - 1) ? '0 : write_slot[l] + 1'b1;
-@@ -269,14 +279,103 @@
+           buf_pos[l][fill_slot]    <= fin_pos[384*l +: 384];
++          buf_start[l][fill_slot]  <= fin_start[4*DISP_ATOM*l +: 4*DISP_ATOM];
+           buf_ctx[l][fill_slot]    <= fin_ctx[CTX_W*l +: CTX_W];
+           buf_capped[l][fill_slot] <= fin_capped[l];
+           full[l][fill_slot]       <= 1'b1;
+@@ -190,8 +201,10 @@
+   logic [7:0]       desc;
+   logic [127:0]     ident;
+   logic [127:0]     record [4];
++  logic [LANE_W-1:0] pos_lane;
++  logic [SLOT_W-1:0] pos_slot;
+ 
+-  assign pos     = buf_pos[lane][place];
++  assign pos     = buf_pos[pos_lane][pos_slot];
+   assign ctx     = buf_ctx[lane][place];
+   assign capped  = buf_capped[lane][place];
+   assign entries = ctx[35:0];
+@@ -363,14 +376,126 @@
      end
    end
  
@@ -210,8 +422,9 @@ diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
 +  // that result is still refused is dropped, and the multiplier is flushed and
 +  // fed again from that component, so no other field is held. INV_DT is taken
 +  // once a cluster, so that every component of the cluster uses one value.
-+  logic [LANE_W-1:0]      feed_lane;
-+  logic [383:0]           feed_pos;
++  // Parking ends a service as done does, and also flushes the multiplier,
++  // because the parked cluster's replays are still in flight then.
++  logic                   service_end;
 +  logic [4*DISP_ATOM-1:0] feed_start;
 +  logic [2:0]             feed_atom;
 +  logic [1:0]             feed_comp;
@@ -227,16 +440,33 @@ diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
 +  logic [1:0]             field_have;
 +  logic [95:0]            field;
 +
-+  assign feed_lane  = (state == IDLE) ? lane_next : lane;
-+  assign feed_pos   = buf_pos[feed_lane][read_slot[feed_lane]];
-+  assign feed_start = buf_start[feed_lane][read_slot[feed_lane]];
-+  assign feed_valid = (state == IDLE) ? lane_found : (feed_atom < natoms);
++  assign service_end = done || parking;
++
++  // While scatter is idle, the cluster select already points at the cluster
++  // being taken, so the feed and the records share one read of the buffer.
++  always_comb begin
++    if (state != IDLE) begin
++      pos_lane   = lane;
++      pos_slot   = place;
++      feed_valid = (feed_atom < natoms);
++    end else if (answered) begin
++      pos_lane   = parked_lane;
++      pos_slot   = parked_slot;
++      feed_valid = 1'b1;
++    end else begin
++      pos_lane   = lane_next;
++      pos_slot   = serve_slot[lane_next];
++      feed_valid = lane_found;
++    end
++  end
++
++  assign feed_start = buf_start[pos_lane][pos_slot];
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      feed_atom <= '0;
 +      feed_comp <= '0;
-+    end else if (done) begin
++    end else if (service_end) begin
 +      feed_atom <= '0;
 +      feed_comp <= '0;
 +    end else if (field_drop) begin
@@ -262,10 +492,10 @@ diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
 +  ) u_field_scale (
 +    .clk       (clk),
 +    .rst_n     (rst_n),
-+    .flush     (field_drop),
++    .flush     (field_drop || parking),
 +    .in_valid  (feed_valid),
 +    .in_tag    ({feed_atom[1:0], feed_comp}),
-+    .in_end    (feed_pos[96*feed_atom[1:0] + 32*feed_comp +: DISP_W]),
++    .in_end    (pos[96*feed_atom[1:0] + 32*feed_comp +: DISP_W]),
 +    .in_start  (feed_start[DISP_ATOM*feed_atom[1:0] + DISP_W*feed_comp +: DISP_W]),
 +    .inv_dt    (scale),
 +    .out_valid (scale_valid),
@@ -282,12 +512,17 @@ diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
 +    if (!rst_n) begin
 +      field      <= '0;
 +      field_have <= '0;
-+    end else if (done) begin
++    end else if (service_end) begin
 +      field_have <= '0;
 +    end else begin
 +      field_have <= next_have + {1'b0, field_take};
-+      if (field_take) begin
-+        field[32*scale_tag[1:0] +: 32] <= scale_value;
++      // Each component is written through its own constant part-select. A
++      // select at 32 * tag becomes a negative-offset select in the Yosys
++      // netlist that the mutant check simulates, where y and z read as zero.
++      for (int c = 0; c < 3; c++) begin
++        if (field_take && (scale_tag[1:0] == 2'(c))) begin
++          field[32*c +: 32] <= scale_value;
++        end
 +      end
 +    end
 +  end
@@ -345,7 +580,7 @@ diff -ruN a/rtl/cab_slice.sv b/rtl/cab_slice.sv
      .sts_clusters     (sts_clusters),
      .sts_capped       (sts_capped),
      .sts_moves        (sts_moves),
-@@ -591,6 +600,7 @@
+@@ -593,6 +602,7 @@
    // Engines
    logic [LANES-1:0]       fin_valid;
    logic [LANES*384-1:0]   fin_pos;
@@ -353,7 +588,7 @@ diff -ruN a/rtl/cab_slice.sv b/rtl/cab_slice.sv
    logic [LANES-1:0]       fin_capped;
    logic [LANES*CTX_W-1:0] fin_ctx;
    logic [LANES-1:0]       fin_credit;
-@@ -599,7 +609,8 @@
+@@ -601,7 +611,8 @@
    for (genvar l = 0; l < LANES; l++) begin : g_lane
      cab_engine #(
        .CTX_W     (CTX_W),
@@ -363,7 +598,7 @@ diff -ruN a/rtl/cab_slice.sv b/rtl/cab_slice.sv
      ) u_engine (
        .clk          (clk),
        .rst_n        (core_rst_n),
-@@ -615,6 +626,7 @@
+@@ -617,6 +628,7 @@
        .stage_ctx    (stage_ctx[CTX_W*l +: CTX_W]),
        .fin_valid    (fin_valid[l]),
        .fin_pos      (fin_pos[384*l +: 384]),
@@ -371,7 +606,7 @@ diff -ruN a/rtl/cab_slice.sv b/rtl/cab_slice.sv
        .fin_capped   (fin_capped[l]),
        .fin_ctx      (fin_ctx[CTX_W*l +: CTX_W]),
        .fin_credit   (fin_credit[l]),
-@@ -635,9 +647,11 @@
+@@ -637,9 +649,11 @@
    logic         depart_done;
  
    cab_scatter #(
@@ -386,7 +621,7 @@ diff -ruN a/rtl/cab_slice.sv b/rtl/cab_slice.sv
    ) u_scatter (
      .clk                 (clk),
      .rst_n               (core_rst_n),
-@@ -649,8 +663,10 @@
+@@ -651,8 +665,10 @@
      .y_lo                (y_lo),
      .y_mid               (y_mid),
      .y_hi                (y_hi),
@@ -492,3 +727,220 @@ diff -ruN a/rtl/cab_working_set.sv b/rtl/cab_working_set.sv
 +  end
 +
  endmodule
+diff -ruN a/tb/cab_tb.sv b/tb/cab_tb.sv
+--- a/tb/cab_tb.sv
++++ b/tb/cab_tb.sv
+@@ -113,6 +113,7 @@
+   // Run set-up
+ 
+   string test_name;
++  string case_folder;
+   real period_ns;
+   longint max_cycles;
+   int sweep_step;
+@@ -138,6 +139,9 @@
+     if (!$value$plusargs("test=%s", test_name)) begin
+       test_name = "workload";
+     end
++    if (!$value$plusargs("cases=%s", case_folder)) begin
++      case_folder = "tests/cases";
++    end
+     if (!$value$plusargs("period_ns=%f", period_ns)) begin
+       period_ns = 0.952;
+     end
+@@ -261,6 +265,8 @@
+   int pending_by_group [int];
+   int check_mode = 1;
+   int results_received = 0;
++  int fields_seen = 0;
++  int clamped_seen = 0;
+   int quiet = 0;
+   longint step_first [int];
+   int step_clusters [int];
+@@ -313,7 +319,12 @@
+     int step;
+     results_received++;
+     if (value[223:128] != '0) begin
+-      fail($sformatf("result field not zero: %s", describe(value)));
++      fields_seen++;
++    end
++    for (int c = 0; c < 3; c++) begin
++      if (value[128 + 32 * c +: 32] == 32'h7FFF_FFFF || value[128 + 32 * c +: 32] == 32'h8000_0000) begin
++        clamped_seen++;
++      end
+     end
+     if (quiet > 0) begin
+       fail($sformatf("result while none may arrive: kind %0d tag %03h %s", kind, tag, describe(value)));
+@@ -947,6 +958,7 @@
+     end
+     if (missing > 0) fail($sformatf("%0d expected results never arrived", missing));
+     if (missing_packets > 0) fail($sformatf("%0d expected packets never left on rtr_out_", missing_packets));
++    $display("run %s: %0d results with a velocity field, %0d clamped components", test_name, fields_seen, clamped_seen);
+     $display("run %s: %0d cycles, %0d results, %0d flits in, %0d flits out, %0d ring accesses, %0d force beats checked, %0d answers from the peer (%0d grants)", test_name, cycle, results_received, flits_sent, flits_received, ring_accesses, force_checked, peer_answers, peer_grants);
+     if (errors == 0) begin
+       $display("BENCH PASS");
+@@ -961,7 +973,7 @@
+   // Stimulus player
+ 
+   function automatic string case_file(input string name);
+-    return $sformatf("tests/cases/%s/%s", test_name, name);
++    return $sformatf("%s/%s/%s", case_folder, test_name, name);
+   endfunction
+ 
+   task automatic load_cases();
+diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
+--- a/tests/gen_cases.py
++++ b/tests/gen_cases.py
+@@ -16,6 +16,9 @@
+ 
+ CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
+ UNIT = 1 << 16
++
++# INV_DT for a run that sets no other, 500.5 with 16 fraction bits
++INV_DT_DEFAULT = 0x01F48000
+ HEADER = "// Generated by tests/gen_cases.py (python3 tests/gen_cases.py); do not edit"
+ 
+ # Stimulus opcodes, shared with the testbench
+@@ -383,6 +386,8 @@
+         self.topology_commands(commands, ctrl_after)
+ 
+     def topology_commands(self, commands, ctrl_after=0):
++        if self.model.regs[m.REG_INV_DT] == 0:
++            self.ring_write(m.REG_INV_DT, INV_DT_DEFAULT)
+         self.ring_write(m.REG_CTRL, 1 | (ctrl_after & 2))
+         self.ring_sync()
+         self.idle(16)
+@@ -459,7 +464,7 @@
+         with open(os.path.join(folder, "expected.hex"), "w") as out:
+             out.write(HEADER + "\n")
+             for result, group, step, wildcard in self.expected:
+-                word = result.record
++                word = result.record | (result.field << 128)
+                 word |= result.tag << 224
+                 word |= result.kind << 235
+                 word |= int(result.last) << 237
+@@ -606,11 +611,13 @@
+     case.step_beats()
+     case.barrier()
+ 
+-    # step 2: a tolerance above zero, with INV_DT and table writes during the step
++    # step 2: a tolerance above zero, with table writes during the step
++    # INV_DT changes only between steps, since which cluster takes a new value
++    # first is left open.
+     case.ring_write(m.REG_TOL, 300)
+-    case.ring_sync()
+-    case.perturb()
+     case.ring_write(m.REG_INV_DT, 0x00012345)
++    case.settle()
++    case.perturb()
+     case.ring_write(m.REG_BTT_ADDR, 0xF0)
+     case.ring_write(m.REG_BTT_LO, 0xDEADBEEF)
+     case.ring_write(m.REG_BTT_HI, 0x0BADF00D)
+@@ -624,15 +631,17 @@
+     # step 3: cap change between steps, a larger tolerance
+     case.ring_write(m.REG_CAP, 3)
+     case.ring_write(m.REG_TOL, 2000)
+-    case.ring_sync()
++    case.ring_write(m.REG_INV_DT, 0x000A0000)
++    case.settle()
+     case.perturb(0.05)
+     case.step_beats()
+     case.barrier()
+ 
+-    # step 4: cap 0 counts as 1
++    # step 4: cap 0 counts as 1, and the smallest INV_DT, whose fields round down
+     case.ring_write(m.REG_CAP, 0)
+     case.ring_write(m.REG_TOL, 0)
+-    case.ring_sync()
++    case.ring_write(m.REG_INV_DT, 1)
++    case.settle()
+     case.perturb()
+     case.step_beats()
+     case.barrier()
+@@ -659,9 +668,65 @@
+             case.step_beats()
+             case.barrier()
+     case.ring_sync()
++    velocity_limits(case)
+     case.write()
+ 
+ 
++def velocity_limits(case):
++    """Fields that clamp, displacements across the wrap of a position, and the cap of 255."""
++    rng = case.rng
++    case.load_btt()
++
++    # Hydrogens put far too close to their hub are pushed out by about half a
++    # length unit in the first iteration, and the largest INV_DT takes such a
++    # displacement past 32 bits, both ways.
++    case.clear_slices()
++    clusters = []
++    for slice_index in range(4):
++        for n, template in enumerate(["ch", "hydroxyl", "water", "amine", "methyl", "ch"]):
++            molecule = case.molecule(template, quadrant_centre(rng, slice_index))
++            hub = molecule.atoms[0].position
++            for atom in molecule.atoms[1:]:
++                atom.position = tuple(c + rng.choice([-1, 1]) * int(round(rng.uniform(0.05, 0.15) * UNIT)) for c in hub)
++            clusters.append((slice_index, 8 + n, [16 * n + i for i in range(len(molecule.atoms))], molecule))
++    case.ring_write(m.REG_CAP, 2)
++    case.ring_write(m.REG_TOL, 0)
++    case.ring_write(m.REG_INV_DT, 0xFFFFFFFF)
++    case.settle()
++    case.load_topology(clusters)
++    case.step_beats()
++    case.barrier()
++
++    # One iteration carries an atom just below the positive end across the
++    # wrap, and one just above the negative end the other way.
++    case.clear_slices()
++    clusters = []
++    for slice_index, edge in [(0, 0x7FFFFFFF), (1, -0x80000000), (2, 0x7FFFFFFF), (3, -0x80000000)]:
++        molecule = case.molecule("ch", (0, 0, 0))
++        inward = -1 if edge > 0 else 1
++        hydrogen = edge + inward * (1 << 14)
++        molecule.atoms[1].position = (hydrogen, 0, 0)
++        molecule.atoms[0].position = (hydrogen + inward * int(0.3 * UNIT), int(0.1 * UNIT), 0)
++        clusters.append((slice_index, 200, [300, 301], molecule))
++    case.ring_write(m.REG_CAP, 1)
++    case.ring_write(m.REG_INV_DT, 0x00010000)
++    case.settle()
++    case.load_topology(clusters)
++    case.step_beats()
++    case.barrier()
++
++    # The cap of 255 with a tolerance of zero, the most corrections a step has
++    case.clear_slices()
++    clusters = random_clusters(case, 2, ["methyl", "water"], in_quadrant=True)
++    case.ring_write(m.REG_CAP, 255)
++    case.ring_write(m.REG_INV_DT, 0x7FFFFFFF)
++    case.settle()
++    case.load_topology(clusters)
++    case.perturb(0.3)
++    case.step_beats()
++    case.barrier()
++
++
+ def frame(header, address, data):
+     value = header | (address << 8)
+     for i in range(4):
+@@ -1156,15 +1221,17 @@
+     case.barrier()
+ 
+     # ring reset alone during a ring write in mid-step: no result may change
++    # The cut write goes to X_MID, which no result reads while rehoming is
++    # off, because a new INV_DT would reach some of the step's clusters.
+     case.ring_write(m.REG_INV_DT, 0x1111)
+-    case.ring_sync()
++    case.settle()
+     case.perturb()
+     case.op(OP_RING_RESET, 4, 60)
+-    case.op(OP_RING_WRITE, m.REG_INV_DT, 0x2222)
++    case.op(OP_RING_WRITE, m.REG_X_MID, 0x2222)
+     case.step_beats()
+     case.barrier()
+     case.ring_sync()
+-    case.ring_read(m.REG_INV_DT, alternative=0x2222)
++    case.ring_read(m.REG_X_MID, alternative=0x2222)
+     case.ring_read(m.REG_CAP)
+ 
+     # both resets together in mid-step: the ring side released first, then the core released first
