@@ -200,15 +200,16 @@ model:
 	bash model/murphi/run.sh
 
 # Continuous integration
-# The steps run one after another so that each sees what the last one built.
+# The testbench and its mutants need only the sources, so they run beside the
+# build; the build's steps run one after another so that each sees what the
+# last one built. The testbench's output follows once both are done.
 .PHONY: ci
 ci:
-	$(MAKE) bench
-	$(MAKE) synth
-	$(MAKE) final
-	$(MAKE) equiv-final-cab_slice equiv-final-cab
-	$(MAKE) synth-slice-units
-	$(MAKE) equiv-units-decided
-	$(MAKE) early
-	$(MAKE) check
-	$(MAKE) scan-sim xcheck
+	mkdir -p $(BUILD)
+	$(MAKE) bench > $(BUILD)/ci_bench.log 2>&1 & bench=$$!; status=0; \
+	{ $(MAKE) synth && $(MAKE) final && \
+	  $(MAKE) equiv-final-cab_slice equiv-final-cab && \
+	  $(MAKE) synth-slice-units && $(MAKE) equiv-units-decided && \
+	  $(MAKE) early && $(MAKE) check && $(MAKE) scan-sim xcheck; } || status=$$?; \
+	wait $$bench || { echo "ci: the testbench or its mutants failed"; status=1; }; \
+	cat $(BUILD)/ci_bench.log; exit $$status
