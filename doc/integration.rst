@@ -12,18 +12,23 @@ does at its ports and registers is in the interface specification. These
 notes give what a chip team needs to place it and what has been measured so
 far.
 
-The block is not signed off. The slice has SIGNOFF PASS. The top's whole
-sign-off run on its present layout ends SIGNOFF OPEN, with every check passed
-but the drop check, which is listed as open (see Static drop). These notes
-describe revision A. Revision B must keep revision A's outline and pins, but
-its pins have not yet been compared with revision A's.
-
+The block is not signed off. On the RTL with moves between nodes (commit
+d2033d8, built from a clean checkout) the slice has SIGNOFF PASS, and the
+top's run passed every check but the drop check, which is listed as open (see
+Static drop), and the record of its figures, which predated the RTL change.
+These notes describe revision A. Revision B keeps revision A's outline and
+pins; its layout was compared pin by pin and macro by macro with revision A's
+at both levels and is equal.
 
 Runs behind the figures
 -----------------------
 
 Every figure below names one of these runs. A run that predates the present
-outlines is marked as such wherever it is used.
+outlines is marked as such wherever it is used. The figures of the run on the
+RTL with moves between nodes (commit d2033d8, ``runs/signoff_fourth.rst``)
+have not yet been carried into these notes: its slice setup is +41.1 ps and
+hold +10.1 ps, its top setup +40.3 ps and hold +12.9 ps, flat setup +36.7 ps
+at SS, and the flat drop at most 1.80 %.
 
 .. list-table::
    :header-rows: 1
@@ -362,10 +367,10 @@ the top meets setup by +81.8 ps at SS and hold by +3.1 ps at FF, with the
 slices read through their timing views.
 
 The flat checks time the top's netlist with four copies of the slice's, each
-with its own parasitics. Over all 99,389 registers ``clk`` arrives at 510.4 to
-542.5 ps at SS (skew 32.1 ps) and at 298.5 to 339.6 ps at FF (skew 41.1 ps).
-Flat, setup is met by only +0.2 ps at SS, and hold by +6.0 ps at SS and
-+3.1 ps at FF.
+with its own parasitics. On the layouts of commit d2033d8, over all 101,005
+registers ``clk`` arrives at 525.4 to 564.3 ps at SS (skew 38.9 ps) and at
+321.7 to 354.3 ps at FF (skew 32.6 ps). Flat, setup is met by +36.7 ps at SS,
+and hold by +26.5 ps at SS and +10.0 ps at FF (``runs/signoff_fourth.rst``).
 
 ``ring_clk`` is the register ring's 100 MHz clock, asynchronous to ``clk``.
 It clocks only the ring node at the south end of the spine, and the two
@@ -616,13 +621,10 @@ Open items
 
 * The top has no SIGNOFF PASS. Its drop check fails as above and is listed
   as a fault of the check, with the flat check standing in.
-* Flat setup across the hierarchy has only +0.2 ps at SS, so a change of
-  either level's clock tree needs the flat run again.
 * The scan shift test and the reset X check have not been run on the present
   layouts.
 * No bench or assertion at the top checks the slice pins in the first cycle
   after a slice's reset. The rule above rests on reading the RTL.
-* Revision B's pins and pin order have not been compared with revision A's.
 * Moves between nodes (packet kinds on the router links and the ``NODE``
   register) are in the RTL from commit 1eebe43 on, and the ports did not
   change. The testbench plays the other node. No two copies of the block
