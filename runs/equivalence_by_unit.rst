@@ -288,3 +288,15 @@ Open and not run
 * Neither the whole ``make ci`` nor sign-off was run with the new targets.
   Until the engine's proof repeats, the chain from the layout netlist to the
   RTL is complete only in the runs where the engine passed.
+
+In CI
+-----
+
+From commit 473c092 on, CI runs ``make synth-slice-units`` and ``make
+equiv-units-decided``: every unit but the engine against its RTL, the slice's
+own logic with the units as black boxes, and the layout netlist against the
+kept units. On the RTL with moves between nodes these took under a minute
+together, synthesis included (``cab_scatter`` 18 s to 21 s, the others 1 s to
+3 s, the layout netlist 6 s), in the working folder and in a CI run on a clean
+checkout. The engine's proof stays out of CI, so CI does not prove the whole
+slice against its RTL.
