@@ -1,4 +1,5 @@
-// Testbench of one slice alone across core resets, from power-on and in mid-traffic
+// Testbench of one slice alone across core resets, from power-on and in mid-traffic,
+// and an arrival from the router under result back-pressure
 `timescale 1ns / 1ps
 
 module cab_slice_reset_tb;
@@ -15,6 +16,7 @@ module cab_slice_reset_tb;
   localparam logic [1:0] LOAD_BOND = 2'd2;
   localparam logic [1:0] RESULT_HOME = 2'd0;
   localparam logic [1:0] RESULT_MOVED = 2'd1;
+  localparam logic [1:0] RESULT_ARRIVED = 2'd3;
   localparam logic [7:0] EMPTY_CLASS = 8'hFF;
 
   // Ports of the design
@@ -255,6 +257,9 @@ module cab_slice_reset_tb;
   logic [511:0] dsp_data_next;
   bit ask_pending = 1'b0;
   logic [2:0] ask_count_next;
+  bit rho_pending = 1'b0;
+  logic         rho_last_next;
+  logic [255:0] rho_data_next;
 
   // Reservations asked of the slice
   int ask_age = -1;
@@ -427,6 +432,9 @@ module cab_slice_reset_tb;
       dsp_in_kind = '0;
       dsp_in_index = '0;
       dsp_in_data = '0;
+      rho_in_valid = 1'b0;
+      rho_in_last = 1'b0;
+      rho_in_data = '0;
       res_out_credit = 1'b0;
       rho_out_credit = 1'b0;
       rsv_ask_valid = 1'b0;
@@ -436,6 +444,7 @@ module cab_slice_reset_tb;
       rsv_ans_entries = '0;
       rsv_ans_desc = '0;
       dsp_pending = 1'b0;
+      rho_pending = 1'b0;
       answer_next = 1'b0;
       if (first_cycle) begin
         return;
@@ -464,6 +473,11 @@ module cab_slice_reset_tb;
     dsp_in_index = dsp_pending ? dsp_index_next : '0;
     dsp_in_data = dsp_pending ? dsp_data_next : '0;
     dsp_pending = 1'b0;
+
+    rho_in_valid = rho_pending;
+    rho_in_last = rho_pending && rho_last_next;
+    rho_in_data = rho_pending ? rho_data_next : '0;
+    rho_pending = 1'b0;
 
     res_out_credit = 1'b0;
     if (res_owed > 0 && !hold_res_credits) begin
@@ -583,6 +597,17 @@ module cab_slice_reset_tb;
     step();
   endtask
 
+  task automatic send_flit(input logic [255:0] data, input bit last);
+    while (rho_in_credits == 0) begin
+      step();
+    end
+    rho_in_credits--;
+    rho_pending = 1'b1;
+    rho_last_next = last;
+    rho_data_next = data;
+    step();
+  endtask
+
   // An ask of count entries, to be granted the given entries and descriptor
   task automatic ask(input logic [2:0] count, input logic [35:0] entries, input logic [7:0] desc);
     ask_pending = 1'b1;
@@ -664,6 +689,7 @@ module cab_slice_reset_tb;
     logic [127:0] atom_1;
     logic [63:0] bond_word;
     logic [63:0] moved_descriptor;
+    logic [63:0] arrival_descriptor;
     int waited;
 
     // Power-on reset, then an ask of four entries. Every entry and
@@ -772,7 +798,40 @@ module cab_slice_reset_tb;
     send_pass_beat(9'd20, 24'h600001);
     wait_for_results("the beat after the reset", 100);
     idle(8);
-    check_quiet("at the end of the run", 1'b0);
+    check_quiet("after the reset's traffic", 1'b0);
+
+    // An arrival from the router for the reservation that the reset's ask
+    // took (entries 0 and 1, descriptor 0), while res_out_ has no credit.
+    // Both results of kind arrived must still come once credits return.
+    phase = "arrival without result credits";
+    hold_res_credits = 1'b1;
+    send_pass_beat(9'd24, 24'h700001);
+    wait_for_results("the beat that uses up the result credits", 100);
+    bond_word = bond(36'h1_4000_0000, 12'd2048, 12'd2048, 2'd0, 2'd1);
+    atom_0 = atom_record(-3 * UNIT, -2 * UNIT, UNIT, 24'h800001, 8'h61);
+    atom_1 = atom_record(-2 * UNIT, -2 * UNIT, UNIT, 24'h800002, 8'h62);
+    expect_result(atom_0, RESULT_ARRIVED, {SLICE_ID, 9'd0}, 1'b1);
+    expect_result(atom_1, RESULT_ARRIVED, {SLICE_ID, 9'd1}, 1'b1);
+    arrival_descriptor = descriptor(9'd0, 9'd1, 3'd2, 2'd1, 8'd0, {1'b0, SLICE_ID}) | {1'b1, 63'd0};
+    send_flit({128'd0, bond_word, arrival_descriptor}, 1'b0);
+    send_flit({atom_1, atom_0}, 1'b0);
+    send_flit('0, 1'b1);
+    idle(40);
+    hold_res_credits = 1'b0;
+    wait_for_results("the arrival", 100);
+
+    // The arrived cluster runs from the bond and references of its packet.
+    // They match the capped cluster above, so the atoms move by 8192 along x.
+    phase = "arrived cluster";
+    counters_cleared = 1'b0;
+    atom_0 = atom_record(-3 * UNIT, -2 * UNIT, UNIT, 24'h800011, 8'h71);
+    atom_1 = atom_record(-2 * UNIT, -2 * UNIT, UNIT, 24'h800012, 8'h72);
+    expect_result(atom_record(-3 * UNIT - 8192, -2 * UNIT, UNIT, 24'h800011, 8'h71), RESULT_HOME, {SLICE_ID, 9'd0}, 1'b1);
+    expect_result(atom_record(-2 * UNIT + 8192, -2 * UNIT, UNIT, 24'h800012, 8'h72), RESULT_HOME, {SLICE_ID, 9'd1}, 1'b1);
+    send_beat(9'd0, atom_0, atom_1, empty_record, empty_record);
+    wait_for_results("the arrived cluster", 300);
+    idle(8);
+    if (sts_capped !== 16'd1) fail($sformatf("sts_capped %0d after the arrived cluster, expected 1", sts_capped));
 
     finish_run();
   end

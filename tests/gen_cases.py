@@ -419,11 +419,13 @@ class Case:
     def empty_record(self):
         return (m.EMPTY_CLASS << 120) | self.rng.getrandbits(120)
 
-    def step_beats(self, gaps=0.0, max_gap=8, free=None):
-        """The 512 beats of one step in home order."""
+    def step_beats(self, gaps=0.0, max_gap=8, free=None, midway=None):
+        """The 512 beats of one step in home order. midway is (k, action), an action taken before beat k."""
         self.step += 1
         free = free or set()
         for k in range(512):
+            if midway is not None and k == midway[0]:
+                midway[1]()
             slice_index = k % 4
             base = 4 * (k // 4)
             data = 0
@@ -710,7 +712,7 @@ def run_stress():
 
 
 def run_rehome():
-    """Moves between slices, a refused move, departures, credit starvation on rtr_out_ and a backed-up crossbar input."""
+    """Moves between slices, a refused move, departures, credit starvation on rtr_out_ and a backed-up crossbar input, whose packets then run."""
     case = Case("rehome", 4)
     rng = case.rng
     case.op(OP_ROUTER_CREDITS, 1)
@@ -813,8 +815,12 @@ def run_rehome():
     clusters = []
     # The eight clusters move to slice 1 and may take its entries in any order. Slice 2 sends one
     # cluster to the router meanwhile, which is the only one, since a slice parks one cluster at a time.
-    for index in range(8):
-        molecule = case.molecule("methyl", quadrant_centre(rng, 1))
+    # The eight are copies of one molecule at one place, so that step 7, in which they run at their
+    # new entries, has the same results whichever entries each took.
+    original = case.molecule("methyl", quadrant_centre(rng, 1))
+    copies = [original] + [Molecule("methyl", [case.new_atom(atom.element, atom.position) for atom in original.atoms]) for _ in range(7)]
+    for index, molecule in enumerate(copies):
+        molecule.bond_types = original.bond_types
         clusters.append((0, index, [100 + 4 * index + i for i in range(4)], molecule))
         case.loose.update(atom.atom_id for atom in molecule.atoms)
     for index in range(64):
@@ -828,16 +834,35 @@ def run_rehome():
     clusters.append((2, 4, [16, 17, 18, 19], molecule))
     case.load_topology(clusters, ctrl_after=2)
     case.perturb()
+    same_place(copies)
     case.step_beats()
     case.barrier()
     for s in range(4):
         case.ring_read(m.REG_STS_MOVES + s)
     case.ring_sync()
+
+    # step 7: the eight run at slice 1 from the references that their packets carried, so a
+    # packet that the crossbar lost or mixed up shows in their results
+    for molecule in copies:
+        case.loose.difference_update(atom.atom_id for atom in molecule.atoms)
+    case.perturb()
+    same_place(copies)
+    case.step_beats()
+    case.barrier()
+    case.ring_read(m.REG_STS_CLUSTERS + 1)
+    case.ring_sync()
     case.write()
 
 
+def same_place(molecules):
+    """Moves every molecule's atoms to those of the first."""
+    for molecule in molecules[1:]:
+        for atom, model in zip(molecule.atoms, molecules[0].atoms):
+            atom.position = model.position
+
+
 def run_full():
-    """A full node: an arrival waits, two departures free scattered entries, the arrival takes them and runs."""
+    """A full node: an arrival waits, two departures free scattered entries, the arrival takes them and runs; then an arrival while int_out_ is stalled."""
     case = Case("full", 5)
     case.next_id = 0xFC5000
     rng = case.rng
@@ -917,6 +942,28 @@ def run_full():
         bond = [-r[1], r[0], 0]
         bond[axis] += offset if r[axis] > 0 else -offset
         atom.position = tuple(h - b for h, b in zip(hub.position, bond))
+    case.step_beats()
+    case.barrier()
+
+    # an arrival into slice 0, the only slice with room, while int_out_ is stalled
+    # The move comes after the first 16 beats of the step, whose results of kind home fill the
+    # result path, so the arrived results must wait for credits.
+    free_places(case, [(0, 4), (0, 5), (0, 6)])
+    case.perturb()
+    case.step_beats()
+    case.barrier()
+    lodger = case.molecule("water", quadrant_centre(rng, 0))
+    header, request = case.remote_request(5, 2, lodger, entries=[20, 21, 22])
+    case.send_packet(request)
+    case.await_packet()
+    assert case.model.live[(5, 2)].slice_index == 0
+    case.op(OP_READY_MODE, 2, 400)
+    case.perturb()
+    case.step_beats(midway=(16, lambda: case.send_packet(case.remote_move(header, lodger, 0))))
+    case.barrier()
+
+    # the arrival runs from its packet's references
+    case.perturb()
     case.step_beats()
     case.barrier()
     case.ring_sync()
@@ -1656,7 +1703,7 @@ def race_trial(case, offset):
 
 
 def run_node_races():
-    """Answers, cancels and timeouts that meet, a full outbound buffer and a link drop with moves inside."""
+    """Answers, cancels and timeouts that meet, a full outbound buffer, room for one request and a link drop with moves inside."""
     case = Case("node_races", 12)
     rng = case.rng
     room = set(range(400, 512))
@@ -1758,6 +1805,30 @@ def run_node_races():
     case.ring_read(m.REG_STS_LINK)
     case.perturb()
     case.step_beats()
+    case.barrier()
+
+    # room for exactly one request: with no credit from the router, 252 answers wait in the outbound
+    # buffer, which leaves the four places that a request and its move need, so a cluster that asks
+    # then is sent and not refused
+    cut_link(case, (2, 0))
+    small = case.molecule("ch", quadrant_centre(rng, 3, 100, 300))
+    for atom in small.atoms:
+        del case.atoms[atom.atom_id]
+    answers = len(case.packets)
+    for _ in range(252):
+        case.send_packet(case.remote_request(9, 2, small)[1])
+    assert all(m.unpack_header(p[0])["grant"] == 1 for p in case.packets[answers:])
+    case.idle(4000)
+    case.ring_read(m.REG_STS_LINK)
+    case.ring_sync()
+    leaver = by_slice[1][0]
+    case.peer(9, delay=40)
+    case.perturb()
+    case.move(leaver, outside(1))
+    sent = len(case.packets)
+    case.step_beats()
+    assert [m.packet_kind(p) for p in case.packets[sent:]] == [m.REQUEST, m.MOVE]
+    case.op(OP_ROUTER_CREDITS, 0)
     case.barrier()
 
     # grant in the timeout's cycle: the grant reaches rtr_in_ at offsets around 4096 cycles after the request
