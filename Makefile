@@ -184,15 +184,24 @@ check: check-power-sources
 check-power-sources: $(TOP_BUILD)/power_sources.toml
 	cmp $< signoff/cab_power.toml
 
-# Sign-off of every level from its layout, the slice first, then the
-# project's own checks of what sign-off doesn't measure
+# Sign-off of every level of both revisions from its layout, each slice ahead
+# of its top, then the project's own checks of what sign-off doesn't measure.
+# Every step runs even when an earlier one fails, so that one run shows every
+# miss; the target fails at the end if any step did.
+SIGNOFF_WHOLE := signoff run -j 8
+SIGNOFF_CONFIGS := cab_slice cab cab_slice_revb cab_revb
+
 signoff:
 	$(MAKE) synth
 	$(MAKE) final-cab_slice views-cab_slice
 	$(MAKE) final-cab
-	$(SIGNOFF) signoff/cab_slice.toml
-	$(SIGNOFF) signoff/cab.toml
-	$(MAKE) scan-sim xcheck targets-cab_slice targets-cab flat-timing ir-flat
+	$(MAKE) revb-design revb-final revb-views revb-top-final
+	rm -f $(BUILD)/signoff.failed
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF_WHOLE) signoff/$$config.toml || touch $(BUILD)/signoff.failed; \
+	done
+	$(MAKE) -k scan-sim xcheck targets-cab_slice targets-cab flat-timing ir-flat || touch $(BUILD)/signoff.failed
+	test ! -f $(BUILD)/signoff.failed
 
 # Protocol model, outside CI
 .PHONY: model
