@@ -34,7 +34,16 @@ revb-cases: $(REVB)/tests/cases/.generated
 REVB_SYNTH     := $(REVB)/cab_slice/synth
 REVB_SYNTH_ENV  = $(call synth_env,cab_slice,$(REVB_SYNTH),$(REVB_SLICE_RTL),$(SLICE_MACROS:%=$(LIB_DIR)/%.lib),$(SLICE_MACROS:%=$(LEF_DIR)/%.lef),,$(SLICE_PARAMETERS))
 
-$(REVB_SYNTH)/synth.v: $(REVB)/rtl/.patched constraints/cab_slice_func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+# The copy is written anew with every patch, so synthesis follows the content
+# of its RTL through a stamp, as revision A's does, and not the copy's dates.
+$(REVB_SLICE_RTL): $(REVB)/rtl/.patched
+	@test -f $@
+
+$(REVB_SYNTH)/inputs.sha: STAMP_TEXT = $(REVB_SYNTH_ENV) $(SYNTH_VERSION)
+$(REVB_SYNTH)/inputs.sha: $(REVB_SLICE_RTL) constraints/cab_slice_func.sdc $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(stamp_recipe)
+
+$(REVB_SYNTH)/synth.v: $(REVB_SYNTH)/inputs.sha
 	mkdir -p $(REVB_SYNTH)
 	rm -rf $(REVB_SYNTH)/stages $(REVB_SYNTH)/hints
 	@echo "synthesis of revision B's cab_slice, log in $(REVB_SYNTH)/synth.log"
