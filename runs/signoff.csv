@@ -1,18 +1,19 @@
 name,figure,value
 cab,bench_clusters_per_kcycle,222
-cab,cell_area_um2,15595.6
+cab,bench_rehome_clusters_per_kcycle,205
+cab,cell_area_um2,16806
 cab,core_area_um2,201658
 cab,die_area_um2,201658
-cab,excepted_endpoints,270
+cab,excepted_endpoints,273
 cab,exceptions,8
-cab,hold_slack_ns,0.003093
+cab,hold_slack_ns,0.0129
 cab,max_delays_ns,0.952
 cab,period_ns,0.952
-cab,power_mw,403.925
-cab,setup_slack_ns,0.081792
-cab,synth_cells,70447
-cab,timed_endpoints,103570
-cab,wire_length_um,1.82086e+06
+cab,power_mw,403.996
+cab,setup_slack_ns,0.040281
+cab,synth_cells,77761
+cab,timed_endpoints,109858
+cab,wire_length_um,1.92727e+06
 cab_slice,bench_clusters_per_kcycle,222
 cab_slice,cell_area_um2,17091.4
 cab_slice,core_area_um2,34989.9
