@@ -404,3 +404,56 @@ enters that sum shifted by 16 bits, so the low 16 bits of the low product
 never carry and are dropped by the shift, and no field can change. The
 others lie in revision A's scheduler, scatter reset, crossbar, integrator
 output stage, SRAM wrapper, rehoming and reservation logic.
+
+Sign-off
+--------
+
+Revision B's slice was run whole through sign-off at commit f6ff289 with the
+tests of ``runs/mutants_second.rst`` (``signoff run -j 8
+signoff/cab_slice_revb.toml --record``, 62 minutes). Every check passed but
+the goals check, which holds the utilization to 66 % within 3 points and read
+69.996 %. The pending row for that goal was keyed without the item's
+``/max``, so the run ended SIGNOFF FAIL rather than OPEN. With the key
+corrected, ``--only placement,goals`` reads the goal as open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A slice (d2033d8)
+     - revision B slice (f6ff289)
+   * - setup slack at SS (ps)
+     - +41.1
+     - +28.8
+   * - hold slack, worst corner (ps)
+     - +10.1 (FF)
+     - +11.3 (FF)
+   * - clock skew, insertion delay at SS (ps)
+     - 37.2, 376
+     - 29.4, 344
+   * - placed cells, cell area (um2)
+     - 114,080, 17,024
+     - 127,560, 19,085
+   * - utilization of the free core (goal 66 % within 3 points)
+     - 62.9 %
+     - 70.0 %
+   * - power on the workload (mW)
+     - 80.8
+     - 84.9
+   * - static drop, worst rail (limit 1 %)
+     - 0.39 %
+     - 0.50 %
+   * - mutants caught, all and control
+     - 29 of 30, 20 of 20
+     - 28 of 30, 19 of 20
+   * - lines, branches covered
+     - 99.9 %, 99.7 %
+     - 99.87 %, 99.71 %
+   * - DRC, router markers
+     - 0, 0
+     - 0, 0
+
+The frozen check found no change to the outline, pins, pin order or the
+place of any cell of the start, with 127,560 cells added. Revision A's
+mutant figures are those of the mutants run of the new tests. Revision B's
+survivors are 10, 25 and 101 of its own draw, as in the table above.
