@@ -12,23 +12,21 @@ does at its ports and registers is in the interface specification. These
 notes give what a chip team needs to place it and what has been measured so
 far.
 
-The block is not signed off. On the RTL with moves between nodes (commit
-d2033d8, built from a clean checkout) the slice has SIGNOFF PASS, and the
-top's run passed every check but the drop check, which is listed as open (see
-Static drop), and the record of its figures, which predated the RTL change.
-These notes describe revision A. Revision B keeps revision A's outline and
-pins; its layout was compared pin by pin and macro by macro with revision A's
-at both levels and is equal.
+The block is not signed off. Revision A, with moves between nodes, was built
+from a clean checkout of commit d2033d8 and run through ``make signoff``, and
+its slice has SIGNOFF PASS. The top's whole sign-off was run again with its
+record renewed at commit 4b5fbfc, on the same layouts, and ended SIGNOFF OPEN
+with every check passed but the drop check, which is listed as open (see
+Static drop). These notes describe revision A. Revision B keeps revision A's
+outline, pins and bump map (see Revision B).
 
 Runs behind the figures
 -----------------------
 
-Every figure below names one of these runs. A run that predates the present
-outlines is marked as such wherever it is used. The figures of the run on the
-RTL with moves between nodes (commit d2033d8, ``runs/signoff_fourth.rst``)
-have not yet been carried into these notes: its slice setup is +41.1 ps and
-hold +10.1 ps, its top setup +40.3 ps and hold +12.9 ps, flat setup +36.7 ps
-at SS, and the flat drop at most 1.80 %.
+Every figure below names one of these runs. Later commits changed only the
+testbench, the Makefile and documents, so the layouts are still those of
+commit d2033d8. A figure that no newer run replaces keeps the name of its
+older run.
 
 .. list-table::
    :header-rows: 1
@@ -38,33 +36,47 @@ at SS, and the flat drop at most 1.80 %.
      - layout
      - record
    * - slice sign-off
-     - ``signoff run`` on the slice, SIGNOFF PASS
-     - commit c386af8 (present slice outline)
-     - ``runs/signoff_third.rst``
+     - ``signoff run`` on the slice within ``make signoff`` from a clean
+       checkout, SIGNOFF PASS
+     - commit d2033d8
+     - ``runs/signoff_fourth.rst``
+   * - top sign-off
+     - ``signoff run --record`` on the top, SIGNOFF OPEN (drop check open)
+     - commit 4b5fbfc, the layouts of d2033d8
+     - ``runs/signoff_top_record.rst``
    * - slice targets
-     - ``make targets-cab_slice`` on the same layout and run
-     - commit c386af8
-     - not yet in a run record
-   * - top outline
-     - the top's flow to GDS, and ``make ir-flat``
+     - ``make targets-cab_slice`` on the slice sign-off run
+     - commit d2033d8
+     - ``runs/signoff_fourth.rst``, without the clock figures
+   * - top targets
+     - ``make targets-cab`` on the same layouts, first before the top's
+       report existed and again on the report of the top sign-off
+     - commit d2033d8, and 4b5fbfc for the drop items
+     - ``runs/signoff_fourth.rst``, ``runs/signoff_top_record.rst``
+   * - flat checks
+     - ``make flat-timing`` and ``make ir-flat`` on the outputs of both
+       sign-off runs of d2033d8
+     - commit d2033d8
+     - ``runs/signoff_fourth.rst``, ``runs/flat_hold.rst``
+   * - shift test, X check
+     - ``make scan-sim`` on the placed netlists of both levels, ``make
+       xcheck`` on the RTL
+     - commit d2033d8
+     - ``runs/signoff_fourth.rst``
+   * - hand-off views
+     - ``make handoff`` from a clean checkout, both levels and both revisions
+     - commit ed8eefc, revision A's equal to the layouts of d2033d8
+     - ``runs/signoff_top_record.rst``
+   * - top outline (older)
+     - the top's flow to GDS, and ``make ir-flat``, used only for the split of
+       the drop
      - commit 93436b4 (present top outline, without the middle M6 pair)
      - ``runs/top_outline.rst``
-   * - top sign-off
-     - ``signoff run`` on the top, SIGNOFF OPEN (drop check open)
-     - commit a40c6b8 (present top outline and grid)
-     - ``runs/signoff_third.rst``
-   * - flat checks
-     - ``make ir-flat`` and ``make flat-timing`` on both sign-off runs
-     - commits a40c6b8 (top) and c386af8 (slice)
-     - ``runs/signoff_third.rst``
-   * - top targets
-     - ``make targets-cab`` on the top sign-off run
-     - commit a40c6b8
-     - not yet in a run record
-   * - shift test
-     - ``make scan-sim`` at both levels
-     - commit dff8524, before the present outlines
-     - ``runs/scan_and_xcheck.rst``
+   * - revision B slice sign-off
+     - ``signoff run --record`` on revision B's slice, SIGNOFF FAIL on the
+       utilization goal alone
+     - commit f6ff289
+     - Cluster atom buffer: revision B, section Sign-off
 
 
 Pins and budgets
@@ -72,10 +84,10 @@ Pins and budgets
 
 Pins are placed by ``flow/floorplan.py``, each interface centred on the arm
 that it serves. The positions below are pin centres along the edge, measured
-from the die's south-west corner, and come from the floorplan of the top
-outline and top sign-off runs. Pins take every second track, and a west-edge
-pin alternates between M4 and M6 so that the 1,028 integrator pins stay within
-the horizontal arm.
+from the die's south-west corner, and were read from the top's abstract in
+the hand-off views, whose floorplan is that of the sign-off layouts. Pins take
+every second track, and a west-edge pin alternates between M4 and M6 so that
+the 1,028 integrator pins stay within the horizontal arm.
 
 A budget is the time that the chip has outside the block. It counts from the
 mean clock arrival at the block's registers at each corner, not from the
@@ -88,6 +100,11 @@ constraints to the same figures through its port entries (for example
 ``input_ns = [0.0, 0.380]`` on ``int_in_*``), and every other port to at
 least half of its clock's period outside. In scan shift every port instead
 has half the 10 ns shift period (5 ns), from the mean arrival of its own clock.
+
+The hand-off constraints are written from the routed database, so each port
+delay there counts from the clock pin of one register near the mean arrival
+(``-reference_pin``), picked with the SS views. For example,
+``int_in_data[51]`` counts from ``u_link_0.top_rho_out_data[172]``.
 
 Integrator links, west edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -273,9 +290,10 @@ register tree. Clock gates stop each lane's engine while it holds no cluster,
 with ``scan_en`` as their test enable.
 
 The slice's tree is measured from its clock pin. Insertion delay, skew and
-network slew come from the slice targets run over its 19,159 clock pins, and
-the mean arrival and the spread of its 1,663 port registers from the slice
-sign-off run.
+network slew come from the slice targets run over the 19,170 clock pins of
+its registers and SRAMs. The mean arrival and the spread of its 1,662 port
+registers come from the clock check of the slice sign-off run. Both runs are
+of commit d2033d8.
 
 .. list-table::
    :header-rows: 1
@@ -287,32 +305,35 @@ sign-off run.
      - port registers from the mean (ps)
      - clock network slew (ps)
    * - SS
-     - 353.0 to 379.6
-     - 26.6
-     - 365.3
-     - 9.6
-     - 62.8
+     - 358.0 to 395.2
+     - 37.3
+     - 375.7
+     - 11.8
+     - 61.2
    * - TT
-     - 267.0 to 288.8
-     - 21.9
-     - 277.3
-     - 8.3
-     - 43.4
+     - 270.9 to 300.6
+     - 29.7
+     - 283.5
+     - 10.4
+     - 43.2
    * - FF
-     - 217.4 to 237.2
-     - 19.7
-     - 226.9
-     - 8.7
-     - 34.0
+     - 220.2 to 246.3
+     - 26.1
+     - 230.6
+     - 10.1
+     - 38.7
 
-Sign-off holds the port registers within 47.6 ps (5 % of the period) of the
-mean and the clock-pin slew at TT within 60 ps, and reads 43.5 ps there. The
-constraints set no limit on clock-path slew.
+Sign-off's own clock check reads a skew of 37.2 ps at SS. It holds the port
+registers within 47.6 ps (5 % of the period) of the mean and the clock-pin
+slew at TT within 60 ps, and reads 43.2 ps there. The constraints set no
+limit on clock-path slew. With this tree the slice meets setup by +41.1 ps
+at SS and hold by +10.1 ps at FF (slice sign-off).
 
 The top's trees are measured from the block's clock pins. Insertion delay,
-skew and network slew come from the top targets run over the top's own 22,753
-``clk`` and 61 ``ring_clk`` registers, and the mean arrival and the spread of
-the port registers from the top sign-off run.
+skew and network slew come from the top targets run of commit d2033d8 over
+the top's own 24,325 ``clk`` and 61 ``ring_clk`` registers. The mean arrival
+and the spread of the port registers come from the clock check of the top
+sign-off run of commit 4b5fbfc, on the same layouts.
 
 .. list-table::
    :header-rows: 1
@@ -324,53 +345,59 @@ the port registers from the top sign-off run.
      - port registers from the mean (ps)
      - clock network slew (ps)
    * - ``clk``, SS
-     - 513.2 to 542.5
-     - 29.2
-     - 523.5
-     - 18.0
-     - 96.4
+     - 542.3 to 564.3
+     - 22.0
+     - 549.9
+     - 12.6
+     - 80.0
    * - ``clk``, TT
-     - 376.7 to 403.0
-     - 26.3
-     - 385.6
-     - 16.3
-     - 69.0
+     - 403.0 to 418.6
+     - 15.6
+     - 408.7
+     - 8.7
+     - 68.9
    * - ``clk``, FF
-     - 298.5 to 322.9
-     - 24.4
-     - 306.7
-     - 15.4
-     - 55.3
+     - 321.7 to 337.7
+     - 16.0
+     - 328.5
+     - 8.2
+     - 64.9
    * - ``ring_clk``, SS
-     - 95.6 to 97.7
-     - 2.1
-     - 96.3
-     - 1.4
+     - 77.9 to 78.9
+     - 1.0
+     - 78.5
+     - 0.6
      - as ``clk``
    * - ``ring_clk``, TT
-     - 70.3 to 72.1
-     - 1.8
-     - 70.9
-     - 1.2
+     - 56.9 to 57.9
+     - 1.0
+     - 57.5
+     - 0.5
      - as ``clk``
    * - ``ring_clk``, FF
-     - 55.7 to 57.4
-     - 1.7
-     - 56.3
-     - 1.1
+     - 44.8 to 46.0
+     - 1.2
+     - 45.4
+     - 0.6
      - as ``clk``
 
-The network slew is read over both trees together. Sign-off holds the 3,853
-``clk`` port registers within 47.6 ps of the mean and the ``ring_clk`` ones
-within 0.5 ns, and reads a clock-pin slew of 42.8 ps at TT. With these trees
-the top meets setup by +81.8 ps at SS and hold by +3.1 ps at FF, with the
-slices read through their timing views.
+The network slew is read over both trees together. Sign-off's own clock
+check reads a skew of 22.1 ps at SS. It holds the 3,851 ``clk`` port
+registers within 47.6 ps of the mean and the 61 ``ring_clk`` ones within
+0.5 ns, and reads a clock-pin slew of 41.3 ps at TT. With these trees the top
+meets setup by +40.3 ps at SS and hold by +12.9 ps at FF, with the slices read
+through their timing views (top sign-off).
 
 The flat checks time the top's netlist with four copies of the slice's, each
 with its own parasitics. On the layouts of commit d2033d8, over all 101,005
 registers ``clk`` arrives at 525.4 to 564.3 ps at SS (skew 38.9 ps) and at
-321.7 to 354.3 ps at FF (skew 32.6 ps). Flat, setup is met by +36.7 ps at SS,
-and hold by +26.5 ps at SS and +10.0 ps at FF (``runs/signoff_fourth.rst``).
+321.7 to 354.3 ps at FF (skew 32.6 ps). Flat, setup is met by +36.7 ps at SS
+and +148.0 ps at FF, and hold by +26.5 ps at SS and +10.0 ps at FF. The worst
+setup path at SS lies in the lane of ``u_slice_2``, on the same kind of path
+as the slice's own worst (+41.1 ps). On the layouts before these,
+``runs/flat_hold.rst`` traced such a difference to delay that the flat
+session's timer adds for inputs that switch together and sign-off's timer
+does not. It has not been traced again on these layouts.
 
 ``ring_clk`` is the register ring's 100 MHz clock, asynchronous to ``clk``.
 It clocks only the ring node at the south end of the spine, and the two
@@ -380,7 +407,7 @@ data, direction and read value are stable for a whole handshake phase when the
 far side takes them. The constraints bound every path between the clocks by
 one core period (0.952 ns, ``set_max_delay -ignore_clock_latency``) and cut
 hold between them. Sign-off's crossing check of the top sign-off run finds
-the two synchronized levels and 177 qualified crossings, and no crossing that
+the two synchronized levels and 185 qualified crossings, and no crossing that
 the configuration does not list. In shift both clocks are driven at 10 ns in
 phase.
 
@@ -414,6 +441,16 @@ no transfer: ``int_in_ready``, ``int_out_valid`` and ``rtr_out_up`` are low,
 and no credit is returned. The minimum lengths and the behaviour of a ring
 access across either reset are given in the interface specification, section
 Resets.
+
+The reset X check (``make xcheck``, on the RTL of commit d2033d8) starts
+with every flop and memory unknown, holds each reset for its minimum length
+and then checks the control outputs (``int_in_ready``, ``int_out_valid``,
+``rtr_in_credit``, ``rtr_out_valid``, ``rtr_out_last``, ``rtr_out_up``,
+``force_out_valid`` and ``ring_out``) every cycle of their clock. It found
+none unknown over 2,304 core cycles and 217 ring cycles, with integrator
+beats, router flits and ring writes sent in the middle of the run. The data
+outputs are not checked, because their content follows memories that reset
+does not clear, and neither is ``scan_out``.
 
 Inside the block, ``rst_n`` passes one shared register stage and then a copy
 for each slice and each group of the top's units. In each slice a further flop
@@ -453,13 +490,14 @@ pass a lockup latch.
      - length (flops)
      - run
    * - top's own, bits 7 to 0
-     - 2,835 to 2,836, and 2,897 on the chain with the ``ring_clk`` flops
-     - shift test, before the present outlines
+     - 3,032 to 3,033, and 3,093 on bit 0, which holds the 61 ``ring_clk``
+       flops and two lockup latches
+     - shift test
    * - through a slice, bits 8 to 39
-     - 2,396 (a top flop, the slice's 2,394, a top flop)
-     - shift test, before the present outlines
+     - 2,397 to 2,398 (a top flop, the slice's 2,395 or 2,396, a top flop)
+     - shift test
    * - a slice's own
-     - 2,394 each, 19,152 registers in all
+     - 2,395 to 2,396, 19,163 registers in all
      - shift test; the register count also in the slice sign-off run
 
 To shift, hold ``scan_en`` at 1 and run ``clk`` and ``ring_clk`` at 10 ns
@@ -467,12 +505,16 @@ To shift, hold ``scan_en`` at 1 and run ``clk`` and ``ring_clk`` at 10 ns
 the slices' scan inputs through only while it is high. ``rst_n`` may stay low
 during shift, since every flop then takes its scan input. The kit's scan flop
 has only an inverted output, so a chain inverts once per flop, and a chain of
-odd length returns its pattern inverted. In functional mode ``scan_en`` must
-be held at 0.
+odd length returns its pattern inverted. Buffering on the chains adds
+inverters only in pairs, so every traced chain has as many inversions as
+flops, or an even number more. In functional mode ``scan_en`` must be held
+at 0.
 
-The shift test passed at both levels, but only on the layouts before the
-present outlines. Capture has been timed only as functional mode, and no
-capture pattern has been simulated.
+The shift test passed at both levels on the placed netlists of commit
+d2033d8. It shifted 19,301 bits through the slice's 8 chains and 147,045
+through the top's 40, where each slice is a stand-in with the chain lengths
+and inversions traced in the slice's own netlist. Capture has been timed only
+as functional mode, and no capture pattern has been simulated.
 
 
 Power grid and bump map
@@ -539,33 +581,35 @@ at the top. Percentages are of 0.7 V.
      - run
    * - a slice on its own grid, ideal supplies at its M5 pins
      - 1.0 %
-     - 0.40 % (2.78 mV) / 0.38 % (2.67 mV)
+     - 0.39 % (2.71 mV) / 0.37 % (2.60 mV)
      - slice sign-off
    * - the top's own check, each slice fed at one node at its centre
      - 2.0 %
-     - 3.56 % / 4.37 %
-     - top sign-off
+     - 3.53 % / 4.34 %
+     - top sign-off, and the same in the top's run of d2033d8
    * - flat, both grids with every cell: the top's own cells
      - 2.0 %
-     - 1.34 % / 1.40 %
+     - 1.36 % / 1.41 %
      - flat checks
    * - flat, both grids with every cell: the worst slice SRAM
      - 3.0 % for both levels
      - 1.78 % / 1.80 %
      - flat checks
 
-The top's own check feeds each slice's whole power (81.3 mW) into one node at
-the slice's centre, while a slice draws its current over all 35 straps of each
-rail. Its figure is listed in ``signoff/pending`` as a fault of the check, and
-the flat check stands in for it. The flat check takes the power of every cell
-from the two sign-off runs. Its worst points are the bond SRAMs in the NE
-slice (VDD) and the SE slice (VSS), at the die's east edge, and the bond-type
-table at the top.
+The top's own check feeds each slice's whole power (80.75 mW in the top
+sign-off run) into one node at the slice's centre, while a slice draws its
+current over all 35 straps of each rail. Its figure is listed in
+``signoff/pending`` as a fault of the check, and the flat check stands in for
+it. The flat check takes the power of every cell from the two sign-off runs
+of commit d2033d8 (80.75 mW a slice and 80.98 mW for the top's own cells).
+Its worst points are the bond SRAMs in the NE slice (VDD) and the SE slice
+(VSS), at the die's east edge, and the bond-type table at the top.
 
 In the top outline run, on the grid before the M6 pair through the slices'
 middle rows was added, we split the drop at the same points by solving the
 grid again with the layers above each part made near ideal. That run's flat
-figures were within 0.07 % of the present ones.
+figures were within 0.06 % of those of commit d2033d8, and the split has not
+been repeated on the present grid.
 
 .. list-table::
    :header-rows: 1
@@ -593,9 +637,70 @@ figures were within 0.07 % of the present ones.
 
 The slice's part (its M5 straps and the SRAM's pins) is about 0.6 % and the
 top's part (M6 to M9 and the bumps) about 1.2 %, each within its share. For
-power planning, the block draws 403.9 mW at TT on the sustained workload (top
-sign-off), of which each slice counts with the 81.3 mW of the slice sign-off
+power planning, the block draws 404.0 mW at TT on the sustained workload (top
+sign-off), of which each slice counts with the 80.75 mW of the slice sign-off
 run.
+
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels and both revisions under
+``build/handoff/``, in one folder for each revision and level. The set
+described here was built from a clean checkout of commit ed8eefc. Revision
+A's final DEFs of both levels, and the slice's abstract and timing views, are
+byte for byte the files of the sign-off runs, and the GDS files differ from
+them only in their date records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``LEVEL.odb``
+     - routed database
+   * - ``LEVEL.def``, ``LEVEL.gds``
+     - final layout
+   * - ``LEVEL.v``
+     - layout netlist
+   * - ``LEVEL.lef``
+     - abstract
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing view of each corner
+   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - parasitics of each corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode, as read on the routed database
+   * - ``cab_slice_pins.csv``
+     - the slice's pin order, with edge, layer and place of each pin (slice
+       only)
+
+The timing views carry each level's clock insertion delay as clock-tree
+paths. The clock figures in these notes come from the sign-off and targets
+runs, not from the views.
+
+
+Revision B
+----------
+
+Revision B adds a velocity correction in the field of each result that
+revision A drives to zero (Cluster atom buffer: revision B). It is laid out
+in revision A's floorplans with the same outline, pins, pin order and macro
+places at both levels, so the pins, budgets, grid and bump map above hold for
+it unchanged. The comparison of both revisions' final DEFs passes at both
+levels, the hand-off abstracts of both revisions have the same pins, and the
+top's configuration of revision B feeds the grid at the same bump points.
+
+Revision B's slice was run whole through sign-off at commit f6ff289. Every
+check passed but the utilization goal, which read 70.0 % of the free core
+against 66 % within 3 points and is listed in ``signoff/pending``. The run
+ended SIGNOFF FAIL rather than OPEN because that row's key lacked the goal
+item's ``/max``, which has since been corrected. The slice meets setup by
++28.8 ps at SS and hold by +11.3 ps at FF. Its clock reaches the registers at
+a mean of 343.5 ps at SS with a skew of 29.4 ps, it draws 84.9 mW on the
+workload, and its drop is 0.50 % on VDD and 0.46 % on VSS. Revision B's top
+is in a whole sign-off run that had not ended when these notes were written,
+and none of its figures are given here.
 
 
 Estimates
@@ -619,13 +724,23 @@ abstract and timing views, and are estimates:
 Open items
 ----------
 
-* The top has no SIGNOFF PASS. Its drop check fails as above and is listed
-  as a fault of the check, with the flat check standing in.
-* The scan shift test and the reset X check have not been run on the present
-  layouts.
+* The top has no SIGNOFF PASS. Its whole sign-off with the record renewed
+  (commit 4b5fbfc) ends SIGNOFF OPEN on the drop check alone, which is listed
+  as a 'tool:' row in ``signoff/pending``, with the flat check standing in.
+  ``make targets-cab`` takes sign-off's drop figure and fails on it (4.335 %
+  for the top against its share of 2.0 %, and 4.723 % for both levels
+  together against 3.0 %, on the report of commit 4b5fbfc), and its other
+  three items pass.
 * No bench or assertion at the top checks the slice pins in the first cycle
   after a slice's reset. The rule above rests on reading the RTL.
 * Moves between nodes (packet kinds on the router links and the ``NODE``
   register) are in the RTL from commit 1eebe43 on, and the ports did not
   change. The testbench plays the other node. No two copies of the block
   have been simulated together.
+* The prover leaves the slice's engine unit undecided against its RTL in
+  about one run of three (``runs/equivalence_by_unit.rst``). The slice's
+  layout netlist is proved against its units kept apart in synthesis, and
+  every other unit against its RTL.
+* No capture pattern has been simulated.
+* Revision B's slice is over its utilization goal (70.0 % against 66 % within
+  3 points), and its top's whole sign-off is not yet in these notes.

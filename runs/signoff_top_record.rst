@@ -69,3 +69,13 @@ the kernel's out-of-memory handler 55 minutes in, while the exceptions audit
 ran. Two mutants runs and a layout build were running beside it, and the
 sign-off process itself held 14 GB. The second attempt ran with eight cores
 and nothing heavy beside it.
+
+``make targets-cab`` had stopped on its drop item in the run of d2033d8,
+because the top's report did not exist then. Run again in the same checkout
+on this run's report, it passes its SLVT share (3.60 % of 106,814 cells) and
+plain-channel items (3.98 um) and fails on the same drop as sign-off::
+
+   FAIL static drop of cab 4.335 %, at most its share of 2.0 %
+   PASS static drop of cab_slice 0.387 %, at most its share of 1.0 %
+   FAIL static drop of the levels together 4.723 %, at most 3.0 %
+   cab: 3 passed, 2 failed
