@@ -698,9 +698,16 @@ ended SIGNOFF FAIL rather than OPEN because that row's key lacked the goal
 item's ``/max``, which has since been corrected. The slice meets setup by
 +28.8 ps at SS and hold by +11.3 ps at FF. Its clock reaches the registers at
 a mean of 343.5 ps at SS with a skew of 29.4 ps, it draws 84.9 mW on the
-workload, and its drop is 0.50 % on VDD and 0.46 % on VSS. Revision B's top
-is in a whole sign-off run that had not ended when these notes were written,
-and none of its figures are given here.
+workload, and its drop is 0.50 % on VDD and 0.46 % on VSS.
+
+Revision B's top was run whole at commit 970db1f. It meets setup by +83.3 ps
+at SS and hold by +7.1 ps at FF with revision B's slice views, its clock
+reaches the top's registers at a mean of 551.5 ps at SS with a skew of
+24.8 ps, and the block draws 422.2 mW on the workload. The run ended SIGNOFF
+FAIL on its levels check, which follows the slice's FAIL, and on the drop
+check, which read 3.71 % and 4.56 % at the slices' terminal nodes and is now
+listed as a 'tool:' row as for revision A. The flat drop check has not been
+run on revision B.
 
 
 Estimates
@@ -743,4 +750,5 @@ Open items
   every other unit against its RTL.
 * No capture pattern has been simulated.
 * Revision B's slice is over its utilization goal (70.0 % against 66 % within
-  3 points), and its top's whole sign-off is not yet in these notes.
+  3 points). Neither level of revision B has a whole sign-off run with the
+  pending rows as they now stand.

@@ -397,6 +397,10 @@ Sign-off's coverage and mutant checks on the same RTL gave:
      - 99.76 %, 99.68 %
      - 27 of 30, 18 of 20
      - 5, 22, 25, 98, 103
+   * - ``cab_revb``, whole run with the tests of ``runs/mutants_second.rst``
+     - 99.76 %, 99.68 %
+     - 28 of 30, 19 of 20
+     - 22, 25, 98
 
 Only survivor 10 of the slice lies in revision B's logic. It holds bit 13
 of the low partial product at 1 in the multiplier's sum. The high product
@@ -434,8 +438,9 @@ corrected, ``--only placement,goals`` reads the goal as open.
    * - placed cells, cell area (um2)
      - 114,080, 17,024
      - 127,560, 19,085
-   * - utilization of the free core (goal 66 % within 3 points)
-     - 62.9 %
+   * - utilization of the free core, sign-off's cell area over the core
+       less the SRAMs (goal 66 % within 3 points for revision B)
+     - 62.4 %
      - 70.0 %
    * - power on the workload (mW)
      - 80.8
@@ -457,3 +462,58 @@ The frozen check found no change to the outline, pins, pin order or the
 place of any cell of the start, with 127,560 cells added. Revision A's
 mutant figures are those of the mutants run of the new tests. Revision B's
 survivors are 10, 25 and 101 of its own draw, as in the table above.
+
+Revision B's top was then run whole (``signoff run -j 12
+signoff/cab_revb.toml --record``, 58 minutes) at commit 970db1f on the same layouts,
+with revision B's slice views and the slice run above for its levels check.
+It ended SIGNOFF FAIL with 28 checks passed and two failed. The levels check
+failed because the slice's report says FAIL, for the pending row's key
+alone. The drop check read 3.71 % on VDD and 4.56 % on VSS at the terminal
+nodes of the slices, as revision A's top does with its slices' power, and
+the 'tool:' row ``cab_revb:ir`` that now lists it was added to
+``signoff/pending`` while the run went on, after the check had been judged.
+The frozen check found the outline, pins, pin order and start cells
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A top (4b5fbfc)
+     - revision B top (970db1f)
+   * - setup slack at SS (ps)
+     - +40.3
+     - +83.3
+   * - hold slack, worst corner (ps)
+     - +12.9 (FF)
+     - +7.1 (FF)
+   * - clock skew, insertion delay at SS (ps)
+     - 22.1, 550
+     - 24.8, 552
+   * - placed cells at the top, cell area (um2)
+     - 106,814, 16,806
+     - 105,712, 16,704
+   * - power on the workload (mW)
+     - 404.0
+     - 422.2
+   * - workload with rehoming on (clusters per 1,000 cycles)
+     - 205
+     - 203
+   * - sign-off's drop check, VDD and VSS
+     - 3.53 %, 4.34 %
+     - 3.71 %, 4.56 %
+   * - mutants caught, all and control
+     - 27 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - lines, branches covered
+     - 99.75 %, 99.67 %
+     - 99.76 %, 99.68 %
+   * - DRC, router markers
+     - 0, 0
+     - 0, 0
+
+The top's survivors with the present testbench are 22, 25 and 98 of its
+draw, the same mutations as revision A's survivors 21, 24 and 96
+(``runs/mutants_second.rst``). Neither revision-B level has been run whole
+again with the pending rows corrected, so neither has its verdict of OPEN on
+record yet, and the flat drop check has not been run on revision B.
