@@ -187,8 +187,11 @@ check-power-sources: $(TOP_BUILD)/power_sources.toml
 # Sign-off of every level of both revisions from its layout, each slice ahead
 # of its top, then the project's own checks of what sign-off doesn't measure.
 # Every step runs even when an earlier one fails, so that one run shows every
-# miss; the target fails at the end if any step did.
-SIGNOFF_WHOLE := signoff run -j 8
+# miss; the target fails at the end if any step did. SIGNOFF_THREADS pins the
+# threads of each whole run (make signoff SIGNOFF_THREADS=12 on a machine that
+# runs nothing else beside it).
+SIGNOFF_THREADS ?= 8
+SIGNOFF_WHOLE := signoff run -j $(SIGNOFF_THREADS)
 SIGNOFF_CONFIGS := cab_slice cab cab_slice_revb cab_revb
 
 signoff:
