@@ -204,3 +204,11 @@ $(REVB_TOP)/cab.lef: $(REVB_TOP)/4_route.odb flow/abstract.tcl
 
 .PHONY: revb-top-views
 revb-top-views: $(REVB_TOP)/cab.lef $(REVB_TOP)/cab_ss.lib $(REVB_TOP)/cab_tt.lib $(REVB_TOP)/cab_ff.lib
+
+# Flat static drop of revision B: the top's flat check with revision B's
+# layouts of both levels and the power of revision B's sign-off runs
+.PHONY: revb-ir-flat
+revb-ir-flat:
+	$(MAKE) ir-flat IR_BUILD=$(REVB)/ir_flat IR_TOP_DEF=$(REVB_TOP)/final.def IR_SLICE_DEF=$(REVB_SLICE)/final.def \
+	  IR_TOP_POWER=$(BUILD)/signoff/cab_revb/power/instances.tsv \
+	  IR_SLICE_POWER=$(BUILD)/signoff/cab_slice_revb/power/instances.tsv SLICE_VIEWS=$(REVB_SLICE)
