@@ -12,21 +12,25 @@ does at its ports and registers is in the interface specification. These
 notes give what a chip team needs to place it and what has been measured so
 far.
 
-The block is not signed off. Revision A, with moves between nodes, was built
-from a clean checkout of commit d2033d8 and run through ``make signoff``, and
-its slice has SIGNOFF PASS. The top's whole sign-off was run again with its
-record renewed at commit 4b5fbfc, on the same layouts, and ended SIGNOFF OPEN
-with every check passed but the drop check, which is listed as open (see
-Static drop). These notes describe revision A. Revision B keeps revision A's
-outline, pins and bump map (see Revision B).
+The block is not signed off. Release 1.0 was built and run through sign-off
+by one ``make signoff`` from a clean checkout of commit 1c37dec, at both
+levels of both revisions. Revision A's slice has SIGNOFF PASS; revision A's
+top ended SIGNOFF OPEN with every check passed but the drop check, which is
+listed as open (see Static drop); revision B's slice ended SIGNOFF OPEN on
+its utilization goal and revision B's top SIGNOFF OPEN on the drop check and
+on the levels check that follows its slice. These notes describe revision A.
+Revision B keeps revision A's outline, pins and bump map (see Revision B).
 
 Runs behind the figures
 -----------------------
 
 Every figure below names one of these runs. Later commits changed only the
 testbench, the Makefile and documents, so the layouts are still those of
-commit d2033d8. A figure that no newer run replaces keeps the name of its
-older run.
+commit d2033d8: the release run built them again from a clean checkout of
+commit 1c37dec byte for byte, and its sign-off runs and own checks gave the
+same figures as the runs below, so each figure below holds for the release
+too (``runs/release_1_0.rst``). A figure that no newer run replaces keeps the
+name of its older run.
 
 .. list-table::
    :header-rows: 1
@@ -74,9 +78,16 @@ older run.
      - ``runs/top_outline.rst``
    * - revision B slice sign-off
      - ``signoff run --record`` on revision B's slice, SIGNOFF FAIL on the
-       utilization goal alone
+       utilization goal alone (pending row mis-keyed then)
      - commit f6ff289
      - Cluster atom buffer: revision B, section Sign-off
+   * - release run
+     - ``make signoff`` from a clean checkout: all four levels, SIGNOFF PASS
+       at revision A's slice and OPEN at the three others, then the own
+       checks (``make targets-cab`` fails on the drop alone); ``make
+       revb-ir-flat`` in the same folder afterwards
+     - commit 1c37dec, the layouts of d2033d8, f6ff289 and 970db1f
+     - ``runs/release_1_0.rst``
 
 
 Pins and budgets
@@ -691,23 +702,26 @@ it unchanged. The comparison of both revisions' final DEFs passes at both
 levels, the hand-off abstracts of both revisions have the same pins, and the
 top's configuration of revision B feeds the grid at the same bump points.
 
-Revision B's slice was run whole through sign-off at commit f6ff289. Every
-check passed but the utilization goal, which read 70.0 % of the free core
-against 66 % within 3 points and is listed in ``signoff/pending``. The run
-ended SIGNOFF FAIL rather than OPEN because that row's key lacked the goal
-item's ``/max``, which has since been corrected. The slice meets setup by
+Revision B's slice was run whole through sign-off at commit f6ff289 and again
+in the release run. Every check passed but the utilization goal, which read
+70.0 % of the free core against 66 % within 3 points and is listed in
+``signoff/pending``; the release run ended SIGNOFF OPEN on it (the first run
+ended FAIL, because that row's key then lacked the goal item's ``/max``). The slice meets setup by
 +28.8 ps at SS and hold by +11.3 ps at FF. Its clock reaches the registers at
 a mean of 343.5 ps at SS with a skew of 29.4 ps, it draws 84.9 mW on the
 workload, and its drop is 0.50 % on VDD and 0.46 % on VSS.
 
-Revision B's top was run whole at commit 970db1f. It meets setup by +83.3 ps
+Revision B's top was run whole at commit 970db1f and again in the release
+run, with the same figures. It meets setup by +83.3 ps
 at SS and hold by +7.1 ps at FF with revision B's slice views, its clock
 reaches the top's registers at a mean of 551.5 ps at SS with a skew of
-24.8 ps, and the block draws 422.2 mW on the workload. The run ended SIGNOFF
-FAIL on its levels check, which follows the slice's FAIL, and on the drop
-check, which read 3.71 % and 4.56 % at the slices' terminal nodes and is now
-listed as a 'tool:' row as for revision A. The flat drop check has not been
-run on revision B.
+24.8 ps, and the block draws 422.2 mW on the workload. The release run ended
+SIGNOFF OPEN on the drop check, which read 3.71 % and 4.56 % at the slices'
+terminal nodes and is listed as a 'tool:' row as for revision A, and on the
+levels check, which follows the slice's OPEN. The flat drop check on
+revision B's layouts with the power of these two runs (``make
+revb-ir-flat``) reads at most 1.362 % (VDD) and 1.415 % (VSS) at the top's
+cells and 1.797 % in the slices, against 2 % and 3 %.
 
 
 Estimates
@@ -731,13 +745,13 @@ abstract and timing views, and are estimates:
 Open items
 ----------
 
-* The top has no SIGNOFF PASS. Its whole sign-off with the record renewed
-  (commit 4b5fbfc) ends SIGNOFF OPEN on the drop check alone, which is listed
-  as a 'tool:' row in ``signoff/pending``, with the flat check standing in.
-  ``make targets-cab`` takes sign-off's drop figure and fails on it (4.335 %
-  for the top against its share of 2.0 %, and 4.723 % for both levels
-  together against 3.0 %, on the report of commit 4b5fbfc), and its other
-  three items pass.
+* The top has no SIGNOFF PASS. Its whole sign-off in the release run
+  (commit 1c37dec) ends SIGNOFF OPEN on the drop check alone, which is
+  listed as a 'tool:' row in ``signoff/pending``, with the flat check
+  standing in. ``make targets-cab`` takes sign-off's drop figure and fails on
+  it (4.335 % for the top against its share of 2.0 %, and 4.723 % for both
+  levels together against 3.0 %, in the release run), and its other three
+  items pass.
 * No bench or assertion at the top checks the slice pins in the first cycle
   after a slice's reset. The rule above rests on reading the RTL.
 * Moves between nodes (packet kinds on the router links and the ``NODE``
@@ -750,5 +764,5 @@ Open items
   every other unit against its RTL.
 * No capture pattern has been simulated.
 * Revision B's slice is over its utilization goal (70.0 % against 66 % within
-  3 points). Neither level of revision B has a whole sign-off run with the
-  pending rows as they now stand.
+  3 points), and both levels of revision B are SIGNOFF OPEN in the release
+  run.

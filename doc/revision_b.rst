@@ -514,6 +514,20 @@ unchanged.
 
 The top's survivors with the present testbench are 22, 25 and 98 of its
 draw, the same mutations as revision A's survivors 21, 24 and 96
-(``runs/mutants_second.rst``). Neither revision-B level has been run whole
-again with the pending rows corrected, so neither has its verdict of OPEN on
-record yet, and the flat drop check has not been run on revision B.
+(``runs/mutants_second.rst``).
+
+Both levels were run whole again in the release run, ``make signoff`` from a
+clean checkout of commit 1c37dec (``runs/release_1_0.rst``), on layouts equal
+byte for byte to those above and with the pending rows as they now stand.
+Every figure in the two tables above came out the same. The slice ended
+SIGNOFF OPEN on the utilization goal (62 minutes), and the top SIGNOFF OPEN
+on the drop check's 'tool:' row and on the levels check, which is open
+because the slice's report says OPEN on an item listed at the slice's level
+(82 minutes). The frozen check passed at both levels.
+
+The flat drop check of both levels together (``make revb-ir-flat``: revision
+B's layouts of both levels, the power of the two release runs) reads at most
+1.362 % on VDD and 1.415 % on VSS at the top's cells and SRAMs (limit 2 %),
+and 1.784 % on VDD and 1.797 % on VSS in the slices (limit 3 % for both
+levels together), with 84.89 mW a slice and 422.21 mW in all. Revision A's
+figures in the same check are 1.361 %, 1.411 %, 1.783 % and 1.797 %.
