@@ -215,7 +215,7 @@ diff -ruN a/rtl/cab_engine.sv b/rtl/cab_engine.sv
    output logic             fin_capped,
    output logic [CTX_W-1:0] fin_ctx,
    input  logic             fin_credit,
-@@ -106,7 +108,9 @@
+@@ -106,9 +108,12 @@
    logic [65:0]  out_da;
    logic [65:0]  out_db;
  
@@ -225,8 +225,11 @@ diff -ruN a/rtl/cab_engine.sv b/rtl/cab_engine.sv
 +  ) u_working_set (
      .clk          (lane_clk),
      .rst_n        (rst_n),
++    .scan_en      (scan_en),
      .load         (turn_open),
-@@ -128,7 +132,8 @@
+     .load_group   (turn_group),
+     .load_cur     (stage_cur),
+@@ -128,7 +133,8 @@
      .acc_da       (out_da),
      .acc_db       (out_db),
      .result_group (turn_group),
@@ -333,7 +336,7 @@ diff -ruN a/rtl/cab_field_scale.sv b/rtl/cab_field_scale.sv
 diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
 --- a/rtl/cab_scatter.sv
 +++ b/rtl/cab_scatter.sv
-@@ -2,11 +2,15 @@
+@@ -2,14 +2,19 @@
  // turn, and sends each one home or to its new slice. A cluster that leaves the
  // node first sends a copy of its packet and asks the top for a place. It then
  // stays parked in its buffer place while we serve the rest, and is served
@@ -353,7 +356,11 @@ diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
  ) (
    input  logic                   clk,
    input  logic                   rst_n,
-@@ -19,10 +23,12 @@
++  input  logic                   scan_en,
+ 
+   input  logic [1:0]             slice_id,
+   input  logic                   rehome_en,
+@@ -19,10 +24,12 @@
    input  logic [31:0]            y_lo,
    input  logic [31:0]            y_mid,
    input  logic [31:0]            y_hi,
@@ -366,7 +373,7 @@ diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
    input  logic [LANES-1:0]       fin_capped,
    input  logic [LANES*CTX_W-1:0] fin_ctx,
    output logic [LANES-1:0]       fin_credit,
-@@ -79,6 +85,8 @@
+@@ -79,6 +86,8 @@
  
    localparam logic [2:0] DEST_ROUTER = 3'd4;
  
@@ -375,7 +382,7 @@ diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
    // First set bit at or after a place, in ring order
    function automatic logic [SLOT_W-1:0] ring_first(input logic [FIN_DEPTH-1:0] bits,
                                                     input logic [SLOT_W-1:0] from);
-@@ -101,6 +109,7 @@
+@@ -101,6 +110,7 @@
    // behave as a FIFO. A parked place is skipped by both pointers until its
    // cluster leaves.
    logic [383:0]         buf_pos    [LANES][FIN_DEPTH];
@@ -383,23 +390,67 @@ diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
    logic [CTX_W-1:0]     buf_ctx    [LANES][FIN_DEPTH];
    logic                 buf_capped [LANES][FIN_DEPTH];
    logic [FIN_DEPTH-1:0] full       [LANES];
-@@ -130,6 +139,7 @@
+@@ -128,22 +138,14 @@
+ 
+     always_ff @(posedge clk) begin
        if (!rst_n) begin
-         for (int s = 0; s < FIN_DEPTH; s++) begin
-           buf_pos[l][s]    <= '0;
-+          buf_start[l][s]  <= '0;
-           buf_ctx[l][s]    <= '0;
-           buf_capped[l][s] <= 1'b0;
-         end
-@@ -140,6 +150,7 @@
+-        for (int s = 0; s < FIN_DEPTH; s++) begin
+-          buf_pos[l][s]    <= '0;
+-          buf_ctx[l][s]    <= '0;
+-          buf_capped[l][s] <= 1'b0;
+-        end
+         full[l]       <= '0;
+         parked[l]     <= '0;
+         write_slot[l] <= '0;
+         read_slot[l]  <= '0;
        end else begin
          if (fin_valid[l]) begin
-           buf_pos[l][fill_slot]    <= fin_pos[384*l +: 384];
-+          buf_start[l][fill_slot]  <= fin_start[4*DISP_ATOM*l +: 4*DISP_ATOM];
-           buf_ctx[l][fill_slot]    <= fin_ctx[CTX_W*l +: CTX_W];
-           buf_capped[l][fill_slot] <= fin_capped[l];
-           full[l][fill_slot]       <= 1'b1;
-@@ -190,8 +201,10 @@
+-          buf_pos[l][fill_slot]    <= fin_pos[384*l +: 384];
+-          buf_ctx[l][fill_slot]    <= fin_ctx[CTX_W*l +: CTX_W];
+-          buf_capped[l][fill_slot] <= fin_capped[l];
+-          full[l][fill_slot]       <= 1'b1;
+-          write_slot[l]            <= ring_next(fill_slot);
++          full[l][fill_slot] <= 1'b1;
++          write_slot[l]      <= ring_next(fill_slot);
+         end
+         if (park) begin
+           parked[l][place] <= 1'b1;
+@@ -155,6 +157,34 @@
+         end
+       end
+     end
++
++    // Place contents
++    // A place changes only when a cluster fills it, so each place has its own
++    // clock gate, open in reset too. The reset clears the lane's input once
++    // for all places, which saves a hold mux and a reset gate on every one of
++    // these flops.
++    logic [384+4*DISP_ATOM+CTX_W:0] fill_data;
++
++    assign fill_data = rst_n ? {fin_pos[384*l +: 384], fin_start[4*DISP_ATOM*l +: 4*DISP_ATOM],
++                                fin_ctx[CTX_W*l +: CTX_W], fin_capped[l]} : '0;
++
++    for (genvar s = 0; s < FIN_DEPTH; s++) begin : g_place
++      logic                           place_clk;
++      logic [384+4*DISP_ATOM+CTX_W:0] place_data;
++
++      cab_clock_gate u_gate (
++        .clk         (clk),
++        .enable      ((fin_valid[l] && fill_slot == SLOT_W'(s)) || !rst_n),
++        .test_enable (scan_en),
++        .gated_clk   (place_clk)
++      );
++
++      always_ff @(posedge place_clk) begin
++        place_data <= fill_data;
++      end
++
++      assign {buf_pos[l][s], buf_start[l][s], buf_ctx[l][s], buf_capped[l][s]} = place_data;
++    end
+   end
+ 
+   // Parked cluster
+@@ -190,8 +220,10 @@
    logic [7:0]       desc;
    logic [127:0]     ident;
    logic [127:0]     record [4];
@@ -411,7 +462,7 @@ diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
    assign ctx     = buf_ctx[lane][place];
    assign capped  = buf_capped[lane][place];
    assign entries = ctx[35:0];
-@@ -363,14 +376,126 @@
+@@ -363,14 +395,126 @@
      end
    end
  
@@ -606,7 +657,7 @@ diff -ruN a/rtl/cab_slice.sv b/rtl/cab_slice.sv
        .fin_capped   (fin_capped[l]),
        .fin_ctx      (fin_ctx[CTX_W*l +: CTX_W]),
        .fin_credit   (fin_credit[l]),
-@@ -637,9 +649,11 @@
+@@ -637,12 +649,15 @@
    logic         depart_done;
  
    cab_scatter #(
@@ -621,7 +672,11 @@ diff -ruN a/rtl/cab_slice.sv b/rtl/cab_slice.sv
    ) u_scatter (
      .clk                 (clk),
      .rst_n               (core_rst_n),
-@@ -651,8 +665,10 @@
++    .scan_en             (scan_en),
+     .slice_id            (slice_id),
+     .rehome_en           (rehome_en),
+     .x_lo                (x_lo),
+@@ -651,8 +666,10 @@
      .y_lo                (y_lo),
      .y_mid               (y_mid),
      .y_hi                (y_hi),
@@ -670,7 +725,7 @@ diff -ruN a/rtl/cab_slice_pins.sv b/rtl/cab_slice_pins.sv
 diff -ruN a/rtl/cab_working_set.sv b/rtl/cab_working_set.sv
 --- a/rtl/cab_working_set.sv
 +++ b/rtl/cab_working_set.sv
-@@ -3,7 +3,11 @@
+@@ -3,9 +3,14 @@
  // accumulate adds a bond's two corrections into their slots in the cycle they
  // leave the lane, and a staged cluster overwrites its whole group in one cycle.
  // The result port shows a group's positions with that cycle's corrections added.
@@ -682,8 +737,11 @@ diff -ruN a/rtl/cab_working_set.sv b/rtl/cab_working_set.sv
 +) (
    input  logic         clk,
    input  logic         rst_n,
++  input  logic         scan_en,
  
-@@ -29,7 +33,8 @@
+   input  logic         load,
+   input  logic [1:0]   load_group,
+@@ -29,7 +34,8 @@
    input  logic [65:0]  acc_db,
  
    input  logic [1:0]   result_group,
@@ -693,7 +751,7 @@ diff -ruN a/rtl/cab_working_set.sv b/rtl/cab_working_set.sv
  );
  
    logic [15:0][95:0] cur;
-@@ -148,4 +153,33 @@
+@@ -148,4 +154,50 @@
      end
    end
  
@@ -706,18 +764,35 @@ diff -ruN a/rtl/cab_working_set.sv b/rtl/cab_working_set.sv
 +
 +  logic [15:0][DISP_SLOT-1:0] start;
 +
-+  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      start <= '0;
-+    end else if (load) begin
-+      for (int s = 0; s < 16; s++) begin
-+        if (s[3:2] == load_group) begin
-+          for (int c = 0; c < 3; c++) begin
-+            start[s][DISP_W*c +: DISP_W] <= load_cur[96*s[1:0] + 32*c +: DISP_W];
-+          end
++  // Start loads
++  // A group's start positions change only when a cluster is loaded into it,
++  // so each group has its own clock gate, open in reset too. The reset clears
++  // the load data once for all four groups, which saves a hold mux and a
++  // reset gate on every one of these flops.
++  logic [3:0]   group_clk;
++  logic [383:0] load_cur_clear;
++
++  assign load_cur_clear = rst_n ? load_cur : '0;
++
++  for (genvar g = 0; g < 4; g++) begin : g_group
++    logic [3:0][DISP_SLOT-1:0] group_start;
++
++    cab_clock_gate u_gate (
++      .clk         (clk),
++      .enable      ((load && load_group == 2'(g)) || !rst_n),
++      .test_enable (scan_en),
++      .gated_clk   (group_clk[g])
++    );
++
++    always_ff @(posedge group_clk[g]) begin
++      for (int i = 0; i < 4; i++) begin
++        for (int c = 0; c < 3; c++) begin
++          group_start[i][DISP_W*c +: DISP_W] <= load_cur_clear[96*i + 32*c +: DISP_W];
 +        end
 +      end
 +    end
++
++    assign start[4*g +: 4] = group_start;
 +  end
 +
 +  always_comb begin
@@ -810,7 +885,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
          self.ring_write(m.REG_CTRL, 1 | (ctrl_after & 2))
          self.ring_sync()
          self.idle(16)
-@@ -459,7 +464,7 @@
+@@ -461,7 +466,7 @@
          with open(os.path.join(folder, "expected.hex"), "w") as out:
              out.write(HEADER + "\n")
              for result, group, step, wildcard in self.expected:
@@ -819,7 +894,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
                  word |= result.tag << 224
                  word |= result.kind << 235
                  word |= int(result.last) << 237
-@@ -606,11 +611,13 @@
+@@ -608,11 +613,13 @@
      case.step_beats()
      case.barrier()
  
@@ -836,7 +911,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
      case.ring_write(m.REG_BTT_ADDR, 0xF0)
      case.ring_write(m.REG_BTT_LO, 0xDEADBEEF)
      case.ring_write(m.REG_BTT_HI, 0x0BADF00D)
-@@ -624,15 +631,17 @@
+@@ -626,15 +633,17 @@
      # step 3: cap change between steps, a larger tolerance
      case.ring_write(m.REG_CAP, 3)
      case.ring_write(m.REG_TOL, 2000)
@@ -857,7 +932,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
      case.perturb()
      case.step_beats()
      case.barrier()
-@@ -659,9 +668,65 @@
+@@ -661,9 +670,65 @@
              case.step_beats()
              case.barrier()
      case.ring_sync()
@@ -923,7 +998,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
  def frame(header, address, data):
      value = header | (address << 8)
      for i in range(4):
-@@ -1156,15 +1221,17 @@
+@@ -1203,15 +1268,17 @@
      case.barrier()
  
      # ring reset alone during a ring write in mid-step: no result may change

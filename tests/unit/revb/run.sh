@@ -12,9 +12,10 @@ if [ ! -f "$rtl/cab_field_scale.sv" ]; then
   exit 1
 fi
 
-for file in cab_working_set cab_field_scale cab_scatter; do
+for file in cab_clock_gate cab_working_set cab_field_scale cab_scatter; do
   echo "$rtl/$file.sv"
 done > "$work/files.f"
+echo tb/models/ICGx1_ASAP7_75t_L.sv >> "$work/files.f"
 echo tests/unit/revb/tb_revb.sv >> "$work/files.f"
 
 if [ -z "${SIM:-}" ]; then

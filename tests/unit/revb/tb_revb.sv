@@ -71,6 +71,7 @@ module tb_revb;
   ) u_working_set (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .load         (ws_load),
     .load_group   (ws_load_group),
     .load_cur     (ws_load_cur),
@@ -313,6 +314,7 @@ module tb_revb;
   ) u_scatter (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (1'b0),
     .slice_id            (2'd0),
     .rehome_en           (sc_rehome_en),
     .x_lo                (32'h8000_0000),
