@@ -141,6 +141,13 @@ $(eval $(call revb_stage,$(REVB_TOP),$(REVB_TOP_ENV),cab,2_place,1_floorplan,pla
 $(eval $(call revb_stage,$(REVB_TOP),$(REVB_TOP_ENV),cab,3_cts,2_place,cts,flow/scan_reorder.tcl $(REVB_SLICE_VIEWS)))
 $(eval $(call revb_stage,$(REVB_TOP),$(REVB_TOP_ENV),cab,4_route,3_cts,route,$(REVB_SLICE_VIEWS)))
 
+# Routed ECO of the top
+# On revision B's slice views the top's routed repair left slow scan enable
+# nets and two inputs short of hold in sign-off (runs/revision_b_top_eco.rst).
+# The ECO sizes and buffers them on extracted wires and routes the changed
+# nets again, and the final stage and views start from its database.
+$(eval $(call revb_stage,$(REVB_TOP),$(REVB_TOP_ENV),cab,4_eco,4_route,eco_repair,$(REVB_SLICE_VIEWS)))
+
 # Final stage and GDS
 $(REVB_SLICE)/final.def: $(REVB_SLICE)/4_route.odb flow/final.tcl
 	$(call run_stage,$(REVB_SLICE_ENV) FLOW_DB=$<,flow/final.tcl,$(REVB_SLICE)/5_final.log)
@@ -149,7 +156,7 @@ $(REVB_SLICE)/final.gds: $(REVB_SLICE)/final.def flow/gds_merge.py
 	$(KLAYOUT_PYTHON) flow/gds_merge.py $< --tech $(KLAYOUT_TECH) --lefs $(CELL_LEFS) $(SLICE_MACRO_LEFS) \
 	  --gds $(CELL_GDS) --allow-empty 'fakeram.*' --out $@
 
-$(REVB_TOP)/final.def: $(REVB_TOP)/4_route.odb flow/final.tcl
+$(REVB_TOP)/final.def: $(REVB_TOP)/4_eco.odb flow/final.tcl
 	$(call run_stage,$(REVB_TOP_ENV) FLOW_DB=$<,flow/final.tcl,$(REVB_TOP)/5_final.log)
 
 $(REVB_TOP)/final.gds: $(REVB_TOP)/final.def flow/gds_merge.py $(REVB_SLICE)/final.gds
@@ -191,7 +198,7 @@ revb-design: $(REVB)/cab_slice.json $(REVB)/cab.json
 # $(call revb_top_view,CORNER,CELL_LIBS)
 REVB_TOP_MACRO_LIBS = $(subst $(SLICE_VIEWS)/,$(REVB_SLICE)/,$(call TOP_MACRO_LIBS,$(1)))
 define revb_top_view
-$(REVB_TOP)/cab_$(1).lib: $(REVB_TOP)/4_route.odb flow/abstract.tcl constraints/cab_func.sdc $(REVB_SLICE)/cab_slice_$(1).lib
+$(REVB_TOP)/cab_$(1).lib: $(REVB_TOP)/4_eco.odb flow/abstract.tcl constraints/cab_func.sdc $(REVB_SLICE)/cab_slice_$(1).lib
 	$$(call run_stage,$$(call in_folder,$(REVB_TOP),$$(call stage_env,cab,$$(subst $$(SLICE_VIEWS)/,$(REVB_SLICE)/,$$(TOP_MACRO_LEFS)),$(2) $$(call REVB_TOP_MACRO_LIBS,$(1)))) \
 	  FLOW_DB=$$< FLOW_VIEW=$(1) SDC_NO_DRIVERS=1,flow/abstract.tcl,$(REVB_TOP)/5_abstract_$(1).log)
 endef
@@ -199,7 +206,7 @@ $(eval $(call revb_top_view,ss,$(SS_CELL_LIBS)))
 $(eval $(call revb_top_view,tt,$(TT_CELL_LIBS)))
 $(eval $(call revb_top_view,ff,$(FF_CELL_LIBS)))
 
-$(REVB_TOP)/cab.lef: $(REVB_TOP)/4_route.odb flow/abstract.tcl
+$(REVB_TOP)/cab.lef: $(REVB_TOP)/4_eco.odb flow/abstract.tcl
 	$(call run_stage,$(REVB_TOP_ENV) FLOW_DB=$< FLOW_VIEW=lef,flow/abstract.tcl,$(REVB_TOP)/5_abstract_lef.log)
 
 .PHONY: revb-top-views
