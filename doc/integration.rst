@@ -16,10 +16,12 @@ The block is not signed off. Release 1.0 was built and run through sign-off
 by one ``make signoff`` from a clean checkout of commit 1c37dec, at both
 levels of both revisions. Revision A's slice has SIGNOFF PASS; revision A's
 top ended SIGNOFF OPEN with every check passed but the drop check, which is
-listed as open (see Static drop); revision B's slice ended SIGNOFF OPEN on
-its utilization goal and revision B's top SIGNOFF OPEN on the drop check and
-on the levels check that follows its slice. These notes describe revision A.
-Revision B keeps revision A's outline, pins and bump map (see Revision B).
+listed as open (see Static drop). Revision B was laid out again after the
+release with clock gates that bring its slice under its utilization goal and
+a routed ECO of its top: its slice now has SIGNOFF PASS, and its top ended
+SIGNOFF OPEN on the drop check alone, as revision A's does (see Revision B).
+These notes describe revision A. Revision B keeps revision A's outline, pins
+and bump map.
 
 Runs behind the figures
 -----------------------
@@ -88,6 +90,11 @@ name of its older run.
        revb-ir-flat`` in the same folder afterwards
      - commit 1c37dec, the layouts of d2033d8, f6ff289 and 970db1f
      - ``runs/release_1_0.rst``
+   * - revision B sign-off
+     - ``signoff run --record`` on revision B's slice (SIGNOFF PASS) and top
+       (SIGNOFF OPEN, drop check), then ``make revb-ir-flat``
+     - commits 73ea560 and 23eedec (slice run at c0d9b3d, top run at 23eedec)
+     - Cluster atom buffer: revision B, section Sign-off
 
 
 Pins and budgets
@@ -702,26 +709,26 @@ it unchanged. The comparison of both revisions' final DEFs passes at both
 levels, the hand-off abstracts of both revisions have the same pins, and the
 top's configuration of revision B feeds the grid at the same bump points.
 
-Revision B's slice was run whole through sign-off at commit f6ff289 and again
-in the release run. Every check passed but the utilization goal, which read
-70.0 % of the free core against 66 % within 3 points and is listed in
-``signoff/pending``; the release run ended SIGNOFF OPEN on it (the first run
-ended FAIL, because that row's key then lacked the goal item's ``/max``). The slice meets setup by
-+28.8 ps at SS and hold by +11.3 ps at FF. Its clock reaches the registers at
-a mean of 343.5 ps at SS with a skew of 29.4 ps, it draws 84.9 mW on the
-workload, and its drop is 0.50 % on VDD and 0.46 % on VSS.
+Revision B's slice gained clock gates on its start positions and buffer
+places after the release run, and its top a routed ECO stage that repairs the
+scan enable tree's slew and the hold of two router inputs (commits 73ea560 and
+23eedec). Both levels were laid out again and run whole through sign-off.
+The slice ended SIGNOFF PASS (commit c0d9b3d): it meets setup by +46.8 ps at
+SS and hold by +12.8 ps at FF, its clock reaches the registers at a mean of
+370.7 ps at SS with a skew of 27.0 ps, it draws 80.3 mW on the workload, its
+drop is 0.49 % on VDD and 0.59 % on VSS, and it fills 67.8 % of the free
+core.
 
-Revision B's top was run whole at commit 970db1f and again in the release
-run, with the same figures. It meets setup by +83.3 ps
-at SS and hold by +7.1 ps at FF with revision B's slice views, its clock
-reaches the top's registers at a mean of 551.5 ps at SS with a skew of
-24.8 ps, and the block draws 422.2 mW on the workload. The release run ended
-SIGNOFF OPEN on the drop check, which read 3.71 % and 4.56 % at the slices'
-terminal nodes and is listed as a 'tool:' row as for revision A, and on the
-levels check, which follows the slice's OPEN. The flat drop check on
-revision B's layouts with the power of these two runs (``make
-revb-ir-flat``) reads at most 1.362 % (VDD) and 1.415 % (VSS) at the top's
-cells and 1.797 % in the slices, against 2 % and 3 %.
+The top ended SIGNOFF OPEN on the drop check alone (commit 23eedec), which
+read 3.51 % and 4.31 % at the slices' terminal nodes and is listed as a
+'tool:' row as for revision A. It meets setup by +70.1 ps at SS and hold by
++9.1 ps at FF with revision B's slice views, its clock reaches the top's
+registers at a mean of 586.1 ps at SS with a skew of 43.6 ps, and the block
+draws 404.2 mW on the workload. The flat drop check on revision B's layouts
+with the power of these two runs (``make revb-ir-flat``) reads at most
+1.351 % (VDD) and 1.404 % (VSS) at the top's cells and 1.797 % in the slices,
+against 2 % and 3 %. Revision B's layouts before these changes, and their
+runs in the release run, are described in the revision B page.
 
 
 Estimates
@@ -763,6 +770,8 @@ Open items
   layout netlist is proved against its units kept apart in synthesis, and
   every other unit against its RTL.
 * No capture pattern has been simulated.
-* Revision B's slice is over its utilization goal (70.0 % against 66 % within
-  3 points), and both levels of revision B are SIGNOFF OPEN in the release
-  run.
+* Revision B's two levels have been run whole through sign-off on their new
+  layouts, but not at the release bars and not within a ``make signoff``
+  from a clean checkout. Its top needs a routed ECO, since the flow's
+  repairs do not see the scan enable tree's slew or the port budgets as
+  sign-off counts them.

@@ -153,10 +153,25 @@ Storage
 ~~~~~~~
 
 A slot needs 93 bits against 96 for the field, a lane's 16 slots 1,488, and
-scatter's two buffer entries another 744. These 2,232 flops, each with the
-usual synchronous reset and a load enable, are the largest part of revision B.
-Unlike the sums that they replace, they take nothing from the accumulate: no
-adder, no select of the corrected slot and no bypass to the result port.
+scatter's two buffer entries another 744. These 2,232 flops are the largest
+part of revision B. Unlike the sums that they replace, they take nothing from
+the accumulate: no adder, no select of the corrected slot and no bypass to the
+result port.
+
+The start positions of a slot group change only when gather loads the group,
+and a place of scatter's buffer only when a cluster fills it. Each group and
+each place therefore has its own clock gate (the kit's integrated clock gate,
+with ``scan_en`` as its test enable), which is open in reset as well, so the
+flops behind it need no load-enable mux. Their synchronous reset clears the
+data once, ahead of the gate's flops, rather than at every flop. In scatter
+this covers the whole place (final and start positions, context and capped
+bit), since revision A's part of it changes on the same fill. In synthesis
+this took revision B's slice from 110,790 cells (16,031 um2) to 105,596 cells
+(15,547 um2), against 99,912 (14,403 um2) for revision A. The reference
+positions of the working set, which also change only on a load, keep revision
+A's form: behind their own gates they saved another 202 um2, but the placer
+then drew their logic west of the reference SRAMs, whose pins face east, and
+the router left five shorts at those pins (``runs/revision_b_area.rst``).
 
 
 Timing
@@ -270,9 +285,10 @@ Layout figures
 ~~~~~~~~~~~~~~
 
 Both levels were laid out through this stage, starting from revision A's
-current floorplan databases, with revision A's top netlist. Figures are from
-the flow's logs (SS, extracted wires at the final stage, hold over the SS and
-FF corners). Utilization is cell area over the slice core less the SRAMs
+current floorplan databases, with revision A's top netlist, at commit 73ea560
+(the clock-gated start positions and buffer places). Figures are from the
+flow's logs (SS, extracted wires at the final stage, hold over the SS and FF
+corners). Utilization is cell area over the slice core less the SRAMs
 (27,265.3 um2), taps and fill aside.
 
 .. list-table::
@@ -284,35 +300,35 @@ FF corners). Utilization is cell area over the slice core less the SRAMs
      - revision B top
    * - synthesized cells (cell area)
      - 99,912 (14,403 um2)
-     - 110,790 (16,031 um2)
+     - 105,596 (15,547 um2)
      - revision A's netlist
    * - utilization placed, routed
      - 60.9 %, 62.4 %
-     - 67.7 %, 70.0 %
+     - 65.8 %, 67.8 %
      -
    * - setup slack placed, final (ps)
      - +60.7, +30.3
-     - +67.2, +19.1
-     - final +80.2
+     - +59.6, +32.4
+     - final +26.1
    * - hold slack final (ps)
      - +10.7
-     - +13.5
-     - +11.6
+     - +11.3
+     - +10.6
    * - router markers, wiring faults
      - 0, 0
      - 0, 0
      - 0, 0
 
-The routed slice is 1.0 point above the bound of 69 %, so the utilization goal
-of ``cab_slice_revb`` will fail until the added area comes down. The
-addition is 1,627 um2 of synthesized cells (11.3 %). The start flops take
-about 915 um2 of it (2,232 flops with the reset and load enable that every
-flop of the design has), the multiplier about 300 um2, and the field
-register, feed and selects most of the rest. Routing adds 2.3 points against
-1.5 for revision A, mostly resized cells and hold buffers. The comparison of
-revision B's final DEFs with revision A's (``make compare-layouts-cab_slice``
-and ``compare-layouts-cab``) passes at both levels: 1,705 and 2,677 pins and
-7 macros at each level in the same places.
+The addition is 1,144 um2 of synthesized cells (7.9 %). The 2,232 start
+flops take about 815 um2 of it, the multiplier about 300 um2, and the field
+register, feed and selects the rest, less what the gates of scatter's places
+saved on revision A's part of them. Routing
+adds 2.0 points against 1.5 for revision A, mostly resized cells and hold
+buffers. Before the clock gates the slice routed at 70.0 % (110,790 cells,
+16,031 um2), one point over the bound (``runs/revision_b_area.rst``). The
+comparison of revision B's final DEFs with revision A's (``make
+compare-layouts-cab_slice`` and ``compare-layouts-cab``) passes at both
+levels: 1,705 and 2,677 pins and 7 macros at each level in the same places.
 
 Verification
 ------------
@@ -393,6 +409,10 @@ Sign-off's coverage and mutant checks on the same RTL gave:
      - 99.87 %, 99.71 %
      - 28 of 30, 19 of 20
      - 10, 25, 101
+   * - ``cab_slice_revb``, whole run on the clock-gated RTL (c0d9b3d)
+     - 99.87 %, 99.71 %
+     - 28 of 30, 20 of 20
+     - 10, 24
    * - ``cab_revb``
      - 99.76 %, 99.68 %
      - 27 of 30, 18 of 20
@@ -401,6 +421,10 @@ Sign-off's coverage and mutant checks on the same RTL gave:
      - 99.76 %, 99.68 %
      - 28 of 30, 19 of 20
      - 22, 25, 98
+   * - ``cab_revb``, whole run on the clock-gated slice (23eedec)
+     - 99.76 %, 99.68 %
+     - 28 of 30, 19 of 20
+     - 22, 25, 97
 
 Only survivor 10 of the slice lies in revision B's logic. It holds bit 13
 of the low partial product at 1 in the multiplier's sum. The high product
@@ -412,45 +436,47 @@ output stage, SRAM wrapper, rehoming and reservation logic.
 Sign-off
 --------
 
-Revision B's slice was run whole through sign-off at commit f6ff289 with the
-tests of ``runs/mutants_second.rst`` (``signoff run -j 8
-signoff/cab_slice_revb.toml --record``, 62 minutes). Every check passed but
-the goals check, which holds the utilization to 66 % within 3 points and read
-69.996 %. The pending row for that goal was keyed without the item's
-``/max``, so the run ended SIGNOFF FAIL rather than OPEN. With the key
-corrected, ``--only placement,goals`` reads the goal as open.
+The present layouts are those of commit 73ea560 (the clock-gated start
+positions and buffer places) with the routed ECO of the top from commit
+23eedec (``runs/revision_b_top_eco.rst``). Both levels were run whole through
+sign-off on them (``signoff run -j 12 ... --record``). The slice ended
+SIGNOFF PASS at commit c0d9b3d, with all 29 checks passed in 49 minutes,
+its utilization at 67.8 % of the free core. The top ended SIGNOFF OPEN at
+commit 23eedec with 29 checks passed in 65 minutes and the drop check open,
+the 'tool:' row that revision A's top has as well (see the integration notes,
+Static drop); its levels check reads the slice's PASS.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - revision A slice (d2033d8)
-     - revision B slice (f6ff289)
+     - revision B slice (c0d9b3d)
    * - setup slack at SS (ps)
      - +41.1
-     - +28.8
+     - +46.8
    * - hold slack, worst corner (ps)
      - +10.1 (FF)
-     - +11.3 (FF)
+     - +12.8 (FF)
    * - clock skew, insertion delay at SS (ps)
      - 37.2, 376
-     - 29.4, 344
+     - 27.0, 371
    * - placed cells, cell area (um2)
      - 114,080, 17,024
-     - 127,560, 19,085
+     - 120,885, 18,487
    * - utilization of the free core, sign-off's cell area over the core
        less the SRAMs (goal 66 % within 3 points for revision B)
      - 62.4 %
-     - 70.0 %
+     - 67.8 %
    * - power on the workload (mW)
      - 80.8
-     - 84.9
+     - 80.3
    * - static drop, worst rail (limit 1 %)
      - 0.39 %
-     - 0.50 %
+     - 0.59 %
    * - mutants caught, all and control
      - 29 of 30, 20 of 20
-     - 28 of 30, 19 of 20
+     - 28 of 30, 20 of 20
    * - lines, branches covered
      - 99.9 %, 99.7 %
      - 99.87 %, 99.71 %
@@ -459,49 +485,44 @@ corrected, ``--only placement,goals`` reads the goal as open.
      - 0, 0
 
 The frozen check found no change to the outline, pins, pin order or the
-place of any cell of the start, with 127,560 cells added. Revision A's
-mutant figures are those of the mutants run of the new tests. Revision B's
-survivors are 10, 25 and 101 of its own draw, as in the table above.
+place of any cell of the start, with 120,885 cells added. The slice's
+mutant survivors are 10 (bit 13 of the low partial product, as below) and 24
+(the scheduler's release of a blocked start, which only changes the order of
+cluster starts). The clock gates lowered the slice's power by 4.6 mW, since
+the start and buffer flops are now clocked only when they load.
 
-Revision B's top was then run whole (``signoff run -j 12
-signoff/cab_revb.toml --record``, 58 minutes) at commit 970db1f on the same layouts,
-with revision B's slice views and the slice run above for its levels check.
-It ended SIGNOFF FAIL with 28 checks passed and two failed. The levels check
-failed because the slice's report says FAIL, for the pending row's key
-alone. The drop check read 3.71 % on VDD and 4.56 % on VSS at the terminal
-nodes of the slices, as revision A's top does with its slices' power, and
-the 'tool:' row ``cab_revb:ir`` that now lists it was added to
-``signoff/pending`` while the run went on, after the check had been judged.
-The frozen check found the outline, pins, pin order and start cells
-unchanged.
+The top's first run on these slice views, before the routed ECO, failed the
+electrical check (slew of the scan enable tree) and the hold check at FF by
+0.4 ps on two inputs, and was stopped after 22 checks
+(``runs/revision_b_top_eco.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - revision A top (4b5fbfc)
-     - revision B top (970db1f)
+     - revision A top (release run, 1c37dec)
+     - revision B top (23eedec)
    * - setup slack at SS (ps)
      - +40.3
-     - +83.3
+     - +70.1
    * - hold slack, worst corner (ps)
      - +12.9 (FF)
-     - +7.1 (FF)
+     - +9.1 (FF)
    * - clock skew, insertion delay at SS (ps)
      - 22.1, 550
-     - 24.8, 552
+     - 43.6, 586
    * - placed cells at the top, cell area (um2)
      - 106,814, 16,806
-     - 105,712, 16,704
+     - 108,860, 16,967
    * - power on the workload (mW)
      - 404.0
-     - 422.2
+     - 404.2
    * - workload with rehoming on (clusters per 1,000 cycles)
      - 205
      - 203
    * - sign-off's drop check, VDD and VSS
      - 3.53 %, 4.34 %
-     - 3.71 %, 4.56 %
+     - 3.51 %, 4.31 %
    * - mutants caught, all and control
      - 27 of 30, 19 of 20
      - 28 of 30, 19 of 20
@@ -512,22 +533,31 @@ unchanged.
      - 0, 0
      - 0, 0
 
-The top's survivors with the present testbench are 22, 25 and 98 of its
-draw, the same mutations as revision A's survivors 21, 24 and 96
-(``runs/mutants_second.rst``).
-
-Both levels were run whole again in the release run, ``make signoff`` from a
-clean checkout of commit 1c37dec (``runs/release_1_0.rst``), on layouts equal
-byte for byte to those above and with the pending rows as they now stand.
-Every figure in the two tables above came out the same. The slice ended
-SIGNOFF OPEN on the utilization goal (62 minutes), and the top SIGNOFF OPEN
-on the drop check's 'tool:' row and on the levels check, which is open
-because the slice's report says OPEN on an item listed at the slice's level
-(82 minutes). The frozen check passed at both levels.
+The top's survivors are 22, 25 and 97 of its draw, the same mutations as
+revision A's survivors 21, 24 and 96 (``runs/mutants_second.rst``). The frozen
+check found the outline, pins, pin order and start cells unchanged, with
+108,860 cells added, 2,307 of them the ECO's delay cells.
 
 The flat drop check of both levels together (``make revb-ir-flat``: revision
-B's layouts of both levels, the power of the two release runs) reads at most
-1.362 % on VDD and 1.415 % on VSS at the top's cells and SRAMs (limit 2 %),
-and 1.784 % on VDD and 1.797 % on VSS in the slices (limit 3 % for both
-levels together), with 84.89 mW a slice and 422.21 mW in all. Revision A's
+B's layouts of both levels, the power of the two whole runs above) reads at
+most 1.351 % on VDD and 1.404 % on VSS at the top's cells and SRAMs (limit
+2 %), and 1.783 % on VDD and 1.797 % on VSS in the slices (limit 3 % for both
+levels together), with 80.28 mW a slice and 404.17 mW in all. Revision A's
 figures in the same check are 1.361 %, 1.411 %, 1.783 % and 1.797 %.
+
+Earlier runs
+~~~~~~~~~~~~
+
+Before the clock gates, revision B's slice was run whole at commit f6ff289
+and in the release run (clean checkout of 1c37dec). Every check passed but
+the utilization goal, which read 69.996 % (SIGNOFF FAIL at f6ff289, where the
+pending row lacked the item's ``/max``, and SIGNOFF OPEN in the release run).
+Setup was +28.8 ps at SS, hold +11.3 ps at FF, and the slice drew 84.9 mW.
+The top on those slice views (commit 970db1f and the release run) passed
+every check but the drop check ('tool:' row, 3.71 % and 4.56 %) and the
+levels check that followed the slice's verdict, with setup +83.3 ps and hold
++7.1 ps.
+
+On those layouts the flat drop check read at most 1.362 % and 1.415 % at the
+top's cells and 1.797 % in the slices, with 84.89 mW a slice and 422.21 mW in
+all.

@@ -235,10 +235,33 @@ and the slice's figure is 28 of 30 against at least 85 %::
    PASS  record       15 of 15 items passed, 0 s
    SIGNOFF PASS cab_slice: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The release runs of the other three levels (``cab``, ``cab_slice_revb``,
-``cab_revb``) were not run: each takes an hour or more on this machine, and
-the session's time allowed one. Each of them has an item open in the run
-above (the drop check's 'tool:' row at both tops, the utilization goal at
-revision B's slice, and the levels check of revision B's top that follows
-it), and the release bars allow no open item, so they cannot pass until
-those items close; this follows from the bars and was not run.
+Revision A's top followed in the next session: ``signoff run -j 12
+signoff/cab.toml --release --out build/release/cab`` in the working folder at
+commit cdb8b67 (the same layouts, locked limits compared), with the slice's
+release run above as the run that the levels check reads. It took 63 minutes
+(16:22 to 17:25) and ended SIGNOFF FAIL on the drop check alone, whose
+'tool:' row the release bars do not accept; every other check passed::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 73 s
+   PASS  coverage     3 of 3 items passed, 154 s
+   PASS  rtl          6 of 6 items passed, 309 s
+   PASS  mutants      2 of 2 items passed, 716 s
+           note: survivor 21 (all): rtl/cab_int_out_stage.sv:100: u_int_out.g_group[7].entry_one[56] stuck at 0 (Yosys's $dff, pin Q, bit 56 of 64)
+           note: survivor 24 (all): rtl/cab_sram_256x128.sv:11: u_slice_2.u_arbiter.ref_write_data[114] stuck at 0 at pin wd_in of u_slice_2.u_ref_0.u_ram
+           note: survivor 29 (all): rtl/cab_engine.sv:43: u_slice_2.g_lane[0].u_engine.u_lane.u_recip.rst_n stuck at 0 in '!rst_n', in the logic of u_slice_2.g_lane[0].u_engine.u_gate.enable
+           note: survivor 96 (control): rtl/cab_slice_rehome.sv:362: 'flit_index != 2'd2' stuck at 0, in the logic of u_slice_2.u_rehome.flit_done
+   PASS  slack        36 of 36 items passed, 1524 s
+   FAIL  ir           0 of 2 items passed, 1655 s
+           fail drop/VDD: 3.5326 % (at most 2), 24.7 mV at u_slice_1 (355.356, 353.7) [open: tool: ...]
+           fail drop/VSS: 4.3351 % (at most 2), 30.3 mV at u_slice_3 (355.548, 94.5) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 1998 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL cab (not signed off): 30 passed; failed: ir; not applicable: frozen, antenna, faults
+
+The figures equal the release run's (setup +40.3 ps, hold +12.9 ps, 404 mW).
+
+The release runs of revision B's two levels were not made on the layouts of
+this record, since revision B's RTL changed after it (the clock gates of
+``runs/revision_b_area.rst``). Its whole runs on the new layouts are in
+``doc/revision_b.rst`` (Sign-off).
