@@ -70,8 +70,10 @@ name of its older run.
      - commit d2033d8
      - ``runs/signoff_fourth.rst``
    * - hand-off views
-     - ``make handoff`` from a clean checkout, both levels and both revisions
-     - commit ed8eefc, revision A's equal to the layouts of d2033d8
+     - ``make handoff`` from a clean checkout, both levels and both revisions;
+       again in the working folder with revision B's new layouts
+     - commit ed8eefc, revision A's equal to the layouts of d2033d8; commit
+       aef16b6 for revision B's new layouts
      - ``runs/signoff_top_record.rst``
    * - top outline (older)
      - the top's flow to GDS, and ``make ir-flat``, used only for the split of
@@ -771,7 +773,8 @@ Open items
   every other unit against its RTL.
 * No capture pattern has been simulated.
 * Revision B's two levels have been run whole through sign-off on their new
-  layouts, but not at the release bars and not within a ``make signoff``
-  from a clean checkout. Its top needs a routed ECO, since the flow's
+  layouts, and its slice also at the release bars (SIGNOFF PASS), but its top
+  not at the release bars and neither within a ``make signoff`` from a clean
+  checkout. Its top needs a routed ECO, since the flow's
   repairs do not see the scan enable tree's slew or the port budgets as
   sign-off counts them.

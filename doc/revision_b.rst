@@ -444,7 +444,13 @@ SIGNOFF PASS at commit c0d9b3d, with all 29 checks passed in 49 minutes,
 its utilization at 67.8 % of the free core. The top ended SIGNOFF OPEN at
 commit 23eedec with 29 checks passed in 65 minutes and the drop check open,
 the 'tool:' row that revision A's top has as well (see the integration notes,
-Static drop); its levels check reads the slice's PASS.
+Static drop); its levels check reads the slice's PASS. The slice was then run
+at the release bars (``signoff run -j 12 signoff/cab_slice_revb.toml
+--release`` at commit aef16b6, 56 minutes) and ended SIGNOFF PASS with 30
+checks, the locked limits compared. There its mutant figure is 27 of 30,
+with survivor 11 (the reset value of the ``sts_moves`` pin flop, which only
+the slice-alone reset bench catches and which does not count at a release)
+beside 10 and 24.
 
 .. list-table::
    :header-rows: 1

@@ -264,4 +264,20 @@ The figures equal the release run's (setup +40.3 ps, hold +12.9 ps, 404 mW).
 The release runs of revision B's two levels were not made on the layouts of
 this record, since revision B's RTL changed after it (the clock gates of
 ``runs/revision_b_area.rst``). Its whole runs on the new layouts are in
-``doc/revision_b.rst`` (Sign-off).
+``doc/revision_b.rst`` (Sign-off). On those layouts ``signoff run -j 12
+signoff/cab_slice_revb.toml --release --out build/release/cab_slice_revb`` at
+commit aef16b6 took 56 minutes (20:34 to 21:30)::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  coverage     3 of 3 items passed, 75 s
+   PASS  mutants      2 of 2 items passed, 1117 s
+           note: survivor 10 (all): .../cab_field_scale.sv:74: u_scatter.u_field_scale.part_low[13] stuck at 1 [...]
+           note: survivor 11 (all): .../cab_slice_pins.sv:184: bit 4 of a constant inverted in 'if (!core_rst_n) begin', in the logic of u_pins.sts_moves [...]
+           note: survivor 24 (all): .../cab_scheduler.sv:156: u_ingress.load_mark inverted as the condition of 'blocked[d] <= 1'b0;' [...]
+   PASS  rtl          7 of 7 items passed, 1156 s
+           note: not a full proof: 1550 of 66429 compare points rest on 20000 random cycles [...]
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS cab_slice_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Revision B's top was not run at the release bars: it has the drop check's
+'tool:' row, as revision A's top, which those bars do not accept.
