@@ -309,11 +309,11 @@ corners). Utilization is cell area over the slice core less the SRAMs
    * - setup slack placed, final (ps)
      - +60.7, +30.3
      - +59.6, +32.4
-     - final +26.1
+     - final +26.1 (after the routed ECO)
    * - hold slack final (ps)
      - +10.7
      - +11.3
-     - +10.6
+     - +13.6 (after the routed ECO)
    * - router markers, wiring faults
      - 0, 0
      - 0, 0
