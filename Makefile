@@ -189,9 +189,12 @@ check-power-sources: $(TOP_BUILD)/power_sources.toml
 # Every step runs even when an earlier one fails, so that one run shows every
 # miss; the target fails at the end if any step did. SIGNOFF_THREADS pins the
 # threads of each whole run (make signoff SIGNOFF_THREADS=12 on a machine that
-# runs nothing else beside it).
+# runs nothing else beside it). SIGNOFF_FLAGS passes options to each whole
+# run: make signoff SIGNOFF_FLAGS=--release runs every level at the release
+# bars, where nothing may be open.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_WHOLE := signoff run -j $(SIGNOFF_THREADS)
+SIGNOFF_FLAGS ?=
+SIGNOFF_WHOLE := signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 SIGNOFF_CONFIGS := cab_slice cab cab_slice_revb cab_revb
 
 signoff:
