@@ -2,3 +2,8 @@
 
 # A four-state run of a file list: $(call SIM_RUN_LIST,LIST,TOP)
 SIM_RUN_LIST = $(SIM) -f $(1) --top $(2) --timescale 1ns/1ps --threads $(TOOL_THREADS)
+
+# A two-state build of a file list: $(call SIM_VERILATE_LIST,LIST,TOP,FOLDER)
+# builds FOLDER/TOP with the bench's assertions on
+SIM_VERILATE_LIST = $(SIM_VERILATE) --binary --timing --assert -j $(TOOL_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+  --top-module $(2) --Mdir $(3) -o $(2) -f $(1)
