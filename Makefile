@@ -131,6 +131,7 @@ include flow/flow.mk
 include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
 include tests/compare/compare.mk
+include tests/two_nodes/two_nodes.mk
 
 # Targets that sign-off doesn't measure, and flat timing
 include tests/targets/targets.mk
@@ -206,7 +207,8 @@ signoff:
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF_WHOLE) signoff/$$config.toml || touch $(BUILD)/signoff.failed; \
 	done
-	$(MAKE) -k scan-sim xcheck targets-cab_slice targets-cab flat-timing ir-flat || touch $(BUILD)/signoff.failed
+	$(MAKE) -k scan-sim xcheck two-nodes two-nodes-reset-entry targets-cab_slice targets-cab flat-timing ir-flat \
+	  || touch $(BUILD)/signoff.failed
 	test ! -f $(BUILD)/signoff.failed
 
 # Protocol model, outside CI
@@ -225,6 +227,6 @@ ci:
 	{ $(MAKE) synth && $(MAKE) final && \
 	  $(MAKE) equiv-final-cab_slice equiv-final-cab && \
 	  $(MAKE) synth-slice-units && $(MAKE) equiv-units-decided && \
-	  $(MAKE) early && $(MAKE) check && $(MAKE) scan-sim xcheck; } || status=$$?; \
+	  $(MAKE) early && $(MAKE) check && $(MAKE) scan-sim xcheck two-nodes; } || status=$$?; \
 	wait $$bench || { echo "ci: the testbench or its mutants failed"; status=1; }; \
 	cat $(BUILD)/ci_bench.log; exit $$status
