@@ -462,6 +462,15 @@ and no credit is returned. The minimum lengths and the behaviour of a ring
 access across either reset are given in the interface specification, section
 Resets.
 
+Note that these outputs come from registers, and ``rst_n`` is synchronous.
+``int_in_ready`` and ``int_out_valid`` fall at the first ``clk`` edge at
+which ``rst_n`` is low, and ``rtr_out_up`` three edges later, behind the
+reset pipeline. A beat that the integrator offers in the cycle in which
+``rst_n`` falls is therefore taken and lost with the reset, which the
+specification does not allow. This is open (``runs/two_nodes.rst``). Until it
+is settled, the integrator should hold ``int_in_valid`` low in that cycle,
+or count a beat taken then as lost with the rest of the node's state.
+
 The reset X check (``make xcheck``, on the RTL of commit d2033d8) starts
 with every flop and memory unknown, holds each reset for its minimum length
 and then checks the control outputs (``int_in_ready``, ``int_out_valid``,
@@ -489,8 +498,10 @@ copies rise on the same edge (``cab_reset_pipe``). In the first cycle after
 the slice's ``rst_n`` rises, the link flops therefore still hold their reset
 value (zero, with no valid, credit or answer), and the first value from the
 top's units reaches the slice pins one cycle later, when the slice's pin
-flops are already out of reset. This rests on reading the RTL only. No bench
-or assertion at the top checks the slice pins in that cycle.
+flops are already out of reset. The two-node testbench binds an assertion
+into every slice that checks the slice's inputs in that cycle, and in its
+run on the RTL of commit 79672a9 each of the eight slices reached that cycle
+four times without a driven input (``runs/two_nodes.rst``).
 
 
 Scan
@@ -761,12 +772,15 @@ Open items
   it (4.335 % for the top against its share of 2.0 %, and 4.723 % for both
   levels together against 3.0 %, in the release run), and its other three
   items pass.
-* No bench or assertion at the top checks the slice pins in the first cycle
-  after a slice's reset. The rule above rests on reading the RTL.
+* A beat offered on ``int_in_`` in the cycle in which ``rst_n`` falls is
+  taken and lost, because ``int_in_ready`` falls one cycle after ``rst_n``
+  (see Resets). The two-node testbench's reset-entry run fails on it and is
+  kept out of CI (``runs/two_nodes.rst``).
 * Moves between nodes (packet kinds on the router links and the ``NODE``
   register) are in the RTL from commit 1eebe43 on, and the ports did not
-  change. The testbench plays the other node. No two copies of the block
-  have been simulated together.
+  change. The single-node testbench plays the other node, and the two-node
+  testbench runs two copies of the block together through a router model
+  (``make two-nodes``, in CI).
 * The prover leaves the slice's engine unit undecided against its RTL in
   about one run of three (``runs/equivalence_by_unit.rst``). The slice's
   layout netlist is proved against its units kept apart in synthesis, and
