@@ -300,3 +300,45 @@ together, synthesis included (``cab_scatter`` 18 s to 21 s, the others 1 s to
 3 s, the layout netlist 6 s), in the working folder and in a CI run on a clean
 checkout. The engine's proof stays out of CI, so CI does not prove the whole
 slice against its RTL.
+
+The engine's proof again, with longer budgets
+---------------------------------------------
+
+At commit 79672a9, with the engine's RTL and the hierarchical netlist of the
+runs above (neither changed since commit 731a30b), we ran ``make
+equiv-unit-cab_engine`` 22 more times in the working folder while a whole
+sign-off run of twelve threads went on beside it (load 3 to 8). Budgets of
+1,800 s and 3,600 s were not tried before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - threads
+     - budget
+     - runs
+     - result
+     - time
+   * - 4
+     - 1,800 s
+     - 17 (6 of them three at a time)
+     - equivalent in all
+     - 22 s to 85 s
+   * - 1
+     - 3,600 s
+     - 2
+     - equivalent in both
+     - 25 s
+   * - 1
+     - 1,800 s
+     - 3
+     - equivalent twice, no answer once (budget used up, 6 points open in
+       one product word, bits 46 and 61 to 65)
+     - 124 s, 712 s; 1,790 s
+
+On four threads the proof ended decided every time here, where three of the
+earlier runs on four threads had not, beside a routing run of eight at loads
+up to 20. The search still does not repeat from run to run, and one thread
+left it open once, so one run of CI could still end with no answer. We keep
+the engine out of CI for that reason, and the chain from the layout netlist
+to the RTL stays complete only in the runs in which the engine passed: 21 of
+these 22.
