@@ -146,6 +146,13 @@ def check_ir(reports, limits_files, results):
         if ir is None or drop is None or ir.get("status") not in ("pass", "fail", "open"):
             results.check(False, f"static drop: {path} holds no measured ir_drop_pct")
             continue
+        # A level above a hardened block takes the block's power from the block's
+        # own run, so its drop means nothing when that run is missing.
+        levels = report.get("checks", {}).get("levels")
+        if levels is not None and levels.get("status") not in ("pass", "open", "n/a"):
+            results.check(False, f"static drop of {report.get('name')}: its levels check is {levels.get('status')}, "
+                                 "so the power of the blocks below it may be missing")
+            continue
         drops.append(drop)
         results.check(drop <= limit, f"static drop of {report.get('name')} {drop:.3f} %, at most its share of {limit} %")
     if len(reports) > 1 and len(drops) == len(reports):
