@@ -13,13 +13,15 @@ notes give what a chip team needs to place it and what has been measured so
 far.
 
 The block is not signed off. Release 1.0 was built and run through sign-off
-by one ``make signoff`` from a clean checkout of commit 1c37dec, at both
-levels of both revisions. Revision A's slice has SIGNOFF PASS; revision A's
-top ended SIGNOFF OPEN with every check passed but the drop check, which is
-listed as open (see Static drop). Revision B was laid out again after the
-release with clock gates that bring its slice under its utilization goal and
-a routed ECO of its top: its slice now has SIGNOFF PASS, and its top ended
-SIGNOFF OPEN on the drop check alone, as revision A's does (see Revision B).
+at the release bars by one ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of commit ee4d428, at both levels of both revisions
+(``runs/release_1_0_second.rst``); the first release run, of commit 1c37dec,
+built revision A's layouts byte for byte the same. Both revisions' slices
+have SIGNOFF PASS. Both tops pass every check but the drop check, which is
+listed as open (see Static drop), so they end SIGNOFF OPEN at the usual bars
+and SIGNOFF FAIL at the release bars. Revision B was laid out again after
+the first release run with clock gates that bring its slice under its
+utilization goal and a routed ECO of its top (see Revision B).
 These notes describe revision A. Revision B keeps revision A's outline, pins
 and bump map.
 
@@ -97,6 +99,14 @@ name of its older run.
        (SIGNOFF OPEN, drop check), then ``make revb-ir-flat``
      - commits 73ea560 and 23eedec (slice run at c0d9b3d, top run at 23eedec)
      - Cluster atom buffer: revision B, section Sign-off
+   * - second release run
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout: all
+       four levels at the release bars, revision A's slice run killed by the
+       machine's memory limit and repeated; revision B's slice SIGNOFF PASS,
+       revision B's top SIGNOFF FAIL on the drop check alone, with the same
+       figures as the revision B sign-off runs
+     - commit ee4d428, the layouts of d2033d8, c0d9b3d and 23eedec
+     - ``runs/release_1_0_second.rst``
 
 
 Pins and budgets
@@ -765,10 +775,11 @@ abstract and timing views, and are estimates:
 Open items
 ----------
 
-* The top has no SIGNOFF PASS. Its whole sign-off in the release run
+* The top has no SIGNOFF PASS. Its whole sign-off in the first release run
   (commit 1c37dec) ends SIGNOFF OPEN on the drop check alone, which is
   listed as a 'tool:' row in ``signoff/pending``, with the flat check
-  standing in. ``make targets-cab`` takes sign-off's drop figure and fails on
+  standing in; at the release bars it ends SIGNOFF FAIL on that row alone,
+  for both revisions. ``make targets-cab`` takes sign-off's drop figure and fails on
   it (4.335 % for the top against its share of 2.0 %, and 4.723 % for both
   levels together against 3.0 %, in the release run), and its other three
   items pass.
@@ -781,14 +792,13 @@ Open items
   change. The single-node testbench plays the other node, and the two-node
   testbench runs two copies of the block together through a router model
   (``make two-nodes``, in CI).
-* The prover leaves the slice's engine unit undecided against its RTL in
-  about one run of three (``runs/equivalence_by_unit.rst``). The slice's
-  layout netlist is proved against its units kept apart in synthesis, and
-  every other unit against its RTL.
+* The prover's search on the slice's engine unit does not repeat from run
+  to run: it decided 21 of the last 22 runs and left one open at its budget
+  (``runs/equivalence_by_unit.rst``), so the engine stays out of CI. The
+  slice's layout netlist is proved against its units kept apart in
+  synthesis, and every other unit against its RTL.
 * No capture pattern has been simulated.
-* Revision B's two levels have been run whole through sign-off on their new
-  layouts, and its slice also at the release bars (SIGNOFF PASS), but its top
-  not at the release bars and neither within a ``make signoff`` from a clean
-  checkout. Its top needs a routed ECO, since the flow's
-  repairs do not see the scan enable tree's slew or the port budgets as
-  sign-off counts them.
+* Revision B's top needs a routed ECO, since the flow's repairs do not see
+  the scan enable tree's slew or the port budgets as sign-off counts them.
+  Revision A's route and final stages have the same blind spot and pass
+  sign-off on their margins.

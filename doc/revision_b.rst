@@ -452,6 +452,14 @@ with survivor 11 (the reset value of the ``sts_moves`` pin flop, which only
 the slice-alone reset bench catches and which does not count at a release)
 beside 10 and 24.
 
+The second release run (``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of commit ee4d428, ``runs/release_1_0_second.rst``) built both
+levels again, byte for byte the same layouts, and judged them at the release
+bars. The slice ended SIGNOFF PASS with 30 checks (the same survivors 10, 11
+and 24), and the top SIGNOFF FAIL with 30 checks passed and the drop check
+failed on its 'tool:' row, which the release bars do not accept. Every figure
+equals those of the whole runs above.
+
 .. list-table::
    :header-rows: 1
 
