@@ -138,6 +138,13 @@ SS, hold +10.1 ps at FF, 80.75 mW, drop 0.39 %)::
    PASS  record       15 of 15 items passed, 0 s
    SIGNOFF PASS cab_slice: 30 passed; not applicable: frozen, antenna, levels, faults
 
+``make targets-cab_slice`` then passed all four items in that folder::
+
+   PASS utilization 62.91 % (17152 um2 of cells), target 58.0 to 64.0 %
+   PASS widest plain channel 12.00 um (u_bond_0.u_ram to u_cur_0.u_ram), at most 12.0 um
+   PASS static drop of cab_slice 0.387 %, at most its share of 1.0 %
+   cab_slice: 4 passed, 0 failed
+
 Revision A's top was not run again: a whole run of it takes over an hour,
 which this session's time did not leave. Its verdict at the release bars is
 that of commit cdb8b67 on the same layouts, SIGNOFF FAIL on the drop check's
