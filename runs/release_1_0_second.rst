@@ -146,7 +146,7 @@ SS, hold +10.1 ps at FF, 80.75 mW, drop 0.39 %)::
    cab_slice: 4 passed, 0 failed
 
 Revision A's top was not run again: a whole run of it takes over an hour,
-which this session's time did not leave. Its verdict at the release bars is
+and the release record had to be closed before one could end. Its verdict at the release bars is
 that of commit cdb8b67 on the same layouts, SIGNOFF FAIL on the drop check's
 'tool:' row alone with all 30 other checks passed (``runs/release_1_0.rst``,
 Release runs), and revision A's flat drop check (``make ir-flat``) is that of
