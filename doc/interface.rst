@@ -187,7 +187,9 @@ Rehoming packet (three 256-bit flits)
      - ``[127:0]``, ``[255:128]``
      - reference records of atoms 2 and 3 (unused: 0); ``last`` = 1
 
-Every packet has exactly three flits, and only the third has ``last`` set. On
+Between a slice and the top every packet has exactly three flits. On the
+router links a move has three flits and every other kind one (see Moves
+between nodes), and ``last`` is set on the final flit of each packet. On
 the router links bits 41 to 63 of flit 0 hold the header of Moves between
 nodes, and the descriptor's entries are those of the node that sent it. Before
 a move from the router goes to a slice, the receiving top rewrites flit 0: the
@@ -286,8 +288,9 @@ slots in four groups of four, and a cluster is bound to one group of one lane
 from its start to its result. A lane issues one bond a cycle in a fixed
 rotation of four windows of three cycles, one window per group, and a group
 issues its bonds in the first ``nbonds`` cycles of its window. So a lane comes
-back to a cluster every 12 cycles, and a two-lane slice with four-atom,
-three-bond clusters at six iterations retires a cluster every 9 cycles.
+back to a cluster every 12 cycles, and in revision A a two-lane slice with
+four-atom, three-bond clusters at six iterations retires a cluster every 9
+cycles (revision B's figure is on its own page, under Timing).
 
 The result space is reserved before an iteration marked last adds its first
 correction. If there is no space, that iteration's corrections are dropped and
@@ -298,8 +301,9 @@ Results and references
 ~~~~~~~~~~~~~~~~~~~~~~
 
 For a cluster that stays home, the slice writes its results as its new
-reference positions and sends one result of kind home for each atom, in the
-order of the descriptor's atoms. The record's id and mass class are those of
+reference positions and sends one result of kind home for each atom.
+Results of every kind (home, moved, departed and arrived) leave in the order
+of the descriptor's atoms. The record's id and mass class are those of
 the atom's load in this step. Results of different clusters, and pass-on
 results, interleave in an order that is not specified. For one entry, results
 leave in the order of the loads that caused them.
@@ -423,7 +427,8 @@ Each beat on ``int_out_`` carries up to two results:
    * - ``[511:480]``
      - sideband 1, same layout
 
-Result 1 is valid only if result 0 is. Invalid result fields are zero. The
+Every beat carries result 0, and result 1 is valid only if result 0 is.
+Invalid result fields are zero. The
 order of results from different slices is not specified.
 
 Pass-through
@@ -457,6 +462,12 @@ for ``rtr_out_``: the block sends
 one flit for each credit pulse that it has received on ``rtr_out_credit``
 while the link was up. The inbound and outbound transit buffers hold 256
 flits each.
+
+The block samples ``rtr_in_up`` through a register, so it can still present
+a flit and a credit pulse in the first two cycles after ``rtr_in_up`` falls.
+The router must therefore drop every flit and credit pulse that it samples
+while its ``rtr_in_up`` is low, and must hold ``rtr_in_up`` low for at least
+two cycles once it has dropped it.
 
 
 Moves between nodes
@@ -518,7 +529,8 @@ flit. Bits ``[40:0]`` are the descriptor's entries, ``natoms`` and ``nbonds``
    * - ``[44]``
      - grant (answer), else 0
    * - ``[45]``
-     - request tag, alternating for each request of one slice, 0 after reset
+     - request tag, alternating for each request that the slice sends to
+       the router (a request refused at once uses none), 0 after reset
    * - ``[47:46]``
      - requester slice
    * - ``[51:48]``
@@ -780,7 +792,9 @@ answer that request before the copy has reached it. The top serves a requester a
 only after it has seen that low cycle, since the request is still seen high
 for a few cycles after the answer through the boundary flops. A slice that sees
 ``rsv_ask_valid`` answers with one ``rsv_give_valid`` pulse within eight
-cycles.
+cycles. ``rsv_ask_valid`` is a pulse of one cycle, and the top asks a slice
+again only after that slice has marked the entries of its previous give
+taken.
 
 
 Register ring
@@ -834,7 +848,7 @@ them do nothing):
      - ``ID``
      - R
      - ``32'h0CAB_000A``
-     - revision A
+     - the block's identity, the same value in both revisions
    * - ``8'h01``
      - ``CTRL``
      - RW
@@ -880,17 +894,20 @@ them do nothing):
      - ``STS_CLUSTERS``
      - R
      - 0
-     - ``[15:0]`` clusters retired by slice s, wrapping
+     - ``[15:0]`` clusters whose iterations end in slice s, whatever kind
+       their results leave as, wrapping
    * - ``8'h14`` + s
      - ``STS_CAPPED``
      - R
      - 0
-     - ``[15:0]`` clusters of slice s that ended at the cap without passing
+     - ``[15:0]`` of those, the clusters that ended at the cap without
+       passing
    * - ``8'h18`` + s
      - ``STS_MOVES``
      - R
      - 0
-     - ``[15:0]`` clusters that left slice s
+     - ``[15:0]`` of those, the clusters whose results leave as moved or
+       departed; arrivals are not counted in any counter
    * - ``8'h1C``
      - ``STS_LINK``
      - R
@@ -912,9 +929,10 @@ invalid, all entries free, every credit count 0, the registers take their
 reset values and the router link goes down. The requesters and live
 reservations of moves between nodes are cleared, and with ``CTRL.rehome_en``
 at 0 the node refuses every request from another node until the integrator
-sets it. Memory contents are not cleared,
-but nothing reads them before they are written again, so the topology must be
-loaded again. No port accepts a transfer while the logic behind it is in
+sets it. Memory contents are not cleared. The topology must be loaded
+again, since nothing reads the descriptors, bonds and positions before they
+are written again. The bond-type table keeps its words across a core reset
+and may be used without being written again. No port accepts a transfer while the logic behind it is in
 reset: ``int_in_ready``, ``int_out_valid``, ``rtr_out_up`` and the credit
 returns are low. A ring access whose request the ``clk`` side sees after the
 reset ends is performed; one seen before it is performed and then lost with

@@ -234,8 +234,9 @@ Slice boundary budgets
 
 Every slice port is a flop next to its pin on both sides of the boundary. A
 crossing therefore holds one clock-to-output, the wire across the spine and one
-setup. The constraints give the outside of the slice about half the period,
-which leaves the pin flop's own path well inside the rest.
+setup. The constraints give the outside of the slice 300 ps on each side
+(input and output delay), which leaves the pin flop's own path well inside
+the rest of the period.
 
 
 Power

@@ -202,10 +202,17 @@ With one lane at the workload (four atoms, three bonds, six iterations), the
 lane finishes a cluster every 18 cycles, so scatter keeps up and the workload
 figure stays at 222 clusters per 1,000 cycles. A lane with four busy groups
 finishes a cluster every ``3 * iterations`` cycles, so scatter becomes the
-limit for clusters that finish in five iterations or fewer, and four-atom
-clusters then leave every 16 cycles. With two lanes, one cluster every
-9 cycles at the workload, one multiplier would not keep up, and three (one for
-each component) would be needed.
+limit for clusters that finish in five iterations or fewer. Scatter then
+serves a four-atom cluster every 16 cycles, but with steps back to back the
+lanes of every slice run dry for about 190 cycles at each step boundary,
+because the loads wait in order for their entries' gathers. The node then
+retires 240 four-atom clusters per 1,000 cycles at two to four iterations
+(every 16 cycles would give 250), and 250 at five. Revision A's two-lane
+slice retires a workload cluster every 9 cycles, but revision B's one
+multiplier does not keep up with two lanes: with steps back to back a
+two-lane revision B slice retires a workload cluster every 17.2 cycles, and
+three multipliers (one for each component) would be needed to match
+revision A.
 
 When a result is refused at the result port, the components of the next atom
 come out of the multiplier with nowhere to go. Scatter drops the first such
@@ -531,7 +538,9 @@ electrical check (slew of the scan enable tree) and the hold check at FF by
    * - power on the workload (mW)
      - 404.0
      - 404.2
-   * - workload with rehoming on (clusters per 1,000 cycles)
+   * - workload with rehoming on (clusters per 1,000 cycles; two clusters in
+       each of slices 0 and 1 refused by a full node 150 cycles after their
+       requests in every step, steps 2 to 4 of five)
      - 205
      - 203
    * - sign-off's drop check, VDD and VSS
