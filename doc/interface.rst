@@ -438,8 +438,9 @@ Router links
 
 Both links carry rehoming packets as flits with ``valid`` and ``last``, under
 credit flow control. The link is up when this block's ``rtr_out_up`` and the
-router's ``rtr_in_up`` are both high. ``rtr_out_up`` is registered and low
-while ``rst_n`` is asserted. While the link is down, the block sends no flit,
+router's ``rtr_in_up`` are both high. ``rtr_out_up`` comes from a register
+and is low at every ``clk`` edge at which ``rst_n`` is low, the first one
+included (see Resets). While the link is down, the block sends no flit,
 holds no credit for ``rtr_out_``, and drops the rest of an outbound packet that
 the link cut. The inbound buffer is then emptied in order. A whole move (all
 three flits in the buffer) whose requester holds a live reservation here is
@@ -763,7 +764,9 @@ Link protocols
 
 ``int_in_`` and ``int_out_`` use valid and ready: a beat moves on a rising
 edge with both high. ``valid`` stays high with its data until the beat moves.
-``int_in_ready`` and ``int_out_valid`` are low while ``rst_n`` is asserted.
+``int_in_ready`` and ``int_out_valid`` are low at every ``clk`` edge at which
+``rst_n`` is low, the first one included, so a beat offered at that edge
+waits until ``int_in_ready`` rises after the reset.
 
 Slice stream ports (``dsp_in_``, ``res_out_``, ``rho_in_``, ``rho_out_``) use
 credits. The sender's credit count is 0 after reset. After its own reset the
@@ -914,11 +917,14 @@ reservations of moves between nodes are cleared, and with ``CTRL.rehome_en``
 at 0 the node refuses every request from another node until the integrator
 sets it. Memory contents are not cleared,
 but nothing reads them before they are written again, so the topology must be
-loaded again. No port accepts a transfer while the logic behind it is in
-reset: ``int_in_ready``, ``int_out_valid``, ``rtr_out_up`` and the credit
-returns are low. A ring access whose request the ``clk`` side sees after the
-reset ends is performed; one seen before it is performed and then lost with
-the reset. The ring side is unaffected.
+loaded again. No port accepts or offers a transfer while the logic behind it
+is in reset: ``int_in_ready``, ``int_out_valid``, ``rtr_in_credit``,
+``rtr_out_valid`` and ``rtr_out_up`` are low at every ``clk`` edge at which
+``rst_n`` is low, the first one included. Each of these five is a register
+ANDed with ``rst_n``, so it follows ``rst_n`` within the cycle. A ring
+access whose request the ``clk`` side sees after the reset ends is performed;
+one seen before it is performed and then lost with the reset. The ring side
+is unaffected.
 
 ``ring_rst_n`` alone clears the ring node: ``ring_out`` goes idle, a frame in
 progress or waiting for its response is dropped, and the request level falls.
@@ -942,6 +948,15 @@ first cycle after its ``rst_n`` rises. The top's link registers that drive a
 slice come out of the same reset stage in the same cycle and hold their reset
 value in that cycle, so nothing is sent then. A bench of the slice alone
 starts its transfers in the second cycle.
+
+At the start of a reset the pin registers lag in the same way. A slice's
+pins still take inputs at the first edge at which its ``rst_n`` is low, and
+drive outputs at the first two. The top's link registers of that slice are
+reset from that same first edge, because their reset and the slice's
+``rst_n`` are copies of one register stage, so they take none of those
+outputs. An input that the slice took at that edge is cleared at the next,
+together with the logic behind it, and the top's units that sent it are in
+reset by then as well.
 
 
 Ports of ``cab``

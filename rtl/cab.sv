@@ -164,6 +164,7 @@ module cab (
   logic         in_valid;
   logic         in_ready;
   logic [511:0] in_data;
+  logic         stage_in_ready;
 
   logic         btt_read_en;
   logic [7:0]   btt_read_addr;
@@ -183,7 +184,7 @@ module cab (
     .rst_n      (top_rst_n[RESET_INT_IN]),
     .port_rst_n (rst_n),
     .in_valid   (int_in_valid),
-    .in_ready   (int_in_ready),
+    .in_ready   (stage_in_ready),
     .in_data    (int_in_data),
     .out_valid  (in_valid),
     .out_ready  (in_ready),
@@ -229,6 +230,7 @@ module cab (
   logic         merge_valid;
   logic         merge_ready;
   logic [511:0] merge_data;
+  logic         stage_out_valid;
 
   cab_result_merge #(
     .DEPTH (4)
@@ -254,7 +256,7 @@ module cab (
     .in_valid   (merge_valid),
     .in_ready   (merge_ready),
     .in_data    (merge_data),
-    .out_valid  (int_out_valid),
+    .out_valid  (stage_out_valid),
     .out_ready  (int_out_ready),
     .out_data   (int_out_data)
   );
@@ -282,6 +284,9 @@ module cab (
   logic [143:0]  give_entries;
   logic [31:0]   give_desc;
   logic [3:0]    slice_clear;
+  logic          link_in_credit;
+  logic          link_out_valid;
+  logic          link_out_up;
 
   // A slice clear also ends the live reservations that the top holds on that slice
   always_comb begin
@@ -320,16 +325,28 @@ module cab (
     .rtr_in_valid  (rtr_in_valid),
     .rtr_in_last   (rtr_in_last),
     .rtr_in_data   (rtr_in_data),
-    .rtr_in_credit (rtr_in_credit),
+    .rtr_in_credit (link_in_credit),
     .rtr_in_up     (rtr_in_up),
-    .rtr_out_valid (rtr_out_valid),
+    .rtr_out_valid (link_out_valid),
     .rtr_out_last  (rtr_out_last),
     .rtr_out_data  (rtr_out_data),
     .rtr_out_credit (rtr_out_credit),
-    .rtr_out_up    (rtr_out_up),
+    .rtr_out_up    (link_out_up),
     .link_up       (link_up),
     .inbound_busy  (inbound_busy)
   );
+
+  // Reset gates at the ports
+  // These outputs come from registers, which fall at the earliest one edge
+  // after rst_n is first sampled low. The AND with the rst_n pin holds them
+  // low from that first edge on, so no beat, result, flit or credit moves
+  // while the block is in reset, and no flit leaves while rtr_out_up is low.
+  // Each is a combinational path from the rst_n pin to its own pin.
+  assign int_in_ready  = stage_in_ready & rst_n;
+  assign int_out_valid = stage_out_valid & rst_n;
+  assign rtr_in_credit = link_in_credit & rst_n;
+  assign rtr_out_valid = link_out_valid & rst_n;
+  assign rtr_out_up    = link_out_up & rst_n;
 
   // Slice pins
 

@@ -54,8 +54,10 @@ module cab_int_in_stage #(
   logic [SELECTS-1:0] group_read_pointer;
   logic [1:0][GROUPS-1:0] group_free;
 
-  // Control, also cleared by the port's own reset so that ready and valid
-  // fall in the first cycle of a reset and not after the reset pipeline.
+  // Control, also cleared by the port's own reset. At the first edge of a
+  // reset the registered ready is still high behind the gate at the pin
+  // (in cab), so the stage may take a beat there that the integrator did not
+  // see move. The clear at that same edge leaves the stage empty.
   // The ports reach only these few flops, never a data enable.
   always_ff @(posedge clk) begin
     if (!rst_n || !port_rst_n) begin

@@ -55,8 +55,11 @@ module cab_int_out_stage #(
   logic [SELECTS-1:0] group_read_pointer;
   logic [1:0][GROUPS-1:0] group_free;
 
-  // Control, also cleared by the port's own reset so that ready and valid
-  // fall in the first cycle of a reset and not after the reset pipeline.
+  // Control, also cleared by the port's own reset. At the first edge of a
+  // reset the registered valid is still high behind the gate at the pin
+  // (in cab), so the stage may count a result as taken there although the
+  // integrator did not take it. The clear at that same edge leaves the stage
+  // empty.
   // The ports reach only these few flops, never a data enable.
   always_ff @(posedge clk) begin
     if (!rst_n || !port_rst_n) begin

@@ -220,14 +220,14 @@ module cab_tb;
     end
   end
 
-  // The top's reset passes a short register pipeline, so outputs are judged from the fifth cycle of a reset.
+  // Outputs are judged at every edge at which rst_n is low, the first one included.
   always @(posedge clk) begin
-    if (!rst_n && reset_cycles >= 4 && cycle > 2) begin
-      if (int_in_ready !== 1'b0) fail("int_in_ready high during core reset");
-      if (int_out_valid !== 1'b0) fail("int_out_valid high during core reset");
-      if (rtr_out_up !== 1'b0) fail("rtr_out_up high during core reset");
-      if (rtr_in_credit !== 1'b0) fail("rtr_in_credit high during core reset");
-      if (rtr_out_valid !== 1'b0) fail("rtr_out_valid high during core reset");
+    if (!rst_n && cycle > 2) begin
+      if (int_in_ready !== 1'b0) fail($sformatf("int_in_ready high at edge E%0d of a core reset", reset_cycles));
+      if (int_out_valid !== 1'b0) fail($sformatf("int_out_valid high at edge E%0d of a core reset", reset_cycles));
+      if (rtr_out_up !== 1'b0) fail($sformatf("rtr_out_up high at edge E%0d of a core reset", reset_cycles));
+      if (rtr_in_credit !== 1'b0) fail($sformatf("rtr_in_credit high at edge E%0d of a core reset", reset_cycles));
+      if (rtr_out_valid !== 1'b0) fail($sformatf("rtr_out_valid high at edge E%0d of a core reset", reset_cycles));
     end
     if (rst_n && reset_done && cycle > 40) begin
       if ($isunknown({int_in_ready, int_out_valid, rtr_in_credit, rtr_out_valid, rtr_out_up})) begin

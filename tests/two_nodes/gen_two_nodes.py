@@ -38,6 +38,7 @@ OP_ROUTER = 0x0C
 OP_ROUTE = 0x0D
 OP_INTEGRATOR_WAIT = 0x0E
 OP_ROUTER_QUIET = 0x0F
+OP_OUTPUT_HOLD = 0x10
 
 # Node numbers (NODE register) of bench nodes 0 and 1; their bits differ in every place
 NUMBERS = (2, 13)
@@ -54,6 +55,10 @@ ROOM = range(0, 48)
 CLUSTERS_PER_SLICE = 6
 ROOM_CLUSTERS = 10
 RESET_LENGTH = 16
+# Reset entry: beats sent after the first reset, and the cycles for which their
+# results wait on int_out_ before the second
+ENTRY_BEATS = 8
+ENTRY_HOLD = 40
 CAP = 4
 TOL = 50
 
@@ -169,14 +174,17 @@ class World:
         assert len(targets) == 1 and targets[0] != source, (source, kind, targets)
         return targets[0]
 
-    def collect(self, deliver=True):
-        """Takes every node's new results and packets, and delivers packets to the nodes not held."""
+    def collect(self, deliver=True, lossy=False):
+        """Takes every node's new results and packets, and delivers packets to the nodes not held.
+
+        With lossy the results may be lost with a later reset of their node, and are not waited for.
+        """
         while True:
             for node in self.nodes:
                 results = node.model.results[node.result_mark:]
                 node.result_mark = len(node.model.results)
                 for result in results:
-                    self.expected.append((node.index, result, self.group, self.step))
+                    self.expected.append((node.index, result, self.group, self.step, lossy))
                     self.follow(node, result)
                 packets = node.model.packets_out[node.packet_mark:]
                 node.packet_mark = len(node.model.packets_out)
@@ -434,8 +442,8 @@ class World:
                 out.write(hexword(word, 576) + "\n")
         with open(os.path.join(folder, "expected.hex"), "w") as out:
             out.write(HEADER + "\n")
-            for node, result, group, step in self.expected:
-                word = result.record | (result.tag << 224) | (result.kind << 235) | (node << 237)
+            for node, result, group, step, lossy in self.expected:
+                word = result.record | (result.tag << 224) | (result.kind << 235) | (node << 237) | (int(lossy) << 238)
                 word |= (group << 240) | (step << 256)
                 out.write(hexword(word, 288) + "\n")
             out.write(hexword(0xFFFF << 240, 288) + "\n")
@@ -453,21 +461,34 @@ def kinds(packets):
     return [(source, m.packet_kind(flits), m.field(flits[0], 44, 1)) for source, flits, _ in packets]
 
 
-def reset_cycles(world, cases):
+def vacate(world, n):
+    """The integrator's view after a reset of node n: none of its atoms has a home there."""
+    node = world.nodes[n]
+    for atom in list(world.atoms.values()):
+        if atom.node == n:
+            node.places.pop(atom.place, None)
+            atom.node = None
+            atom.place = None
+
+
+def new_beat(world, n, beat):
+    """A beat of four new pass-on atoms at beat number beat of node n after a reset."""
     rng = world.rng
+    node = world.nodes[n]
+    data = 0
+    for i in range(4):
+        atom = world.new_atom(rng.choice(["H", "C", "N", "O"]), (0, 0, 0))
+        world.place(node, beat % 4, 4 * (beat // 4) + i, atom)
+        data |= atom.record() << (128 * i)
+    return data
+
+
+def reset_cycles(world, cases):
     for n, early in cases:
         node = world.nodes[n]
         world.begin_step()
-        for atom in list(world.atoms.values()):
-            if atom.node == n:
-                node.places.pop(atom.place, None)
-                atom.node = None
-                atom.place = None
-        data = 0
-        for i in range(4):
-            atom = world.new_atom(rng.choice(["H", "C", "N", "O"]), (0, 0, 0))
-            world.place(node, 0, i, atom)
-            data |= atom.record() << (128 * i)
+        vacate(world, n)
+        data = new_beat(world, n, 0)
         if early:
             world.node_reset(n, wait=False, beat=data)
         else:
@@ -499,10 +520,36 @@ def start(world):
 
 
 def reset_entry():
-    """A beat already on int_in_ when rst_n falls, kept apart because the RTL fails it."""
+    """A core reset of node 0 that meets traffic on all its ports at once.
+
+    After a first reset the integrator sends pass-on atoms and then holds their
+    results on int_out_. The second reset falls while those results wait, while
+    the link, up again, is still returning its 256 credits, and with a beat
+    offered on int_in_ at its first edge. The results that it meets are lost
+    with it, so every result of those atoms may be missing.
+    """
     world = World(SEED)
     start(world)
-    reset_cycles(world, ((0, True),))
+    node = world.nodes[0]
+    world.begin_step()
+    vacate(world, 0)
+    world.node_reset(0)
+    for beat in range(ENTRY_BEATS):
+        data = new_beat(world, 0, beat)
+        world.op(OP_BEAT, 0, 0, 0, data)
+        node.model.beat(data)
+    world.collect(lossy=True)
+    world.op(OP_INTEGRATOR_WAIT, 0)
+    world.op(OP_OUTPUT_HOLD, 0, 1)
+    world.op(OP_IDLE, 0, ENTRY_HOLD)
+    vacate(world, 0)
+    data = new_beat(world, 0, 0)
+    world.node_reset(0, beat=data)
+    world.op(OP_OUTPUT_HOLD, 0, 0)
+    node.model.beat(data)
+    world.collect()
+    world.barrier()
+    world.end_step()
     world.write(RESET_ENTRY_CASES)
 
 

@@ -7,7 +7,7 @@ TWO_NODES_MODELS  := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb
   tb/models/ICGx1_ASAP7_75t_L.sv
 TWO_NODES_BENCH   := tests/two_nodes/slice_first_cycle.sv tests/two_nodes/two_nodes_tb.sv
 TWO_NODES_SUMMARY := -e '^ERROR' -e '^moves:' -e '^router:' -e '^resets:' -e '^ownership:' -e '^model:' \
-  -e '^first cycle' -e '^run:' -e '^BENCH'
+  -e '^reset entry' -e '^first cycle' -e '^run:' -e '^BENCH'
 
 # Both runs of one vector set: $(call two_nodes_run,CASES,FOLDER,PLUSARGS)
 define two_nodes_run
@@ -39,9 +39,8 @@ two-nodes two-nodes-reset-entry: override TOOL_THREADS := 2
 two-nodes:
 	$(call two_nodes_run,tests/two_nodes/cases,$(TWO_NODES_BUILD)/main)
 
-# A beat on int_in_ in the cycle in which rst_n falls. This run fails on the
-# present RTL and is listed as open: int_in_ready is a register and falls
-# one cycle after rst_n, so the beat is taken and lost with the reset.
+# A core reset that meets a beat on int_in_, results waiting on int_out_ and
+# the router link returning its first credits, all at its first edge
 .PHONY: two-nodes-reset-entry
 two-nodes-reset-entry:
-	$(call two_nodes_run,tests/two_nodes/reset_entry,$(TWO_NODES_BUILD)/reset_entry,+scenario_free)
+	$(call two_nodes_run,tests/two_nodes/reset_entry,$(TWO_NODES_BUILD)/reset_entry,+scenario_free +reset_entry)

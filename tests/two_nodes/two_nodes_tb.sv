@@ -28,6 +28,7 @@ module two_nodes_tb;
   localparam logic [7:0] OP_ROUTE = 8'h0D;
   localparam logic [7:0] OP_INTEGRATOR_WAIT = 8'h0E;
   localparam logic [7:0] OP_ROUTER_QUIET = 8'h0F;
+  localparam logic [7:0] OP_OUTPUT_HOLD = 8'h10;
 
   // Packet kinds on the router links
   localparam int KIND_MOVE = 0;
@@ -126,6 +127,7 @@ module two_nodes_tb;
   longint max_cycles;
   bit verbose;
   bit scenario_free;
+  bit reset_entry;
 
   logic [575:0] stim [STIM_DEPTH];
   logic [287:0] expected [EXP_DEPTH];
@@ -164,6 +166,7 @@ module two_nodes_tb;
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 400000;
     verbose = $test$plusargs("verbose");
     scenario_free = $test$plusargs("scenario_free");
+    reset_entry = $test$plusargs("reset_entry");
     random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0) random_state = 1;
   end
@@ -202,6 +205,7 @@ module two_nodes_tb;
   int gap_left [2] = '{0, 0};
   int beats_taken [2] = '{0, 0};
   int ready_chance = 200;
+  bit output_hold [2] = '{1'b0, 1'b0};
 
   always @(posedge clk) begin
     for (int n = 0; n < 2; n++) begin
@@ -230,7 +234,7 @@ module two_nodes_tb;
       end else begin
         int_in_valid[n] <= 1'b0;
       end
-      int_out_ready[n] <= chance(ready_chance);
+      int_out_ready[n] <= chance(ready_chance) && !output_hold[n];
     end
   end
 
@@ -248,17 +252,46 @@ module two_nodes_tb;
   always @(posedge clk) begin
     for (int n = 0; n < 2; n++) begin
       reset_cycles[n] <= rst_n[n] ? 0 : reset_cycles[n] + 1;
-      // The port flops see the reset at its first edge, and rtr_out_up only after the
-      // reset pipeline, so the levels are judged from the second and the fourth cycle
-      // of a reset. A beat taken in the first cycle is caught where beats are taken.
+      // Every edge at which rst_n is low, the first one included
       if (!rst_n[n] && cycle > 2) begin
-        if (reset_cycles[n] >= 1 && int_in_ready[n] !== 1'b0) fail($sformatf("node %0d: int_in_ready high while rst_n is asserted", n));
-        if (reset_cycles[n] >= 1 && int_out_valid[n] !== 1'b0) fail($sformatf("node %0d: int_out_valid high while rst_n is asserted", n));
-        if (reset_cycles[n] >= 3 && rtr_out_up[n] !== 1'b0) fail($sformatf("node %0d: rtr_out_up high while rst_n is asserted", n));
+        if (int_in_ready[n] !== 1'b0) fail($sformatf("node %0d: int_in_ready high at edge E%0d of a core reset", n, reset_cycles[n]));
+        if (int_out_valid[n] !== 1'b0) fail($sformatf("node %0d: int_out_valid high at edge E%0d of a core reset", n, reset_cycles[n]));
+        if (rtr_out_up[n] !== 1'b0) fail($sformatf("node %0d: rtr_out_up high at edge E%0d of a core reset", n, reset_cycles[n]));
+        if (rtr_in_credit[n] !== 1'b0) fail($sformatf("node %0d: rtr_in_credit high at edge E%0d of a core reset", n, reset_cycles[n]));
+        if (rtr_out_valid[n] !== 1'b0) fail($sformatf("node %0d: rtr_out_valid high at edge E%0d of a core reset", n, reset_cycles[n]));
       end
       if (rst_n[n] && cycle > 40 && $isunknown({int_in_ready[n], int_out_valid[n], rtr_in_credit[n], rtr_out_valid[n], rtr_out_up[n]})) begin
         fail($sformatf("node %0d: control output unknown", n));
       end
+    end
+  end
+
+  // Reset entry: the ports in the cycle before the first edge of each core
+  // reset, which show whether the reset met a beat, a waiting result, the
+  // link up and credits on their way all at once
+  bit ready_before [2] = '{1'b0, 1'b0};
+  bit taken_before [2] = '{1'b0, 1'b0};
+  bit waiting_before [2] = '{1'b0, 1'b0};
+  int up_for [2] = '{0, 0};
+  bit credit_before [2] = '{1'b0, 1'b0};
+  int entries = 0;
+  int entries_in_traffic = 0;
+
+  always @(posedge clk) begin
+    for (int n = 0; n < 2; n++) begin
+      if (!rst_n[n] && reset_cycles[n] == 0 && cycle > 2) begin
+        bit beat;
+        beat = int_in_valid[n] && ready_before[n] && !taken_before[n];
+        entries++;
+        if (beat && waiting_before[n] && up_for[n] > 0 && credit_before[n]) entries_in_traffic++;
+        $display("reset entry: node %0d at cycle %0d: beat offered %0d, result waiting %0d, credit returned %0d in the cycle before, link up for %0d cycles",
+                 n, cycle, beat, waiting_before[n], credit_before[n], up_for[n]);
+      end
+      ready_before[n] = (int_in_ready[n] === 1'b1);
+      taken_before[n] = int_in_valid[n] && int_in_ready[n] === 1'b1;
+      waiting_before[n] = (int_out_valid[n] === 1'b1) && !int_out_ready[n];
+      up_for[n] = (rtr_out_up[n] === 1'b1) ? up_for[n] + 1 : 0;
+      credit_before[n] = (rtr_in_credit[n] === 1'b1);
     end
   end
 
@@ -530,7 +563,7 @@ module two_nodes_tb;
     index = exp_by_key[result_key(n, 24'(id))].pop_front();
     word = expected[index];
     exp_done[index] = 1'b1;
-    pending_by_group[int'(word[255:240])]--;
+    if (!word[238]) pending_by_group[int'(word[255:240])]--;
     results_checked++;
     if (int'(word[271:256]) != step_number) begin
       fail($sformatf("node %0d: atom %06h: result of step %0d came in step %0d", n, id, word[271:256], step_number));
@@ -935,7 +968,7 @@ module two_nodes_tb;
       exp_by_key[result_key(int'(expected[exp_count][237]), expected[exp_count][119:96])].push_back(exp_count);
       exp_done[exp_count] = 1'b0;
       if (!pending_by_group.exists(int'(expected[exp_count][255:240]))) pending_by_group[int'(expected[exp_count][255:240])] = 0;
-      pending_by_group[int'(expected[exp_count][255:240])]++;
+      if (!expected[exp_count][238]) pending_by_group[int'(expected[exp_count][255:240])]++;
       exp_count++;
     end
     while (flit_count < FLIT_DEPTH && flits_expected[flit_count][287:272] != 16'hFFFF) begin
@@ -1042,6 +1075,7 @@ module two_nodes_tb;
         OP_INTEGRATOR_WAIT: begin
           while (beat_queue[n].size() > 0) @(negedge clk);
         end
+        OP_OUTPUT_HOLD: output_hold[n] = a[0];
         OP_ROUTER_QUIET: begin
           start = cycle;
           while (!router_quiet()) begin
@@ -1083,11 +1117,14 @@ module two_nodes_tb;
     int missing;
     int missing_packets;
     int failures;
+    int lost_at_entry;
     finished = 1'b1;
     missing = 0;
+    lost_at_entry = 0;
     missing_packets = 0;
     for (int i = 0; i < exp_count; i++) begin
-      if (!exp_done[i]) missing++;
+      if (!exp_done[i] && expected[i][238]) lost_at_entry++;
+      else if (!exp_done[i]) missing++;
     end
     for (int p = 0; p < packet_count; p++) begin
       if (!packet_done[p]) missing_packets++;
@@ -1117,8 +1154,13 @@ module two_nodes_tb;
              steps_checked, atoms_checked, atoms_adopted, atoms_retired, lost_with_source, lost_with_destination);
 
     // reference model
-    $display("model: %0d of %0d expected results checked, %0d and %0d results received, %0d beats taken, %0d ring accesses",
-             results_checked, exp_count, results_received[0], results_received[1], beats_taken[0] + beats_taken[1], ring_accesses);
+    $display("model: %0d of %0d expected results checked, %0d and %0d results received, %0d beats taken, %0d ring accesses, %0d results lost with a reset that they met on int_out_",
+             results_checked, exp_count, results_received[0], results_received[1], beats_taken[0] + beats_taken[1], ring_accesses, lost_at_entry);
+
+    // reset entry
+    $display("reset entry: %0d core resets, %0d of them with a beat offered, a result waiting, the link up and a credit returned in the cycle before",
+             entries, entries_in_traffic);
+    if (reset_entry && entries_in_traffic == 0) fail("no core reset met a beat, a waiting result, the link up and a credit return at once");
 
     // first cycle after each slice's reset
     for (int i = 0; i < 2; i++) begin
