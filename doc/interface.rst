@@ -40,8 +40,10 @@ Clocks, resets and modes
      - scan shift enable; 0 in functional mode
 
 Every flop of the design has a synchronous reset, except the two
-pass-through stages of the force-return bus and the held address and data of
-the ring handshake, which have none.
+pass-through stages of the force-return bus and these flops of the ring
+handshake, which have none: the held address, data and direction on the ring
+side, and the request synchronizer, the acknowledge and the read value on the
+``clk`` side.
 
 In functional mode (``func``) ``scan_en`` is 0. In scan shift mode
 (``shift``) every clock runs at 10 ns and ``scan_en`` is 1. A slice has eight
@@ -910,21 +912,25 @@ to beats accepted after the write reaches the dispatcher.
 Resets
 ------
 
-``rst_n`` alone clears every ``clk``-domain flop: all descriptors become
-invalid, all entries free, every credit count 0, the registers take their
-reset values and the router link goes down. The requesters and live
-reservations of moves between nodes are cleared, and with ``CTRL.rehome_en``
-at 0 the node refuses every request from another node until the integrator
-sets it. Memory contents are not cleared,
+``rst_n`` alone clears every ``clk``-domain flop that has a reset: all
+descriptors become invalid, all entries free, every credit count 0, the
+registers take their reset values and the router link goes down. The
+requesters and live reservations of moves between nodes are cleared, and
+with ``CTRL.rehome_en`` at 0 the node refuses every request from another node
+until the integrator sets it. Memory contents are not cleared,
 but nothing reads them before they are written again, so the topology must be
 loaded again. No port accepts or offers a transfer while the logic behind it
 is in reset: ``int_in_ready``, ``int_out_valid``, ``rtr_in_credit``,
 ``rtr_out_valid`` and ``rtr_out_up`` are low at every ``clk`` edge at which
 ``rst_n`` is low, the first one included. Each of these five is a register
-ANDed with ``rst_n``, so it follows ``rst_n`` within the cycle. A ring
-access whose request the ``clk`` side sees after the reset ends is performed;
-one seen before it is performed and then lost with the reset. The ring side
-is unaffected.
+ANDed with ``rst_n``, so it follows ``rst_n`` within the cycle.
+
+A ring access that the ``clk`` side has not acknowledged by the first ``clk``
+edge at which ``rst_n`` is low is performed after the reset ends. One that it
+has acknowledged was performed before the reset, and a write is then lost
+with it. The acknowledge and the read value hold through the reset until the
+ring side has dropped its request, so the response to a read carries the
+value read before the reset. The ring side is unaffected.
 
 ``ring_rst_n`` alone clears the ring node: ``ring_out`` goes idle, a frame in
 progress or waiting for its response is dropped, and the request level falls.

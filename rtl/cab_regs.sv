@@ -2,7 +2,9 @@
 // An access is taken once the synchronised request is high while the
 // acknowledge is low, and performed in the next cycle, even if the request has
 // fallen by then (a ring reset); the acknowledge then stays high until the
-// synchronised request is low.
+// synchronised request is low. The core reset leaves the handshake alone, so
+// that the ring side can still take the read value of an access acknowledged
+// before the reset.
 // A write to BTT_HI stores {BTT_HI, BTT_LO} in the bond-type table.
 module cab_regs (
   input  logic        clk,
@@ -53,11 +55,14 @@ module cab_regs (
   logic [31:0] read_mux;
   logic [1:0]  status_slice;
 
+  // The request synchronizer has no core reset and follows the ring side
+  // throughout, because the acknowledge falls only once it sees the request
+  // low. The ring reset clears the request, so both settle at power-up.
   cab_sync #(
     .WIDTH (1)
   ) u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (request),
     .q     (request_sync)
   );
@@ -97,13 +102,15 @@ module cab_regs (
     end
   end
 
-  assign access       = taken;
+  // An access taken just before a reset is dropped and taken again after it.
+  assign access       = taken & rst_n;
   assign write_access = access & access_write;
 
+  // The acknowledge and the read value have no reset. The ring side may take
+  // the read value at any ring edge while the acknowledge is high, so a core
+  // reset must not change either of them until the request has fallen.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      acknowledge <= 1'b0;
-    end else if (access) begin
+    if (access) begin
       acknowledge <= 1'b1;
     end else if (!request_sync) begin
       acknowledge <= 1'b0;
@@ -242,9 +249,7 @@ module cab_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_value <= '0;
-    end else if (access && !access_write) begin
+    if (access && !access_write) begin
       read_value <= read_mux;
     end
   end

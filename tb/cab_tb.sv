@@ -35,6 +35,7 @@ module cab_tb;
   localparam logic [7:0] OP_PEER = 8'h18;
   localparam logic [7:0] OP_PEER_RELEASE = 8'h19;
   localparam logic [7:0] OP_EITHER = 8'h1A;
+  localparam logic [7:0] OP_READ_RESET_SWEEP = 8'h1B;
 
   // Packet kinds on the router links
   localparam logic [2:0] KIND_MOVE = 3'd0;
@@ -46,6 +47,7 @@ module cab_tb;
   // Register addresses used by the bench itself
   localparam logic [7:0] REG_CAP = 8'h02;
   localparam logic [7:0] REG_TOL = 8'h03;
+  localparam logic [7:0] REG_ID = 8'h00;
 
   // Ports of the design
   logic         clk = 1'b0;
@@ -921,6 +923,54 @@ module cab_tb;
     $display("reset sweep: %s reset over a ring %s, %0d points, %0d errors", which, what, kind == 0 ? (points + sweep_step - 1) / sweep_step : points, errors - start_errors);
   endtask
 
+  // Core reset while the ring side takes a read value
+
+  // A read of ID, with rst_n low for 16 cycles from delay core cycles after
+  // the clk side raises its acknowledge. The request rises at the sixth ring
+  // edge after the one that takes the frame's header, and the acknowledge at
+  // the fourth clk edge after that (two synchronizer stages, the take and the
+  // access). The phase is that of the reset's first edge within the ring
+  // period, in whole nanoseconds.
+  int read_reset_phases [10];
+
+  task automatic read_reset_point(input int delay, input logic [31:0] id_value);
+    realtime request_edge;
+    realtime first_edge;
+    repeat ($urandom_range(9)) @(negedge clk);
+    ring_read(REG_ID, id_value);
+    do @(posedge ring_clk); while (ring_in !== 8'h80);
+    repeat (6) @(posedge ring_clk);
+    request_edge = $realtime;
+    repeat (4 + delay - 1) @(posedge clk);
+    first_edge = $realtime + period_ns;
+    read_reset_phases[int'($floor(first_edge - request_edge)) % 10]++;
+    core_reset(16, 1'b0);
+    abort = 1'b0;
+    ring_wait();
+
+    // the handshake is idle again and the registers are at their reset values
+    ring_read(REG_CAP, 8);
+    ring_wait();
+  endtask
+
+  task automatic read_reset_sweep(input int first_delay, input int last_delay, input int repeats, input logic [31:0] id_value);
+    int start_errors;
+    int phases;
+    start_errors = errors;
+    for (int delay = first_delay; delay <= last_delay; delay++) begin
+      for (int r = 0; r < repeats; r++) begin
+        read_reset_point(delay, id_value);
+      end
+    end
+    phases = 0;
+    foreach (read_reset_phases[p]) begin
+      if (read_reset_phases[p] > 0) phases++;
+    end
+    $display("reset sweep: core reset %0d to %0d cycles after the acknowledge of a ring read of ID, %0d points at %0d of 10 ring phases, %0d errors",
+             first_delay, last_delay, (last_delay - first_delay + 1) * repeats, phases, errors - start_errors);
+    if (phases < 5) fail($sformatf("the reset met only %0d of 10 ring phases", phases));
+  endtask
+
   task automatic expect_dynamic(input logic [127:0] record, input logic [10:0] tag);
     expected[exp_count] = {16'd0, 16'd0, 16'hFFFE, 1'b0, 1'b0, 1'b0, 2'd0, tag, 96'd0, record};
     exp_done[exp_count] = 1'b0;
@@ -1159,6 +1209,7 @@ module cab_tb;
         end
         OP_CHECK: check_mode = int'(a);
         OP_RESET_SWEEP: reset_sweep(int'(a), int'(b));
+        OP_READ_RESET_SWEEP: read_reset_sweep(int'(a[7:0]), int'(a[15:8]), int'(a[23:16]), b);
         OP_THROUGHPUT: throughput(int'(a[15:0]), int'(b), a[16] ? "rehome_clusters_per_kcycle" : "");
         OP_AWAIT_PACKET: await_packet(int'(a), int'(b));
         OP_FLIT_AFTER: begin

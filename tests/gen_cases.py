@@ -45,6 +45,7 @@ OP_FLIT_AFTER = 0x17
 OP_PEER = 0x18
 OP_PEER_RELEASE = 0x19
 OP_EITHER = 0x1A
+OP_READ_RESET_SWEEP = 0x1B
 
 # Masses (atomic mass units) of the mass classes
 MASS = {"H": 1.008, "C": 12.011, "N": 14.007, "O": 15.999}
@@ -1240,6 +1241,8 @@ def run_ring_resets():
     for kind in (0, 1, 2):
         for access in (0, 1):
             case.op(OP_RESET_SWEEP, kind, access)
+    # a core reset 8 to 26 cycles after the acknowledge of a read, three times for each
+    case.op(OP_READ_RESET_SWEEP, 8 | (26 << 8) | (3 << 16), m.ID_VALUE)
     case.write()
 
 

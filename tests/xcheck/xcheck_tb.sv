@@ -10,6 +10,8 @@ module xcheck_tb;
   localparam int  MAX_BEATS = 24;
   localparam int  MAX_FLITS = 6;
   localparam int  MAX_RING_WRITES = 8;
+  // Reads of ID and CAP, whose read values and acknowledge have no reset
+  localparam logic [7:0] READ_ADDRESSES [2] = '{8'h00, 8'h02};
   localparam int  ROUTER_CREDITS = 8;
   localparam int  STIM_DEPTH = 8192;
   localparam int  WATCHDOG_CYCLES = 20000;
@@ -180,12 +182,12 @@ module xcheck_tb;
     rtr_in_last = 1'b0;
   endtask
 
-  // A ring write goes out a byte a ring cycle, lowest byte first, and its
+  // A ring frame goes out a byte a ring cycle, lowest byte first, and its
   // reply is awaited for a bounded time.
-  task automatic ring_write(input logic [7:0] address, input logic [31:0] data);
+  task automatic ring_frame(input logic [7:0] header, input logic [7:0] address, input logic [31:0] data);
     logic [47:0] frame;
     int waited;
-    frame = {data, address, 8'hC0};
+    frame = {data, address, header};
     for (int b = 0; b < 6; b++) begin
       @(negedge ring_clk);
       ring_in = frame[8*b +: 8];
@@ -204,6 +206,7 @@ module xcheck_tb;
     int beats = 0;
     int flits = 0;
     int writes = 0;
+    int reads = 0;
     logic [7:0] op;
     $readmemh("tests/cases/router/stim.hex", stim);
     fork
@@ -211,9 +214,13 @@ module xcheck_tb;
         for (int i = 0; i < STIM_DEPTH && writes < MAX_RING_WRITES; i++) begin
           op = stim[i][575:568];
           if (op === OP_RING_WRITE) begin
-            ring_write(stim[i][551:544], stim[i][543:512]);
+            ring_frame(8'hC0, stim[i][551:544], stim[i][543:512]);
             writes++;
           end
+        end
+        foreach (READ_ADDRESSES[r]) begin
+          ring_frame(8'h80, READ_ADDRESSES[r], 32'd0);
+          reads++;
         end
       end
       begin
@@ -243,7 +250,7 @@ module xcheck_tb;
         rtr_out_credit = 1'b0;
       end
     join
-    $display("XCHECK traffic: %0d beats, %0d flits, %0d ring writes sent", beats, flits, writes);
+    $display("XCHECK traffic: %0d beats, %0d flits, %0d ring writes and %0d ring reads sent", beats, flits, writes, reads);
   endtask
 
   // Watchdog
