@@ -40,8 +40,10 @@ Clocks, resets and modes
      - scan shift enable; 0 in functional mode
 
 Every flop of the design has a synchronous reset, except the two
-pass-through stages of the force-return bus and the held address and data of
-the ring handshake, which have none.
+pass-through stages of the force-return bus and these flops of the ring
+handshake, which have none: the held address, data and direction on the ring
+side, and the request synchronizer, the acknowledge and the read value on the
+``clk`` side.
 
 In functional mode (``func``) ``scan_en`` is 0. In scan shift mode
 (``shift``) every clock runs at 10 ns and ``scan_en`` is 1. A slice has eight
@@ -443,8 +445,9 @@ Router links
 
 Both links carry rehoming packets as flits with ``valid`` and ``last``, under
 credit flow control. The link is up when this block's ``rtr_out_up`` and the
-router's ``rtr_in_up`` are both high. ``rtr_out_up`` is registered and low
-while ``rst_n`` is asserted. While the link is down, the block sends no flit,
+router's ``rtr_in_up`` are both high. ``rtr_out_up`` comes from a register
+and is low at every ``clk`` edge at which ``rst_n`` is low, the first one
+included (see Resets). While the link is down, the block sends no flit,
 holds no credit for ``rtr_out_``, and drops the rest of an outbound packet that
 the link cut. The inbound buffer is then emptied in order. A whole move (all
 three flits in the buffer) whose requester holds a live reservation here is
@@ -775,7 +778,9 @@ Link protocols
 
 ``int_in_`` and ``int_out_`` use valid and ready: a beat moves on a rising
 edge with both high. ``valid`` stays high with its data until the beat moves.
-``int_in_ready`` and ``int_out_valid`` are low while ``rst_n`` is asserted.
+``int_in_ready`` and ``int_out_valid`` are low at every ``clk`` edge at which
+``rst_n`` is low, the first one included, so a beat offered at that edge
+waits until ``int_in_ready`` rises after the reset.
 
 Slice stream ports (``dsp_in_``, ``res_out_``, ``rho_in_``, ``rho_out_``) use
 credits. The sender's credit count is 0 after reset. After its own reset the
@@ -924,19 +929,27 @@ to beats accepted after the write reaches the dispatcher.
 Resets
 ------
 
-``rst_n`` alone clears every ``clk``-domain flop: all descriptors become
-invalid, all entries free, every credit count 0, the registers take their
-reset values and the router link goes down. The requesters and live
-reservations of moves between nodes are cleared, and with ``CTRL.rehome_en``
-at 0 the node refuses every request from another node until the integrator
-sets it. Memory contents are not cleared. The topology must be loaded
-again, since nothing reads the descriptors, bonds and positions before they
-are written again. The bond-type table keeps its words across a core reset
-and may be used without being written again. No port accepts a transfer while the logic behind it is in
-reset: ``int_in_ready``, ``int_out_valid``, ``rtr_out_up`` and the credit
-returns are low. A ring access whose request the ``clk`` side sees after the
-reset ends is performed; one seen before it is performed and then lost with
-the reset. The ring side is unaffected.
+``rst_n`` alone clears every ``clk``-domain flop that has a reset: all
+descriptors become invalid, all entries free, every credit count 0, the
+registers take their reset values and the router link goes down. The
+requesters and live reservations of moves between nodes are cleared, and
+with ``CTRL.rehome_en`` at 0 the node refuses every request from another node
+until the integrator sets it. Memory contents are not cleared. The topology
+must be loaded again, since nothing reads the descriptors, bonds and
+positions before they are written again. The bond-type table keeps its words
+across a core reset and may be used without being written again. No port
+accepts or offers a transfer while the logic behind it is in reset:
+``int_in_ready``, ``int_out_valid``, ``rtr_in_credit``, ``rtr_out_valid`` and
+``rtr_out_up`` are low at every ``clk`` edge at which ``rst_n`` is low, the
+first one included. Each of these five is a register ANDed with ``rst_n``, so
+it follows ``rst_n`` within the cycle.
+
+A ring access that the ``clk`` side has not acknowledged by the first ``clk``
+edge at which ``rst_n`` is low is performed after the reset ends. One that it
+has acknowledged was performed before the reset, and a write is then lost
+with it. The acknowledge and the read value hold through the reset until the
+ring side has dropped its request, so the response to a read carries the
+value read before the reset. The ring side is unaffected.
 
 ``ring_rst_n`` alone clears the ring node: ``ring_out`` goes idle, a frame in
 progress or waiting for its response is dropped, and the request level falls.
@@ -960,6 +973,15 @@ first cycle after its ``rst_n`` rises. The top's link registers that drive a
 slice come out of the same reset stage in the same cycle and hold their reset
 value in that cycle, so nothing is sent then. A bench of the slice alone
 starts its transfers in the second cycle.
+
+At the start of a reset the pin registers lag in the same way. A slice's
+pins still take inputs at the first edge at which its ``rst_n`` is low, and
+drive outputs at the first two. The top's link registers of that slice are
+reset from that same first edge, because their reset and the slice's
+``rst_n`` are copies of one register stage, so they take none of those
+outputs. An input that the slice took at that edge is cleared at the next,
+together with the logic behind it, and the top's units that sent it are in
+reset by then as well.
 
 
 Ports of ``cab``
