@@ -446,8 +446,8 @@ Router links
 Both links carry rehoming packets as flits with ``valid`` and ``last``, under
 credit flow control. The link is up when this block's ``rtr_out_up`` and the
 router's ``rtr_in_up`` are both high. ``rtr_out_up`` comes from a register
-and is low at every ``clk`` edge at which ``rst_n`` is low, the first one
-included (see Resets). While the link is down, the block sends no flit,
+and is low at every ``clk`` edge at which ``rst_n`` is low, from the second
+on (see Resets). While the link is down, the block sends no flit,
 holds no credit for ``rtr_out_``, and drops the rest of an outbound packet that
 the link cut. The inbound buffer is then emptied in order. A whole move (all
 three flits in the buffer) whose requester holds a live reservation here is
@@ -779,8 +779,7 @@ Link protocols
 ``int_in_`` and ``int_out_`` use valid and ready: a beat moves on a rising
 edge with both high. ``valid`` stays high with its data until the beat moves.
 ``int_in_ready`` and ``int_out_valid`` are low at every ``clk`` edge at which
-``rst_n`` is low, the first one included, so a beat offered at that edge
-waits until ``int_in_ready`` rises after the reset.
+``rst_n`` is low, from the second on (see Resets).
 
 Slice stream ports (``dsp_in_``, ``res_out_``, ``rho_in_``, ``rho_out_``) use
 credits. The sender's credit count is 0 after reset. After its own reset the
@@ -940,9 +939,16 @@ positions before they are written again. The bond-type table keeps its words
 across a core reset and may be used without being written again. No port
 accepts or offers a transfer while the logic behind it is in reset:
 ``int_in_ready``, ``int_out_valid``, ``rtr_in_credit``, ``rtr_out_valid`` and
-``rtr_out_up`` are low at every ``clk`` edge at which ``rst_n`` is low, the
-first one included. Each of these five is a register ANDed with ``rst_n``, so
-it follows ``rst_n`` within the cycle.
+``rtr_out_up`` are low at every ``clk`` edge at which ``rst_n`` is low, from
+the second on. At the first such edge they still hold the values of the cycle
+before, because they are registers and the port budgets (half the period on
+``rst_n``, 380 ps and 475 ps on these outputs) leave no time for ``rst_n`` to
+gate them within the cycle. A beat taken on ``int_in_`` at that edge is lost
+with the reset, and a result that leaves then is a valid result of the step
+that the reset cuts. A flit sent then reaches the router as any other (the
+router drops the packet if the link drop cuts it), and a credit pulse then
+goes with the router's other credits when it sees ``rtr_out_up`` low at the
+next edge.
 
 A ring access that the ``clk`` side has not acknowledged by the first ``clk``
 edge at which ``rst_n`` is low is performed after the reset ends. One that it

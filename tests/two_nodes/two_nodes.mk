@@ -40,7 +40,9 @@ two-nodes:
 	$(call two_nodes_run,tests/two_nodes/cases,$(TWO_NODES_BUILD)/main)
 
 # A core reset that meets a beat on int_in_, results waiting on int_out_ and
-# the router link returning its first credits, all at its first edge
+# the router link returning its first credits, all at its first edge, with the
+# ports judged at that first edge too. It fails: the ports are registers, and
+# the port budgets leave no time for rst_n to gate them within the cycle.
 .PHONY: two-nodes-reset-entry
 two-nodes-reset-entry:
-	$(call two_nodes_run,tests/two_nodes/reset_entry,$(TWO_NODES_BUILD)/reset_entry,+scenario_free +reset_entry)
+	$(call two_nodes_run,tests/two_nodes/reset_entry,$(TWO_NODES_BUILD)/reset_entry,+scenario_free +reset_entry +first_edge)

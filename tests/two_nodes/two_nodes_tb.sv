@@ -128,6 +128,7 @@ module two_nodes_tb;
   bit verbose;
   bit scenario_free;
   bit reset_entry;
+  bit first_edge;
 
   logic [575:0] stim [STIM_DEPTH];
   logic [287:0] expected [EXP_DEPTH];
@@ -167,6 +168,7 @@ module two_nodes_tb;
     verbose = $test$plusargs("verbose");
     scenario_free = $test$plusargs("scenario_free");
     reset_entry = $test$plusargs("reset_entry");
+    first_edge = $test$plusargs("first_edge");
     random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0) random_state = 1;
   end
@@ -252,8 +254,9 @@ module two_nodes_tb;
   always @(posedge clk) begin
     for (int n = 0; n < 2; n++) begin
       reset_cycles[n] <= rst_n[n] ? 0 : reset_cycles[n] + 1;
-      // Every edge at which rst_n is low, the first one included
-      if (!rst_n[n] && cycle > 2) begin
+      // Every edge at which rst_n is low from the second on, and with
+      // +first_edge the first one as well
+      if (!rst_n[n] && cycle > 2 && (reset_cycles[n] >= 1 || first_edge)) begin
         if (int_in_ready[n] !== 1'b0) fail($sformatf("node %0d: int_in_ready high at edge E%0d of a core reset", n, reset_cycles[n]));
         if (int_out_valid[n] !== 1'b0) fail($sformatf("node %0d: int_out_valid high at edge E%0d of a core reset", n, reset_cycles[n]));
         if (rtr_out_up[n] !== 1'b0) fail($sformatf("node %0d: rtr_out_up high at edge E%0d of a core reset", n, reset_cycles[n]));
