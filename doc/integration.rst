@@ -467,27 +467,27 @@ must release each one in step with that clock.
      - the ring node only; the registers on the ``clk`` side keep their values
 
 Either reset can be asserted alone. While ``rst_n`` is low the block accepts
-no transfer: ``int_in_ready``, ``int_out_valid`` and ``rtr_out_up`` are low,
-and no credit is returned. The minimum lengths and the behaviour of a ring
-access across either reset are given in the interface specification, section
-Resets.
+no transfer from the second ``clk`` edge on: ``int_in_ready``,
+``int_out_valid``, ``rtr_out_up``, ``rtr_out_valid`` and ``rtr_in_credit`` are
+low. At the first edge at which ``rst_n`` is low these registers still hold
+the cycle before, because the port budgets leave no time for ``rst_n`` to gate
+them within the cycle. A beat taken on ``int_in_`` at that edge is lost with
+the reset, and a result that leaves then is valid. This first edge is open
+against the rule that no port accepts a transfer while the logic behind it is
+in reset (``runs/reset_entry.rst``). A ring read that the block acknowledged
+before a core reset returns the value read before the reset, because the
+acknowledge and the read value hold until the ring side drops its request.
+The minimum lengths and the behaviour of a ring access across either reset
+are given in the interface specification, section Resets.
 
-Note that these outputs come from registers, and ``rst_n`` is synchronous.
-``int_in_ready`` and ``int_out_valid`` fall at the first ``clk`` edge at
-which ``rst_n`` is low, and ``rtr_out_up`` three edges later, behind the
-reset pipeline. A beat that the integrator offers in the cycle in which
-``rst_n`` falls is therefore taken and lost with the reset, which the
-specification does not allow. This is open (``runs/two_nodes.rst``). Until it
-is settled, the integrator should hold ``int_in_valid`` low in that cycle,
-or count a beat taken then as lost with the rest of the node's state.
-
-The reset X check (``make xcheck``, on the RTL of commit d2033d8) starts
+The reset X check (``make xcheck``) starts
 with every flop and memory unknown, holds each reset for its minimum length
 and then checks the control outputs (``int_in_ready``, ``int_out_valid``,
 ``rtr_in_credit``, ``rtr_out_valid``, ``rtr_out_last``, ``rtr_out_up``,
 ``force_out_valid`` and ``ring_out``) every cycle of their clock. It found
-none unknown over 2,304 core cycles and 217 ring cycles, with integrator
-beats, router flits and ring writes sent in the middle of the run. The data
+none unknown over 2,724 core cycles and 257 ring cycles, with integrator
+beats, router flits, ring writes and reads of ``ID`` and ``CAP`` sent in the
+middle of the run. The data
 outputs are not checked, because their content follows memories that reset
 does not clear, and neither is ``scan_out``.
 
@@ -783,10 +783,12 @@ Open items
   it (4.335 % for the top against its share of 2.0 %, and 4.723 % for both
   levels together against 3.0 %, in the release run), and its other three
   items pass.
-* A beat offered on ``int_in_`` in the cycle in which ``rst_n`` falls is
-  taken and lost, because ``int_in_ready`` falls one cycle after ``rst_n``
-  (see Resets). The two-node testbench's reset-entry run fails on it and is
-  kept out of CI (``runs/two_nodes.rst``).
+* At the first edge at which ``rst_n`` is low, ``int_in_ready``,
+  ``int_out_valid``, ``rtr_out_up`` and ``rtr_in_credit`` still hold the
+  cycle before, so a beat offered then is taken and lost (see Resets). A gate
+  by the ``rst_n`` pin within the cycle does not fit the port budgets. The
+  two-node testbench's reset-entry run judges that edge, fails on it and is
+  kept out of CI (``runs/reset_entry.rst``).
 * Moves between nodes (packet kinds on the router links and the ``NODE``
   register) are in the RTL from commit 1eebe43 on, and the ports did not
   change. The single-node testbench plays the other node, and the two-node
