@@ -217,13 +217,22 @@ reservation, the same replay repeats until its results may leave.
 
 A cluster bound for another node sends its copy and then parks in its buffer
 place, and scatter serves other clusters until the answer comes. Parking ends
-the cluster's service as its last result does: the feed and the field
-register start again from atom 0, and the multiplier is flushed as well,
-because the parked cluster's replayed components are still in its two stages
-then and would otherwise land in the next cluster's field. When the answer is
-there, scatter takes the parked cluster again and forms its fields from the
-start, so the departed (or refused) results carry the same fields as any
-other.
+the cluster's service as its last result does. At every service end the feed
+and the field register start again from atom 0 and the multiplier is
+flushed, because components can still be in its two stages then (a parked
+cluster's replays). One left there would be taken into the next cluster's
+field, and that cluster would then wait for good for a component that the
+multiplier never delivers. When the answer is there, scatter takes the parked
+cluster again and forms its fields from the start, so the departed (or
+refused) results carry the same fields as any other.
+
+A descriptor that breaks the rules of the interface specification gives
+results that are not specified, but it must not stop the slice. Scatter feeds
+only the atoms that ``natoms`` counts, so a cluster with ``natoms`` 0 feeds
+nothing, not even in the cycle in which it is taken. Each component carries
+its whole three-bit atom number through the multiplier, so a replay of a
+cluster with ``natoms`` 5 to 7 starts again at the dropped atom, and nothing
+is fed after the cluster's last result.
 
 ``INV_DT`` reaches the slice on ``cfg_inv_dt``, where a pin register captures
 it, and scatter's own copy is taken as described under Field format.
@@ -343,22 +352,29 @@ against the formula of this page at inverse time steps of 1, 500.5, 0, the
 largest value, a random one and 2, with displacements at and beyond the bound
 set through the start positions, with random back-pressure (which makes
 scatter replay fields), and with rehoming on so that clusters also leave as
-moved. It requires that replays occurred, that nothing leaves the multiplier
-in the two cycles after a flush, and that 40 four-atom clusters back to back
-take at most 16 cycles each. The test runs in two states and in four, where an
-unknown bit in a result or a start position fails it. Two runs with a
-corrupted expectation must fail.
+moved. It then mixes 160 clusters, about one in three with ``natoms`` 0 or 5
+to 7, whose results are not checked, with back-pressure and with rehoming
+off and on, and every valid cluster's results must still come. It requires
+that replays occurred, that nothing leaves the multiplier in the two cycles
+after a flush, that the multiplier is empty whenever scatter is idle, that a
+cluster feeds only its own atoms and nothing after its last result, and that
+40 four-atom clusters back to back take at most 16 cycles each. The test runs
+in two states and in four, where an unknown bit in a result or a start
+position fails it. Two runs with a corrupted expectation must fail.
 
-Revision B's top-level testbench is revision A's with three changes, all in
+Revision B's top-level testbench is revision A's with four changes, all in
 the patch: the model adds up every correction of an atom and forms its field
 from that sum and ``INV_DT``, the case generator writes the field into each
-expected result, and the bench compares all 224 bits of every result and
-reads its cases from the folder that ``+cases`` names. The sum is kept
-independently of the RTL, which takes a difference of positions instead, and
-the model stops if a sum passes the bound above. ``INV_DT`` is written over the
-register ring like any other register. Every run sets it to 500.5 with its
-first topology load, and again after each core reset (which clears it to
-zero), so every cluster result of every run carries a field from the model.
+expected result, the bench compares all 224 bits of every result and reads
+its cases from the folder that ``+cases`` names, and the generator marks the
+atoms of a descriptor that breaks the rules (bit 239 of an expected result),
+whose results the bench then takes in any number and with any content. The
+sum is kept independently of the RTL, which takes a difference of positions
+instead, and the model stops if a sum passes the bound above. ``INV_DT`` is
+written over the register ring like any other register. Every run sets it to
+500.5 with its first topology load, and again after each core reset (which
+clears it to zero), so every cluster result of every run carries a field
+from the model.
 ``make revb-cases`` generates the cases into the patched copy
 (``build/revb/tests/cases``), and they are not committed.
 
@@ -375,7 +391,8 @@ The runs are revision A's twelve, with these additions:
        far too close to their hub under the largest ``INV_DT``, so that 23
        field components clamp, in both directions; a hydrogen carried across
        the positive and the negative wrap of x in one iteration; two clusters
-       a slice at the cap of 255 with a tolerance of zero
+       a slice at the cap of 255 with a tolerance of zero; then descriptors
+       that break the rules (below)
    * - ``resets``
      - the write that the ring reset cuts in mid-step goes to ``X_MID``
        (unread while rehoming is off) instead of ``INV_DT``, because a new
@@ -388,13 +405,36 @@ cycles, since which cluster sees a new value first is left open. The
 step-2 write of ``mixed`` that revision A makes during traffic is therefore
 made before that step in revision B.
 
+The last part of ``mixed`` loads descriptors whose ``natoms`` breaks the
+rules, with ``CAP`` at 4, ``TOL`` at 300 and ``INV_DT`` at 500.5, and runs
+steps back to back with every entry sent:
+
+#. Slice 0 alone holds twelve three-atom clusters and one descriptor with
+   ``natoms`` 0, whose entries name four unused entries, for four steps.
+#. The same again with new clusters and the zero-atom descriptor's entries
+   all zero.
+#. Every slice holds sixteen valid clusters of every template and eight
+   descriptors with ``natoms`` 5, 6 or 7 over four entries each, all of them
+   loaded, with no entry shared and pass-on atoms in every other entry. Four
+   steps run with ``int_out_`` always ready and two with it ready about three
+   cycles in eight, so that results are refused and their fields replayed.
+
+Every result of a valid cluster and of a pass-on atom must come and match the
+model, and every beat must be taken. A hang fails the run, because the bench
+waits at most 30,000 cycles for a beat to be taken or for the results before
+a barrier. Revision A's RTL takes the same steps (with ``INV_DT`` at 0) and
+passes.
+
 Both sign-off configurations run the bench (``--only design,bench``) and pass
-all twelve runs in about 14 s of simulation, with the workload at 222
+every run, in about 20 s of simulation at the top, with the workload at 222
 clusters per 1,000 cycles. Each new check was seen to fail on a bad input:
 one flipped field bit in the expected results of ``mixed`` fails that run; an
-RTL copy whose multiplier does not clamp upwards fails ``mixed``; and an RTL
+RTL copy whose multiplier does not clamp upwards fails ``mixed``; an RTL
 copy in which parking neither ends the service nor flushes the multiplier
-fails ``rehome``, ``router``, ``nodes``, ``node_resets`` and ``node_races``.
+fails ``rehome``, ``router``, ``nodes``, ``node_resets`` and ``node_races``;
+and an RTL copy that flushes the multiplier only on a replay or at parking
+fails ``mixed`` on its first zero-atom descriptor, where no beat is taken for
+30,000 cycles and 11,808 results never come.
 
 Sign-off's coverage and mutant checks on the same RTL gave:
 

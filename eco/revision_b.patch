@@ -257,13 +257,13 @@ diff -ruN a/rtl/cab_field_scale.sv b/rtl/cab_field_scale.sv
 +  input  logic              flush,
 +
 +  input  logic              in_valid,
-+  input  logic [3:0]        in_tag,
++  input  logic [4:0]        in_tag,
 +  input  logic [DISP_W-1:0] in_end,
 +  input  logic [DISP_W-1:0] in_start,
 +  input  logic [31:0]       inv_dt,
 +
 +  output logic              out_valid,
-+  output logic [3:0]        out_tag,
++  output logic [4:0]        out_tag,
 +  output logic [31:0]       out_value
 +);
 +
@@ -272,7 +272,7 @@ diff -ruN a/rtl/cab_field_scale.sv b/rtl/cab_field_scale.sv
 +
 +  // Displacement
 +  logic              disp_valid;
-+  logic [3:0]        disp_tag;
++  logic [4:0]        disp_tag;
 +  logic [DISP_W-1:0] disp;
 +
 +  always_ff @(posedge clk) begin
@@ -293,7 +293,7 @@ diff -ruN a/rtl/cab_field_scale.sv b/rtl/cab_field_scale.sv
 +  logic signed [PART_W-1:0] part_high;
 +  logic signed [PART_W-1:0] part_low;
 +  logic                     part_valid;
-+  logic [3:0]               part_tag;
++  logic [4:0]               part_tag;
 +
 +  assign inv_dt_high = {1'b0, inv_dt[31:16]};
 +  assign inv_dt_low  = {1'b0, inv_dt[15:0]};
@@ -462,7 +462,7 @@ diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
    assign ctx     = buf_ctx[lane][place];
    assign capped  = buf_capped[lane][place];
    assign entries = ctx[35:0];
-@@ -363,14 +395,126 @@
+@@ -363,14 +395,134 @@
      end
    end
  
@@ -473,18 +473,23 @@ diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
 +  // that result is still refused is dropped, and the multiplier is flushed and
 +  // fed again from that component, so no other field is held. INV_DT is taken
 +  // once a cluster, so that every component of the cluster uses one value.
-+  // Parking ends a service as done does, and also flushes the multiplier,
-+  // because the parked cluster's replays are still in flight then.
++  // Every service end (the last result or parking) flushes the multiplier as
++  // well. A parked cluster's replays are still in flight then, and a component
++  // left over would be taken into the next cluster's field, which would then
++  // wait for good. The tag holds the whole atom number, so that the replay of
++  // a descriptor with more than four atoms starts again at the dropped atom.
 +  logic                   service_end;
 +  logic [4*DISP_ATOM-1:0] feed_start;
++  logic [2:0]             feed_natoms;
 +  logic [2:0]             feed_atom;
 +  logic [1:0]             feed_comp;
++  logic                   feeding;
 +  logic                   feed_valid;
 +  logic [31:0]            scale;
 +  logic                   scale_valid;
-+  logic [3:0]             scale_tag;
++  logic [4:0]             scale_tag;
 +  logic [31:0]            scale_value;
-+  logic [1:0]             next_atom;
++  logic [2:0]             next_atom;
 +  logic [1:0]             next_have;
 +  logic                   field_take;
 +  logic                   field_drop;
@@ -495,23 +500,26 @@ diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
 +
 +  // While scatter is idle, the cluster select already points at the cluster
 +  // being taken, so the feed and the records share one read of the buffer.
++  // A cluster without atoms feeds nothing, also in the cycle of its take.
 +  always_comb begin
 +    if (state != IDLE) begin
-+      pos_lane   = lane;
-+      pos_slot   = place;
-+      feed_valid = (feed_atom < natoms);
++      pos_lane = lane;
++      pos_slot = place;
++      feeding  = 1'b1;
 +    end else if (answered) begin
-+      pos_lane   = parked_lane;
-+      pos_slot   = parked_slot;
-+      feed_valid = 1'b1;
++      pos_lane = parked_lane;
++      pos_slot = parked_slot;
++      feeding  = 1'b1;
 +    end else begin
-+      pos_lane   = lane_next;
-+      pos_slot   = serve_slot[lane_next];
-+      feed_valid = lane_found;
++      pos_lane = lane_next;
++      pos_slot = serve_slot[lane_next];
++      feeding  = lane_found;
 +    end
 +  end
 +
-+  assign feed_start = buf_start[pos_lane][pos_slot];
++  assign feed_start  = buf_start[pos_lane][pos_slot];
++  assign feed_natoms = buf_ctx[pos_lane][pos_slot][38:36];
++  assign feed_valid  = feeding && (feed_atom < feed_natoms);
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
@@ -521,7 +529,7 @@ diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
 +      feed_atom <= '0;
 +      feed_comp <= '0;
 +    end else if (field_drop) begin
-+      feed_atom <= {1'b0, scale_tag[3:2]};
++      feed_atom <= scale_tag[4:2];
 +      feed_comp <= scale_tag[1:0];
 +    end else if (feed_valid) begin
 +      feed_atom <= (feed_comp == 2'd2) ? feed_atom + 3'd1 : feed_atom;
@@ -543,9 +551,9 @@ diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
 +  ) u_field_scale (
 +    .clk       (clk),
 +    .rst_n     (rst_n),
-+    .flush     (field_drop || parking),
++    .flush     (field_drop || service_end),
 +    .in_valid  (feed_valid),
-+    .in_tag    ({feed_atom[1:0], feed_comp}),
++    .in_tag    ({feed_atom, feed_comp}),
 +    .in_end    (pos[96*feed_atom[1:0] + 32*feed_comp +: DISP_W]),
 +    .in_start  (feed_start[DISP_ATOM*feed_atom[1:0] + DISP_W*feed_comp +: DISP_W]),
 +    .inv_dt    (scale),
@@ -554,7 +562,7 @@ diff -ruN a/rtl/cab_scatter.sv b/rtl/cab_scatter.sv
 +    .out_value (scale_value)
 +  );
 +
-+  assign next_atom  = result_fire ? result_index[1:0] + 2'd1 : result_index[1:0];
++  assign next_atom  = result_fire ? result_index + 3'd1 : result_index;
 +  assign next_have  = result_fire ? 2'd0 : field_have;
 +  assign field_take = scale_valid && (scale_tag == {next_atom, next_have});
 +  assign field_drop = scale_valid && !field_take;
@@ -823,16 +831,18 @@ diff -ruN a/tb/cab_tb.sv b/tb/cab_tb.sv
      if (!$value$plusargs("period_ns=%f", period_ns)) begin
        period_ns = 0.952;
      end
-@@ -261,6 +265,8 @@
+@@ -261,6 +265,10 @@
    int pending_by_group [int];
    int check_mode = 1;
    int results_received = 0;
 +  int fields_seen = 0;
 +  int clamped_seen = 0;
++  bit unspecified_ids [int];
++  int unspecified_seen = 0;
    int quiet = 0;
    longint step_first [int];
    int step_clusters [int];
-@@ -313,7 +319,12 @@
+@@ -313,7 +321,12 @@
      int step;
      results_received++;
      if (value[223:128] != '0) begin
@@ -846,15 +856,29 @@ diff -ruN a/tb/cab_tb.sv b/tb/cab_tb.sv
      end
      if (quiet > 0) begin
        fail($sformatf("result while none may arrive: kind %0d tag %03h %s", kind, tag, describe(value)));
-@@ -947,6 +958,7 @@
+@@ -322,6 +335,10 @@
+       return;
+     end
+     id = int'(value[119:96]);
++    if ((!exp_index_by_id.exists(id) || exp_index_by_id[id].size() == 0) && unspecified_ids.exists(id)) begin
++      unspecified_seen++;
++      return;
++    end
+     if (!exp_index_by_id.exists(id) || exp_index_by_id[id].size() == 0) begin
+       fail($sformatf("unexpected result: kind %0d tag %03h %s", kind, tag, describe(value)));
+       return;
+@@ -947,6 +964,10 @@
      end
      if (missing > 0) fail($sformatf("%0d expected results never arrived", missing));
      if (missing_packets > 0) fail($sformatf("%0d expected packets never left on rtr_out_", missing_packets));
 +    $display("run %s: %0d results with a velocity field, %0d clamped components", test_name, fields_seen, clamped_seen);
++    if (unspecified_ids.num() > 0) begin
++      $display("run %s: %0d results of %0d atoms whose results are not specified", test_name, unspecified_seen, unspecified_ids.num());
++    end
      $display("run %s: %0d cycles, %0d results, %0d flits in, %0d flits out, %0d ring accesses, %0d force beats checked, %0d answers from the peer (%0d grants)", test_name, cycle, results_received, flits_sent, flits_received, ring_accesses, force_checked, peer_answers, peer_grants);
      if (errors == 0) begin
        $display("BENCH PASS");
-@@ -961,7 +973,7 @@
+@@ -961,7 +982,7 @@
    // Stimulus player
  
    function automatic string case_file(input string name);
@@ -863,6 +887,20 @@ diff -ruN a/tb/cab_tb.sv b/tb/cab_tb.sv
    endfunction
  
    task automatic load_cases();
+@@ -972,6 +993,13 @@
+     $readmemh(case_file("expected.hex"), expected);
+     $readmemh(case_file("flits.hex"), flits_expected);
+     while (exp_count < EXP_DEPTH && expected[exp_count][255:240] != 16'hFFFF) begin
++      // An atom of a descriptor that breaks the rules may give any results, or none.
++      if (expected[exp_count][239]) begin
++        unspecified_ids[int'(expected[exp_count][119:96])] = 1'b1;
++        exp_done[exp_count] = 1'b1;
++        exp_count++;
++        continue;
++      end
+       exp_index_by_id[int'(expected[exp_count][119:96])].push_back(exp_count);
+       exp_done[exp_count] = 1'b0;
+       if (!pending_by_group.exists(int'(expected[exp_count][255:240]))) pending_by_group[int'(expected[exp_count][255:240])] = 0;
 diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
@@ -876,7 +914,25 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
  HEADER = "// Generated by tests/gen_cases.py (python3 tests/gen_cases.py); do not edit"
  
  # Stimulus opcodes, shared with the testbench
-@@ -383,6 +386,8 @@
+@@ -136,6 +139,7 @@
+         self.packet_mark = 0
+         self.wildcard = False
+         self.loose = set()
++        self.unspecified = set()
+         self.packets = []
+         self.peer_on = False
+         self.peer_hold = False
+@@ -158,7 +162,8 @@
+             results = self.model.results[self.result_mark:]
+             self.result_mark = len(self.model.results)
+             for result in results:
+-                self.expected.append((result, self.group, self.step, self.wildcard or result.atom_id in self.loose))
++                self.expected.append((result, self.group, self.step, self.wildcard or result.atom_id in self.loose,
++                                      result.atom_id in self.unspecified))
+                 self.follow(result)
+             packets = self.model.packets_out[self.packet_mark:]
+             self.packet_mark = len(self.model.packets_out)
+@@ -383,6 +388,8 @@
          self.topology_commands(commands, ctrl_after)
  
      def topology_commands(self, commands, ctrl_after=0):
@@ -885,16 +941,23 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
          self.ring_write(m.REG_CTRL, 1 | (ctrl_after & 2))
          self.ring_sync()
          self.idle(16)
-@@ -461,7 +466,7 @@
+@@ -460,12 +467,13 @@
+                 out.write(hexword(word, 576) + "\n")
          with open(os.path.join(folder, "expected.hex"), "w") as out:
              out.write(HEADER + "\n")
-             for result, group, step, wildcard in self.expected:
+-            for result, group, step, wildcard in self.expected:
 -                word = result.record
++            for result, group, step, wildcard, unspecified in self.expected:
 +                word = result.record | (result.field << 128)
                  word |= result.tag << 224
                  word |= result.kind << 235
                  word |= int(result.last) << 237
-@@ -608,11 +613,13 @@
+                 word |= (1 if wildcard else 0) << 238
++                word |= (1 if unspecified else 0) << 239
+                 word |= group << 240
+                 word |= step << 256
+                 out.write(hexword(word, 288) + "\n")
+@@ -608,11 +616,13 @@
      case.step_beats()
      case.barrier()
  
@@ -911,7 +974,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
      case.ring_write(m.REG_BTT_ADDR, 0xF0)
      case.ring_write(m.REG_BTT_LO, 0xDEADBEEF)
      case.ring_write(m.REG_BTT_HI, 0x0BADF00D)
-@@ -626,15 +633,17 @@
+@@ -626,15 +636,17 @@
      # step 3: cap change between steps, a larger tolerance
      case.ring_write(m.REG_CAP, 3)
      case.ring_write(m.REG_TOL, 2000)
@@ -932,11 +995,12 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
      case.perturb()
      case.step_beats()
      case.barrier()
-@@ -661,9 +670,65 @@
+@@ -661,9 +673,152 @@
              case.step_beats()
              case.barrier()
      case.ring_sync()
 +    velocity_limits(case)
++    broken_descriptors(case)
      case.write()
  
  
@@ -995,10 +1059,96 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
 +    case.barrier()
 +
 +
++def broken_commands(case, broken):
++    """Descriptor and bond writes of clusters whose natoms breaks the rules.
++
++    broken: list of (slice, descriptor index, entries, natoms, molecule or None). The
++    molecule's atoms are loaded at the entries, and their results are not specified.
++    """
++    commands = []
++    for slice_index, index, entries, natoms, molecule in broken:
++        nbonds = molecule.nbonds if molecule else 3
++        word = m.pack_descriptor(entries, nbonds) & ~(0x7 << 36)
++        commands.append(m.pack_command(0x01, slice_index, index, word | (natoms << 36)))
++        if molecule is None:
++            continue
++        for b, (pa, pb, type_index) in enumerate(molecule.bond_types):
++            commands.append(m.pack_command(0x02, slice_index, entries[b], (pb << 10) | (pa << 8) | type_index))
++        for atom, entry in zip(molecule.atoms, entries):
++            atom.place = (slice_index, entry)
++            case.places[atom.place] = atom
++            case.unspecified.add(atom.atom_id)
++    return commands
++
++
++def broken_descriptors(case):
++    """Descriptors with natoms 0 and 5 to 7 among valid clusters, whose results must all come."""
++    rng = case.rng
++    case.ring_write(m.REG_INV_DT, INV_DT_DEFAULT)
++
++    # Slice 0 alone: twelve three-atom clusters and one descriptor without
++    # atoms, whose entries name four unused entries and then are all zero.
++    for zero_entries in (None, [0, 0, 0, 0]):
++        case.clear_slices()
++        used = {0}
++        indices = rng.sample(range(256), 13)
++        clusters = []
++        for n in range(12):
++            molecule = case.molecule(rng.choice(["water", "amine"]), quadrant_centre(rng, 0))
++            clusters.append((0, indices[n], cluster_entries(rng, 3, used), molecule))
++        entries = zero_entries or cluster_entries(rng, 4, used)
++        case.load_btt()
++        case.ring_write(m.REG_CAP, 4)
++        case.ring_write(m.REG_TOL, 300)
++        case.settle()
++        case.load_topology(clusters)
++        case.topology_commands(broken_commands(case, [(0, indices[12], entries, 0, None)]))
++        for _ in range(4):
++            case.perturb()
++            case.step_beats()
++        case.barrier()
++
++    # Every slice: eight descriptors with natoms 5 to 7 over four loaded
++    # entries each, among sixteen valid clusters. Pass-on atoms fill the other
++    # entries, and then int_out_ holds results back, so that scatter's results
++    # are refused and their fields replayed.
++    case.clear_slices()
++    clusters = []
++    broken = []
++    for slice_index in range(4):
++        used = set()
++        indices = rng.sample(range(256), 24)
++        valid = [True] * 16 + [False] * 8
++        rng.shuffle(valid)
++        for index, is_valid in zip(indices, valid):
++            centre = quadrant_centre(rng, slice_index)
++            if is_valid:
++                molecule = case.molecule(rng.choice(["methyl", "water", "amine", "ch", "hydroxyl", "chain"]), centre)
++                clusters.append((slice_index, index, cluster_entries(rng, len(molecule.atoms), used), molecule))
++            else:
++                molecule = case.molecule(rng.choice(["methyl", "chain"]), centre)
++                broken.append((slice_index, index, cluster_entries(rng, 4, used), rng.choice([5, 6, 7]), molecule))
++    case.load_btt()
++    case.load_topology(clusters)
++    case.topology_commands(broken_commands(case, broken))
++    for slice_index in range(4):
++        case.fill_pass_on(slice_index, quadrant_centre(rng, slice_index))
++    for _ in range(4):
++        case.perturb()
++        case.step_beats()
++    case.barrier()
++    case.op(OP_READY_MODE, 1, 96)
++    for _ in range(2):
++        case.perturb()
++        case.step_beats()
++    case.barrier()
++    case.op(OP_READY_MODE, 0)
++
++
  def frame(header, address, data):
      value = header | (address << 8)
      for i in range(4):
-@@ -1203,15 +1268,17 @@
+@@ -1203,15 +1358,17 @@
      case.barrier()
  
      # ring reset alone during a ring write in mid-step: no result may change

@@ -386,12 +386,26 @@ module tb_revb;
   int services = 0;
 
   // A dropped component flushes the multiplier, so nothing comes out in the
-  // two cycles before the component that was fed again.
+  // two cycles before the component that was fed again. Every service end
+  // flushes it too, so it is empty whenever scatter is idle. A cluster feeds
+  // only its own atoms, and nothing once its last result has left.
+  localparam logic [2:0] SCATTER_IDLE = 3'd0;
+
   int flushed = 0;
 
   always @(posedge clk) begin
     if (rst_n && u_scatter.scale_valid && flushed != 0) begin
       fail("multiplier output in the cycles after a flush");
+    end
+    if (rst_n && u_scatter.state == SCATTER_IDLE &&
+        (u_scatter.u_field_scale.disp_valid || u_scatter.u_field_scale.part_valid)) begin
+      fail("component in the multiplier while scatter is idle");
+    end
+    if (rst_n && u_scatter.state != SCATTER_IDLE && u_scatter.results_sent && u_scatter.feed_valid) begin
+      fail($sformatf("component fed after the last result of a cluster of %0d atoms", u_scatter.natoms));
+    end
+    if (rst_n && u_scatter.state != SCATTER_IDLE && u_scatter.scale_valid && (u_scatter.scale_tag >> 2) >= u_scatter.natoms) begin
+      fail($sformatf("component of atom %0d in the service of a cluster of %0d atoms", u_scatter.scale_tag >> 2, u_scatter.natoms));
     end
     flushed = (rst_n && u_scatter.field_drop) ? 2 : (flushed > 0) ? flushed - 1 : 0;
     if (rst_n && u_scatter.field_drop) begin
@@ -409,11 +423,18 @@ module tb_revb;
   end
 
   // Result check
+  // The results of a descriptor that breaks the rules are not specified. Its
+  // records carry mass class FE, which no other cluster uses, and are skipped.
+  int broken_sent = 0;
+  int broken_results = 0;
+
   always @(posedge clk) begin
     if (rst_n && sc_res_valid && sc_res_accept) begin
       logic [225:0] want;
       results_seen++;
-      if (expected.size() == 0) begin
+      if (sc_res_data[127:120] == 8'hFE) begin
+        broken_results++;
+      end else if (expected.size() == 0) begin
         fail("result with none expected");
       end else begin
         want = expected.pop_front();
@@ -445,8 +466,10 @@ module tb_revb;
     sc_free_grant  <= sc_free && !sc_free_grant;
   end
 
-  // One cluster into the scatter buffer, with the results it must give
-  task automatic send_cluster(input int big, input int atoms = 0, input int gap = 12);
+  // One cluster into the scatter buffer, with the results it must give. A
+  // broken cluster has natoms 0 or 5 to 7, and gives results that are not
+  // checked.
+  task automatic send_cluster(input int big, input int atoms = 0, input int gap = 12, input bit broken = 1'b0);
     logic [2:0]   natoms;
     logic [127:0] record;
     longint       value;
@@ -455,6 +478,9 @@ module tb_revb;
     @(negedge clk);
     while (credits == 0) @(negedge clk);
     natoms = (atoms != 0) ? 3'(atoms) : 3'($urandom_range(2, 4));
+    if (broken) begin
+      natoms = ($urandom_range(0, 3) == 0) ? 3'd0 : 3'($urandom_range(5, 7));
+    end
     for (int w = 0; w < 12; w++) begin
       sc_fin_pos[32*w +: 32] = $urandom;
     end
@@ -478,11 +504,16 @@ module tb_revb;
     sc_fin_ctx[40:39] = 2'($urandom_range(1, 3));
     sc_fin_ctx[48:41] = 8'($urandom);
     for (int w = 0; w < 4; w++) begin
-      sc_fin_ctx[49 + 32*w +: 32] = $urandom;
+      sc_fin_ctx[49 + 32*w +: 32] = {broken ? 8'hFE : 8'($urandom_range(0, 8'hFD)), 24'($urandom)};
     end
     sc_fin_valid = 1'b1;
     @(negedge clk);
     sc_fin_valid = 1'b0;
+    if (broken) begin
+      broken_sent++;
+      repeat ($urandom_range(0, gap)) @(negedge clk);
+      return;
+    end
     for (int a = 0; a < natoms; a++) begin
       record = {sc_fin_ctx[49 + 32*a +: 32], sc_fin_pos[96*a +: 96]};
       for (int c = 0; c < 3; c++) begin
@@ -585,6 +616,21 @@ module tb_revb;
     $display("scatter: %0d back-to-back four-atom clusters, longest service %0d cycles", services, longest_service);
     if (services < 30 || longest_service > 16) begin
       fail($sformatf("service of %0d cycles over %0d clusters, expected at most 16", longest_service, services));
+    end
+
+    // Descriptors with natoms 0 and 5 to 7 among valid clusters, often back
+    // to back, with back-pressure and then with rehoming on. Every valid
+    // cluster's results must still come.
+    accept_percent = 60;
+    for (int run = 0; run < 2; run++) begin
+      sc_rehome_en = (run == 1);
+      repeat (80) send_cluster(0, 0, $urandom_range(0, 1) ? 0 : 8, $urandom_range(0, 2) == 0);
+      drain();
+    end
+    sc_rehome_en = 1'b0;
+    $display("scatter: %0d clusters with natoms 0 or 5 to 7, %0d results of theirs not checked", broken_sent, broken_results);
+    if (broken_sent < 30) begin
+      fail("too few broken clusters");
     end
 
     if (errors == 0) begin
