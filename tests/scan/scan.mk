@@ -1,8 +1,10 @@
-# Scan shift simulation of both placed levels, after flow/flow.mk
+# Scan chain trace and shift simulation of both routed levels, after flow/flow.mk
 
 include tools/scan_tools.mk
 
 SCAN_BUILD   ?= $(BUILD)/scan
+# Build folder whose levels' final netlists are traced and shifted
+SCAN_LAYOUT  ?= $(BUILD)
 # cut or swap: simulate a copy of the netlist with a broken chain, which must fail
 SCAN_BREAK   ?=
 SCAN_TIMEOUT ?= 600
@@ -10,35 +12,35 @@ SCAN_LEVELS  := cab_slice cab
 SCAN_CELLS   := $(SCAN_BUILD)/cells.v
 SCAN_TRACE   := $(PYTHON) tests/scan/chains.py
 
-scan_env_cab_slice = $(SLICE_ENV)
-scan_env_cab       = $(TOP_ENV)
+SCAN_GATE    := tb/models/ICGx1_ASAP7_75t_L.sv
+
 scan_tb_cab_slice  := scan_slice_tb
 scan_tb_cab        := scan_top_tb
-scan_models_cab_slice := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
-scan_models_cab       := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram7_256x256.sv tb/models/fakeram_256x64.sv
+scan_models_cab_slice := $(SCAN_GATE) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
+scan_models_cab       := $(SCAN_GATE) tb/models/fakeram7_256x256.sv tb/models/fakeram_256x64.sv
 
 .PHONY: scan-sim $(SCAN_LEVELS:%=scan-sim-%)
 scan-sim: $(SCAN_LEVELS:%=scan-sim-%)
 
-# Netlist of a placed level
-# The placed database is read, never made: it is no prerequisite, so that this
-# target cannot start the layout stages. The netlist is written again whenever
-# the database is newer.
-$(SCAN_LEVELS:%=$(SCAN_BUILD)/%/netlist.v): $(SCAN_BUILD)/%/netlist.v: tests/scan/write_netlist.tcl FORCE
+# Netlist of a routed level
+# The final stage writes it from the routed database, with the chains as the
+# clock tree stage ordered them and the later stages buffered them. It is read,
+# never made, so that this target cannot start the layout stages.
+$(SCAN_LEVELS:%=$(SCAN_BUILD)/%/netlist.v): $(SCAN_BUILD)/%/netlist.v: FORCE
 	@mkdir -p $(@D)
-	@database=$(BUILD)/$*/2_place.odb; \
-	if [ ! -f $$database ]; then echo "scan: $$database is missing"; exit 1; fi; \
-	if [ -f $@ ] && [ $@ -nt $$database ] && [ $@ -nt $< ]; then exit 0; fi; \
-	echo "scan: netlist of $*, log in $(@D)/netlist.log"; \
-	rm -f $@; \
-	$(scan_env_$*) FLOW_DB=$$database SCAN_NETLIST=$@ $(PNR_RUN) $< > $(@D)/netlist.log 2>&1 \
-	  || { tail -n 20 $(@D)/netlist.log; rm -f $@; exit 1; }; \
-	test -s $@
+	@netlist=$(SCAN_LAYOUT)/$*/final.v; design=$(SCAN_LAYOUT)/$*/final.def; \
+	for file in $$netlist $$design; do \
+	  test -s $$file || { echo "scan: $$file is missing"; exit 1; }; \
+	done; \
+	if [ $$design -nt $$netlist ]; then echo "scan: $$netlist is older than $$design"; exit 1; fi; \
+	if ! cmp -s $$netlist $@; then echo "scan: netlist of $* from $$netlist"; cp $$netlist $@; fi
 
 # Cell models
-$(SCAN_CELLS): tests/scan/chains.py
+# Every size of the kit's clock gate, which repair may change, is a wrapper
+# around the project's model.
+$(SCAN_CELLS): tests/scan/chains.py $(SCAN_GATE)
 	@mkdir -p $(@D)
-	$(SCAN_TRACE) models $(PLATFORM_DIR)/verilog/stdcell --out $@
+	$(SCAN_TRACE) models $(PLATFORM_DIR)/verilog/stdcell --gate $(SCAN_GATE) --out $@
 
 # Chains of each level
 # The top's slices are stand-ins built from the slice's own chains.

@@ -1,4 +1,4 @@
-// Shift test of the slice's placed netlist
+// Shift test of the slice's final netlist
 `timescale 1ns/1ps
 module scan_slice_tb;
 

@@ -1,4 +1,4 @@
-// Shift test of the top's placed netlist, with stand-ins for the slices
+// Shift test of the top's final netlist, with stand-ins for the slices
 `timescale 1ns/1ps
 module scan_top_tb;
 
