@@ -3,6 +3,9 @@
 include tools/scan_tools.mk
 
 XCHECK_BUILD   ?= $(BUILD)/xcheck
+XCHECK_RTL     ?= $(TOP_RTL)
+# Folder of the cases whose router stimulus gives the traffic
+XCHECK_CASES   ?= tests/cases
 # Plusargs of the bench: +skip_reset must make the check fail
 XCHECK_ARGS    ?=
 XCHECK_TIMEOUT ?= 600
@@ -12,10 +15,10 @@ XCHECK_MODELS  := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/mo
 .PHONY: xcheck
 xcheck:
 	@mkdir -p $(XCHECK_BUILD)
-	@printf '%s\n' $(TOP_RTL) $(XCHECK_MODELS) tests/xcheck/xcheck_tb.sv > $(XCHECK_BUILD)/files.f
+	@printf '%s\n' $(XCHECK_RTL) $(XCHECK_MODELS) tests/xcheck/xcheck_tb.sv > $(XCHECK_BUILD)/files.f
 	@echo "xcheck: reset X check of cab, log in $(XCHECK_BUILD)/sim.log"
 	@status=0; \
-	timeout $(XCHECK_TIMEOUT) $(call SIM_RUN_LIST,$(XCHECK_BUILD)/files.f,xcheck_tb) $(XCHECK_ARGS) \
+	timeout $(XCHECK_TIMEOUT) $(call SIM_RUN_LIST,$(XCHECK_BUILD)/files.f,xcheck_tb) +cases=$(XCHECK_CASES) $(XCHECK_ARGS) \
 	  > $(XCHECK_BUILD)/sim.log 2>&1 || status=$$?; \
 	grep 'XCHECK ' $(XCHECK_BUILD)/sim.log | tail -n 24 || true; \
 	if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(XCHECK_BUILD)/sim.log; then \

@@ -205,7 +205,15 @@ module xcheck_tb;
     int flits = 0;
     int writes = 0;
     logic [7:0] op;
-    $readmemh("tests/cases/router/stim.hex", stim);
+    string cases;
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases";
+    end
+    $readmemh({cases, "/router/stim.hex"}, stim);
+    if ($isunknown(stim[0])) begin
+      $error("XCHECK FAIL: no stimulus in %s/router/stim.hex", cases);
+      $finish;
+    end
     fork
       begin
         for (int i = 0; i < STIM_DEPTH && writes < MAX_RING_WRITES; i++) begin
