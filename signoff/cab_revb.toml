@@ -71,4 +71,4 @@ reason = "lockup latches of the scan chains, where a chain passes from one clock
 [[allow]]
 what = "unread_input"
 names = ["rtr_in_last"]
-reason = "the transit buffers frame rehoming packets by count, three flits each, so last is not read (interface specification, router links)"
+reason = "the transit buffers frame packets by the kind in their first flit, one flit for a request, answer, cancel or done and three for a move, so last is not read (interface specification, Router links)"
