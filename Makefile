@@ -186,7 +186,8 @@ check-power-sources: $(TOP_BUILD)/power_sources.toml
 	cmp $< signoff/cab_power.toml
 
 # Sign-off of every level of both revisions from its layout, each slice ahead
-# of its top, then the project's own checks of what sign-off doesn't measure.
+# of its top, then the project's own checks of what sign-off doesn't measure,
+# on each revision.
 # Every step runs even when an earlier one fails, so that one run shows every
 # miss; the target fails at the end if any step did. SIGNOFF_THREADS pins the
 # threads of each whole run (make signoff SIGNOFF_THREADS=12 on a machine that
@@ -208,6 +209,7 @@ signoff:
 	  $(SIGNOFF_WHOLE) signoff/$$config.toml || touch $(BUILD)/signoff.failed; \
 	done
 	$(MAKE) -k scan-sim xcheck two-nodes two-nodes-reset-entry targets-cab_slice targets-cab flat-timing ir-flat \
+	  revb-scan-sim revb-xcheck revb-targets-cab_slice revb-targets-cab revb-flat-timing revb-ir-flat \
 	  || touch $(BUILD)/signoff.failed
 	test ! -f $(BUILD)/signoff.failed
 

@@ -212,10 +212,32 @@ $(REVB_TOP)/cab.lef: $(REVB_TOP)/4_eco.odb flow/abstract.tcl
 .PHONY: revb-top-views
 revb-top-views: $(REVB_TOP)/cab.lef $(REVB_TOP)/cab_ss.lib $(REVB_TOP)/cab_tt.lib $(REVB_TOP)/cab_ff.lib
 
-# Flat static drop of revision B: the top's flat check with revision B's
-# layouts of both levels and the power of revision B's sign-off runs
+# Own checks of revision B
+# Revision A's checks, on revision B's RTL, layouts and sign-off runs. Like
+# revision A's, they read the layouts and never build them.
+REVB_SIGNOFF_SLICE := $(BUILD)/signoff/cab_slice_revb
+REVB_SIGNOFF_TOP   := $(BUILD)/signoff/cab_revb
+
+.PHONY: revb-scan-sim revb-scan-sim-cab_slice revb-scan-sim-cab revb-xcheck
+revb-scan-sim revb-scan-sim-cab_slice revb-scan-sim-cab: revb-%:
+	$(MAKE) $* SCAN_BUILD=$(REVB)/scan SCAN_LAYOUT=$(REVB)
+
+# The reset X check takes the top's RTL as revision B's sign-off reads it, and
+# the router stimulus of revision B's cases.
+revb-xcheck: $(REVB)/cab.json
+	$(MAKE) xcheck XCHECK_BUILD=$(REVB)/xcheck XCHECK_RTL='$(call design_files,$<)' XCHECK_CASES=$(REVB)/tests/cases
+
+# The slice's utilization is held to revision B's 66 % within the same 3
+# points as revision A's.
+.PHONY: revb-targets-cab_slice revb-targets-cab revb-flat-timing
+revb-targets-cab_slice revb-targets-cab revb-flat-timing: revb-%:
+	$(MAKE) $* TARGETS_BUILD=$(REVB)/targets SLICE_VIEWS=$(REVB_SLICE) \
+	  FINAL_DB_cab_slice=$(REVB_SLICE)/final.def FINAL_DB_cab=$(REVB_TOP)/final.def \
+	  SIGNOFF_OUT_cab_slice=$(REVB_SIGNOFF_SLICE) SIGNOFF_OUT_cab=$(REVB_SIGNOFF_TOP) SLICE_UTILIZATION='63 69'
+
+# Flat static drop with the power of revision B's sign-off runs
 .PHONY: revb-ir-flat
 revb-ir-flat:
 	$(MAKE) ir-flat IR_BUILD=$(REVB)/ir_flat IR_TOP_DEF=$(REVB_TOP)/final.def IR_SLICE_DEF=$(REVB_SLICE)/final.def \
-	  IR_TOP_POWER=$(BUILD)/signoff/cab_revb/power/instances.tsv \
-	  IR_SLICE_POWER=$(BUILD)/signoff/cab_slice_revb/power/instances.tsv SLICE_VIEWS=$(REVB_SLICE)
+	  IR_TOP_POWER=$(REVB_SIGNOFF_TOP)/power/instances.tsv IR_SLICE_POWER=$(REVB_SIGNOFF_SLICE)/power/instances.tsv \
+	  SLICE_VIEWS=$(REVB_SLICE)

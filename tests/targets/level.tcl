@@ -8,7 +8,11 @@ foreach name {TARGETS_DB TARGETS_LEFS TARGETS_LIBS TARGETS_SDC TARGETS_SPEF TARG
     error "targets: $name is not set"
   }
 }
-foreach file [concat $::env(TARGETS_DB) $::env(TARGETS_LEFS) $::env(TARGETS_LIBS) $::env(TARGETS_SDC)] {
+set files [concat $::env(TARGETS_DB) $::env(TARGETS_LEFS) $::env(TARGETS_LIBS) $::env(TARGETS_SDC)]
+if {$::env(TARGETS_SPEF) ne "placement"} {
+  lappend files $::env(TARGETS_SPEF)
+}
+foreach file $files {
   if {![file exists $file]} {
     error "targets: $file does not exist"
   }

@@ -13,6 +13,8 @@ SIGNOFF_OUT_cab ?= $(BUILD)/signoff/cab
 PARASITICS ?= signoff
 CLOCKS ?= propagated
 TARGETS_ARGS ?=
+# Slice utilization in percent: 61 % planned, within 3 points
+SLICE_UTILIZATION ?= 58 64
 
 # Corners and modes
 LEVEL_CORNERS := ss tt ff
@@ -53,7 +55,8 @@ targets-cab_slice targets-cab: targets-%:
 	  || { tail -n 5 $(TARGETS_BUILD)/$*/$(corner)_$(mode).log; exit 1; };))
 	$(PYTHON) tests/targets/check_targets.py $* \
 	  --figures $(foreach corner,$(LEVEL_CORNERS),$(foreach mode,$(TARGETS_MODES),$(TARGETS_BUILD)/$*/$(corner)_$(mode).txt)) \
-	  --sdc $(TARGETS_MODES:%=constraints/$*_%.sdc) $(targets_ir_$*) $(TARGETS_ARGS) | tee $(TARGETS_BUILD)/$*/check.txt
+	  --sdc $(TARGETS_MODES:%=constraints/$*_%.sdc) --utilization $(SLICE_UTILIZATION) $(targets_ir_$*) $(TARGETS_ARGS) \
+	  | tee $(TARGETS_BUILD)/$*/check.txt
 
 # The top's drop adds to a slice's, so the top is held to its share and to
 # the sum of both.
