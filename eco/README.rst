@@ -72,6 +72,11 @@ Targets, with the fragment included by the Makefile:
    * - ``revb-design``
      - the design descriptions that ``signoff/cab_slice_revb.toml`` and
        ``signoff/cab_revb.toml`` read
+   * - ``revb-scan-sim``, ``revb-xcheck``, ``revb-targets-cab_slice``,
+       ``revb-targets-cab``, ``revb-flat-timing``, ``revb-ir-flat``
+     - revision A's own checks on revision B's final netlists, RTL, cases,
+       layouts and sign-off runs (the slice's utilization held to 63 to
+       69 %); ``make signoff`` runs them after the sign-off runs
 
 The layout stage is described in the revision B page of the documentation
 (Layout). Its scripts are ``flow/eco_start.tcl`` and ``flow/eco_floorplan.tcl``,
