@@ -439,25 +439,43 @@ Router links
 Both links carry rehoming packets as flits with ``valid`` and ``last``, under
 credit flow control. The link is up when this block's ``rtr_out_up`` and the
 router's ``rtr_in_up`` are both high. ``rtr_out_up`` is registered and low
-while ``rst_n`` is asserted. While the link is down, the block sends no flit,
-holds no credit for ``rtr_out_``, and drops the rest of an outbound packet that
-the link cut. The inbound buffer is then emptied in order. A whole move (all
-three flits in the buffer) whose requester holds a live reservation here is
-delivered to its slice, because its results of kind departed have already
-left the source and its entries are already taken here. Every other packet is
-dropped: a cut move, a move with no live reservation, and every one-flit
-packet. A request whose slices are being asked at the drop is finished, and
-its answer waits in the outbound buffer for the link. When the link comes up
-and the inbound buffer is empty, the
-block returns 256 credits on ``rtr_in_credit``, one a cycle, and then one for
-each flit that leaves the inbound buffer. The transit buffers frame packets
-by the kind in the first flit of each packet (one flit or three, see Moves
-between nodes), and ``rtr_in_last`` is not read. The router does the same
-for ``rtr_out_``: the block sends
-one flit for each credit pulse that it has received on ``rtr_out_credit``
-while the link was up. The inbound and outbound transit buffers hold 256
-flits each.
+while ``rst_n`` is asserted. When the link comes up and the inbound buffer is
+empty, the block returns 256 credits on ``rtr_in_credit``, one a cycle, and
+then one for each flit that leaves the inbound buffer. The router does the
+same for ``rtr_out_``: the block sends one flit for each credit pulse that it
+has received on ``rtr_out_credit`` while the link was up. The transit buffers
+frame packets by the kind in the first flit of each packet (one flit or
+three, see Moves between nodes), and ``rtr_in_last`` is not read. The inbound
+and outbound transit buffers hold 256 flits each.
 
+A flit or a credit pulse on either link counts only in a cycle in which
+``rtr_in_up`` is high, and the credits that either side holds lapse when the
+link goes down. The block drops a flit on ``rtr_in_`` that comes while
+``rtr_in_up`` is low, and the router must drop a flit on ``rtr_out_`` and a
+pulse on ``rtr_in_credit`` that it samples while its ``rtr_in_up`` is low. The
+block samples ``rtr_in_up`` through a register, so it can still send a flit in
+each of the first two cycles in which ``rtr_in_up`` is low, and sends none
+after them. ``rtr_in_up`` must therefore stay low for at least two cycles, so
+that the block has seen the drop before the router takes flits again.
+
+Each outbound packet stays in the outbound buffer, and keeps its places there,
+until the router has taken its last flit, which the block sees two cycles
+after that flit was on ``rtr_out_``. After a drop, once the link is up again,
+the block sends whole and in their order every packet that the router has not
+taken whole: the packet that the drop cut, and any packet whose last flit the
+router dropped. They leave ahead of every later packet. The router must do the
+same for ``rtr_in_``: it keeps a packet until its last flit has been taken,
+sends it whole again after a drop, and drops a packet that a drop cut at its
+own input, so that it never delivers part of a packet.
+
+From a drop, the inbound buffer is emptied in order. A whole move (all three
+flits in the buffer) whose requester holds a live reservation here is
+delivered to its slice, because the router has delivered it and will not send
+it again. Every other packet is dropped: a cut move, which the router sends
+again, a move with no live reservation, and every one-flit packet. A request
+whose slices are being asked at the drop is finished, and its answer waits in
+the outbound buffer for the link. The inbound credits come back only once the
+buffer is empty.
 
 Moves between nodes
 ~~~~~~~~~~~~~~~~~~~
@@ -612,7 +630,7 @@ Timeouts and cancels
 ^^^^^^^^^^^^^^^^^^^^
 
 The source top waits at most 4096 cycles for an answer, counted from the
-request leaving the outbound buffer. Then it refuses the slice and sends a
+last time that the request left the outbound buffer. Then it refuses the slice and sends a
 cancel for the request in the held place. The cancel is built from the
 requester's kept record and header bits, so the router takes it to the node
 that the request went to. If an answer to the waiting request is taken at the
@@ -666,12 +684,16 @@ arrived results of clusters that departed towards the reset node (known from
 atom 0's position in the departed results and the node regions), and loads
 them again with that node's topology from the positions in those results.
 
-A link drop without a reset empties the inbound buffer and cuts the outbound
-packet as described under Router links. A whole move whose requester holds a
-live reservation still lands. Requests, answers, cancels and dones lost this
-way end in the timeout, and a cut move loses its cluster, as before. The
-reservation of a cut move stays until its requester asks this node again or
-the slice is cleared.
+A link drop without a reset loses no move. A move cut at the source is sent
+again whole by the source once the link is up, and one cut at the destination
+is dropped there and sent again whole by the router. The destination keeps
+the move's live reservation through the drop, so the move lands on it and the
+results of kind arrived follow. For example, with the router returning one
+credit every eight cycles, a move whose flit 0 has left when ``rtr_in_up`` goes
+low for three cycles reaches the router again as three whole flits after the
+link comes up, ahead of the request that the next cluster sent behind it. A
+whole move in the inbound buffer at the drop lands during the drain. Requests,
+answers, cancels and dones that the drain drops end in the timeout.
 
 Decisions that the protocol model forced
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

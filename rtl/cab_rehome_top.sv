@@ -68,6 +68,8 @@ module cab_rehome_top (
   logic         outbound_last;
   logic [255:0] outbound_data;
   logic         outbound_pop;
+  logic         outbound_rewind;
+  logic [1:0]   outbound_taken;
   logic [8:0]   outbound_count;
 
   logic         move_hold;
@@ -138,13 +140,17 @@ module cab_rehome_top (
     .outbound_valid  (outbound_valid),
     .outbound_last   (outbound_last),
     .outbound_data   (outbound_data),
-    .outbound_pop    (outbound_pop)
+    .outbound_pop    (outbound_pop),
+    .outbound_rewind (outbound_rewind),
+    .outbound_taken  (outbound_taken)
   );
 
   cab_transit_buffer u_inbound (
     .clk       (clk),
     .rst_n     (inbound_rst_n),
     .flush     (inbound_restart),
+    .rewind    (1'b0),
+    .taken     (2'd0),
     .in_valid  (link_in_valid),
     .in_data   (link_in_data),
     .out_valid (inbound_valid),
@@ -155,10 +161,15 @@ module cab_rehome_top (
     .count     (inbound_count)
   );
 
-  cab_transit_buffer u_outbound (
+  // The outbound buffer keeps each packet until the router has taken it whole
+  cab_transit_buffer #(
+    .KEEP (1'b1)
+  ) u_outbound (
     .clk       (clk),
     .rst_n     (outbound_rst_n),
     .flush     (1'b0),
+    .rewind    (outbound_rewind),
+    .taken     (outbound_taken),
     .in_valid  (outbound_write),
     .in_data   (outbound_write_data),
     .out_valid (outbound_valid),

@@ -1,7 +1,10 @@
 // East-edge stage of both router links, with the link-up rule and both credit counts.
-// From a link drop the reservation unit drains the inbound buffer in order, and the
-// rest of a partly sent outbound packet is dropped. The 256 inbound credits are
-// granted only once the link is up, the buffer is empty and its head is idle.
+// From a link drop the reservation unit drains the inbound buffer in order. The router
+// takes a flit on rtr_out_ only while rtr_in_up is high, which we see two cycles after it
+// samples the flit, so a packet leaves the outbound buffer only once we have seen its last
+// flit taken, and a drop rewinds the buffer to the first packet not taken whole. The 256
+// inbound credits are granted only once the link is up, the buffer is empty and its head
+// is idle.
 module cab_router_link (
   input  logic         clk,
   input  logic         rst_n,
@@ -26,7 +29,9 @@ module cab_router_link (
   input  logic         outbound_valid,
   input  logic         outbound_last,
   input  logic [255:0] outbound_data,
-  output logic         outbound_pop
+  output logic         outbound_pop,
+  output logic         outbound_rewind,
+  output logic [1:0]   outbound_taken
 );
 
   logic         in_valid_q;
@@ -36,8 +41,6 @@ module cab_router_link (
   logic         granted;
   logic [8:0]   owed;
   logic [8:0]   held;
-  logic         mid_packet;
-  logic         drop_tail;
   logic         send;
 
   // Edge registers
@@ -109,8 +112,9 @@ module cab_router_link (
 
   // Outbound credits and sending
 
-  assign send         = link_up && held != 9'd0 && outbound_valid && !drop_tail;
-  assign outbound_pop = send || (drop_tail && outbound_valid);
+  assign send            = link_up && held != 9'd0 && outbound_valid;
+  assign outbound_pop    = send;
+  assign outbound_rewind = !link_up;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,21 +126,34 @@ module cab_router_link (
     end
   end
 
+  // Flits taken by the router
+
+  // A flit sent in cycle t is on rtr_out_ in t+1, and in t+2 in_up_q shows whether the
+  // router had rtr_in_up high when it sampled the flit. Flits still unconfirmed at a
+  // drop are sent again with their packets.
+  logic       check_valid;
+  logic       check_last;
+  logic [1:0] packet_flits;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mid_packet <= 1'b0;
-      drop_tail  <= 1'b0;
-    end else if (drop_tail) begin
-      if (outbound_valid && outbound_last) begin
-        mid_packet <= 1'b0;
-        drop_tail  <= 1'b0;
-      end
+      check_valid  <= 1'b0;
+      check_last   <= 1'b0;
+      packet_flits <= 2'd0;
     end else if (!link_up) begin
-      drop_tail <= mid_packet;
-    end else if (send) begin
-      mid_packet <= !outbound_last;
+      check_valid  <= 1'b0;
+      check_last   <= 1'b0;
+      packet_flits <= 2'd0;
+    end else begin
+      check_valid <= rtr_out_valid;
+      check_last  <= rtr_out_last;
+      if (check_valid) begin
+        packet_flits <= check_last ? 2'd0 : packet_flits + 2'd1;
+      end
     end
   end
+
+  assign outbound_taken = (link_up && check_valid && check_last) ? packet_flits + 2'd1 : 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

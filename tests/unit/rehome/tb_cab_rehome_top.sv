@@ -643,35 +643,102 @@ module tb_cab_rehome_top;
     end
   endfunction
 
-  // One flit a cycle while the router holds a credit
+  // One flit a cycle while the router holds a credit. The router keeps a packet until
+  // its last flit has been taken and after a drop sends it whole again; a flit is taken
+  // only if rtr_in_up is high when the block samples it.
+  router_flit_t on_wire;
+  bit           on_wire_valid;
+  router_flit_t kept [$];
+  int           cut_flit;
+  int           resent_packets;
+
   initial begin
     rtr_in_valid = 1'b0;
     rtr_in_last  = 1'b0;
     rtr_in_data  = '0;
+    on_wire_valid = 1'b0;
     forever begin
       @(negedge clk);
       rtr_in_valid = 1'b0;
       rtr_in_last  = 1'b0;
+      on_wire_valid = 1'b0;
       if (router_up && rtr_out_up && router_credits > 0 && to_dut.size() > 0 && to_dut[0].due <= cycle) begin
         router_flit_t r;
         r = to_dut.pop_front();
         rtr_in_valid = 1'b1;
         rtr_in_last  = r.last;
         rtr_in_data  = r.data;
+        on_wire       = r;
+        on_wire_valid = 1'b1;
+        // A drop in the cycle of the chosen flit of a packet, which the block must not take
+        if (cut_flit >= 0 && kept.size() == cut_flit) begin
+          cut_flit = -1;
+          fork
+            drop_link(3);
+          join_none
+        end
       end
     end
   end
 
-  // The router returns up to router_grant_left credits, one a cycle, and frames what it
-  // receives by the kind in each first flit
+  always @(posedge clk) begin
+    if (on_wire_valid) begin
+      kept.push_back(on_wire);
+      if (router_up && rtr_out_up && on_wire.last) begin
+        kept.delete();
+      end
+    end
+    if (!(router_up && rtr_out_up) && kept.size() > 0) begin
+      for (int k = kept.size() - 1; k >= 0; k--) begin
+        to_dut.push_front(kept[k]);
+      end
+      kept.delete();
+      resent_packets++;
+    end
+  end
+
+  // rtr_in_up low for the given cycles, then up with the router's full depth of credits
+  task automatic drop_link(input int cycles);
+    router_up = 1'b0;
+    repeat (cycles) @(negedge clk);
+    router_up = 1'b1;
+    router_grant_left = 256;
+  endtask
+
+  // The router returns up to router_grant_left credits, one every router_credit_gap + 1
+  // cycles, and frames what it receives by the kind in each first flit. It drops flits
+  // that it samples while rtr_in_up is low and a packet cut by a drop.
+  int router_credit_gap;
+  int credit_wait;
+  int down_cycles;
+  int window_flits;
+
+  always @(posedge clk) begin
+    if (!router_up) begin
+      down_cycles++;
+      if (rtr_out_valid) begin
+        window_flits++;
+        if (down_cycles > 2) begin
+          fail($sformatf("flit on rtr_out_ %0d cycles after rtr_in_up fell", down_cycles));
+        end
+      end
+    end else begin
+      down_cycles = 0;
+    end
+  end
+
   always @(posedge clk) begin
     if (!(router_up && rtr_out_up)) begin
       rtr_out_credit <= 1'b0;
       building_flits = 0;
+      credit_wait = 0;
     end else begin
-      rtr_out_credit <= router_grant_left > 0;
-      if (router_grant_left > 0) begin
+      rtr_out_credit <= router_grant_left > 0 && credit_wait == 0;
+      if (router_grant_left > 0 && credit_wait == 0) begin
         router_grant_left = router_grant_left - 1;
+        credit_wait = router_credit_gap;
+      end else if (credit_wait > 0) begin
+        credit_wait--;
       end
       if (rtr_out_valid) begin
         int length;
@@ -743,10 +810,13 @@ module tb_cab_rehome_top;
     end
   endtask
 
-  // The outbound places held and every requester are back at rest
+  // The outbound places held, the outbound buffer and every requester are back at rest
   task automatic expect_rest();
     if (dut.u_reservation.held != 6'd0) begin
       fail($sformatf("%0d outbound places still held", dut.u_reservation.held));
+    end
+    if (dut.outbound_count != 9'd0) begin
+      fail($sformatf("%0d flits still kept in the outbound buffer", dut.outbound_count));
     end
     for (int s = 0; s < 4; s++) begin
       if (dut.u_reservation.state[s] != 0) begin
@@ -774,6 +844,11 @@ module tb_cab_rehome_top;
     remote_delay = 20;
     remote_done = 1'b1;
     to_dut.delete();
+    kept.delete();
+    cut_flit = -1;
+    resent_packets = 0;
+    router_credit_gap = 0;
+    window_flits = 0;
     for (int s = 0; s < 4; s++) begin
       request_on[s] = 1'b0;
       request_dest[s] = 3'd0;
@@ -1286,7 +1361,8 @@ module tb_cab_rehome_top;
   endtask
 
   // Link drop with a request being asked, a whole move with its reservation, a request
-  // and a cut move in the inbound buffer
+  // and a cut move in the inbound buffer. The router sends the cut move whole again after
+  // the drop, and with no reservation here it is dropped.
   task automatic case_link_drop();
     int timeout;
     start_case(1'b0);
@@ -1300,8 +1376,10 @@ module tb_cab_rehome_top;
     remote_move(9, 1, 1'b0, 2, 130, 3);
     remote_send(remote_flit(1, 1'b0, 11, 0, 1'b0, 2, 132, 0));
     to_router_queue(remote_move_flit(9, 2, 1'b0, 2, 133, 3), 1'b0, 0);
+    to_router_queue(record_flit(133, 1), 1'b0, 60);
+    to_router_queue(record_flit(133, 2), 1'b1, 60);
     while (!(asks_total() == 2)) @(negedge clk);
-    while (!(to_dut.size() == 0)) @(negedge clk);
+    while (!(to_dut.size() == 2)) @(negedge clk);
     @(negedge clk);
     if (dut.u_reservation.head_state != 3'd3) begin
       fail("the request was not being asked at the drop");
@@ -1398,17 +1476,19 @@ module tb_cab_rehome_top;
     end_case("burst");
   endtask
 
-  // Link down after the first flit of an outbound move: its tail is dropped, and the
-  // request queued behind it leaves whole once the link is back
-  task automatic case_tail_drop();
+  // rtr_in_up low for three cycles after the first flit of an outbound move left, with
+  // the router's credits coming slowly: the move is sent again whole once the link is
+  // back, ahead of the request queued behind it
+  task automatic case_source_cut();
     bit finished = 1'b0;
     logic grant;
+    logic second_grant;
     logic [35:0] entries;
     logic [7:0] desc;
-    packet_t p;
     start_case(1'b0);
     router_up = 1'b1;
     router_grant_left = 2;
+    router_credit_gap = 7;
     while (!(link_up)) @(negedge clk);
     @(negedge clk);
     slice_copy(0, 180, 2);
@@ -1419,23 +1499,104 @@ module tb_cab_rehome_top;
     slice_copy(1, 181, 2);
     fork
       begin
-        request(1, 4, 2, grant, entries, desc);
+        request(1, 4, 2, second_grant, entries, desc);
         finished = 1'b1;
       end
     join_none
+    while (router_flits_cycle.size() < 2) @(negedge clk);
     repeat (20) @(negedge clk);
-    router_up = 1'b0;
-    repeat (10) @(negedge clk);
-    router_up = 1'b1;
-    router_grant_left = 256;
+    drop_link(3);
     while (!finished) @(negedge clk);
-    if (!grant) fail("second departure refused");
+    if (!second_grant) fail("second departure refused");
+    expect_out(0, expected_move(1'b0, 0, 180, 2, 9), 200);
     expect_out(1, expected_request(1, 1'b0, 1, 181, 2), 100);
     slice_departure(1, 181, 2);
-    expect_out(0, expected_move(1'b0, 1, 181, 2, 9), 100);
-    expect_nothing(20);
+    expect_out(0, expected_move(1'b0, 1, 181, 2, 9), 200);
+    expect_nothing(40);
     expect_rest();
-    end_case("tail_drop");
+    end_case("source_cut");
+  endtask
+
+  // rtr_in_up falls around the last flit of an outbound move, offset cycles after the one
+  // in which that flit is on rtr_out_ (-1: flit 1 is on it). The router drops what it
+  // samples while rtr_in_up is low, so the move is sent again whole if its last flit was
+  // dropped, and only once if it was taken.
+  task automatic case_window_cut(input int offset);
+    logic grant;
+    logic [35:0] entries;
+    logic [7:0] desc;
+    start_case(1'b0);
+    link_come_up();
+    slice_copy(2, 185, 3);
+    request(2, 4, 3, grant, entries, desc);
+    if (!grant) fail("departure refused");
+    expect_out(1, expected_request(1, 1'b0, 2, 185, 3), 10);
+    fork
+      begin
+        automatic int target = offset < 0 ? 1 : 2;
+        @(negedge clk);
+        while (!(rtr_out_valid && building_flits == target && building.kind == 0)) @(negedge clk);
+        repeat (offset > 0 ? offset : 0) @(negedge clk);
+        drop_link(3);
+      end
+    join_none
+    slice_departure(2, 185, 3);
+    expect_out(0, expected_move(1'b0, 2, 185, 3, 9), 200);
+    expect_nothing(60);
+    if ((offset <= 0) != (window_flits > 0)) begin
+      fail($sformatf("%0d flits on rtr_out_ while rtr_in_up was low", window_flits));
+    end
+
+    // The next cluster of the slice leaves as usual
+    slice_copy(2, 186, 2);
+    request(2, 4, 2, grant, entries, desc);
+    if (!grant) fail("departure after the drop refused");
+    expect_out(1, expected_request(1, 1'b1, 2, 186, 2), 100);
+    slice_departure(2, 186, 2);
+    expect_out(0, expected_move(1'b1, 2, 186, 2, 9), 200);
+    expect_nothing(40);
+    expect_rest();
+    end_case($sformatf("window_cut_%0d", offset));
+  endtask
+
+  // A move for this node cut at this end: flits 0 and 1 in the inbound buffer at the drop,
+  // or the drop in the cycle in which flit 2 is on rtr_in_. The block drops the cut move and
+  // keeps its reservation, and the move that the router sends again lands once.
+  task automatic case_destination_cut(input int cut);
+    start_case(1'b0);
+    link_come_up();
+    remote_send(remote_flit(1, 1'b0, 9, 1, 1'b0, 2, 140, 0));
+    expect_out(2, remote_flit(2, 1'b1, 9, 1, 1'b0, 2, 140, 3), 100);
+    if (cut == 2) begin
+      cut_flit = 2;
+      remote_move(9, 1, 1'b0, 2, 140, 3);
+    end else begin
+      to_router_queue(remote_move_flit(9, 1, 1'b0, 2, 140, 3), 1'b0, 0);
+      to_router_queue(record_flit(140, 1), 1'b0, 0);
+      to_router_queue(record_flit(140, 2), 1'b1, 60);
+      while (to_dut.size() != 1) @(negedge clk);
+      repeat (4) @(negedge clk);
+      if (dut.inbound_count != 9'd2) begin
+        fail($sformatf("%0d flits in the inbound buffer at the drop, expected 2", dut.inbound_count));
+      end
+      drop_link(3);
+    end
+    expect_flits(0, landed_flit(9, 1, 1'b0, 2, 140, 3, 0, lowest_entries(0, 2), 8'd0),
+                 record_flit(140, 1), record_flit(140, 2), 300);
+    if (resent_packets != 1) begin
+      fail($sformatf("the router sent %0d packets again, expected 1", resent_packets));
+    end
+    if (router_credits == 0 || inbound_busy) begin
+      fail("no credits or a busy inbound buffer after the drop");
+    end
+
+    // The landing ended the reservation, so the same move again is dropped
+    remote_move(9, 1, 1'b0, 2, 140, 3);
+    expect_nothing(60);
+    if (asks_total() != 1) begin
+      fail($sformatf("%0d asks for one reservation", asks_total()));
+    end
+    end_case($sformatf("destination_cut_%0d", cut));
   endtask
 
   // The outbound buffer filled with answers while the router returns no credit: the
@@ -1534,7 +1695,16 @@ module tb_cab_rehome_top;
     if (name == "all" || name == "link_router_first") case_link_order(1'b1);
     if (name == "all" || name == "link_reset_first")  case_link_order(1'b0);
     if (name == "all" || name == "burst")             case_burst();
-    if (name == "all" || name == "tail_drop")         case_tail_drop();
+    if (name == "all" || name == "source_cut")        case_source_cut();
+    if (name == "all" || name == "window_cut") begin
+      for (int offset = -1; offset <= 1; offset++) begin
+        case_window_cut(offset);
+      end
+    end
+    if (name == "all" || name == "destination_cut") begin
+      case_destination_cut(1);
+      case_destination_cut(2);
+    end
     if (name == "all" || name == "outbound_room")     case_outbound_room();
     $display("%0d passed, %0d failed", passes, failures);
     if (failures == 0 && passes > 0) begin
