@@ -6,7 +6,7 @@ TWO_NODES_TIMEOUT ?= 240
 TWO_NODES_MODELS  := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x256.sv \
   tb/models/ICGx1_ASAP7_75t_L.sv
 TWO_NODES_BENCH   := tests/two_nodes/slice_first_cycle.sv tests/two_nodes/two_nodes_tb.sv
-TWO_NODES_SUMMARY := -e '^ERROR' -e '^moves:' -e '^router:' -e '^resets:' -e '^ownership:' -e '^model:' \
+TWO_NODES_SUMMARY := -e '^ERROR' -e '^moves:' -e '^router:' -e '^resets:' -e '^cuts:' -e '^ownership:' -e '^model:' \
   -e '^first cycle' -e '^run:' -e '^BENCH'
 
 # Both runs of one vector set: $(call two_nodes_run,CASES,FOLDER,PLUSARGS)
@@ -32,12 +32,19 @@ define two_nodes_run
 endef
 
 # Both runs use two threads, beside a long sign-off run.
-two-nodes two-nodes-reset-entry: override TOOL_THREADS := 2
+two-nodes two-nodes-reset-entry two-nodes-cut: override TOOL_THREADS := 2
 
-# The main run, in CI
+# The main run, in CI, after the same vectors with link cuts
 .PHONY: two-nodes
-two-nodes:
+two-nodes: two-nodes-cut
 	$(call two_nodes_run,tests/two_nodes/cases,$(TWO_NODES_BUILD)/main)
+
+# The main vectors with every move between the nodes cut by a link drop, once at
+# its source and once at its destination, where that can lose no other packet.
+# The results are those of the main run, since no move may be lost.
+.PHONY: two-nodes-cut
+two-nodes-cut:
+	$(call two_nodes_run,tests/two_nodes/cases,$(TWO_NODES_BUILD)/cut,+scenario_cut)
 
 # A beat on int_in_ in the cycle in which rst_n falls. This run fails on the
 # present RTL and is listed as open: int_in_ready is a register and falls

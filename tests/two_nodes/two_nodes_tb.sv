@@ -67,6 +67,7 @@ module two_nodes_tb;
   logic [255:0] rtr_out_data [2];
   logic         rtr_out_credit [2];
   logic         rtr_out_up [2];
+  logic         router_up [2];
   logic         force_out_valid [2];
   logic [511:0] force_out_data [2];
   logic [39:0]  scan_out [2];
@@ -81,6 +82,7 @@ module two_nodes_tb;
       rtr_in_last[n] = 1'b0;
       rtr_in_data[n] = '0;
       rtr_out_credit[n] = 1'b0;
+      router_up[n] = 1'b1;
     end
   end
 
@@ -99,7 +101,7 @@ module two_nodes_tb;
       .rtr_in_last     (rtr_in_last[n]),
       .rtr_in_data     (rtr_in_data[n]),
       .rtr_in_credit   (rtr_in_credit[n]),
-      .rtr_in_up       (1'b1),
+      .rtr_in_up       (router_up[n]),
       .rtr_out_valid   (rtr_out_valid[n]),
       .rtr_out_last    (rtr_out_last[n]),
       .rtr_out_data    (rtr_out_data[n]),
@@ -126,6 +128,7 @@ module two_nodes_tb;
   longint max_cycles;
   bit verbose;
   bit scenario_free;
+  bit scenario_cut;
 
   logic [575:0] stim [STIM_DEPTH];
   logic [287:0] expected [EXP_DEPTH];
@@ -164,6 +167,7 @@ module two_nodes_tb;
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 400000;
     verbose = $test$plusargs("verbose");
     scenario_free = $test$plusargs("scenario_free");
+    scenario_cut = $test$plusargs("scenario_cut");
     random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0) random_state = 1;
   end
@@ -593,6 +597,20 @@ module two_nodes_tb;
   int flits_routed = 0;
   int link_drops = 0;
 
+  // Link cuts: the router keeps the flits of a packet that it has started to send
+  // until the last one has been taken, and sends the packet whole again after a drop
+  routed_t sending [2];
+  bit sending_valid [2] = '{1'b0, 1'b0};
+  routed_t kept [2][$];
+  longint last_in_flit [2] = '{0, 0};
+  int down_cycles [2] = '{0, 0};
+  int window_flits = 0;
+  int packets_resent = 0;
+  int source_cuts = 0;
+  int destination_cuts = 0;
+  int cuts_skipped = 0;
+  bit cut_done [string];
+
   // Expected packets, matched by source, kind and atom 0's id
   int flit_count = 0;
   int packet_count = 0;
@@ -727,11 +745,67 @@ module two_nodes_tb;
     end
   endfunction
 
+  // rtr_in_up of node n low for three cycles, from now
+  task automatic cut_link(input int n);
+    router_up[n] = 1'b0;
+    repeat (3) @(negedge clk);
+    router_up[n] = 1'b1;
+  endtask
+
+  // A cut must lose nothing but the moves on the node's link, which are sent again.
+  // The drain drops one-flit packets, so none may be in the node's inbound buffer or
+  // on their way into it, and a down link refuses a router request at once, so no
+  // requester of the node may be near its decision: none holds a copy or is taking
+  // one, no crossbar input holds one, and none left a slice in the last 16 cycles.
+  longint last_copy [2] = '{-1000, -1000};
+  longint gap_before_move [2] = '{0, 0};
+
+  function automatic bit copy_out(input int n);
+    logic [3:0] valid;
+    logic [1023:0] data;
+    valid = (n == 0) ? node[0].u_cab.up_valid : node[1].u_cab.up_valid;
+    data = (n == 0) ? node[0].u_cab.up_data : node[1].u_cab.up_data;
+    for (int s = 0; s < 4; s++) begin
+      if (valid[s] && data[256*s + 51]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  always @(posedge clk) begin
+    for (int n = 0; n < 2; n++) begin
+      if (copy_out(n)) last_copy[n] = cycle;
+    end
+  end
+
+  function automatic bit copy_near_request(input int n);
+    for (int s = 0; s < 4; s++) begin
+      if (n == 0) begin
+        if (node[0].u_cab.u_rehome.u_reservation.state[s] == 3'd1) return 1'b1;
+        if (node[0].u_cab.u_rehome.u_reservation.copy_position[s] != 2'd0) return 1'b1;
+        if (node[0].u_cab.u_rehome.u_crossbar.head_valid[s] && node[0].u_cab.u_rehome.u_crossbar.head_output[s] == 3'd6) return 1'b1;
+      end else begin
+        if (node[1].u_cab.u_rehome.u_reservation.state[s] == 3'd1) return 1'b1;
+        if (node[1].u_cab.u_rehome.u_reservation.copy_position[s] != 2'd0) return 1'b1;
+        if (node[1].u_cab.u_rehome.u_crossbar.head_valid[s] && node[1].u_cab.u_rehome.u_crossbar.head_output[s] == 3'd6) return 1'b1;
+      end
+    end
+    return cycle - last_copy[n] < 16;
+  endfunction
+
+  function automatic bit inbound_busy(input int n);
+    return (n == 0) ? node[0].u_cab.u_rehome.inbound_busy : node[1].u_cab.u_rehome.inbound_busy;
+  endfunction
+
   always @(posedge clk) begin
     for (int n = 0; n < 2; n++) begin
       bit up;
-      up = (rtr_out_up[n] === 1'b1);
-      if (rst_n[n] && rtr_out_valid[n] === 1'b1) begin
+      up = (rtr_out_up[n] === 1'b1) && router_up[n];
+      down_cycles[n] = router_up[n] ? 0 : down_cycles[n] + 1;
+      // The router drops a flit that it samples while its rtr_in_up is low, which the
+      // block may still send in the first two cycles of a drop
+      if (rst_n[n] && rtr_out_valid[n] === 1'b1 && !up && rtr_out_up[n] === 1'b1 && down_cycles[n] <= 2) begin
+        window_flits++;
+      end else if (rst_n[n] && rtr_out_valid[n] === 1'b1) begin
         if (!up) begin
           fail($sformatf("node %0d: flit on rtr_out_ while the link is down", n));
         end else if (out_balance[n] <= 0) begin
@@ -741,6 +815,23 @@ module two_nodes_tb;
         end
         rx_flits[n].push_back(rtr_out_data[n]);
         router_held[n]++;
+        // Cut at the source: the link drops after the first flit of a move has left
+        if (scenario_cut && up && rx_flits[n].size() == 1 && rtr_out_data[n][43:41] == KIND_MOVE
+            && !cut_done.exists($sformatf("source %0d %016h", n, rtr_out_data[n][63:0]))) begin
+          cut_done[$sformatf("source %0d %016h", n, rtr_out_data[n][63:0])] = 1'b1;
+          if (cycle - last_in_flit[n] >= 4 && !inbound_busy(n) && !copy_near_request(n)) begin
+            source_cuts++;
+            fork
+              automatic int node_index = n;
+              begin
+                @(negedge clk);
+                cut_link(node_index);
+              end
+            join_none
+          end else begin
+            cuts_skipped++;
+          end
+        end
         if (rx_flits[n].size() == packet_flits(rx_flits[n][0])) begin
           if (!rtr_out_last[n]) fail($sformatf("node %0d: packet of kind %0d on rtr_out_ without last on its final flit", n, rx_flits[n][0][43:41]));
           if (rx_flits[n][0][43:41] > 3'd4) fail($sformatf("node %0d: packet of unknown kind %0d on rtr_out_", n, rx_flits[n][0][43:41]));
@@ -764,23 +855,66 @@ module two_nodes_tb;
         rx_flits[n].delete();
       end
       link_was_up[n] = up;
+
+      // Towards the node: a flit is taken if the link is up when the node samples it
+      if (sending_valid[n]) begin
+        kept[n].push_back(sending[n]);
+        if (up && sending[n].last) kept[n].delete();
+        sending_valid[n] = 1'b0;
+      end
+      if (!up && kept[n].size() > 0) begin
+        for (int f = kept[n].size() - 1; f >= 0; f--) begin
+          to_node[n].push_front(kept[n][f]);
+          router_held[kept[n][f].source]++;
+        end
+        kept[n].delete();
+        packets_resent++;
+        if (verbose) $display("router sends a packet to node %0d again from cycle %0d", n, cycle);
+      end
     end
   end
 
   always @(negedge clk) begin
     for (int n = 0; n < 2; n++) begin
       bit up;
-      up = (rtr_out_up[n] === 1'b1);
+      up = (rtr_out_up[n] === 1'b1) && router_up[n];
       rtr_in_valid[n] <= 1'b0;
       rtr_in_last[n] <= 1'b0;
       if (up && !hold[n] && in_credits[n] > 0 && to_node[n].size() > 0 && to_node[n][0].due <= cycle) begin
-        rtr_in_valid[n] <= 1'b1;
-        rtr_in_last[n] <= to_node[n][0].last;
-        rtr_in_data[n] <= to_node[n][0].flit;
-        in_credits[n]--;
-        router_held[to_node[n][0].source]--;
-        void'(to_node[n].pop_front());
-        flits_routed++;
+        bit cut;
+        string key;
+        // Cut at the destination, with flit 2 of a move next: before it, so that flits
+        // 0 and 1 wait in the node's inbound buffer, or with it on rtr_in_, every other time
+        cut = 1'b0;
+        if (scenario_cut && kept[n].size() == 2 && kept[n][0].flit[43:41] == KIND_MOVE) begin
+          key = $sformatf("destination %0d %064h", n, kept[n][0].flit);
+          if (!cut_done.exists(key)) begin
+            cut_done[key] = 1'b1;
+            if (gap_before_move[n] >= 24 && !copy_near_request(n)) begin
+              cut = 1'b1;
+              destination_cuts++;
+              fork
+                automatic int node_index = n;
+                cut_link(node_index);
+              join_none
+            end else begin
+              cuts_skipped++;
+            end
+          end
+        end
+        if (!cut || destination_cuts % 2 == 0) begin
+          rtr_in_valid[n] <= 1'b1;
+          rtr_in_last[n] <= to_node[n][0].last;
+          rtr_in_data[n] <= to_node[n][0].flit;
+          sending[n] = to_node[n][0];
+          sending_valid[n] = 1'b1;
+          if (kept[n].size() == 0 && to_node[n][0].flit[43:41] == KIND_MOVE) gap_before_move[n] = cycle - last_in_flit[n];
+          last_in_flit[n] = cycle;
+          in_credits[n]--;
+          router_held[to_node[n][0].source]--;
+          void'(to_node[n].pop_front());
+          flits_routed++;
+        end
       end
       rtr_out_credit[n] <= 1'b0;
       if (up && out_balance[n] + router_held[n] < ROUTER_ROOM && chance(credit_chance)) begin
@@ -791,7 +925,8 @@ module two_nodes_tb;
   end
 
   function automatic bit router_quiet();
-    return to_node[0].size() == 0 && to_node[1].size() == 0 && rx_flits[0].size() == 0 && rx_flits[1].size() == 0;
+    return to_node[0].size() == 0 && to_node[1].size() == 0 && rx_flits[0].size() == 0 && rx_flits[1].size() == 0
+           && kept[0].size() == 0 && kept[1].size() == 0;
   endfunction
 
   // Register ring master, on ring_clk; node 0 takes hop count 0, node 1 hop count 1
@@ -1104,6 +1239,12 @@ module two_nodes_tb;
              packets_by_kind[1][0], packets_by_kind[1][1], packets_by_kind[1][2], packets_by_kind[1][3], packets_by_kind[1][4],
              grants, refusals, flits_routed, link_drops);
     $display("resets: %0d of node 0, %0d of node 1; with a grant out at the destination %0d, at the source %0d", resets_done[0], resets_done[1], resets_with_grant_at_destination, resets_with_grant_at_source);
+    $display("cuts: %0d moves cut at the source, %0d at the destination, %0d not cut; %0d packets sent again by the router, %0d flits dropped while rtr_in_up was low",
+             source_cuts, destination_cuts, cuts_skipped, packets_resent, window_flits);
+    if (scenario_cut) begin
+      if (source_cuts == 0) fail("no move was cut at its source");
+      if (destination_cuts < 2) fail("fewer than two moves were cut at their destination");
+    end
     // a short vector set of its own has no moves and says so with +scenario_free
     if (!scenario_free) begin
       if (crossing_steps == 0) fail("no step had moves crossing in both directions");
