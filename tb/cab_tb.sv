@@ -481,11 +481,20 @@ module cab_tb;
     peer_take(rx_packet[0], rx_first_cycle);
   endtask
 
+  // The router drops a flit that it samples while its rtr_in_up is low. The block
+  // samples rtr_in_up through a register, so it may still send one in each of the first
+  // two cycles of a drop, and never later.
+  int down_cycles = 0;
+  int window_flits = 0;
+
   always @(posedge clk) begin
     bit up_now;
     up_now = rtr_in_up && (rtr_out_up === 1'b1);
+    down_cycles = rtr_in_up ? 0 : down_cycles + 1;
     // Nothing is judged before the first reset has acted
-    if (rst_n && rtr_out_valid === 1'b1) begin
+    if (rst_n && rtr_out_valid === 1'b1 && !rtr_in_up && rtr_out_up === 1'b1 && down_cycles <= 2) begin
+      window_flits++;
+    end else if (rst_n && rtr_out_valid === 1'b1) begin
       flits_received++;
       if (quiet > 0) begin
         fail("flit on rtr_out_ while none may arrive");

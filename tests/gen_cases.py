@@ -1059,8 +1059,8 @@ def run_router():
     case.op(OP_LINK, 1)
     case.model.link_up = True
 
-    # a departure whose move the link cuts after its first flit; the rest is dropped
-    # The link goes down and up first, so that the block holds no credit from before.
+    # a departure whose move the link cuts after its first flit; the block sends it again whole once the
+    # link is up. The link goes down and up first, so that the block holds no credit from before.
     cut_link(case, (2, 0))
     case.peer(7, delay=20)
     leaver = [c for c in clusters if c[0] == 0][0][3]
@@ -1072,8 +1072,6 @@ def run_router():
     assert [m.packet_kind(p) for p in case.packets[sent:]] == [m.REQUEST, m.MOVE], "a request and a move must leave in this step"
     case.await_packet(sent)
     case.barrier(router=False)
-    del case.flits[-3:]
-    case.packets.pop()
     case.op(OP_ROUTER_CREDITS, 2, 1)
     case.idle(100)
     case.op(OP_LINK, 0)
@@ -1803,6 +1801,24 @@ def run_node_races():
     cut_link(case, (0,))
     case.barrier()
     case.ring_read(m.REG_STS_LINK)
+    case.ring_sync()
+
+    # a move cut at this end while its reservation is live: the drain drops it and keeps the reservation,
+    # and the move that the router sends again once the link is up lands
+    resent = case.molecule("water", quadrant_centre(rng, 3, 100, 300))
+    header, request = case.remote_request(11, 2, resent)
+    case.send_packet(request)
+    assert m.unpack_header(case.packets[-1][0])["grant"] == 1, "the cut move must hold a reservation"
+    case.await_packet()
+    flits = case.remote_move(header, resent, 3)
+    case.op(OP_ROUTER_FLIT, 0, 0, flits[0])
+    case.op(OP_ROUTER_FLIT, 0, 0, flits[1])
+    case.op(OP_ROUTER_WAIT)
+    case.idle(20)
+    cut_link(case, (0,))
+    case.send_packet(flits)
+    assert [r.kind for r in case.model.results[-len(resent.atoms):]] == [m.KIND_ARRIVED] * len(resent.atoms)
+    case.barrier()
     case.perturb()
     case.step_beats()
     case.barrier()
