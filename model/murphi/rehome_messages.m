@@ -17,7 +17,8 @@ const
   RULE_WHOLE: true;         -- the inbound head is sent to its slice only when its three flits are in
   RULE_DELIVER_WHOLE: true; -- from a link drop, whole moves are still delivered
   RULE_GRANT_AFTER: true;   -- the 256 link-up credits wait for the drain
-  RULE_TAIL_DROP: true;     -- the rest of a partly sent outbound packet is dropped at link down
+  RULE_RESEND: true;        -- an outbound packet is kept until the router has its last flit, and sent again after a drop
+  RULE_ROUTER_RESEND: true; -- the router does the same for the other node's move
 
 type
   slice_t: 0..NS-1;
@@ -119,8 +120,7 @@ var
   win: wire_t;
   outb: queue_t;
   oc: 0..RB;                -- credits that the top holds for the router
-  out_mid: boolean;
-  out_drop: boolean;
+  outk: queue_t;            -- flits that have left, kept until the router has their packet's last flit
   wout: wire_t;
 
   -- router
@@ -128,6 +128,7 @@ var
   rt_granted: boolean;
   rt_rx: receiver_t;
   rt_tx: receiver_t;
+  rt_tx_sent: boolean;      -- the last flit of rt_tx has left, and the block has not taken it yet
   rt_granted_move: boolean; -- the other node's cluster holds its reservation here
   next_ext: 3..C+1;
 
@@ -187,6 +188,20 @@ begin
   return false;
 end;
 
+-- a flit of the cluster kept in the outbound buffer after it left
+
+function kept(c: cid_t): boolean;
+begin
+  for k: 0..QMAX-1 do
+    if k < outk.len then
+      if outk.f[k].cl = c then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 -- a flit lost with the link
 
 procedure lose(c: cid_t);
@@ -202,6 +217,71 @@ procedure drop(f: flit_t);
 begin
   flits[f.cl] := flits[f.cl] - 1;
   lose(f.cl);
+end;
+
+-- a flit dropped whose packet is sent again
+procedure discard(f: flit_t);
+begin
+  flits[f.cl] := flits[f.cl] - 1;
+end;
+
+-- At a drop the router keeps a packet whose last flit it has, and drops one that the
+-- drop cut, whose sender sends it again.
+procedure router_cut();
+var n: 0..QMAX;
+begin
+  n := 0;
+  for k: 0..QMAX-1 do
+    if k < rt_buf.len then
+      if rt_buf.f[k].idx = 2 then
+        n := k + 1;
+      end;
+    end;
+  end;
+  while rt_buf.len > n do
+    rt_buf.len := rt_buf.len - 1;
+    if RULE_RESEND then
+      discard(rt_buf.f[rt_buf.len]);
+    else
+      drop(rt_buf.f[rt_buf.len]);
+    end;
+    undefine rt_buf.f[rt_buf.len];
+  end;
+  if n = 0 & rt_rx.cl != 0 then
+    if !RULE_RESEND then
+      lose(rt_rx.cl);
+    end;
+    rt_rx.cl := 0;
+    undefine rt_rx.idx;
+  end;
+end;
+
+-- The kept flits go back in front of the outbound buffer, to be sent again in order.
+procedure rewind();
+var q: queue_t;
+begin
+  q.len := 0;
+  for k: 0..QMAX-1 do
+    if k < outk.len then
+      push(q, OB, outk.f[k]);
+      flits[outk.f[k].cl] := flits[outk.f[k].cl] + 1;
+    end;
+  end;
+  for k: 0..QMAX-1 do
+    if k < outb.len then
+      push(q, OB, outb.f[k]);
+    end;
+  end;
+  for k: 0..QMAX-1 do
+    if k < q.len then
+      outb.f[k] := q.f[k];
+    else
+      undefine outb.f[k];
+    end;
+    undefine outk.f[k];
+  end;
+  outb.len := q.len;
+  outk.len := 0;
 end;
 
 procedure drop_all(var q: queue_t);
@@ -377,13 +457,13 @@ begin
   win.valid := false;
   outb.len := 0;
   oc := RB;
-  out_mid := false;
-  out_drop := false;
+  outk.len := 0;
   wout.valid := false;
   rt_buf.len := 0;
   rt_granted := true;
   rt_rx.cl := 0;
   rt_tx.cl := 0;
+  rt_tx_sent := false;
   rt_granted_move := false;
   next_ext := 3;
 end;
@@ -436,7 +516,7 @@ ruleset s: slice_t do
       rs_asker := s;
       rs_target := d;
     else
-      if link & outb.len + out_rsv + 3 <= OB then
+      if link & outb.len + outk.len + out_rsv + 3 <= OB then
         out_rsv := out_rsv + 3;
         send_answer(s, true, m, c);
       else
@@ -748,32 +828,40 @@ begin
     error "link down cut a packet that holds a reservation";
   end;
   if win.valid then
-    drop(win.f);
+    if RULE_ROUTER_RESEND then
+      discard(win.f);
+    else
+      drop(win.f);
+    end;
     win.valid := false;
     undefine win.f;
   end;
   if wout.valid then
-    drop(wout.f);
+    if RULE_RESEND then
+      discard(wout.f);
+    else
+      drop(wout.f);
+    end;
     wout.valid := false;
     undefine wout.f;
   end;
-  drop_all(rt_buf);
-  if rt_rx.cl != 0 then
-    lose(rt_rx.cl);
-    rt_rx.cl := 0;
-    undefine rt_rx.idx;
-  end;
-  if rt_tx.cl != 0 & rt_tx.idx > 0 then
-    lose(rt_tx.cl);
-    rt_tx.cl := 0;
-    undefine rt_tx.idx;
+  router_cut();
+  if rt_tx.cl != 0 & (rt_tx.idx > 0 | rt_tx_sent) then
+    if RULE_ROUTER_RESEND then
+      rt_tx.idx := 0;
+      rt_tx_sent := false;
+    else
+      lose(rt_tx.cl);
+      rt_tx.cl := 0;
+      undefine rt_tx.idx;
+    end;
   end;
   rt_granted := false;
   rt_cred := 0;
   ib_granted := false;
   oc := 0;
-  if RULE_TAIL_DROP & out_mid then
-    out_drop := true;
+  if RULE_RESEND then
+    rewind();
   end;
   flush_pend := true;
 end;
@@ -786,8 +874,7 @@ begin
   toggles := toggles - 1;
 end;
 
--- A cut move keeps its reservation until its requester asks again or the slice is
--- cleared, neither of which the model has, so here it stays for good.
+-- A cut move keeps its reservation, and the router sends it again.
 rule "inbound flit is dropped in the drain"
   flush_pend & claim = CL_NONE & inb.len > 0
   & (!RULE_DELIVER_WHOLE | !contains(inb, inb.f[0].cl, 2))
@@ -796,7 +883,11 @@ begin
   if inb.f[0].idx = 0 & contains(inb, inb.f[0].cl, 2) then
     error "a whole move with its reservation was dropped";
   end;
-  drop(inb.f[0]);
+  if RULE_ROUTER_RESEND then
+    discard(inb.f[0]);
+  else
+    drop(inb.f[0]);
+  end;
   pop(inb);
 end;
 
@@ -830,7 +921,7 @@ ruleset z: 0..1 do
 end;
 
 rule "router sends a flit"
-  link & rt_tx.cl != 0 & rt_granted_move & rt_cred > 0 & !win.valid
+  link & rt_tx.cl != 0 & !rt_tx_sent & rt_granted_move & rt_cred > 0 & !win.valid
 ==>
 begin
   if rt_tx.idx = 0 then
@@ -844,7 +935,9 @@ begin
     win.f.dest := 0;
   end;
   rt_cred := rt_cred - 1;
-  if rt_tx.idx = 2 then
+  if rt_tx.idx = 2 & RULE_ROUTER_RESEND then
+    rt_tx_sent := true;
+  elsif rt_tx.idx = 2 then
     rt_tx.cl := 0;
     undefine rt_tx.idx;
     rt_granted_move := false;
@@ -857,38 +950,40 @@ rule "inbound flit enters the buffer"
   win.valid & link
 ==>
 begin
+  if RULE_ROUTER_RESEND & win.f.idx = 2 then
+    rt_tx.cl := 0;
+    undefine rt_tx.idx;
+    rt_tx_sent := false;
+    rt_granted_move := false;
+  end;
   push(inb, IB, win.f);
   win.valid := false;
   undefine win.f;
 end;
 
 rule "outbound flit leaves"
-  link & oc > 0 & outb.len > 0 & !wout.valid & !out_drop
+  link & oc > 0 & outb.len > 0 & !wout.valid
 ==>
 begin
   wout.valid := true;
   wout.f := outb.f[0];
-  out_mid := outb.f[0].idx != 2;
+  if RULE_RESEND then
+    push(outk, OB, outb.f[0]);
+  end;
   pop(outb);
   oc := oc - 1;
-end;
-
-rule "rest of a cut outbound packet is dropped"
-  out_drop & outb.len > 0
-==>
-begin
-  if outb.f[0].idx = 2 then
-    out_drop := false;
-    out_mid := false;
-  end;
-  drop(outb.f[0]);
-  pop(outb);
 end;
 
 rule "outbound flit reaches the router"
   wout.valid & link
 ==>
 begin
+  if wout.f.idx = 2 then
+    for k: 0..QMAX-1 do
+      undefine outk.f[k];
+    end;
+    outk.len := 0;
+  end;
   push(rt_buf, RB, wout.f);
   wout.valid := false;
   undefine wout.f;
@@ -959,14 +1054,19 @@ invariant "a reservation's entries stay taken until its packet lands"
     pend[c] -> forall e: entry_t do pmask[c][e] -> taken[pdest[c]][e] end
   end;
 
-invariant "a reserved cluster is on its way, or was cut by a link drop"
+invariant "no cluster is lost, a link drop included"
   forall c: cid_t do
-    pend[c] -> (status[c] = HOME | status[c] = TRANSIT | status[c] = REMOTE | (status[c] = LOST & c >= 3))
+    status[c] != LOST
+  end;
+
+invariant "a reserved cluster is on its way"
+  forall c: cid_t do
+    pend[c] -> (status[c] = HOME | status[c] = TRANSIT | status[c] = REMOTE)
   end;
 
 invariant "a cluster in transit has a packet somewhere"
   forall c: cid_t do
-    status[c] = TRANSIT -> (flits[c] > 0 | rt_tx.cl = c)
+    status[c] = TRANSIT -> (flits[c] > 0 | rt_tx.cl = c | kept(c))
   end;
 
 invariant "the other node sends its move only with its reservation here"
@@ -983,8 +1083,8 @@ invariant "the router never holds more credits than the inbound buffer has room"
 invariant "the top never holds more credits than the router has room"
   rt_granted -> oc + rt_buf.len + (wout.valid ? 1 : 0) <= RB;
 
-invariant "outbound reservations fit the buffer"
-  outb.len + out_rsv <= OB;
+invariant "outbound reservations and kept flits fit the buffer"
+  outb.len + outk.len + out_rsv <= OB;
 
 -- deadlock
 

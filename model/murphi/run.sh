@@ -56,7 +56,7 @@ no_liveness='/^liveness/,$d'
 # Messages: safety and deadlock at full size, progress with one link drop
 check messages "$messages" pass -e "$no_liveness"
 check messages_progress "$messages" pass -e 's/^  TOGGLES: 2;.*/  TOGGLES: 1;/'
-for rule in RULE_REQ_LOW RULE_WHOLE RULE_DELIVER_WHOLE RULE_GRANT_AFTER RULE_TAIL_DROP; do
+for rule in RULE_REQ_LOW RULE_WHOLE RULE_DELIVER_WHOLE RULE_GRANT_AFTER RULE_RESEND RULE_ROUTER_RESEND; do
   check "messages_without_$rule" "$messages" fail -e "$no_liveness" -e "s/^  $rule: true;/  $rule: false;/"
 done
 
