@@ -629,21 +629,22 @@ step boundary.
 Timeouts and cancels
 ^^^^^^^^^^^^^^^^^^^^
 
-The source top waits at most 4096 cycles for an answer, counted from the
-last time that the request left the outbound buffer. Then it refuses the slice and sends a
-cancel for the request in the held place. The cancel is built from the
-requester's kept record and header bits, so the router takes it to the node
-that the request went to. If an answer to the waiting request is taken at the
-inbound head in the cycle in which the count reaches 4096, the answer wins and
-the timer stops: the slice gets that answer alone, and the held place takes
-the move or nothing, never a cancel as well. The destination releases the live
-reservation of that requester if tag and atom 0 id match, which gives the
-entries back to their slice, and sends a done in every case. The requester
-sends no new request until the done has arrived, and sends the cancel again
-if no done has come 4096 cycles later. Because the packets between two nodes
-stay in order, every answer to the cancelled request arrives before the done,
-and is dropped. Without this wait, a grant can outlive two later requests and
-be taken for a third with the same tag.
+The source top waits at most 4096 cycles for an answer, counted from the last
+time that the request left the outbound buffer (after a drop it can leave
+again). Then it refuses the slice and sends a cancel for the request in the
+held place. The cancel is built from the requester's kept record and header
+bits, so the router takes it to the node that the request went to. If an
+answer to the waiting request is taken at the inbound head in the cycle in
+which the count reaches 4096, the answer wins and the timer stops: the slice
+gets that answer alone, and the held place takes the move or nothing, never a
+cancel as well. The destination releases the live reservation of that
+requester if tag and atom 0 id match, which gives the entries back to their
+slice, and sends a done in every case. The requester sends no new request
+until the done has arrived, and sends the cancel again if no done has come
+4096 cycles later. Because the packets between two nodes stay in order, every
+answer to the cancelled request arrives before the done, and is dropped.
+Without this wait, a grant can outlive two later requests and be taken for a
+third with the same tag.
 
 An answer that matches no waiting or cancelled request is dropped, except
 that a grant is sent back as a cancel, and a done that matches nothing is
@@ -691,7 +692,7 @@ the move's live reservation through the drop, so the move lands on it and the
 results of kind arrived follow. For example, with the router returning one
 credit every eight cycles, a move whose flit 0 has left when ``rtr_in_up`` goes
 low for three cycles reaches the router again as three whole flits after the
-link comes up, ahead of the request that the next cluster sent behind it. A
+link comes up, ahead of the request that another slice sent behind it. A
 whole move in the inbound buffer at the drop lands during the drain. Requests,
 answers, cancels and dones that the drain drops end in the timeout.
 
