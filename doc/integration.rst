@@ -219,6 +219,15 @@ another must arrive in the order in which they were sent. Each node's
 ``CTRL.rehome_en`` is set, and a request that has no answer after 4,096
 cycles is cancelled by the block itself.
 
+Across a link drop the router must keep the rules of the specification's
+section on router links, since the block relies on them to lose no move. It
+drops every flit on ``rtr_out_`` and every pulse on ``rtr_in_credit`` that it
+samples while its own ``rtr_in_up`` is low, holds ``rtr_in_up`` low for at
+least two cycles, keeps each packet that it sends to a node until that node
+has taken its last flit and sends it whole again after a drop, and drops a
+packet that a drop cut at its own input. The block does the same for its
+outbound packets.
+
 Force-return pass-through, north to south
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -310,7 +310,10 @@ The units change as follows.
    * - ``cab_router_link``
      - at a link drop the inbound buffer is drained in order by the
        reservation unit's inbound head, which delivers whole moves with a live
-       reservation and drops every other packet; credits once it is empty
+       reservation and drops every other packet; credits once it is empty;
+       each outbound packet kept until the router has taken its last flit,
+       and every packet that the router did not take whole sent again after
+       a drop
    * - ``cab_crossbar``
      - a slice packet marked in bit 51 goes to its slice's requester, only
        while that requester is idle; no new packet starts to the outbound
