@@ -204,15 +204,18 @@ figure stays at 222 clusters per 1,000 cycles. A lane with four busy groups
 finishes a cluster every ``3 * iterations`` cycles, so scatter becomes the
 limit for clusters that finish in five iterations or fewer. Scatter then
 serves a four-atom cluster every 16 cycles, but with steps back to back the
-lanes of every slice run dry for about 190 cycles at each step boundary,
-because the loads wait in order for their entries' gathers. The node then
-retires 240 four-atom clusters per 1,000 cycles at two to four iterations
-(every 16 cycles would give 250), and 250 at five. Revision A's two-lane
-slice retires a workload cluster every 9 cycles, but revision B's one
-multiplier does not keep up with two lanes: with steps back to back a
-two-lane revision B slice retires a workload cluster every 17.2 cycles, and
-three multipliers (one for each component) would be needed to match
-revision A.
+lanes run dry at the start of every second step, because that step's loads
+are still waiting on ``int_in_`` when the step before ends. There each lane
+is empty for 119 to 135 cycles and each slice's results stop for 168 to 192
+cycles. Over steps 2 to 23 of 24 the node then retires 240.8, 240.2 and 239.5
+four-atom clusters per 1,000 cycles at two, three and four iterations (every
+16 cycles would give 250), and 250.0 at five. Revision A's two-lane slice
+retires a workload cluster every 9 cycles, but revision B's one multiplier
+does not keep up with two lanes: with steps back to back a two-lane revision
+B slice retires a workload cluster every 17.0 cycles over steps 2 to 23
+(17.2 over steps 2 to 11), and three multipliers (one for each component)
+would be needed to match revision A. These rates come from the simulations
+of revision B's RTL in ``runs/revision_b_rates.rst``.
 
 When a result is refused at the result port, the components of the next atom
 come out of the multiplier with nowhere to go. Scatter drops the first such
