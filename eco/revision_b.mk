@@ -223,9 +223,9 @@ revb-scan-sim revb-scan-sim-cab_slice revb-scan-sim-cab: revb-%:
 	$(MAKE) $* SCAN_BUILD=$(REVB)/scan SCAN_LAYOUT=$(REVB)
 
 # The reset X check takes the top's RTL as revision B's sign-off reads it, and
-# the router stimulus of revision B's cases.
+# its traffic from revision B's case generator and model.
 revb-xcheck: $(REVB)/cab.json
-	$(MAKE) xcheck XCHECK_BUILD=$(REVB)/xcheck XCHECK_RTL='$(call design_files,$<)' XCHECK_CASES=$(REVB)/tests/cases
+	$(MAKE) xcheck XCHECK_BUILD=$(REVB)/xcheck XCHECK_RTL='$(call design_files,$<)' XCHECK_GENERATOR=$(REVB)/tests/gen_cases.py
 
 # The slice's utilization is held to revision B's 66 % within the same 3
 # points as revision A's.

@@ -7,18 +7,23 @@ module xcheck_tb;
   localparam int  RESET_CYCLES = 16;
   localparam int  RING_RESET_CYCLES = 4;
   localparam int  IDLE_CYCLES = 300;
-  localparam int  MAX_BEATS = 24;
-  localparam int  MAX_FLITS = 6;
-  localparam int  MAX_RING_WRITES = 8;
-  // Reads of ID and CAP, whose read values and acknowledge have no reset
-  localparam logic [7:0] READ_ADDRESSES [2] = '{8'h00, 8'h02};
   localparam int  ROUTER_CREDITS = 8;
-  localparam int  STIM_DEPTH = 8192;
-  localparam int  WATCHDOG_CYCLES = 20000;
+  localparam int  RING_WAIT = 400;
+  localparam int  TRAFFIC_WAIT = 5000;
+  localparam int  STIM_DEPTH = 4096;
+  localparam int  WATCHDOG_CYCLES = 30000;
 
-  localparam logic [7:0] OP_BEAT        = 8'h01;
-  localparam logic [7:0] OP_RING_WRITE  = 8'h02;
-  localparam logic [7:0] OP_ROUTER_FLIT = 8'h08;
+  // Stimulus ops, those of the case generator and the totals of this check
+  localparam logic [7:0] OP_END          = 8'h00;
+  localparam logic [7:0] OP_BEAT         = 8'h01;
+  localparam logic [7:0] OP_RING_WRITE   = 8'h02;
+  localparam logic [7:0] OP_RING_READ    = 8'h03;
+  localparam logic [7:0] OP_RING_SYNC    = 8'h04;
+  localparam logic [7:0] OP_BARRIER      = 8'h06;
+  localparam logic [7:0] OP_IDLE         = 8'h07;
+  localparam logic [7:0] OP_ROUTER_FLIT  = 8'h08;
+  localparam logic [7:0] OP_AWAIT_PACKET = 8'h16;
+  localparam logic [7:0] OP_TOTALS       = 8'h20;
 
   // Ports
   logic         clk = 1'b0;
@@ -28,7 +33,7 @@ module xcheck_tb;
   logic         int_in_ready;
   logic         int_out_valid;
   logic [511:0] int_out_data;
-  logic         int_out_ready = 1'b1;
+  logic         int_out_ready = 1'b0;
   logic         rtr_in_valid = 1'b0;
   logic         rtr_in_last = 1'b0;
   logic [255:0] rtr_in_data = '0;
@@ -98,44 +103,97 @@ module xcheck_tb;
   longint core_checked = 0;
   longint ring_checked = 0;
   int     unknowns = 0;
+  int     failures = 0;
 
-  task automatic unknown(input string name, input logic [7:0] value);
+  task automatic unknown(input string name);
     unknowns++;
     if (unknowns <= 20) begin
-      $display("XCHECK UNKNOWN %s = %b at cycle %0d", name, value, cycle);
+      $display("XCHECK UNKNOWN %s at cycle %0d", name, cycle);
     end
   endtask
 
+  task automatic fail(input string message);
+    failures++;
+    if (failures <= 20) begin
+      $display("XCHECK FAIL: %s at cycle %0d", message, cycle);
+    end
+  endtask
+
+  // Every output is registered, so the middle of a cycle shows what the next
+  // rising edge transfers. A result or flit must be known whole.
   always @(negedge clk) begin
     if (core_checking) begin
       core_checked++;
-      if ($isunknown(int_in_ready)) unknown("int_in_ready", int_in_ready);
-      if ($isunknown(int_out_valid)) unknown("int_out_valid", int_out_valid);
-      if ($isunknown(rtr_in_credit)) unknown("rtr_in_credit", rtr_in_credit);
-      if ($isunknown(rtr_out_valid)) unknown("rtr_out_valid", rtr_out_valid);
-      if ($isunknown(rtr_out_last)) unknown("rtr_out_last", rtr_out_last);
-      if ($isunknown(rtr_out_up)) unknown("rtr_out_up", rtr_out_up);
-      if ($isunknown(force_out_valid)) unknown("force_out_valid", force_out_valid);
+      if ($isunknown(int_in_ready)) unknown("int_in_ready");
+      if ($isunknown(int_out_valid)) unknown("int_out_valid");
+      if ($isunknown(rtr_in_credit)) unknown("rtr_in_credit");
+      if ($isunknown(rtr_out_valid)) unknown("rtr_out_valid");
+      if ($isunknown(rtr_out_last)) unknown("rtr_out_last");
+      if ($isunknown(rtr_out_up)) unknown("rtr_out_up");
+      if ($isunknown(force_out_valid)) unknown("force_out_valid");
+      if (int_out_valid === 1'b1 && int_out_ready && $isunknown(int_out_data)) unknown("int_out_data");
+      if (rtr_out_valid === 1'b1 && $isunknown(rtr_out_data)) unknown("rtr_out_data");
     end
   end
 
   always @(negedge ring_clk) begin
     if (ring_checking) begin
       ring_checked++;
-      if ($isunknown(ring_out)) unknown("ring_out", ring_out);
+      if ($isunknown(ring_out)) unknown("ring_out");
     end
   end
 
-  // Activity seen at the outputs
+  // Traffic in and out
+  int beats = 0;
+  int ring_accesses = 0;
   int results = 0;
+  int kinds [4] = '{0, 0, 0, 0};
   int flits_out = 0;
+  int packets_out = 0;
   int ring_bytes = 0;
-  always @(posedge clk) begin
-    if (core_checking && int_out_valid === 1'b1 && int_out_ready) results++;
-    if (core_checking && rtr_out_valid === 1'b1) flits_out++;
+  always @(negedge clk) begin
+    if (core_checking && int_out_valid === 1'b1 && int_out_ready) begin
+      for (int r = 0; r < 2; r++) begin
+        if (int_out_data[448 + 32*r] === 1'b1) begin
+          results++;
+          kinds[int_out_data[460 + 32*r +: 2]]++;
+        end
+      end
+    end
+    if (core_checking && rtr_out_valid === 1'b1) begin
+      flits_out++;
+      if (rtr_out_last === 1'b1) packets_out++;
+    end
   end
-  always @(posedge ring_clk) begin
+  always @(negedge ring_clk) begin
     if (ring_checking && ring_out !== 8'h00) ring_bytes++;
+  end
+
+  // Clusters started and finished in each slice
+  // A lane takes a cluster on stage_take and hands it to scatter on
+  // fin_valid, one bit a lane in both revisions.
+  int started [4] = '{0, 0, 0, 0};
+  int finished [4] = '{0, 0, 0, 0};
+  always @(negedge clk) begin
+    if (core_checking) begin
+      started[0] += $countones(dut.u_slice_0.stage_take);
+      started[1] += $countones(dut.u_slice_1.stage_take);
+      started[2] += $countones(dut.u_slice_2.stage_take);
+      started[3] += $countones(dut.u_slice_3.stage_take);
+      finished[0] += $countones(dut.u_slice_0.fin_valid);
+      finished[1] += $countones(dut.u_slice_1.fin_valid);
+      finished[2] += $countones(dut.u_slice_2.fin_valid);
+      finished[3] += $countones(dut.u_slice_3.fin_valid);
+    end
+  end
+
+  // Result stalls
+  // int_out_ready falls for 24 cycles in every 64, long enough to fill the
+  // slices' result buffers, so that scatter sees its results refused. It
+  // changes at the rising edge, so that the counts below see what the design
+  // takes.
+  always @(posedge clk) begin
+    int_out_ready <= (cycle % 64) < 40;
   end
 
   // Force bus: known random beats from time zero
@@ -146,45 +204,69 @@ module xcheck_tb;
     end
   end
 
-  // Router credits: counted while the link is up
-  int in_credits = 0;
-  always @(posedge clk) begin
-    if (!(rtr_in_up && rtr_out_up === 1'b1)) begin
-      in_credits <= 0;
-    end else if (rtr_in_credit === 1'b1) begin
-      in_credits <= in_credits + 1;
+  // Router
+  // The router gives ROUTER_CREDITS credits once the block is up and one more
+  // for each flit that it takes. Flits for rtr_in_ wait for the block's
+  // credits, which lapse while the link is down.
+  int           out_credits = ROUTER_CREDITS;
+  int           in_credits = 0;
+  int           flits_in = 0;
+  logic [256:0] router_queue [$];
+
+  always @(negedge clk) begin
+    rtr_out_credit <= 1'b0;
+    if (rtr_out_valid === 1'b1 && core_checking) out_credits++;
+    if (rtr_out_up === 1'b1 && out_credits > 0) begin
+      rtr_out_credit <= 1'b1;
+      out_credits--;
     end
   end
 
-  // Traffic
-  logic [575:0] stim [STIM_DEPTH];
+  always @(negedge clk) begin
+    logic [256:0] flit;
+    if (!(rtr_in_up && rtr_out_up === 1'b1)) begin
+      in_credits = 0;
+    end else if (rtr_in_credit === 1'b1) begin
+      in_credits++;
+    end
+    rtr_in_valid <= 1'b0;
+    rtr_in_last <= 1'b0;
+    if (router_queue.size() > 0 && in_credits > 0) begin
+      flit = router_queue.pop_front();
+      rtr_in_valid <= 1'b1;
+      rtr_in_last <= flit[256];
+      rtr_in_data <= flit[255:0];
+      in_credits--;
+      flits_in++;
+    end
+  end
 
-  task automatic send_beat(input logic [511:0] data);
-    @(negedge clk);
+  // Integrator input
+  // Called at a falling edge, and returns at the falling edge after the beat
+  // was taken, so that beats can follow back to back.
+  task automatic send_beat(input logic [511:0] data, input int gap);
+    bit accepted;
+    int waited;
+    repeat (gap) @(negedge clk);
     int_in_valid = 1'b1;
     int_in_data = data;
+    waited = 0;
     do begin
-      @(posedge clk);
-    end while (int_in_ready !== 1'b1);
-    @(negedge clk);
+      accepted = (int_in_ready === 1'b1);
+      @(negedge clk);
+      if (++waited > TRAFFIC_WAIT) begin
+        fail($sformatf("beat %0d not taken within %0d cycles", beats, TRAFFIC_WAIT));
+        finish(1'b1);
+      end
+    end while (!accepted);
     int_in_valid = 1'b0;
   endtask
 
-  task automatic send_flit(input logic last, input logic [255:0] data);
-    @(negedge clk);
-    while (in_credits == 0) @(negedge clk);
-    rtr_in_valid = 1'b1;
-    rtr_in_last = last;
-    rtr_in_data = data;
-    in_credits = in_credits - 1;
-    @(negedge clk);
-    rtr_in_valid = 1'b0;
-    rtr_in_last = 1'b0;
-  endtask
-
-  // A ring frame goes out a byte a ring cycle, lowest byte first, and its
-  // reply is awaited for a bounded time.
-  task automatic ring_frame(input logic [7:0] header, input logic [7:0] address, input logic [31:0] data);
+  // Register ring
+  // A frame goes out a byte a ring cycle, lowest byte first, and the node's
+  // response frame is collected and compared with the one expected.
+  task automatic ring_access(input logic [7:0] header, input logic [7:0] address, input logic [31:0] data,
+                             input logic [31:0] expected, output logic [47:0] response);
     logic [47:0] frame;
     int waited;
     frame = {data, address, header};
@@ -195,79 +277,134 @@ module xcheck_tb;
     @(negedge ring_clk);
     ring_in = 8'h00;
     waited = 0;
-    while (ring_out === 8'h00 && waited < 400) begin
+    while (ring_out === 8'h00 && waited < RING_WAIT) begin
       @(negedge ring_clk);
       waited++;
     end
-    repeat (8) @(negedge ring_clk);
+    for (int b = 0; b < 6; b++) begin
+      response[8*b +: 8] = ring_out;
+      @(negedge ring_clk);
+    end
+    if (response !== {expected, address, header | 8'h20}) begin
+      fail($sformatf("ring frame %012h: response %012h, expected data %08h", frame, response, expected));
+    end
+    @(negedge clk);
   endtask
 
+  // Waits
+  task automatic await_outputs(input int due_results, input int due_packets, input string name);
+    longint start;
+    start = cycle;
+    while (results < due_results || packets_out < due_packets) begin
+      @(negedge clk);
+      if (cycle - start > TRAFFIC_WAIT) begin
+        fail($sformatf("%s: %0d of %0d results and %0d of %0d packets after %0d cycles",
+                       name, results, due_results, packets_out, due_packets, TRAFFIC_WAIT));
+        finish(1'b1);
+      end
+    end
+  endtask
+
+  // Traffic
+  // gen_xcheck.py writes the stimulus with the case generator's ops. A barrier
+  // carries the results and packets that must have left by then.
+  logic [575:0] stim [STIM_DEPTH];
+  int           expected_kinds [4];
+  bit           have_totals = 1'b0;
+
   task automatic traffic();
-    int beats = 0;
-    int flits = 0;
-    int writes = 0;
-    int reads = 0;
-    logic [7:0] op;
-    string cases;
-    if (!$value$plusargs("cases=%s", cases)) begin
-      cases = "tests/cases";
+    logic [575:0] word;
+    logic [7:0]   op;
+    logic [23:0]  a;
+    logic [31:0]  b;
+    logic [511:0] data;
+    logic [47:0]  response;
+    string        file;
+    if (!$value$plusargs("stim=%s", file)) begin
+      fail("no +stim file");
+      finish(1'b1);
     end
-    $readmemh({cases, "/router/stim.hex"}, stim);
+    $readmemh(file, stim);
     if ($isunknown(stim[0])) begin
-      $error("XCHECK FAIL: no stimulus in %s/router/stim.hex", cases);
-      $finish;
+      fail($sformatf("no stimulus in %s", file));
+      finish(1'b1);
     end
-    fork
-      begin
-        for (int i = 0; i < STIM_DEPTH && writes < MAX_RING_WRITES; i++) begin
-          op = stim[i][575:568];
-          if (op === OP_RING_WRITE) begin
-            ring_frame(8'hC0, stim[i][551:544], stim[i][543:512]);
-            writes++;
-          end
+    @(negedge clk);
+    for (int pc = 0; pc < STIM_DEPTH; pc++) begin
+      word = stim[pc];
+      op = word[575:568];
+      a = word[567:544];
+      b = word[543:512];
+      data = word[511:0];
+      case (op)
+        OP_END: return;
+        OP_BEAT: begin
+          send_beat(data, int'(a));
+          beats++;
         end
-        foreach (READ_ADDRESSES[r]) begin
-          ring_frame(8'h80, READ_ADDRESSES[r], 32'd0);
-          reads++;
+        OP_RING_WRITE: begin
+          ring_access(8'hC0, a[7:0], b, b, response);
+          ring_accesses++;
         end
-      end
-      begin
-        for (int i = 0; i < STIM_DEPTH && beats < MAX_BEATS; i++) begin
-          op = stim[i][575:568];
-          if (op === OP_BEAT) begin
-            send_beat(stim[i][511:0]);
-            beats++;
-          end
+        OP_RING_READ: begin
+          ring_access(8'h80, a[7:0], data[63:32], b, response);
+          ring_accesses++;
+          $display("XCHECK read %02h: %08h", a[7:0], response[47:16]);
         end
-      end
-      begin
-        for (int i = 0; i < STIM_DEPTH && flits < MAX_FLITS; i++) begin
-          op = stim[i][575:568];
-          if (op === OP_ROUTER_FLIT) begin
-            send_flit(stim[i][544], stim[i][255:0]);
-            flits++;
-          end
+        OP_RING_SYNC: ;
+        OP_IDLE: repeat (int'(a)) @(negedge clk);
+        OP_ROUTER_FLIT: router_queue.push_back({a[0], data[255:0]});
+        OP_BARRIER: await_outputs(int'(b), int'(data[31:0]), $sformatf("barrier %0d", a[15:0]));
+        OP_AWAIT_PACKET: await_outputs(0, int'(a) + 1, $sformatf("packet %0d", a));
+        OP_TOTALS: begin
+          foreach (expected_kinds[k]) expected_kinds[k] = int'(data[32*k +: 32]);
+          have_totals = 1'b1;
         end
-      end
-      begin
-        repeat (ROUTER_CREDITS) begin
-          @(negedge clk);
-          rtr_out_credit = 1'b1;
+        default: begin
+          fail($sformatf("unknown stimulus op %02h at %0d", op, pc));
+          finish(1'b1);
         end
-        @(negedge clk);
-        rtr_out_credit = 1'b0;
-      end
-    join
-    $display("XCHECK traffic: %0d beats, %0d flits, %0d ring writes and %0d ring reads sent", beats, flits, writes, reads);
+      endcase
+    end
+    fail("stimulus without an end");
   endtask
 
   // Watchdog
   always @(posedge clk) begin
     if (cycle > WATCHDOG_CYCLES) begin
-      $error("XCHECK FAIL: watchdog at cycle %0d, %0d unknown control outputs", cycle, unknowns);
-      $finish;
+      fail($sformatf("watchdog, %0d unknown outputs", unknowns));
+      finish(1'b1);
     end
   end
+
+  // Verdict
+  // A run cut short by a failed wait judges no totals.
+  task automatic finish(input bit cut);
+    $display("XCHECK traffic: %0d beats, %0d router flits and %0d ring accesses sent", beats, flits_in, ring_accesses);
+    $display("XCHECK outputs: %0d results (home %0d, moved %0d, departed %0d, arrived %0d), %0d router flits in %0d packets, %0d ring bytes",
+             results, kinds[0], kinds[1], kinds[2], kinds[3], flits_out, packets_out, ring_bytes);
+    for (int s = 0; s < 4; s++) begin
+      $display("XCHECK slice %0d: %0d clusters started, %0d finished", s, started[s], finished[s]);
+      if (!cut && (started[s] == 0 || finished[s] != started[s])) begin
+        fail($sformatf("slice %0d started %0d clusters and finished %0d", s, started[s], finished[s]));
+      end
+    end
+    if (!cut && !have_totals) begin
+      fail("the stimulus gives no totals");
+    end else if (!cut && kinds != expected_kinds) begin
+      fail($sformatf("results by kind %p, expected %p", kinds, expected_kinds));
+    end
+    if (unknowns != 0) begin
+      $error("XCHECK FAIL: %0d unknown outputs", unknowns);
+    end else if (failures != 0) begin
+      $error("XCHECK FAIL: %0d failures", failures);
+    end else if (core_checked < 2 * IDLE_CYCLES) begin
+      $error("XCHECK FAIL: only %0d cycles checked", core_checked);
+    end else begin
+      $display("XCHECK PASS: %0d core cycles and %0d ring cycles checked", core_checked, ring_checked);
+    end
+    $finish;
+  endtask
 
   // Run
   // +skip_reset leaves both resets high, and the check must then fail.
@@ -291,22 +428,11 @@ module xcheck_tb;
       end
     join
 
-    // Ports idle
+    // Ports idle, then the traffic, then quiet again
     repeat (IDLE_CYCLES) @(posedge clk);
-
-    // A little traffic, then quiet again
     traffic();
     repeat (IDLE_CYCLES) @(posedge clk);
-
-    $display("XCHECK outputs: %0d results, %0d router flits, %0d ring bytes", results, flits_out, ring_bytes);
-    if (unknowns != 0) begin
-      $error("XCHECK FAIL: %0d unknown control outputs", unknowns);
-    end else if (core_checked < 2 * IDLE_CYCLES) begin
-      $error("XCHECK FAIL: only %0d cycles checked", core_checked);
-    end else begin
-      $display("XCHECK PASS: %0d core cycles and %0d ring cycles checked", core_checked, ring_checked);
-    end
-    $finish;
+    finish(1'b0);
   end
 
 endmodule

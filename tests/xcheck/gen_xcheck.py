@@ -1,0 +1,153 @@
+#!/usr/bin/env python3
+"""Writes the stimulus of the reset X check from the case generator and its model.
+
+Usage: python3 tests/xcheck/gen_xcheck.py [--generator tests/gen_cases.py] OUT
+"""
+
+import argparse
+import importlib.util
+import os
+import sys
+
+# Ops of this stimulus beyond the case generator's
+OP_TOTALS = 0x20
+
+
+def load_generator(path):
+    spec = importlib.util.spec_from_file_location("gen_cases", os.path.abspath(path))
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def build(g):
+    m = g.m
+    case = g.Case("xcheck", 11)
+    rng = case.rng
+
+    # Topology
+    # Each slice gets one cluster of every template in its own quadrant, and a
+    # few pass-on atoms; every other entry stays empty, so that the moves below
+    # find room.
+    clusters = []
+    for slice_index in range(4):
+        used = set()
+        for index, template in enumerate(sorted(g.TEMPLATES)):
+            molecule = case.molecule(template, g.quadrant_centre(rng, slice_index))
+            clusters.append((slice_index, 2 * index + slice_index, g.cluster_entries(rng, len(molecule.atoms), used, 0, 64), molecule))
+        for entry in rng.sample(sorted(set(range(64)) - used), 4):
+            atom = case.pass_on_atom(g.quadrant_centre(rng, slice_index))
+            atom.place = (slice_index, entry)
+            case.places[atom.place] = atom
+    by_slice = {s: [c[3] for c in clusters if c[0] == s] for s in range(4)}
+
+    case.load_btt()
+    case.ring_write(m.REG_CAP, 6)
+    case.ring_write(m.REG_TOL, 40)
+    case.ring_write(m.REG_INV_DT, 0x01F48000)
+    g.region(case, 1000)
+    case.ring_sync()
+    case.load_topology(clusters, ctrl_after=2)
+
+    # Step 1: every cluster stays home
+    case.perturb()
+    case.step_beats()
+    case.barrier()
+
+    # Step 2: a cluster of slice 0 moves to slice 1, and one of slice 3 leaves
+    # the node. The bench plays the other node and grants the request once it
+    # has left.
+    mover = by_slice[0][0]
+    leaver = by_slice[3][1]
+    case.perturb()
+    case.move(mover, (700, 0, 0))
+    case.move(leaver, (0, -1500, 0))
+    sent = len(case.packets)
+    case.step_beats()
+    kinds = [m.packet_kind(p) for p in case.packets[sent:]]
+    assert kinds == [m.REQUEST], kinds
+    case.await_packet(sent)
+    request = case.packets[sent][0]
+    answer = m.with_fields(request & ((1 << 64) - 1), kind=m.ANSWER, sender=6, grant=1)
+    case.send_packet(m.short_packet(answer, m.field(request, 64, 128)))
+    case.barrier()
+
+    # A cluster of node 5 asks for room, is granted and arrives
+    visitor = case.molecule("methyl", g.quadrant_centre(rng, 2))
+    header, request = case.remote_request(5, 1, visitor)
+    sent = len(case.packets)
+    case.send_packet(request)
+    case.await_packet(sent)
+    grant = m.unpack_header(case.packets[sent][0] & ((1 << 64) - 1))
+    assert grant["kind"] == m.ANSWER and grant["grant"] == 1, grant
+    case.send_packet(case.remote_move(header, visitor, 0))
+    case.barrier()
+    assert visitor.atoms[0].place[0] == 0, visitor.atoms[0].place
+
+    # Step 3: the moved cluster runs in slice 1, and the arrival, which took
+    # room in slice 0, moves on to slice 2 in its quadrant
+    case.perturb()
+    case.step_beats()
+    case.barrier()
+    assert visitor.atoms[0].place[0] == 2, visitor.atoms[0].place
+
+    # Counters, and ID and CAP, whose read value and acknowledge have no reset
+    for s in range(4):
+        case.ring_read(m.REG_STS_CLUSTERS + s)
+        case.ring_read(m.REG_STS_MOVES + s)
+    case.ring_read(m.REG_ID)
+    case.ring_read(m.REG_CAP)
+    return case
+
+
+def write(g, case, out):
+    """A barrier carries the results and packets that must have left by then."""
+    results = {}
+    packets = {}
+    for entry in case.expected:
+        results[entry[1]] = results.get(entry[1], 0) + 1
+    for flit, last, group, first, optional in case.flits:
+        assert not optional
+        if last:
+            packets[group] = packets.get(group, 0) + 1
+    kinds = [0] * 4
+    for entry in case.expected:
+        kinds[entry[0].kind] += 1
+    assert all(kinds), kinds
+    assert not any(entry[3] for entry in case.expected)
+
+    words = []
+    for word in case.stim:
+        op = word >> 568
+        if op == g.OP_BARRIER:
+            group = (word >> 544) & 0xFFFF
+            due = sum(n for g_, n in results.items() if g_ <= group)
+            flits = sum(n for g_, n in packets.items() if g_ <= group)
+            word = (op << 568) | (group << 544) | (due << 512) | flits
+        words.append(word)
+    data = 0
+    for kind, count in enumerate(kinds):
+        data |= count << (32 * kind)
+    words.append((OP_TOTALS << 568) | data)
+    words.append(g.OP_END << 568)
+
+    os.makedirs(os.path.dirname(os.path.abspath(out)), exist_ok=True)
+    with open(out, "w") as stream:
+        stream.write("// Generated by tests/xcheck/gen_xcheck.py from the case generator and model; do not edit\n")
+        for word in words:
+            stream.write(g.hexword(word, 576) + "\n")
+    print("xcheck stimulus: %d ops, results home %d, moved %d, departed %d, arrived %d, %d packets out"
+          % (len(words), kinds[0], kinds[1], kinds[2], kinds[3], sum(packets.values())))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--generator", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "gen_cases.py"))
+    parser.add_argument("out")
+    args = parser.parse_args()
+    g = load_generator(args.generator)
+    write(g, build(g), args.out)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
