@@ -489,16 +489,23 @@ acknowledge and the read value hold until the ring side drops its request.
 The minimum lengths and the behaviour of a ring access across either reset
 are given in the interface specification, section Resets.
 
-The reset X check (``make xcheck``) starts
-with every flop and memory unknown, holds each reset for its minimum length
-and then checks the control outputs (``int_in_ready``, ``int_out_valid``,
-``rtr_in_credit``, ``rtr_out_valid``, ``rtr_out_last``, ``rtr_out_up``,
-``force_out_valid`` and ``ring_out``) every cycle of their clock. It found
-none unknown over 2,724 core cycles and 257 ring cycles, with integrator
-beats, router flits, ring writes and reads of ``ID`` and ``CAP`` sent in the
-middle of the run. The data
-outputs are not checked, because their content follows memories that reset
-does not clear, and neither is ``scan_out``.
+The reset X check (``make xcheck``, ``make revb-xcheck`` for revision B)
+starts with every flop and memory unknown, holds each reset for its minimum
+length and then checks the control outputs (``int_in_ready``,
+``int_out_valid``, ``rtr_in_credit``, ``rtr_out_valid``, ``rtr_out_last``,
+``rtr_out_up``, ``force_out_valid`` and ``ring_out``) every cycle of their
+clock. Its traffic loads a topology and runs three position steps of its own
+(written at run time by ``tests/xcheck/gen_xcheck.py`` from the case
+generator and model), in which every slice starts and finishes clusters and
+results of all four kinds leave with ``int_out_ready`` stalled 24 cycles in
+64. Every result and router flit that leaves must be fully known as well. In
+both revisions it found none unknown over 8,061 core cycles and 765 ring
+cycles, with 72 clusters started and finished (18, 19, 18 and 17 by slice)
+and 270 results (257 home, 7 moved, 2 departed, 4 arrived). The simulator
+reads an unknown ``if`` or ``case`` condition as false, so a register left
+without its reset can still pass where such a condition hides it (scatter's
+place valid bits and state were seen to), and ``force_out_data`` and
+``scan_out`` are not checked.
 
 Inside the block, ``rst_n`` passes one shared register stage and then a copy
 for each slice and each group of the top's units. In each slice a further flop

@@ -74,7 +74,7 @@ Targets, with the fragment included by the Makefile:
        ``signoff/cab_revb.toml`` read
    * - ``revb-scan-sim``, ``revb-xcheck``, ``revb-targets-cab_slice``,
        ``revb-targets-cab``, ``revb-flat-timing``, ``revb-ir-flat``
-     - revision A's own checks on revision B's final netlists, RTL, cases,
+     - revision A's own checks on revision B's final netlists, RTL, generator,
        layouts and sign-off runs (the slice's utilization held to 63 to
        69 %); ``make signoff`` runs them after the sign-off runs
 
