@@ -555,18 +555,23 @@ Operation
    its results while it waits, and goes on with its other clusters (see
    Rehoming).
 #. The source top has one requester for each slice. The requester takes a
-   copy from the slice's crossbar input only while it is idle, with no request
-   out and no cancel waiting for its done, and keeps atom 0's record and bits
-   0 to 40 of the copy's descriptor word until it is idle again. A slice's
-   router request is served only once its copy has been taken, and every
-   request uses up exactly the copy in front of it, whether it is sent or
-   refused at once. The copy can be a few packets behind the request, for
-   example behind a move to a slice whose crossbar output is busy, and without
-   these two rules the request would go out with the previous cluster's atom 0.
-#. The source top sends a request only while the link is up and the outbound
-   buffer has room for the request and for three flits more than the places
-   already held. That place is then held for the requester's move or cancel.
-   Otherwise it answers the slice with a refusal at once.
+   copy from the slice's crossbar input while it is idle, and keeps atom 0's
+   record and bits 0 to 40 of the copy's descriptor word until it is idle
+   again. While a cancel of the requester waits for its done, the slice has
+   already been answered, so its next copy can come. The requester takes that
+   copy too but keeps nothing of it, since the cancel is built from the kept
+   record, and the request of that copy is refused at once, even if the done
+   comes in between. A slice's router request is served only once its copy
+   has been taken, and every request uses up exactly the copy in front of it,
+   whether it is sent or refused at once. The copy can be a few packets
+   behind the request, for example behind a move to a slice whose crossbar
+   output is busy, and without these two rules the request would go out with
+   the previous cluster's atom 0.
+#. The source top sends a request only from a copy that it keeps, while the
+   link is up and the outbound buffer has room for the request and for three
+   flits more than the places already held. That place is then held for the
+   requester's move or cancel. Otherwise it answers the slice with a refusal
+   at once and sends nothing to the router.
 #. The destination top takes a request from its inbound head only when its
    outbound buffer has room for the answer beyond the places held for moves.
    While its own ``CTRL.rehome_en`` is 0 it refuses every request. Otherwise it
@@ -622,18 +627,21 @@ the move or nothing, never a cancel as well. The destination releases the live
 reservation of that requester if tag and atom 0 id match, which gives the
 entries back to their slice, and sends a done in every case. The requester
 sends no new request until the done has arrived, and sends the cancel again
-if no done has come 4096 cycles later. Because the packets between two nodes
-stay in order, every answer to the cancelled request arrives before the done,
-and is dropped. Without this wait, a grant can outlive two later requests and
-be taken for a third with the same tag.
+if no done has come 4096 cycles later. A router request of its slice whose
+copy comes before the done is refused at once, also while the link is down,
+so the cluster stays home for the step and asks again after its next result.
+Because the packets between two nodes stay in order, every answer to the
+cancelled request arrives before the done, and is dropped. Without this wait,
+a grant can outlive two later requests and be taken for a third with the same
+tag.
 
 An answer that matches no waiting or cancelled request is dropped, except
 that a grant is sent back as a cancel, and a done that matches nothing is
 dropped. The inbound head waits for outbound room for a cancel or done that it
 must send. The timeout is there for a destination that was reset and a link
 drop that lost a packet. A timeout under heavy load is also safe: it costs
-that cluster a step of delay and holds its slice's next move to another node
-for one round trip.
+that cluster a step of delay, and the moves of that slice to another node
+that come before the done also wait for a later step.
 
 Resets and link drops
 ^^^^^^^^^^^^^^^^^^^^^

@@ -569,11 +569,10 @@ class CabModel:
     def ask_router(self, s, index, records):
         """A cluster for the router parks and asks, or is refused at once and stays."""
         requester = self.requesters[s.index]
-        if requester.state == "idle" and not (self.link_up and self.outbound_room):
+        if requester.state != "idle" or not (self.link_up and self.outbound_room):
             return False
         self.parked[s.index] = (index, records)
-        if requester.state == "idle":
-            self.send_request(s.index)
+        self.send_request(s.index)
         return True
 
     def send_request(self, slice_index):
@@ -649,8 +648,6 @@ class CabModel:
         requester = self.requesters[slice_index]
         requester.state = "idle"
         requester.tag ^= 1
-        if self.parked[slice_index] is not None:
-            self.send_request(slice_index)
 
     # Moves between nodes, destination side
 

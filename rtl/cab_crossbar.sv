@@ -216,9 +216,9 @@ module cab_crossbar (
   // An output's owner is zero while it is idle, so the owner alone gates a move
   assign open = {3'b111, has_credit};
 
-  // A copy leaves its input only for an idle requester, and the arrival path never
-  // carries one. No new packet starts to the outbound buffer while the reservation
-  // unit holds it for a one-flit packet.
+  // A copy leaves its input only while its requester can take it, and the arrival
+  // path never carries one. No new packet starts to the outbound buffer while the
+  // reservation unit holds it for a one-flit packet.
   assign copy_open = {1'b0, copy_ready};
 
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_arbiter

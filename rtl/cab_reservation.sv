@@ -101,6 +101,8 @@ module cab_reservation (
   logic [11:0]      timer [4];
   logic             running [4];
   logic [1:0]       copy_position [4];
+  logic             copy_spare [4];
+  logic             spare_taken [4];
   logic [40:0]      kept_descriptor [4];
   logic [127:0]     kept_record [4];
   logic [3:0]       grant_node [4];
@@ -175,7 +177,8 @@ module cab_reservation (
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      eligible[s] = req_valid[s] && !served[s] && (req_dest[3*s +: 3] != 3'd4 || state[s] == COPIED);
+      eligible[s] = req_valid[s] && !served[s]
+                    && (req_dest[3*s +: 3] != 3'd4 || state[s] == COPIED || spare_taken[s]);
     end
     eligible[ARRIVAL] = head_ask_open;
   end
@@ -230,7 +233,8 @@ module cab_reservation (
 
   assign arrival_picked = !waiting && !picked && pick[ARRIVAL];
 
-  // Router requests: handed to the requester, or refused at once with the copy used up
+  // Router requests: handed to the requester, or refused at once with the copy used up.
+  // A request whose copy came while a cancel waited for its done is always refused.
 
   logic [3:0] router_send;
   logic [3:0] router_refuse;
@@ -240,8 +244,8 @@ module cab_reservation (
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      router_send[s]   = router_decision && chosen[s] && room_request;
-      router_refuse[s] = router_decision && chosen[s] && !room_request;
+      router_send[s]   = router_decision && chosen[s] && room_request && !spare_taken[s];
+      router_refuse[s] = router_decision && chosen[s] && (!room_request || spare_taken[s]);
     end
   end
 
@@ -358,7 +362,7 @@ module cab_reservation (
           end
         end else begin
           served[chosen_index[1:0]] <= 1'b1;
-          if (!chosen_router || !room_request) begin
+          if (!chosen_router || |router_refuse) begin
             ans_valid[chosen_index[1:0]] <= 1'b1;
             ans_grant[chosen_index[1:0]] <= 1'b0;
             for (int s = 0; s < 4; s++) begin
@@ -567,19 +571,47 @@ module cab_reservation (
 
   for (genvar s = 0; s < 4; s++) begin : g_requester
     logic expired;
+    logic cancel_open;
+    logic copy_keep;
 
-    assign expired       = running[s] && timer[s] == 12'hFFF;
-    assign timeout[s]    = state[s] == WAITING && expired && !answer_take[s];
-    assign copy_ready[s] = state[s] == IDLE;
+    assign expired     = running[s] && timer[s] == 12'hFFF;
+    assign timeout[s]  = state[s] == WAITING && expired && !answer_take[s];
+    assign cancel_open = state[s] == CANCEL_DUE || state[s] == CANCELLING || state[s] == RESEND_DUE;
+
+    // The slice is answered while a cancel waits for its done, so its next copy can
+    // come then. That copy is spare: it leaves the kept record to the cancel, and
+    // its request is refused at once, so the slice never waits on the done.
+    assign copy_ready[s] = !spare_taken[s] && (state[s] == IDLE || cancel_open);
+    assign copy_keep     = copy_position[s] == 2'd0 ? state[s] == IDLE : !copy_spare[s];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        state[s]         <= IDLE;
-        tag[s]           <= 1'b0;
-        timer[s]         <= 12'd0;
-        running[s]       <= 1'b0;
         copy_position[s] <= 2'd0;
-        grant_node[s]    <= 4'd0;
+        copy_spare[s]    <= 1'b0;
+        spare_taken[s]   <= 1'b0;
+      end else begin
+        if (copy_take[s]) begin
+          copy_position[s] <= (copy_position[s] == 2'd2) ? 2'd0 : copy_position[s] + 2'd1;
+          if (copy_position[s] == 2'd0) begin
+            copy_spare[s] <= !copy_keep;
+          end
+          if (copy_position[s] == 2'd2 && !copy_keep) begin
+            spare_taken[s] <= 1'b1;
+          end
+        end
+        if (router_refuse[s]) begin
+          spare_taken[s] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        state[s]      <= IDLE;
+        tag[s]        <= 1'b0;
+        timer[s]      <= 12'd0;
+        running[s]    <= 1'b0;
+        grant_node[s] <= 4'd0;
       end else begin
         if (running[s]) begin
           timer[s] <= timer[s] + 12'd1;
@@ -587,11 +619,8 @@ module cab_reservation (
 
         case (state[s])
           IDLE: begin
-            if (copy_take[s]) begin
-              copy_position[s] <= (copy_position[s] == 2'd2) ? 2'd0 : copy_position[s] + 2'd1;
-              if (copy_position[s] == 2'd2) begin
-                state[s] <= COPIED;
-              end
+            if (copy_take[s] && copy_position[s] == 2'd2 && copy_keep) begin
+              state[s] <= COPIED;
             end
           end
 
@@ -673,7 +702,7 @@ module cab_reservation (
       if (!rst_n) begin
         kept_descriptor[s] <= 41'd0;
         kept_record[s]     <= 128'd0;
-      end else if (copy_take[s]) begin
+      end else if (copy_take[s] && copy_keep) begin
         if (copy_position[s] == 2'd0) begin
           kept_descriptor[s] <= copy_data[128*s +: 41];
         end

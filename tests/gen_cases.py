@@ -1527,14 +1527,19 @@ def run_node_resets():
     case.await_packet(limit=m.TIMEOUT_CYCLES + 400)
     case.barrier()
 
-    # the next step's request waits for the done, then goes out and is granted
+    # the next step's request is refused at once while the done is out, so the cluster stays and the step ends
     case.perturb()
     case.step_beats()
-    case.idle(300)
-    case.peer(9, delay=40)
+    case.barrier()
     requester = case.model.requesters[0]
     done = m.with_fields(requester.header, kind=m.DONE, sender=9)
     case.send_packet(m.short_packet(done, requester.record))
+    case.idle(300)
+
+    # after the done, the request goes out and is granted
+    case.peer(9, delay=40)
+    case.perturb()
+    case.step_beats()
     case.barrier()
 
     # slice 0 is filled again, so that slice 3 is the only one with room
