@@ -692,7 +692,7 @@ nodes, and each counterexample is a testbench case.
 
    * - rule
      - counterexample without it
-   * - After a cancel, the next request of the slice waits for the cancel's
+   * - After a cancel, no request of the slice is sent before the cancel's
        done.
      - With no reset, a request of cluster 2 (tag 0) times out, cluster 1
        asks (tag 1), cluster 2 asks again (tag 0), and the first grant, still
@@ -720,6 +720,12 @@ nodes, and each counterexample is a testbench case.
      - A request is refused at once for want of outbound room, and its copy
        stays. The slice's next request, for its other cluster, is served from
        that copy.
+   * - While a cancel waits for its done, the requester takes its slice's copy
+       and the request is refused at once.
+     - The link goes down for good while a request is out. The request times
+       out, and its cancel waits for a done that cannot come. The slice's next
+       cluster for another node sends its copy and asks, the copy is never
+       taken and the request never answered, so the step cannot end.
    * - A node refuses every request while its ``CTRL.rehome_en`` is 0.
      - A node is reset with its clusters not yet loaded again, grants a
        request on an entry that the load is about to use, and the load then
@@ -751,19 +757,23 @@ minutes, so it neither passes nor fails. The rule is kept.
 The model checks two nodes of two cluster places each, three clusters (the
 first node full), one requesting slice per node, buffers and router queues of
 two packets, a timeout at any time, one core reset of either node at any time,
-and one slice clear of either node at a quiet step boundary. After a reset or
-a clear every place is free until the integrator loads the node's clusters
-again. The copy travels from the slice to its requester separately from the
-request, so it can arrive late. A cancel is sent again only once it or its
-done has been lost, which keeps the run within five minutes. That every step
-can end is checked without the reset, since with it the run does not finish
-within five minutes. The model does not cover the slices inside a node, the
-crossbar, credits, flits within a packet, link drops without a reset, more
-than one requesting slice per node, the parking of a cluster in scatter, a
-third node (which would give a requester reservations at two nodes), clusters
-of different sizes (so a takeover always keeps its entries), the limit of
-eight live reservations, the header fields, or how the integrator loads a
-cluster lost with a destination's reset.
+and one slice clear of either node at a quiet step boundary. After a reset or a
+clear every place is free until the integrator loads the node's clusters again.
+The copy travels from the slice to its requester separately from the request,
+so it can arrive late. A cancel is sent again only once it or its done has been
+lost, which keeps the run within five minutes. That every step can end is
+checked without the reset, since with it the run does not finish within five
+minutes. It is checked once more without the reset, with the link going down
+for good at a time when no move and no grant is on its way. A request that the
+slice makes while a cancel waits for its done is refused in the same step, so
+the model leaves out a done that comes while that request's copy is still on
+its way. The model does not cover the slices inside a node, the crossbar,
+credits, flits within a packet, other link drops without a reset, more than one
+requesting slice per node, the parking of a cluster in scatter, a third node
+(which would give a requester reservations at two nodes), clusters of different
+sizes (so a takeover always keeps its entries), the limit of eight live
+reservations, the header fields, or how the integrator loads a cluster lost
+with a destination's reset.
 
 
 Link protocols

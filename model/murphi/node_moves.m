@@ -11,15 +11,17 @@ const
   CLEARS: 1;        -- slice clears and topology loads without a reset
   CQ: 2;            -- copies waiting at a slice's crossbar input
   LATE_COPY: true;  -- the copy may reach the requester after the request
+  DROPS: 0;         -- the router link goes down for good, with no move or grant on its way
 
   -- Protocol rules. Each one set to false gives a counterexample.
-  RULE_DONE: true;           -- after a cancel, the next request waits for the cancel's done
+  RULE_DONE: true;           -- after a cancel, no request is sent before the cancel's done
   RULE_CANCEL: true;         -- a request that timed out is cancelled at the destination
   RULE_REPLACE: true;        -- a request replaces its requester's live reservation
   RULE_ANSWER_ROOM: true;    -- a request is taken only with outbound room for its answer
   RULE_HOLD_ROOM: true;      -- a request is sent only with outbound room for its move or cancel
   RULE_COPY_FIRST: true;     -- a slice's router request is served only once its copy has arrived
   RULE_COPY_USED: true;      -- every request, also one refused at once, uses up its copy
+  RULE_SPARE_COPY: true;     -- while a cancel waits for its done, the copy is taken and its request refused at once
   RULE_REFUSE_OFF: true;     -- a node refuses every request while its rehome_en is 0
   RULE_CLEAR_ENDS: true;     -- a slice clear ends the live reservations on that slice
   RULE_ANSWER_WINS: true;    -- an answer taken in the timeout's cycle wins and stops the timer
@@ -96,6 +98,8 @@ var
   node: array [node_t] of node_rec_t;
   router: array [node_t] of queue_t;   -- router[n] carries packets to node n
   resets: 0..RESETS;
+  drops: 0..DROPS;
+  down: boolean;                       -- the link is down for good
 
   -- checking only
   status: array [cid_t] of status_t;
@@ -240,6 +244,8 @@ begin
   end;
   resets := RESETS;
   clears := CLEARS;
+  drops := DROPS;
+  down := false;
 
   node[0].place[0] := HOLDS;
   node[0].held[0] := 1;
@@ -259,7 +265,7 @@ end;
 procedure serve(n: node_t);
 var m: msg_t;
 begin
-  if node[n].outb.len + node[n].hold_room + (RULE_HOLD_ROOM ? 2 : 1) <= OB then
+  if !down & node[n].outb.len + node[n].hold_room + (RULE_HOLD_ROOM ? 2 : 1) <= OB then
     if node[n].kept != node[n].asking then
       error "request made from another cluster's copy";
     end;
@@ -297,7 +303,13 @@ ruleset n: node_t; c: cid_t do
   begin
     tried[c] := true;
     node[n].asking := c;
-    if LATE_COPY then
+    if node[n].cancelling & RULE_SPARE_COPY then
+      -- The requester takes the copy without keeping it and refuses the
+      -- request at once, in one step here. In the design a done that comes
+      -- before the copy lets the request go out as usual, which the model
+      -- covers with an ask after the done.
+      node[n].asking := 0;
+    elsif LATE_COPY then
       if node[n].copies.len >= CQ then
         error "copy overflow";
       end;
@@ -381,7 +393,7 @@ ruleset n: node_t do
   end;
 
   rule "outbound packet enters the router"
-    node[n].outb.len > 0 & router[other(n)].len < RQ
+    !down & node[n].outb.len > 0 & router[other(n)].len < RQ
   ==>
   begin
     push(router[other(n)], RQ, node[n].outb.m[0]);
@@ -389,7 +401,7 @@ ruleset n: node_t do
   end;
 
   rule "router delivers a packet"
-    router[n].len > 0 & node[n].inb.len < IB
+    !down & router[n].len > 0 & node[n].inb.len < IB
   ==>
   begin
     push(node[n].inb, IB, router[n].m[0]);
@@ -640,12 +652,37 @@ ruleset n: node_t do
   end;
 end;
 
+-- The router stops carrying packets both ways, and those on the links stay
+-- where they are. The drop comes only while no move, and no grant that would
+-- start one, is on its way, since such a move would hold its step for good.
+rule "router link goes down for good"
+  drops > 0
+  & forall n: node_t do
+      !has_kind(node[n].outb, MOVE, MOVE) & !has_kind(router[n], MOVE, MOVE)
+      & !has_kind(node[n].inb, MOVE, MOVE)
+      & !exists i: 0..3 do
+          (i < node[n].outb.len & node[n].outb.m[i].kind = ANS & node[n].outb.m[i].grant)
+          | (i < router[n].len & router[n].m[i].kind = ANS & router[n].m[i].grant)
+          | (i < node[n].inb.len & node[n].inb.m[i].kind = ANS & node[n].inb.m[i].grant)
+        end
+    end
+==>
+begin
+  drops := drops - 1;
+  down := true;
+end;
+
 -- step boundary: the integrator has every result of the step, while stale
 -- answers and cancels may still be on their way
 
+function step_over(): boolean;
+begin
+  return forall n: node_t do !node[n].waiting & node[n].asking = 0 end
+       & forall c: cid_t do status[c] != TRANSIT end;
+end;
+
 rule "step ends"
-  forall n: node_t do !node[n].waiting & node[n].asking = 0 end
-  & forall c: cid_t do status[c] != TRANSIT end
+  step_over()
 ==>
 begin
   for c: cid_t do
@@ -692,5 +729,7 @@ invariant "a place holds a cluster that lives there"
 
 -- deadlock
 
+-- With the link up the links can also drain; once it is down for good, only
+-- the end of the step is asked for.
 liveness "a step can always end"
-  quiet();
+  (DROPS = 0 -> quiet()) & (DROPS > 0 -> step_over());

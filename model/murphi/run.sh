@@ -60,11 +60,15 @@ for rule in RULE_REQ_LOW RULE_WHOLE RULE_DELIVER_WHOLE RULE_GRANT_AFTER RULE_TAI
   check "messages_without_$rule" "$messages" fail -e "$no_liveness" -e "s/^  $rule: true;/  $rule: false;/"
 done
 
-# Moves between nodes: safety and stuck states at full size, progress without the reset
+# Moves between nodes: safety and stuck states at full size, progress without the reset,
+# and progress with a link that goes down for good
 nodes=$here/node_moves.m
 no_reset='s/^  RESETS: 1;/  RESETS: 0;/'
+drop='s/^  DROPS: 0;/  DROPS: 1;/'
 check node_moves "$nodes" pass -e "$no_liveness"
 check node_moves_progress "$nodes" pass -e "$no_reset"
+check node_moves_drop "$nodes" pass -e "$no_reset" -e "$drop"
+check node_moves_drop_without_RULE_SPARE_COPY "$nodes" fail -e "$no_reset" -e "$drop" -e 's/^  RULE_SPARE_COPY: true;/  RULE_SPARE_COPY: false;/'
 check node_moves_without_RULE_DONE "$nodes" fail -e "$no_liveness" -e 's/^  RULE_DONE: true;/  RULE_DONE: false;/' -e "$no_reset" -e 's/^  CLEARS: 1;/  CLEARS: 0;/' -e 's/^  LATE_COPY: true;/  LATE_COPY: false;/'
 for rule in RULE_CANCEL RULE_REPLACE RULE_ANSWER_ROOM RULE_HOLD_ROOM RULE_COPY_FIRST RULE_COPY_USED RULE_REFUSE_OFF RULE_CLEAR_ENDS RULE_ANSWER_WINS; do
   check "node_moves_without_$rule" "$nodes" fail -e "$no_liveness" -e "s/^  $rule: true;/  $rule: false;/"
