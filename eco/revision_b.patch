@@ -137,7 +137,7 @@ diff -ruN a/model/cab_model.py b/model/cab_model.py
          s.moves += 1
          s.release(index)
          return True
-@@ -566,19 +594,19 @@
+@@ -566,18 +594,18 @@
          cluster = s.descriptor[index]
          return pack_descriptor(cluster.entries, cluster.nbonds) & ((1 << 41) - 1)
  
@@ -145,12 +145,11 @@ diff -ruN a/model/cab_model.py b/model/cab_model.py
 +    def ask_router(self, s, index, records, fields):
          """A cluster for the router parks and asks, or is refused at once and stays."""
          requester = self.requesters[s.index]
-         if requester.state == "idle" and not (self.link_up and self.outbound_room):
+         if requester.state != "idle" or not (self.link_up and self.outbound_room):
              return False
 -        self.parked[s.index] = (index, records)
 +        self.parked[s.index] = (index, records, fields)
-         if requester.state == "idle":
-             self.send_request(s.index)
+         self.send_request(s.index)
          return True
  
      def send_request(self, slice_index):
