@@ -161,20 +161,28 @@ $(eval $(call top_stage,2_place,1_floorplan,place,flow/scan_stitch.tcl))
 $(eval $(call top_stage,3_cts,2_place,cts,flow/scan_reorder.tcl))
 $(eval $(call top_stage,4_route,3_cts,route,))
 
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/4_route.odb flow/final.tcl
+# Routed ECO of the top
+# The routed repair counts the port budgets from the tree's arrival before
+# extraction and leaves the scan enable tree unseen, so sign-off found an
+# input of the force bus 1.3 ps short of hold at the fast corner. The ECO
+# repairs slew and hold on extracted wires with the budgets as sign-off
+# counts them (runs/repairs_after_1_0.rst), as it does for revision B's top.
+$(eval $(call top_stage,4_eco,4_route,eco_repair,))
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/4_eco.odb flow/final.tcl
 	$(call run_stage,$(TOP_ENV) FLOW_DB=$<,flow/final.tcl,$(TOP_BUILD)/5_final.log)
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def flow/gds_merge.py $(SLICE_BUILD)/final.gds
 	$(KLAYOUT_PYTHON) flow/gds_merge.py $< --tech $(KLAYOUT_TECH) --lefs $(CELL_LEFS) $(TOP_MACRO_LEFS) \
 	  --gds $(CELL_GDS) $(SLICE_BUILD)/final.gds --allow-empty 'fakeram.*' --out $@
 
-$(TOP_BUILD)/cab.lef: $(TOP_BUILD)/4_route.odb flow/abstract.tcl
+$(TOP_BUILD)/cab.lef: $(TOP_BUILD)/4_eco.odb flow/abstract.tcl
 	$(call run_stage,$(TOP_SS_ENV) FLOW_DB=$< FLOW_VIEW=lef,flow/abstract.tcl,$(TOP_BUILD)/5_abstract_lef.log)
 
-$(TOP_BUILD)/cab_ss.lib: $(TOP_BUILD)/4_route.odb flow/abstract.tcl constraints/cab_func.sdc
+$(TOP_BUILD)/cab_ss.lib: $(TOP_BUILD)/4_eco.odb flow/abstract.tcl constraints/cab_func.sdc
 	$(call run_stage,$(TOP_SS_ENV) FLOW_DB=$< FLOW_VIEW=ss SDC_NO_DRIVERS=1,flow/abstract.tcl,$(TOP_BUILD)/5_abstract_ss.log)
 
-$(TOP_BUILD)/cab_ff.lib: $(TOP_BUILD)/4_route.odb flow/abstract.tcl constraints/cab_func.sdc $(SLICE_VIEWS)/cab_slice_ff.lib
+$(TOP_BUILD)/cab_ff.lib: $(TOP_BUILD)/4_eco.odb flow/abstract.tcl constraints/cab_func.sdc $(SLICE_VIEWS)/cab_slice_ff.lib
 	$(call run_stage,$(call stage_env,cab,$(TOP_MACRO_LEFS),$(FF_CELL_LIBS) $(call TOP_MACRO_LIBS,ff)) \
 	  FLOW_DB=$< FLOW_VIEW=ff SDC_NO_DRIVERS=1,flow/abstract.tcl,$(TOP_BUILD)/5_abstract_ff.log)
 

@@ -10,7 +10,7 @@ CELL_LIBS_tt := $(TT_CELL_LIBS)
 CELL_LIBS_ff := $(FF_CELL_LIBS)
 
 # The top's typical view, which the layout stages don't need
-$(TOP_BUILD)/cab_tt.lib: $(TOP_BUILD)/4_route.odb flow/abstract.tcl constraints/cab_func.sdc $(SLICE_VIEWS)/cab_slice_tt.lib
+$(TOP_BUILD)/cab_tt.lib: $(TOP_BUILD)/4_eco.odb flow/abstract.tcl constraints/cab_func.sdc $(SLICE_VIEWS)/cab_slice_tt.lib
 	$(call run_stage,$(call stage_env,cab,$(TOP_MACRO_LEFS),$(TT_CELL_LIBS) $(call TOP_MACRO_LIBS,tt)) \
 	  FLOW_DB=$< FLOW_VIEW=tt SDC_NO_DRIVERS=1,flow/abstract.tcl,$(TOP_BUILD)/5_abstract_tt.log)
 
@@ -56,7 +56,7 @@ endef
 SLICE_HANDOFF_LIBS := $(SLICE_MACRO_LIBS)
 TOP_HANDOFF_LIBS    = $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x64.lib $(1)/cab_slice_@.lib
 $(eval $(call handoff_level,revision_a,cab_slice,$(SLICE_BUILD),$(SLICE_MACRO_LEFS),$(SLICE_HANDOFF_LIBS),$(SLICE_BUILD)/4_route.odb))
-$(eval $(call handoff_level,revision_a,cab,$(TOP_BUILD),$(TOP_MACRO_LEFS),$(call TOP_HANDOFF_LIBS,$(SLICE_VIEWS)),$(TOP_BUILD)/4_route.odb))
+$(eval $(call handoff_level,revision_a,cab,$(TOP_BUILD),$(TOP_MACRO_LEFS),$(call TOP_HANDOFF_LIBS,$(SLICE_VIEWS)),$(TOP_BUILD)/4_eco.odb))
 $(eval $(call handoff_level,revision_b,cab_slice,$(REVB_SLICE),$(SLICE_MACRO_LEFS),$(SLICE_HANDOFF_LIBS),$(REVB_SLICE)/4_route.odb))
 $(eval $(call handoff_level,revision_b,cab,$(REVB_TOP),$(subst $(SLICE_VIEWS)/,$(REVB_SLICE)/,$(TOP_MACRO_LEFS)),$(call TOP_HANDOFF_LIBS,$(REVB_SLICE)),$(REVB_TOP)/4_eco.odb))
 
