@@ -271,7 +271,7 @@ A floorplan DEF only places cells and ports that the linked netlist already
 has. The tap cells are therefore created from the list, and the supply nets
 and pins (``VDD``, ``VSS``) are created before the DEF is read, or the grid
 and the supply pins would be dropped without an error. Revision A's
-placement, clock tree, routing and final stages then run unchanged on the new
+placement, clock tree and routing stages then run unchanged on the new
 database.
 
 At the top, revision B's RTL is revision A's, and so is the netlist. The top
@@ -280,6 +280,19 @@ slice views, because revision A's top database holds revision A's slice
 abstract. The top must be routed around the obstructions of revision B's
 slice and timed against its timing views, and the slice's pins are the same,
 so no slice moves.
+
+Each level then has a routed ECO stage of its own, and the final stage, the
+views and the hand-off start from its database (``4_eco.odb``). At the top,
+``flow/eco_repair.tcl`` sizes the drivers of the scan enable tree for slew
+and mends hold on extracted wires. In the slice, ``flow/eco_setup.tcl`` calls
+the routed repair a second time on the routed database, with the route
+stage's margins. The route stage's routed repair aims its later rounds at
+every endpoint with less in hand than its margin asks for, and where these
+rounds gain too little it undoes them and ends. It can then leave long nets
+unbuffered, in particular those into and out of the SRAMs, whose pins share
+the 12 um channels beside each SRAM pair and whose wires go round the pairs.
+The second call starts from the endpoints under the margin and gives those
+nets repeaters. Revision A's levels take no ECO stage.
 
 Two checks hold revision B to revision A's floorplan:
 
@@ -348,6 +361,33 @@ buffers. Before the clock gates the slice routed at 70.0 % (110,790 cells,
 comparison of revision B's final DEFs with revision A's (``make
 compare-layouts-cab_slice`` and ``compare-layouts-cab``) passes at both
 levels: 1,705 and 2,677 pins and 7 macros at each level in the same places.
+
+The slice was then laid out again, in the same floorplan, on the RTL that
+flushes the multiplier at every service end (107,069 synthesized cells,
+15,646.9 um2). Without its routed ECO stage the final stage reads 61
+endpoints short of setup. The ECO adds 104 cells, 103 repeaters and a hold
+buffer, and the comparison with revision A's DEF still passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision B slice, route stage alone
+     - revision B slice, after the routed ECO
+   * - setup slack final (ps)
+     - -31.7
+     - +24.7
+   * - hold slack final (ps)
+     - +11.2
+     - +11.2
+   * - routed cells, utilization
+     - 123,089, 68.47 %
+     - 123,193, 68.52 %
+   * - router markers, wiring faults
+     - 0, 0
+     - 0, 0
+
+Revision B's top has not been laid out on the views of this slice.
 
 Verification
 ------------
@@ -486,8 +526,15 @@ output stage, SRAM wrapper, rehoming and reservation logic.
 Sign-off
 --------
 
-The present layouts are those of commit 73ea560 (the clock-gated start
-positions and buffer places) with the routed ECO of the top from commit
+The slice's present layout, after the multiplier flush and with its routed
+ECO stage, has been run through sign-off's corners, parasitics, slack,
+clocks, electrical, frozen, placement and goals checks, which all pass. It
+meets setup by +28.7 ps at SS (+49.2 ps at TT, +53.5 ps at FF) and hold by
++11.1 ps at FF, with a clock skew of 34.0 ps, and fills 68.52 % of the free
+core. Its whole sign-off has not been run.
+
+The whole runs below are on the layouts of commit 73ea560 (the clock-gated
+start positions and buffer places) with the routed ECO of the top from commit
 23eedec (``runs/revision_b_top_eco.rst``). Both levels were run whole through
 sign-off on them (``signoff run -j 12 ... --record``). The slice ended
 SIGNOFF PASS at commit c0d9b3d, with all 29 checks passed in 49 minutes,

@@ -80,7 +80,9 @@ Targets, with the fragment included by the Makefile:
 
 The layout stage is described in the revision B page of the documentation
 (Layout). Its scripts are ``flow/eco_start.tcl`` and ``flow/eco_floorplan.tcl``,
-and placement, clock tree, routing and the final stage are revision A's. Each
+and placement, clock tree, routing and the final stage are revision A's. A
+routed ECO stage of each level comes between routing and the final stage
+(``flow/eco_setup.tcl`` in the slice, ``flow/eco_repair.tcl`` at the top). Each
 start variable names revision A's floorplan database, so that make builds
 revision A's floorplan first. To lay out revision B in a folder of its own
 from a copy of revision A's database, for example::

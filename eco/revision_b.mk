@@ -141,6 +141,12 @@ $(eval $(call revb_stage,$(REVB_TOP),$(REVB_TOP_ENV),cab,2_place,1_floorplan,pla
 $(eval $(call revb_stage,$(REVB_TOP),$(REVB_TOP_ENV),cab,3_cts,2_place,cts,flow/scan_reorder.tcl $(REVB_SLICE_VIEWS)))
 $(eval $(call revb_stage,$(REVB_TOP),$(REVB_TOP_ENV),cab,4_route,3_cts,route,$(REVB_SLICE_VIEWS)))
 
+# Routed ECO of the slice
+# The slice's routed repair stopped short of setup on long nets into and out
+# of its SRAMs. The ECO repairs them on extracted wires, and the final stage,
+# the views and the hand-off start from its database.
+$(eval $(call revb_stage,$(REVB_SLICE),$(REVB_SLICE_ENV),cab_slice,4_eco,4_route,eco_setup,))
+
 # Routed ECO of the top
 # On revision B's slice views the top's routed repair left slow scan enable
 # nets and two inputs short of hold in sign-off (runs/revision_b_top_eco.rst).
@@ -149,7 +155,7 @@ $(eval $(call revb_stage,$(REVB_TOP),$(REVB_TOP_ENV),cab,4_route,3_cts,route,$(R
 $(eval $(call revb_stage,$(REVB_TOP),$(REVB_TOP_ENV),cab,4_eco,4_route,eco_repair,$(REVB_SLICE_VIEWS)))
 
 # Final stage and GDS
-$(REVB_SLICE)/final.def: $(REVB_SLICE)/4_route.odb flow/final.tcl
+$(REVB_SLICE)/final.def: $(REVB_SLICE)/4_eco.odb flow/final.tcl
 	$(call run_stage,$(REVB_SLICE_ENV) FLOW_DB=$<,flow/final.tcl,$(REVB_SLICE)/5_final.log)
 
 $(REVB_SLICE)/final.gds: $(REVB_SLICE)/final.def flow/gds_merge.py
@@ -167,21 +173,21 @@ $(REVB_TOP)/final.gds: $(REVB_TOP)/final.def flow/gds_merge.py $(REVB_SLICE)/fin
 # Slice views
 # As for revision A, one session a corner and no driving cells.
 revb_view_header = sed -i -e '1s|generated-by: [^*]*|generated from revision B'"'"'s routed slice by flow/abstract.tcl (make revb-views) |' $(1)
-$(REVB_SLICE)/cab_slice.lef: $(REVB_SLICE)/4_route.odb flow/abstract.tcl
+$(REVB_SLICE)/cab_slice.lef: $(REVB_SLICE)/4_eco.odb flow/abstract.tcl
 	$(call run_stage,$(call in_folder,$(REVB_SLICE),$(SLICE_SS_ENV)) FLOW_DB=$< FLOW_VIEW=lef,flow/abstract.tcl,$(REVB_SLICE)/5_abstract_lef.log)
 	$(call revb_view_header,$@)
 
-$(REVB_SLICE)/cab_slice_ss.lib: $(REVB_SLICE)/4_route.odb flow/abstract.tcl constraints/cab_slice_func.sdc
+$(REVB_SLICE)/cab_slice_ss.lib: $(REVB_SLICE)/4_eco.odb flow/abstract.tcl constraints/cab_slice_func.sdc
 	$(call run_stage,$(call in_folder,$(REVB_SLICE),$(SLICE_SS_ENV)) \
 	  FLOW_DB=$< FLOW_VIEW=ss SDC_NO_DRIVERS=1,flow/abstract.tcl,$(REVB_SLICE)/5_abstract_ss.log)
 	$(call revb_view_header,$@)
 
-$(REVB_SLICE)/cab_slice_tt.lib: $(REVB_SLICE)/4_route.odb flow/abstract.tcl constraints/cab_slice_func.sdc
+$(REVB_SLICE)/cab_slice_tt.lib: $(REVB_SLICE)/4_eco.odb flow/abstract.tcl constraints/cab_slice_func.sdc
 	$(call run_stage,$(call in_folder,$(REVB_SLICE),$(call stage_env,cab_slice,$(SLICE_MACRO_LEFS),$(TT_CELL_LIBS) $(SLICE_MACRO_LIBS))) \
 	  FLOW_DB=$< FLOW_VIEW=tt SDC_NO_DRIVERS=1,flow/abstract.tcl,$(REVB_SLICE)/5_abstract_tt.log)
 	$(call revb_view_header,$@)
 
-$(REVB_SLICE)/cab_slice_ff.lib: $(REVB_SLICE)/4_route.odb flow/abstract.tcl constraints/cab_slice_func.sdc
+$(REVB_SLICE)/cab_slice_ff.lib: $(REVB_SLICE)/4_eco.odb flow/abstract.tcl constraints/cab_slice_func.sdc
 	$(call run_stage,$(call in_folder,$(REVB_SLICE),$(call stage_env,cab_slice,$(SLICE_MACRO_LEFS),$(FF_CELL_LIBS) $(SLICE_MACRO_LIBS))) \
 	  FLOW_DB=$< FLOW_VIEW=ff SDC_NO_DRIVERS=1,flow/abstract.tcl,$(REVB_SLICE)/5_abstract_ff.log)
 	$(call revb_view_header,$@)

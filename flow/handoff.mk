@@ -57,7 +57,7 @@ SLICE_HANDOFF_LIBS := $(SLICE_MACRO_LIBS)
 TOP_HANDOFF_LIBS    = $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x64.lib $(1)/cab_slice_@.lib
 $(eval $(call handoff_level,revision_a,cab_slice,$(SLICE_BUILD),$(SLICE_MACRO_LEFS),$(SLICE_HANDOFF_LIBS),$(SLICE_BUILD)/4_route.odb))
 $(eval $(call handoff_level,revision_a,cab,$(TOP_BUILD),$(TOP_MACRO_LEFS),$(call TOP_HANDOFF_LIBS,$(SLICE_VIEWS)),$(TOP_BUILD)/4_route.odb))
-$(eval $(call handoff_level,revision_b,cab_slice,$(REVB_SLICE),$(SLICE_MACRO_LEFS),$(SLICE_HANDOFF_LIBS),$(REVB_SLICE)/4_route.odb))
+$(eval $(call handoff_level,revision_b,cab_slice,$(REVB_SLICE),$(SLICE_MACRO_LEFS),$(SLICE_HANDOFF_LIBS),$(REVB_SLICE)/4_eco.odb))
 $(eval $(call handoff_level,revision_b,cab,$(REVB_TOP),$(subst $(SLICE_VIEWS)/,$(REVB_SLICE)/,$(TOP_MACRO_LEFS)),$(call TOP_HANDOFF_LIBS,$(REVB_SLICE)),$(REVB_TOP)/4_eco.odb))
 
 # Slice pin order
