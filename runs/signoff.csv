@@ -1,16 +1,16 @@
 name,figure,value
 cab,bench_clusters_per_kcycle,222
 cab,bench_rehome_clusters_per_kcycle,205
-cab,cell_area_um2,16806
+cab,cell_area_um2,17168.3
 cab,core_area_um2,201658
 cab,die_area_um2,201658
 cab,excepted_endpoints,273
 cab,exceptions,8
-cab,hold_slack_ns,0.0129
+cab,hold_slack_ns,0.004736
 cab,max_delays_ns,0.952
 cab,period_ns,0.952
 cab,power_mw,403.996
-cab,setup_slack_ns,0.040281
+cab,setup_slack_ns,0.099692
 cab,synth_cells,77761
 cab,timed_endpoints,109858
 cab,wire_length_um,1.92727e+06
