@@ -25,6 +25,20 @@ utilization goal and a routed ECO of its top (see Revision B).
 These notes describe revision A. Revision B keeps revision A's outline, pins
 and bump map.
 
+After release 1.0, six faults were mended in the RTL and the checks, and the
+top of revision A and both levels of revision B were laid out again in the
+same floorplans, with no pin, outline or macro moved
+(``runs/repairs_after_1_0.rst``). Revision A's slice is unchanged and passed
+sign-off again. Revision A's repaired top passes every check of its whole
+run but the drop check ('tool:' row) and the record check, whose figures the
+run had not written (setup +99.7 ps at SS, hold +4.7 ps at FF, 405.1 mW for
+the block). The top's figures below that name runs of commit d2033d8 or
+4b5fbfc describe the release's layout, and were not measured again on the
+repaired one unless the text says so. The port rules that the repairs
+changed (the first edge of a core reset, a ring read across it, the router's
+rules across a link drop) are given below and in the interface
+specification.
+
 Runs behind the figures
 -----------------------
 
@@ -67,10 +81,10 @@ name of its older run.
      - commit d2033d8
      - ``runs/signoff_fourth.rst``, ``runs/flat_hold.rst``
    * - shift test, X check
-     - ``make scan-sim`` on the placed netlists of both levels, ``make
+     - ``make scan-sim`` on the final netlists of both levels, ``make
        xcheck`` on the RTL
-     - commit d2033d8
-     - ``runs/signoff_fourth.rst``
+     - commit 36f2ee7
+     - ``runs/repairs_after_1_0.rst``
    * - hand-off views
      - ``make handoff`` from a clean checkout, both levels and both revisions;
        again in the working folder with revision B's new layouts
@@ -567,9 +581,9 @@ inverters only in pairs, so every traced chain has as many inversions as
 flops, or an even number more. In functional mode ``scan_en`` must be held
 at 0.
 
-The shift test passed at both levels on the placed netlists of commit
-d2033d8. It shifted 19,301 bits through the slice's 8 chains and 147,045
-through the top's 40, where each slice is a stand-in with the chain lengths
+The shift test reads the final netlist of each level. It passed on the
+repaired layouts (commit 36f2ee7), shifting 19,301 bits through the slice's 8
+chains and 147,186 through the top's 40, where each slice is a stand-in with the chain lengths
 and inversions traced in the slice's own netlist. Capture has been timed only
 as functional mode, and no capture pattern has been simulated.
 
