@@ -531,7 +531,14 @@ ECO stage, has been run through sign-off's corners, parasitics, slack,
 clocks, electrical, frozen, placement and goals checks, which all pass. It
 meets setup by +28.7 ps at SS (+49.2 ps at TT, +53.5 ps at FF) and hold by
 +11.1 ps at FF, with a clock skew of 34.0 ps, and fills 68.52 % of the free
-core. Its whole sign-off has not been run.
+core. Its whole run (``signoff run -j 12 --record`` at commit f564353) then
+ended SIGNOFF PASS with 29 checks (``runs/repairs_after_1_0.rst``).
+
+The top was laid out again on the repaired RTL and the slice's new views. Its
+routed ECO stage upsized 4 scan enable drivers and changed 1,210 cells, and
+the final stage reads setup +51.7 ps and hold +11.1 ps with no router
+marker. The shift test passes on its final netlist (137,098 bits over 40
+chains). Its whole sign-off has not been run on this layout.
 
 The whole runs below are on the layouts of commit 73ea560 (the clock-gated
 start positions and buffer places) with the routed ECO of the top from commit

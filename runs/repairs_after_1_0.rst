@@ -100,3 +100,65 @@ cells, 24,402 of them registers) and laid out in the same floorplan:
 CI (``.ci/run`` on a clean clone of commit 285aa26, empty ``HOME``) passed
 in about 25 minutes with other work on the machine, the top's mutants 27 of
 30 and 19 of 20 as before (survivors 21, 24, 29 and 96).
+
+Sign-off
+--------
+
+Revision A's slice ran whole at commit 9cbedcd (``signoff run -j 10
+signoff/cab_slice.toml``, 53 minutes) and ended SIGNOFF PASS with 30
+checks, every figure equal to the release's (setup +41.1 ps at SS, hold
++10.1 ps at FF, 80.75 mW, drop 0.39 %, mutants 29 of 30 and 20 of 20).
+
+The first whole run of revision A's repaired top found one hold miss:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed, 1267 s
+           fail hold/func/FF: -0.001307 ns (at least 0), force_in_data[289] to u_force_north.q[289]$_DFF_P_/D; 1 of 53613 endpoints miss
+           fail hold/shift/FF: -0.001307 ns (at least 0), force_in_data[289] to u_force_north.q[289]$_DFF_P_/D; 1 of 53645 endpoints miss
+
+The flow's final stage had read +13.4 ps of hold, because the route stage's
+repair counts the port budgets from the tree's arrival before extraction.
+The run was stopped, and the top was given the routed ECO stage that
+revision B's top already had. On extracted wires with the constraints read
+again it read +4.9 ps of hold before the ECO and +10.0 ps after it; the
+ECO upsized 6 scan enable drivers, changed 1,588 cells and routed 2,483 nets
+again with no router marker. The layout was proved equal to the RTL again
+(``make equiv-final-cab``) and its chains shifted (147,186 bits).
+
+The whole run of commit 36f2ee7 (``signoff run -j 12 signoff/cab.toml``,
+74 minutes):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1335 s
+   PASS  drc          3 of 3 items passed, 1864 s
+   OPEN  ir           0 of 2 items passed, 3392 s
+           fail drop/VDD: 3.5329 % (at most 2), 24.7 mV at u_slice_1 (355.356, 353.7) [open: tool: ...]
+           fail drop/VSS: 4.336 % (at most 2), 30.4 mV at u_slice_3 (355.548, 94.5) [open: tool: ...]
+   FAIL  record       15 of 17 items passed, 0 s
+           fail cell_area_um2: 17168, recorded as 16806 (within 336)
+           fail setup_slack_ns: 0.099692, recorded as 0.040281 (within 0.019)
+   SIGNOFF FAIL cab (not signed off): 29 passed; failed: record; open: ir; not applicable: frozen, antenna, faults
+
+Setup is +99.7 ps at SS and hold +4.7 ps at FF, the cells 106,894 placed
+(17,168 um2), power 405.1 mW. The record check failed because the run was
+made without ``--record`` after the layout had moved its figures. The
+placement and slack figures were then written to ``runs/signoff.csv`` by
+``signoff run -j 3 --record --only placement,slack`` on the same layout; the
+whole run was not repeated. The own checks on that folder: flat timing
+passes (setup +36.7 ps at SS and +148.0 ps at FF, hold +29.6 ps at SS and
++4.7 ps at FF), the flat drop passes (1.42 % at most at the top's cells,
+1.80 % in a slice), ``make targets-cab_slice`` passes and ``make
+targets-cab`` fails on sign-off's drop figure alone (4.336 % against 2.0 %).
+
+Revision B's slice, after its routed ECO (``runs/revision_b_slice_eco.rst``),
+was started whole with ``--record`` at commit f564353. That first run was
+ended by the machine's out-of-memory killer six minutes in, because the
+partial record run above was running beside it, and it was started again
+with nothing beside it (``signoff run -j 12 --record
+signoff/cab_slice_revb.toml``, 57 minutes). It ended SIGNOFF PASS with 29
+checks: setup +28.7 ps at SS, hold +11.1 ps at FF, 80.74 mW, 68.519 % of the
+free core, and its figures written to ``runs/signoff.csv``. Revision B's top
+was laid out again on the slice's new views (final stage +51.7 ps and
++11.1 ps, its shift test passing), but its whole sign-off was not run.

@@ -43,16 +43,16 @@ cab_slice,synth_cells,99786
 cab_slice,timed_endpoints,79174
 cab_slice,wire_length_um,972156
 cab_slice_revb,bench_clusters_per_kcycle,222
-cab_slice_revb,cell_area_um2,18486.8
+cab_slice_revb,cell_area_um2,18682
 cab_slice_revb,core_area_um2,34989.9
 cab_slice_revb,die_area_um2,35802.6
 cab_slice_revb,excepted_endpoints,0
 cab_slice_revb,exceptions,2
-cab_slice_revb,free_core_utilisation_pct,67.8034
-cab_slice_revb,hold_slack_ns,0.01278
+cab_slice_revb,free_core_utilisation_pct,68.5192
+cab_slice_revb,hold_slack_ns,0.011101
 cab_slice_revb,period_ns,0.952
-cab_slice_revb,power_mw,80.2783
-cab_slice_revb,setup_slack_ns,0.046849
-cab_slice_revb,synth_cells,105596
-cab_slice_revb,timed_endpoints,89502
-cab_slice_revb,wire_length_um,976979
+cab_slice_revb,power_mw,80.7377
+cab_slice_revb,setup_slack_ns,0.028722
+cab_slice_revb,synth_cells,107069
+cab_slice_revb,timed_endpoints,89510
+cab_slice_revb,wire_length_um,1.04078e+06
