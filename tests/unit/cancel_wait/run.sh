@@ -1,6 +1,6 @@
 #!/bin/bash
 # Builds and runs the unit testbench of router requests behind a waiting cancel in Verilator
-set -eu
+set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=${UNIT_BUILD:-$root/build/rehome/cancel_wait}

@@ -6,13 +6,13 @@ set -eu
 seed=${1:-1}
 count=${2:-3000}
 corrupt=${3:--1}
-build=build/lane
+build=${LANE_BUILD:-build/lane}
 
 mkdir -p "$build"
 python3 tests/unit/lane/recip_table.py --check
 python3 tests/unit/lane/lane_vectors.py --seed "$seed" --count "$count" --corrupt "$corrupt" --output "$build/vectors.hex"
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --top-module cab_lane_tb -Mdir "$build/verilator" -f tests/unit/lane/files.f > "$build/verilator.log" 2>&1
 
 # Bonds back to back with a reset in mid-traffic, then with idle cycles between them

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Builds and runs the unit testbench of late and used-up copies in Verilator
-set -eu
+set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=${UNIT_BUILD:-$root/build/rehome/copy}
