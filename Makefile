@@ -132,6 +132,7 @@ include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
 include tests/compare/compare.mk
 include tests/two_nodes/two_nodes.mk
+include tests/unit/unit.mk
 
 # Targets that sign-off doesn't measure, and flat timing
 include tests/targets/targets.mk
