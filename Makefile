@@ -220,16 +220,18 @@ model:
 	bash model/murphi/run.sh
 
 # Continuous integration
-# The testbench and its mutants need only the sources, so they run beside the
-# build; the build's steps run one after another so that each sees what the
-# last one built. The testbench's output follows once both are done.
+# The testbench, its mutants and the unit benches need only the sources, so
+# they run beside the build, one after another; the build's steps run one after
+# another so that each sees what the last one built. The testbench's output
+# follows once both are done.
 .PHONY: ci
 ci:
 	mkdir -p $(BUILD)
-	$(MAKE) bench > $(BUILD)/ci_bench.log 2>&1 & bench=$$!; status=0; \
+	{ tests=0; $(MAKE) bench || tests=1; $(MAKE) unit || tests=1; exit $$tests; } \
+	  > $(BUILD)/ci_bench.log 2>&1 & bench=$$!; status=0; \
 	{ $(MAKE) synth && $(MAKE) final && \
 	  $(MAKE) equiv-final-cab_slice equiv-final-cab && \
 	  $(MAKE) synth-slice-units && $(MAKE) equiv-units-decided && \
 	  $(MAKE) early && $(MAKE) check && $(MAKE) scan-sim xcheck two-nodes; } || status=$$?; \
-	wait $$bench || { echo "ci: the testbench or its mutants failed"; status=1; }; \
+	wait $$bench || { echo "ci: the testbench, its mutants or a unit bench failed"; status=1; }; \
 	cat $(BUILD)/ci_bench.log; exit $$status
