@@ -7,10 +7,7 @@
 UNIT         := $(BUILD)/unit
 UNIT_TIMEOUT ?= 300
 
-# tests/unit/revb is left out: it runs on the patched copy of the RTL, which
-# is written by patch, and .ci/run neither installs nor checks that tool. make
-# revb-unit runs it.
-UNIT_BENCHES := cancel_wait engine lane rehome rehome_copy slice
+UNIT_BENCHES := cancel_wait engine lane rehome rehome_copy slice revb
 
 # Per bench: the script with its build folder, the program that it builds
 # (its date splits build time from run time), the pass line and its count
@@ -44,12 +41,19 @@ unit_program_slice := obj/tb
 unit_pass_slice    := ^PASS [a-z0-9_]*:
 unit_passes_slice  := 7
 
+# Revision B's bench runs on the patched copy of the RTL (make revb-rtl), in
+# two states; make revb-unit runs it in four as well.
+unit_script_revb  := REVB_RTL=$(BUILD)/revb/rtl REVB_UNIT_BUILD=$(UNIT)/revb bash tests/unit/revb/run.sh
+unit_program_revb := obj/tb_revb
+unit_pass_revb    := ^ok 
+unit_passes_revb  := 5
+
 # The scripts pick a four-state simulator when SIM is set, and Verilator's own
 # make must not take this make's flags, so both are cleared.
 unit_call = bench $(1) $(unit_program_$(1)) '$(unit_pass_$(1))' $(unit_passes_$(1)) $(unit_script_$(1));
 
 .PHONY: unit
-unit:
+unit: $(BUILD)/revb/rtl/.patched
 	@failed=0; \
 	bench() { \
 	  name=$$1 program=$(UNIT)/$$1/$$2 pass=$$3 passes=$$4; shift 4; \
