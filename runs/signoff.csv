@@ -9,11 +9,11 @@ cab,exceptions,8
 cab,hold_slack_ns,0.004736
 cab,max_delays_ns,0.952
 cab,period_ns,0.952
-cab,power_mw,403.996
+cab,power_mw,405.062
 cab,setup_slack_ns,0.099692
-cab,synth_cells,77761
-cab,timed_endpoints,109858
-cab,wire_length_um,1.92727e+06
+cab,synth_cells,77063
+cab,timed_endpoints,109934
+cab,wire_length_um,1.92738e+06
 cab_revb,bench_clusters_per_kcycle,222
 cab_revb,bench_rehome_clusters_per_kcycle,203
 cab_revb,cell_area_um2,16966.8
