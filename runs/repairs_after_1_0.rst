@@ -146,7 +146,24 @@ Setup is +99.7 ps at SS and hold +4.7 ps at FF, the cells 106,894 placed
 made without ``--record`` after the layout had moved its figures. The
 placement and slack figures were then written to ``runs/signoff.csv`` by
 ``signoff run -j 3 --record --only placement,slack`` on the same layout; the
-whole run was not repeated. The own checks on that folder: flat timing
+whole run was then repeated with ``--record`` at commit 07d467e on the same
+layout (``signoff run -j 12 --record signoff/cab.toml``, 61 minutes), alone
+on the machine:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1433 s
+   OPEN  ir           0 of 2 items passed, 1437 s
+           fail drop/VDD: 3.5329 % (at most 2), 24.7 mV at u_slice_1 (355.356, 353.7) [open: tool: ...]
+           fail drop/VSS: 4.336 % (at most 2), 30.4 mV at u_slice_3 (355.548, 94.5) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 1781 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN cab (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, faults, record
+
+Every figure equals the first run's (setup +99.7 ps, hold +4.7 ps, 17,168
+um2, 405.06 mW); the drop check's 'tool:' row was tried again and reads the
+same. The own checks on that folder: flat timing
 passes (setup +36.7 ps at SS and +148.0 ps at FF, hold +29.6 ps at SS and
 +4.7 ps at FF), the flat drop passes (1.42 % at most at the top's cells,
 1.80 % in a slice), ``make targets-cab_slice`` passes and ``make
