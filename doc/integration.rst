@@ -30,9 +30,9 @@ top of revision A and both levels of revision B were laid out again in the
 same floorplans, with no pin, outline or macro moved
 (``runs/repairs_after_1_0.rst``). Revision A's slice is unchanged and passed
 sign-off again. Revision A's repaired top passes every check of its whole
-run but the drop check ('tool:' row) and the record check, whose figures the
-run had not written (setup +99.7 ps at SS, hold +4.7 ps at FF, 405.1 mW for
-the block). The top's figures below that name runs of commit d2033d8 or
+run with ``--record`` but the drop check ('tool:' row), so it ends SIGNOFF
+OPEN (setup +99.7 ps at SS, hold +4.7 ps at FF, 405.1 mW for the block), and
+so does revision B's repaired top (see Revision B). The top's figures below that name runs of commit d2033d8 or
 4b5fbfc describe the release's layout, and were not measured again on the
 repaired one unless the text says so. The port rules that the repairs
 changed (the first edge of a core reset, a ring read across it, the router's
@@ -85,12 +85,21 @@ name of its older run.
        xcheck`` on the RTL
      - commit 36f2ee7
      - ``runs/repairs_after_1_0.rst``
+   * - repaired tops' sign-off
+     - ``signoff run --record`` on revision A's top (after its slice's PASS
+       run of 9cbedcd) and on revision B's top (after its slice's PASS run
+       of f564353), both SIGNOFF OPEN (drop check open); then revision B's
+       own checks
+     - commits 07d467e (revision A, layout of 36f2ee7) and 405889c
+       (revision B); own checks at 96aea5e
+     - ``runs/repairs_after_1_0.rst``
    * - hand-off views
      - ``make handoff`` from a clean checkout, both levels and both revisions;
-       again in the working folder with revision B's new layouts
-     - commit ed8eefc, revision A's equal to the layouts of d2033d8; commit
-       aef16b6 for revision B's new layouts
-     - ``runs/signoff_top_record.rst``
+       again in the working folder on the repaired layouts, every DEF and GDS
+       equal to the one that sign-off read
+     - commit ed8eefc for the release's layouts; commit 96aea5e for the
+       repaired ones
+     - ``runs/signoff_top_record.rst``, ``runs/repairs_after_1_0.rst``
    * - top outline (older)
      - the top's flow to GDS, and ``make ir-flat``, used only for the split of
        the drop
@@ -762,26 +771,26 @@ it unchanged. The comparison of both revisions' final DEFs passes at both
 levels, the hand-off abstracts of both revisions have the same pins, and the
 top's configuration of revision B feeds the grid at the same bump points.
 
-Revision B's slice gained clock gates on its start positions and buffer
-places after the release run, and its top a routed ECO stage that repairs the
-scan enable tree's slew and the hold of two router inputs (commits 73ea560 and
-23eedec). Both levels were laid out again and run whole through sign-off.
-The slice ended SIGNOFF PASS (commit c0d9b3d): it meets setup by +46.8 ps at
-SS and hold by +12.8 ps at FF, its clock reaches the registers at a mean of
-370.7 ps at SS with a skew of 27.0 ps, it draws 80.3 mW on the workload, its
-drop is 0.49 % on VDD and 0.59 % on VSS, and it fills 67.8 % of the free
+Revision B's slice has clock gates on its start positions and buffer places,
+and after the repairs a routed ECO stage that closes setup on its SRAM nets;
+its top has a routed ECO stage that repairs the scan enable tree's slew and
+the hold of the router inputs. Both levels were run whole through sign-off on
+the repaired layouts. The slice ended SIGNOFF PASS (commit f564353): it meets
+setup by +28.7 ps at SS and hold by +11.1 ps at FF, its clock reaches the
+registers at a mean of 391.8 ps at SS with a skew of 34.0 ps, it draws
+80.7 mW on the workload, its drop is 0.41 %, and it fills 68.5 % of the free
 core.
 
-The top ended SIGNOFF OPEN on the drop check alone (commit 23eedec), which
-read 3.51 % and 4.31 % at the slices' terminal nodes and is listed as a
-'tool:' row as for revision A. It meets setup by +70.1 ps at SS and hold by
-+9.1 ps at FF with revision B's slice views, its clock reaches the top's
-registers at a mean of 586.1 ps at SS with a skew of 43.6 ps, and the block
-draws 404.2 mW on the workload. The flat drop check on revision B's layouts
+The top ended SIGNOFF OPEN on the drop check alone (commit 405889c), which
+read 3.53 % and 4.33 % at the slices' terminal nodes and is listed as a
+'tool:' row as for revision A. It meets setup by +66.7 ps at SS and hold by
++13.3 ps at FF with revision B's slice views, its clock reaches the top's
+registers at a mean of 624.9 ps at SS with a skew of 26.7 ps, and the block
+draws 405.7 mW on the workload. The flat drop check on revision B's layouts
 with the power of these two runs (``make revb-ir-flat``) reads at most
-1.351 % (VDD) and 1.404 % (VSS) at the top's cells and 1.797 % in the slices,
-against 2 % and 3 %. Revision B's layouts before these changes, and their
-runs in the release run, are described in the revision B page.
+1.356 % (VDD) and 1.413 % (VSS) at the top's cells and 1.792 % in the slices,
+against 2 % and 3 %. Revision B's earlier layouts, and their runs in the
+release runs, are described in the revision B page.
 
 
 Estimates

@@ -526,72 +526,46 @@ output stage, SRAM wrapper, rehoming and reservation logic.
 Sign-off
 --------
 
-The slice's present layout, after the multiplier flush and with its routed
-ECO stage, has been run through sign-off's corners, parasitics, slack,
-clocks, electrical, frozen, placement and goals checks, which all pass. It
-meets setup by +28.7 ps at SS (+49.2 ps at TT, +53.5 ps at FF) and hold by
-+11.1 ps at FF, with a clock skew of 34.0 ps, and fills 68.52 % of the free
-core. Its whole run (``signoff run -j 12 --record`` at commit f564353) then
-ended SIGNOFF PASS with 29 checks (``runs/repairs_after_1_0.rst``).
-
-The top was laid out again on the repaired RTL and the slice's new views. Its
-routed ECO stage upsized 4 scan enable drivers and changed 1,210 cells, and
-the final stage reads setup +51.7 ps and hold +11.1 ps with no router
-marker. The shift test passes on its final netlist (137,098 bits over 40
-chains). Its whole sign-off has not been run on this layout.
-
-The whole runs below are on the layouts of commit 73ea560 (the clock-gated
-start positions and buffer places) with the routed ECO of the top from commit
-23eedec (``runs/revision_b_top_eco.rst``). Both levels were run whole through
-sign-off on them (``signoff run -j 12 ... --record``). The slice ended
-SIGNOFF PASS at commit c0d9b3d, with all 29 checks passed in 49 minutes,
-its utilization at 67.8 % of the free core. The top ended SIGNOFF OPEN at
-commit 23eedec with 29 checks passed in 65 minutes and the drop check open,
-the 'tool:' row that revision A's top has as well (see the integration notes,
-Static drop); its levels check reads the slice's PASS. The slice was then run
-at the release bars (``signoff run -j 12 signoff/cab_slice_revb.toml
---release`` at commit aef16b6, 56 minutes) and ended SIGNOFF PASS with 30
-checks, the locked limits compared. There its mutant figure is 27 of 30,
-with survivor 11 (the reset value of the ``sts_moves`` pin flop, which only
-the slice-alone reset bench catches and which does not count at a release)
-beside 10 and 24.
-
-The second release run (``make signoff SIGNOFF_FLAGS=--release`` from a
-clean checkout of commit ee4d428, ``runs/release_1_0_second.rst``) built both
-levels again, byte for byte the same layouts, and judged them at the release
-bars. The slice ended SIGNOFF PASS with 30 checks (the same survivors 10, 11
-and 24), and the top SIGNOFF FAIL with 30 checks passed and the drop check
-failed on its 'tool:' row, which the release bars do not accept. Every figure
-equals those of the whole runs above.
+Both levels were laid out again on the repaired RTL: the slice after the
+multiplier flush, with a routed ECO stage that closes setup on its SRAM nets
+(``runs/revision_b_slice_eco.rst``), and the top on the slice's new views,
+with its routed ECO stage (4 scan enable drivers upsized, 1,210 cells
+changed). Each was run whole with ``--record``, the slice first and the top
+after it in the same folder, one run at a time (``runs/repairs_after_1_0.rst``).
+The slice ended SIGNOFF PASS with 29 checks at commit f564353. The top ended
+SIGNOFF OPEN at commit 405889c with 29 checks passed and the drop check
+open, the 'tool:' row that revision A's top has as well (see the integration
+notes, Static drop); its levels check reads the slice's PASS, and its frozen
+check finds the outline, pins, pin order and start cells unchanged.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - revision A slice (d2033d8)
-     - revision B slice (c0d9b3d)
+     - revision A slice (9cbedcd)
+     - revision B slice (f564353)
    * - setup slack at SS (ps)
      - +41.1
-     - +46.8
+     - +28.7
    * - hold slack, worst corner (ps)
      - +10.1 (FF)
-     - +12.8 (FF)
+     - +11.1 (FF)
    * - clock skew, insertion delay at SS (ps)
      - 37.2, 376
-     - 27.0, 371
+     - 34.0, 392
    * - placed cells, cell area (um2)
      - 114,080, 17,024
-     - 120,885, 18,487
+     - 123,193, 18,682
    * - utilization of the free core, sign-off's cell area over the core
        less the SRAMs (goal 66 % within 3 points for revision B)
      - 62.4 %
-     - 67.8 %
+     - 68.5 %
    * - power on the workload (mW)
      - 80.8
-     - 80.3
+     - 80.7
    * - static drop, worst rail (limit 1 %)
      - 0.39 %
-     - 0.59 %
+     - 0.41 %
    * - mutants caught, all and control
      - 29 of 30, 20 of 20
      - 28 of 30, 20 of 20
@@ -602,39 +576,32 @@ equals those of the whole runs above.
      - 0, 0
      - 0, 0
 
-The frozen check found no change to the outline, pins, pin order or the
-place of any cell of the start, with 120,885 cells added. The slice's
-mutant survivors are 10 (bit 13 of the low partial product, as below) and 24
-(the scheduler's release of a blocked start, which only changes the order of
-cluster starts). The clock gates lowered the slice's power by 4.6 mW, since
-the start and buffer flops are now clocked only when they load.
-
-The top's first run on these slice views, before the routed ECO, failed the
-electrical check (slew of the scan enable tree) and the hold check at FF by
-0.4 ps on two inputs, and was stopped after 22 checks
-(``runs/revision_b_top_eco.rst``).
+The slice's mutant survivors are 10 (bit 13 of the low partial product, as
+above) and 24 (the scheduler's release of a blocked start, which only changes
+the order of cluster starts). By the design's own bench alone, which is what
+counts at a release, the figure is 27 of 30.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - revision A top (release run, 1c37dec)
-     - revision B top (23eedec)
+     - revision A top (07d467e)
+     - revision B top (405889c)
    * - setup slack at SS (ps)
-     - +40.3
-     - +70.1
+     - +99.7
+     - +66.7
    * - hold slack, worst corner (ps)
-     - +12.9 (FF)
-     - +9.1 (FF)
+     - +4.7 (FF)
+     - +13.3 (FF)
    * - clock skew, insertion delay at SS (ps)
-     - 22.1, 550
-     - 43.6, 586
+     - 36.5, 499
+     - 26.7, 625
    * - placed cells at the top, cell area (um2)
-     - 106,814, 16,806
-     - 108,860, 16,967
+     - 106,894, 17,168
+     - 106,452, 16,818
    * - power on the workload (mW)
-     - 404.0
-     - 404.2
+     - 405.1
+     - 405.7
    * - workload with rehoming on (clusters per 1,000 cycles; two clusters in
        each of slices 0 and 1 refused by a full node 150 cycles after their
        requests in every step, steps 2 to 4 of five)
@@ -642,7 +609,7 @@ electrical check (slew of the scan enable tree) and the hold check at FF by
      - 203
    * - sign-off's drop check, VDD and VSS
      - 3.53 %, 4.34 %
-     - 3.51 %, 4.31 %
+     - 3.53 %, 4.33 %
    * - mutants caught, all and control
      - 27 of 30, 19 of 20
      - 28 of 30, 19 of 20
@@ -654,19 +621,40 @@ electrical check (slew of the scan enable tree) and the hold check at FF by
      - 0, 0
 
 The top's survivors are 22, 25 and 97 of its draw, the same mutations as
-revision A's survivors 21, 24 and 96 (``runs/mutants_second.rst``). The frozen
-check found the outline, pins, pin order and start cells unchanged, with
-108,860 cells added, 2,307 of them the ECO's delay cells.
+revision A's survivors 21, 24 and 96 (``runs/mutants_second.rst``).
 
-The flat drop check of both levels together (``make revb-ir-flat``: revision
-B's layouts of both levels, the power of the two whole runs above) reads at
-most 1.351 % on VDD and 1.404 % on VSS at the top's cells and SRAMs (limit
-2 %), and 1.783 % on VDD and 1.797 % on VSS in the slices (limit 3 % for both
-levels together), with 80.28 mW a slice and 404.17 mW in all. Revision A's
-figures in the same check are 1.361 %, 1.411 %, 1.783 % and 1.797 %.
+The own checks on these layouts (commit 96aea5e) pass but for ``make
+revb-targets-cab``, which fails on sign-off's drop figure alone. Flat timing
+over both levels (``make revb-flat-timing``, 599,259 cells) meets setup by
++28.8 ps at SS and hold by +11.1 ps at FF. The flat drop check of both levels
+together (``make revb-ir-flat``, with the power of the two whole runs) reads
+at most 1.356 % on VDD and 1.413 % on VSS at the top's cells and SRAMs (limit
+2 %), and 1.780 % on VDD and 1.792 % on VSS in the slices (limit 3 % for both
+levels together). The slice's targets pass at 68.99 % utilization (63 to
+69 %), and the shift test and reset X check pass on the final netlists.
 
 Earlier runs
 ~~~~~~~~~~~~
+
+The layouts before the repairs (commit 73ea560, the clock-gated start
+positions and buffer places, with the top's routed ECO from commit 23eedec,
+``runs/revision_b_top_eco.rst``) were run whole with ``--record``: the slice
+ended SIGNOFF PASS at commit c0d9b3d (setup +46.8 ps, hold +12.8 ps, 80.3 mW,
+67.8 % of the free core), and the top SIGNOFF OPEN at commit 23eedec on the
+drop check's 'tool:' row alone (setup +70.1 ps, hold +9.1 ps, 404.2 mW). The
+slice was then run at the release bars (commit aef16b6) and ended SIGNOFF
+PASS with 30 checks, the locked limits compared, with survivor 11 (the reset
+value of the ``sts_moves`` pin flop, which only the slice-alone reset bench
+catches and which does not count at a release) beside 10 and 24. The second
+release run (``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+of commit ee4d428, ``runs/release_1_0_second.rst``) built the same layouts
+byte for byte, and gave the slice SIGNOFF PASS with 30 checks and the top
+SIGNOFF FAIL on the drop check's 'tool:' row, which the release bars do not
+accept. The flat drop check on those layouts read at most 1.351 % and
+1.404 % at the top's cells and 1.797 % in the slices, with 80.28 mW a slice.
+The top's first run on those slice views, before its routed ECO, failed the
+electrical check (slew of the scan enable tree) and the hold check at FF by
+0.4 ps on two inputs, and was stopped after 22 checks.
 
 Before the clock gates, revision B's slice was run whole at commit f6ff289
 and in the release run (clean checkout of 1c37dec). Every check passed but

@@ -178,4 +178,50 @@ signoff/cab_slice_revb.toml``, 57 minutes). It ended SIGNOFF PASS with 29
 checks: setup +28.7 ps at SS, hold +11.1 ps at FF, 80.74 mW, 68.519 % of the
 free core, and its figures written to ``runs/signoff.csv``. Revision B's top
 was laid out again on the slice's new views (final stage +51.7 ps and
-+11.1 ps, its shift test passing), but its whole sign-off was not run.
++11.1 ps, its shift test passing) and run whole with ``--record`` at commit
+405889c, after revision B's slice run in the same folder and alone on the
+machine (``signoff run -j 12 --record signoff/cab_revb.toml``, 63 minutes):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 187 s
+   PASS  slack        36 of 36 items passed, 1170 s
+   OPEN  ir           0 of 2 items passed, 3128 s
+           fail drop/VDD: 3.532 % (at most 2), 24.7 mV at u_slice_1 (355.356, 353.7) [open: tool: ...]
+           fail drop/VSS: 4.3347 % (at most 2), 30.3 mV at u_slice_3 (355.548, 94.5) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 1828 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN cab_revb (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+Setup is +66.7 ps at SS and hold +13.3 ps at FF, the clock skew 26.7 ps,
+106,452 cells at the top (16,818 um2) and 405.65 mW for the block. The
+mutant survivors are 22, 25 and 97, the same mutations as revision A's 21,
+24 and 96.
+
+Revision B's own checks then ran on these layouts at commit 96aea5e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make revb-flat-timing``
+     - pass: setup +28.8 ps at SS and +53.5 ps at FF, hold +28.7 ps at SS
+       and +11.1 ps at FF, over 599,259 cells
+   * - ``make revb-ir-flat``
+     - pass: at most 1.356 % (VDD) and 1.413 % (VSS) at the top's cells,
+       1.780 % and 1.792 % in the slices
+   * - ``make revb-targets-cab_slice``
+     - pass: 68.99 % utilization (63 to 69 %), SLVT 15.9 %, channel 12.0 um,
+       drop 0.405 %
+   * - ``make revb-targets-cab``
+     - fails on sign-off's drop figure alone (4.335 % against 2.0 %, and
+       4.740 % for both levels against 3.0 %); SLVT 4.0 %, channel 3.98 um
+       pass
+
+``make handoff`` then wrote all 54 hand-off files of both levels and both
+revisions again in the same folder (about 10 minutes), each top and revision
+B's slice from its database after the routed ECO. Every DEF and GDS equals
+byte for byte the one that sign-off read (``cmp`` against each level's
+``final.def`` and ``final.gds``).

@@ -16,19 +16,19 @@ cab,timed_endpoints,109934
 cab,wire_length_um,1.92738e+06
 cab_revb,bench_clusters_per_kcycle,222
 cab_revb,bench_rehome_clusters_per_kcycle,203
-cab_revb,cell_area_um2,16966.8
+cab_revb,cell_area_um2,16818.1
 cab_revb,core_area_um2,201658
 cab_revb,die_area_um2,201658
 cab_revb,excepted_endpoints,273
 cab_revb,exceptions,8
-cab_revb,hold_slack_ns,0.00914
+cab_revb,hold_slack_ns,0.013294
 cab_revb,max_delays_ns,0.952
 cab_revb,period_ns,0.952
-cab_revb,power_mw,404.17
-cab_revb,setup_slack_ns,0.07012
-cab_revb,synth_cells,77761
-cab_revb,timed_endpoints,110114
-cab_revb,wire_length_um,1.93324e+06
+cab_revb,power_mw,405.653
+cab_revb,setup_slack_ns,0.066706
+cab_revb,synth_cells,77063
+cab_revb,timed_endpoints,110190
+cab_revb,wire_length_um,1.91285e+06
 cab_slice,bench_clusters_per_kcycle,222
 cab_slice,cell_area_um2,17091.4
 cab_slice,core_area_um2,34989.9
