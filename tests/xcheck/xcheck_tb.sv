@@ -104,6 +104,9 @@ module xcheck_tb;
   longint ring_checked = 0;
   int     unknowns = 0;
   int     failures = 0;
+  bit     tracing = 1'b0;
+  int     trace_file = 0;
+  longint ring_cycle = 0;
 
   task automatic unknown(input string name);
     unknowns++;
@@ -197,10 +200,33 @@ module xcheck_tb;
   end
 
   // Force bus: known random beats from time zero
+  // A traced run draws them from a generator of its own, so that runs with
+  // different simulator seeds see the same beats.
+  logic [63:0] force_draw = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic logic [63:0] next_draw(input logic [63:0] value);
+    logic [63:0] x;
+    x = value ^ (value << 13);
+    x = x ^ (x >> 7);
+    return x ^ (x << 17);
+  endfunction
+
   always @(negedge clk) begin
-    force_in_valid <= $urandom_range(1);
-    for (int i = 0; i < 16; i++) begin
-      force_in_data[32*i +: 32] <= $urandom;
+    if (tracing) begin
+      logic [63:0] draw;
+      draw = force_draw;
+      for (int i = 0; i < 8; i++) begin
+        draw = next_draw(draw);
+        force_in_data[64*i +: 64] <= draw;
+      end
+      draw = next_draw(draw);
+      force_in_valid <= draw[63];
+      force_draw <= draw;
+    end else begin
+      force_in_valid <= $urandom_range(1);
+      for (int i = 0; i < 16; i++) begin
+        force_in_data[32*i +: 32] <= $urandom;
+      end
     end
   end
 
@@ -380,6 +406,10 @@ module xcheck_tb;
   // Verdict
   // A run cut short by a failed wait judges no totals.
   task automatic finish(input bit cut);
+    if (trace_file != 0) begin
+      $fclose(trace_file);
+      trace_file = 0;
+    end
     $display("XCHECK traffic: %0d beats, %0d router flits and %0d ring accesses sent", beats, flits_in, ring_accesses);
     $display("XCHECK outputs: %0d results (home %0d, moved %0d, departed %0d, arrived %0d), %0d router flits in %0d packets, %0d ring bytes",
              results, kinds[0], kinds[1], kinds[2], kinds[3], flits_out, packets_out, ring_bytes);
@@ -433,6 +463,44 @@ module xcheck_tb;
     traffic();
     repeat (IDLE_CYCLES) @(posedge clk);
     finish(1'b0);
+  end
+
+  // Trace
+  // +trace=FILE writes the outputs judged above, one line a cycle of their
+  // clock from the release of the reset, with each data output in the cycles
+  // where its valid is high. Two-state runs from different start values are
+  // compared on these traces. These processes stand last because the
+  // simulator seeds each process's random numbers in order, and the force
+  // beats of an untraced run must stay as they were.
+  always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
+
+  initial begin
+    string name;
+    if ($value$plusargs("trace=%s", name)) begin
+      tracing = 1'b1;
+      trace_file = $fopen(name, "w");
+      if (trace_file == 0) begin
+        fail($sformatf("cannot write the trace %s", name));
+        finish(1'b1);
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (core_checking && trace_file != 0) begin
+      $fwrite(trace_file, "core %0d int_in_ready=%b int_out_valid=%b rtr_in_credit=%b rtr_out_valid=%b rtr_out_last=%b rtr_out_up=%b force_out_valid=%b",
+              cycle, int_in_ready, int_out_valid, rtr_in_credit, rtr_out_valid, rtr_out_last, rtr_out_up, force_out_valid);
+      if (int_out_valid === 1'b1) $fwrite(trace_file, " int_out_data=%h", int_out_data);
+      if (rtr_out_valid === 1'b1) $fwrite(trace_file, " rtr_out_data=%h", rtr_out_data);
+      if (force_out_valid === 1'b1) $fwrite(trace_file, " force_out_data=%h", force_out_data);
+      $fwrite(trace_file, "\n");
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (ring_checking && trace_file != 0) begin
+      $fwrite(trace_file, "ring %0d ring_out=%h\n", ring_cycle, ring_out);
+    end
   end
 
 endmodule
