@@ -127,9 +127,11 @@ include tools/equiv_final.mk
 # The stages of both levels, from the floorplan to GDS and views.
 include flow/flow.mk
 
-# Scan shift simulation of the stitched levels, and the reset X check
+# Scan shift simulation of the stitched levels, the reset X check and its
+# start-state check
 include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
+include tests/xcheck/xcheck_init.mk
 include tests/compare/compare.mk
 include tests/two_nodes/two_nodes.mk
 include tests/unit/unit.mk

@@ -224,14 +224,19 @@ revb-top-views: $(REVB_TOP)/cab.lef $(REVB_TOP)/cab_ss.lib $(REVB_TOP)/cab_tt.li
 REVB_SIGNOFF_SLICE := $(BUILD)/signoff/cab_slice_revb
 REVB_SIGNOFF_TOP   := $(BUILD)/signoff/cab_revb
 
-.PHONY: revb-scan-sim revb-scan-sim-cab_slice revb-scan-sim-cab revb-xcheck
+.PHONY: revb-scan-sim revb-scan-sim-cab_slice revb-scan-sim-cab revb-xcheck revb-xcheck-init
 revb-scan-sim revb-scan-sim-cab_slice revb-scan-sim-cab: revb-%:
 	$(MAKE) $* SCAN_BUILD=$(REVB)/scan SCAN_LAYOUT=$(REVB)
 
-# The reset X check takes the top's RTL as revision B's sign-off reads it, and
-# its traffic from revision B's case generator and model.
+# The reset X check and its start-state check take the top's RTL as revision
+# B's sign-off reads it, and their traffic from revision B's case generator and
+# model.
 revb-xcheck: $(REVB)/cab.json
 	$(MAKE) xcheck XCHECK_BUILD=$(REVB)/xcheck XCHECK_RTL='$(call design_files,$<)' XCHECK_GENERATOR=$(REVB)/tests/gen_cases.py
+
+revb-xcheck-init: $(REVB)/cab.json
+	$(MAKE) xcheck-init XCHECK_INIT_BUILD=$(REVB)/xcheck_init XCHECK_RTL='$(call design_files,$<)' \
+	  XCHECK_GENERATOR=$(REVB)/tests/gen_cases.py
 
 # The slice's utilization is held to revision B's 66 % within the same 3
 # points as revision A's.
