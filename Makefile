@@ -211,8 +211,8 @@ signoff:
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF_WHOLE) signoff/$$config.toml || touch $(BUILD)/signoff.failed; \
 	done
-	$(MAKE) -k scan-sim xcheck two-nodes two-nodes-reset-entry targets-cab_slice targets-cab flat-timing ir-flat \
-	  revb-scan-sim revb-xcheck revb-targets-cab_slice revb-targets-cab revb-flat-timing revb-ir-flat \
+	$(MAKE) -k scan-sim xcheck xcheck-init two-nodes two-nodes-reset-entry targets-cab_slice targets-cab flat-timing ir-flat \
+	  revb-scan-sim revb-xcheck revb-xcheck-init revb-targets-cab_slice revb-targets-cab revb-flat-timing revb-ir-flat \
 	  || touch $(BUILD)/signoff.failed
 	test ! -f $(BUILD)/signoff.failed
 
@@ -234,6 +234,6 @@ ci:
 	{ $(MAKE) synth && $(MAKE) final && \
 	  $(MAKE) equiv-final-cab_slice equiv-final-cab && \
 	  $(MAKE) synth-slice-units && $(MAKE) equiv-units-decided && \
-	  $(MAKE) early && $(MAKE) check && $(MAKE) scan-sim xcheck two-nodes; } || status=$$?; \
+	  $(MAKE) early && $(MAKE) check && $(MAKE) scan-sim xcheck xcheck-init two-nodes; } || status=$$?; \
 	wait $$bench || { echo "ci: the testbench, its mutants or a unit bench failed"; status=1; }; \
 	cat $(BUILD)/ci_bench.log; exit $$status
