@@ -99,7 +99,7 @@ def main():
     if failed:
         print("XINIT FAIL: an output depends on the state before reset")
         return 1
-    print("XINIT PASS: %d start states alike over %d core cycles and %d ring cycles"
+    print("XINIT SAME: %d start states alike over %d core cycles and %d ring cycles"
           % (len(names), len(core), len(ring)))
     return 0
 

@@ -43,4 +43,5 @@ xcheck-init:
 	  traces="$$traces $(XCHECK_INIT_BUILD)/$$state.trace"; \
 	done; \
 	$(PYTHON) tests/xcheck/compare_traces.py $$traces || status=1; \
-	if [ $$status -ne 0 ]; then echo "xcheck-init: failed"; exit 1; fi
+	if [ $$status -ne 0 ]; then echo "xcheck-init: failed"; exit 1; fi; \
+	echo "XINIT PASS: every run passed and every trace is alike"
