@@ -526,9 +526,18 @@ both revisions it found none unknown over 8,061 core cycles and 765 ring
 cycles, with 72 clusters started and finished (18, 19, 18 and 17 by slice)
 and 270 results (257 home, 7 moved, 2 departed, 4 arrived). The simulator
 reads an unknown ``if`` or ``case`` condition as false, so a register left
-without its reset can still pass where such a condition hides it (scatter's
-place valid bits and state were seen to), and ``force_out_data`` and
-``scan_out`` are not checked.
+without its reset can pass where such a condition hides it (scatter's place
+valid bits and state were seen to), and ``force_out_data`` and ``scan_out``
+are not checked.
+
+The start-state check (``make xcheck-init``, ``make revb-xcheck-init``) runs
+the same bench and traffic in two states from five start values of every
+register and memory word that the RTL leaves unset (all zeros, all ones and
+three pinned seeds) and requires the same trace of those outputs from each,
+cycle by cycle. In both revisions the five traces are alike. It fails where a
+copy of the RTL leaves scatter's place valid bits or state without reset,
+which the X check passes, but passes where the result merge's turn pointer
+is left without reset, which the X check fails, so both stay.
 
 Inside the block, ``rst_n`` passes one shared register stage and then a copy
 for each slice and each group of the top's units. In each slice a further flop

@@ -72,7 +72,7 @@ Targets, with the fragment included by the Makefile:
    * - ``revb-design``
      - the design descriptions that ``signoff/cab_slice_revb.toml`` and
        ``signoff/cab_revb.toml`` read
-   * - ``revb-scan-sim``, ``revb-xcheck``, ``revb-targets-cab_slice``,
+   * - ``revb-scan-sim``, ``revb-xcheck``, ``revb-xcheck-init``, ``revb-targets-cab_slice``,
        ``revb-targets-cab``, ``revb-flat-timing``, ``revb-ir-flat``
      - revision A's own checks on revision B's final netlists, RTL, generator,
        layouts and sign-off runs (the slice's utilization held to 63 to
