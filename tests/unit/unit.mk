@@ -37,9 +37,9 @@ unit_pass_rehome_copy    := ^BENCH PASS$$
 unit_passes_rehome_copy  := 1
 
 unit_script_slice  := SLICE_UNIT_BUILD=$(UNIT)/slice bash tests/unit/slice/run.sh
-unit_program_slice := obj/tb
-unit_pass_slice    := ^PASS [a-z0-9_]*:
-unit_passes_slice  := 7
+unit_program_slice := lanes2/obj/tb
+unit_pass_slice    := ^PASS [a-z0-9_]*, [12] lanes:
+unit_passes_slice  := 14
 
 # Revision B's bench runs on the patched copy of the RTL (make revb-rtl), in
 # two states; make revb-unit runs it in four as well.
