@@ -85,8 +85,14 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {ring_rst_n ring_in*}]
 set_output_delay {*}$ring_outside -max [expr {$ring_period / 2}] [get_ports ring_out*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out*]
 
-# Reset and scan, south edge
-set_input_delay {*}$outside -max [expr {$period / 2}] [get_ports {rst_n scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in*}]
+# Core reset, south edge: a register of the chip's reset tree beside the pin
+# drives it, with a fifth of the period outside, so that the pin can close the
+# integrator and router ports within the cycle in which it is first low.
+set_input_delay {*}$outside -max [expr {$period * 0.2}] [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Scan, south edge
+set_input_delay {*}$outside -max [expr {$period / 2}] [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max [expr {$period / 2}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

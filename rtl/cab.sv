@@ -337,27 +337,20 @@ module cab (
   );
 
   // Reset gates at the ports
-  // The router link's registers leave their reset values two and three edges
-  // into a reset, behind the reset pipeline. We gate its outputs with rst_n
-  // sampled once, so that from the second edge of a reset no flit or credit
-  // moves and the link is down. A gate on the rst_n pin itself would also
-  // cover the first edge, but the port budgets (half the period on rst_n, 380
-  // and 475 ps on these outputs) leave no time for a path within the cycle.
-  logic link_port_open;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      link_port_open <= 1'b0;
-    end else begin
-      link_port_open <= 1'b1;
-    end
-  end
-
-  assign int_in_ready  = stage_in_ready;
-  assign int_out_valid = stage_out_valid;
-  assign rtr_in_credit = link_in_credit & link_port_open;
-  assign rtr_out_valid = link_out_valid & link_port_open;
-  assign rtr_out_up    = link_out_up & link_port_open;
+  // No port accepts or offers a transfer while the logic behind it is in
+  // reset. The integrator stages and the router link are registers, which
+  // fall no sooner than one edge after rst_n is first sampled low, and the
+  // router link's registers only two and three edges into a reset, behind the
+  // reset pipeline. The rst_n pin therefore gates the five outputs within the
+  // cycle, so that they are low at every edge at which rst_n is low, the first
+  // included. After the reset the registers behind them hold their reset
+  // values until their own reset ends, so the ports open as those registers
+  // do.
+  assign int_in_ready  = stage_in_ready & rst_n;
+  assign int_out_valid = stage_out_valid & rst_n;
+  assign rtr_in_credit = link_in_credit & rst_n;
+  assign rtr_out_valid = link_out_valid & rst_n;
+  assign rtr_out_up    = link_out_up & rst_n;
 
   // Slice pins
 

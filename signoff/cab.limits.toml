@@ -62,6 +62,17 @@ output_ns = [0.0, 0.430]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# Core reset, south edge. It comes from a register of the chip's reset tree
+# beside the pin, so that it can hold the link ports closed within the cycle
+# in which it is first low: the router outputs keep 952 - 30 - 475 - 190 =
+# 257 ps for the gate and the wire from the south edge to the east edge.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_pct = [0.0, 20.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 # Every other port gets at least half of its clock's period outside
 [[timing.port]]
 name = "*"
