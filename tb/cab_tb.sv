@@ -222,14 +222,9 @@ module cab_tb;
     end
   end
 
-  // Outputs are judged at every edge at which rst_n is low from the second on,
-  // and with +first_edge at the first one as well.
-  bit first_edge;
-
-  initial first_edge = $test$plusargs("first_edge");
-
+  // Ports closed at every edge at which rst_n is low, the first (E0) included
   always @(posedge clk) begin
-    if (!rst_n && cycle > 2 && (reset_cycles >= 1 || first_edge)) begin
+    if (!rst_n) begin
       if (int_in_ready !== 1'b0) fail($sformatf("int_in_ready high at edge E%0d of a core reset", reset_cycles));
       if (int_out_valid !== 1'b0) fail($sformatf("int_out_valid high at edge E%0d of a core reset", reset_cycles));
       if (rtr_out_up !== 1'b0) fail($sformatf("rtr_out_up high at edge E%0d of a core reset", reset_cycles));
@@ -371,7 +366,7 @@ module cab_tb;
   always @(posedge clk) begin
     logic [31:0] side_0;
     logic [31:0] side_1;
-    if (rst_n && int_out_valid === 1'b1 && int_out_ready) begin
+    if (int_out_valid === 1'b1 && int_out_ready) begin
       side_0 = int_out_data[479:448];
       side_1 = int_out_data[511:480];
       if (side_0[31:14] != 0 || side_1[31:14] != 0) begin
@@ -498,10 +493,9 @@ module cab_tb;
     bit up_now;
     up_now = rtr_in_up && (rtr_out_up === 1'b1);
     down_cycles = rtr_in_up ? 0 : down_cycles + 1;
-    // Nothing is judged before the first reset has acted
-    if (rst_n && rtr_out_valid === 1'b1 && !rtr_in_up && rtr_out_up === 1'b1 && down_cycles <= 2) begin
+    if (rtr_out_valid === 1'b1 && !rtr_in_up && rtr_out_up === 1'b1 && down_cycles <= 2) begin
       window_flits++;
-    end else if (rst_n && rtr_out_valid === 1'b1) begin
+    end else if (rtr_out_valid === 1'b1) begin
       flits_received++;
       if (quiet > 0) begin
         fail("flit on rtr_out_ while none may arrive");
@@ -775,7 +769,7 @@ module cab_tb;
     forever begin
       bit accepted;
       #(period_ns / 4.0);
-      accepted = (int_in_ready === 1'b1) && rst_n;
+      accepted = (int_in_ready === 1'b1);
       @(posedge clk);
       if (accepted || abort) break;
       @(negedge clk);
@@ -833,7 +827,8 @@ module cab_tb;
     end
   endtask
 
-  // Drops what a core reset took away
+  // Nothing leaves at a reset's first edge, so every result and packet of the
+  // groups before the reset that had not left by then is lost with it.
   task automatic drop_outstanding(input int group);
     int dropped;
     dropped = 0;
