@@ -234,6 +234,6 @@ ci:
 	{ $(MAKE) synth && $(MAKE) final && \
 	  $(MAKE) equiv-final-cab_slice equiv-final-cab && \
 	  $(MAKE) synth-slice-units && $(MAKE) equiv-units-decided && \
-	  $(MAKE) early && $(MAKE) check && $(MAKE) scan-sim xcheck xcheck-init two-nodes; } || status=$$?; \
+	  $(MAKE) early && $(MAKE) check && $(MAKE) scan-sim xcheck xcheck-init two-nodes two-nodes-reset-entry; } || status=$$?; \
 	wait $$bench || { echo "ci: the testbench, its mutants or a unit bench failed"; status=1; }; \
 	cat $(BUILD)/ci_bench.log; exit $$status

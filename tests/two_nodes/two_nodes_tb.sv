@@ -130,7 +130,6 @@ module two_nodes_tb;
   bit verbose;
   bit scenario_free;
   bit reset_entry;
-  bit first_edge;
   bit scenario_cut;
 
   logic [575:0] stim [STIM_DEPTH];
@@ -171,7 +170,6 @@ module two_nodes_tb;
     verbose = $test$plusargs("verbose");
     scenario_free = $test$plusargs("scenario_free");
     reset_entry = $test$plusargs("reset_entry");
-    first_edge = $test$plusargs("first_edge");
     scenario_cut = $test$plusargs("scenario_cut");
     random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0) random_state = 1;
@@ -258,9 +256,8 @@ module two_nodes_tb;
   always @(posedge clk) begin
     for (int n = 0; n < 2; n++) begin
       reset_cycles[n] <= rst_n[n] ? 0 : reset_cycles[n] + 1;
-      // Every edge at which rst_n is low from the second on, and with
-      // +first_edge the first one as well
-      if (!rst_n[n] && cycle > 2 && (reset_cycles[n] >= 1 || first_edge)) begin
+      // Ports closed at every edge at which rst_n is low, the first (E0) included
+      if (!rst_n[n]) begin
         if (int_in_ready[n] !== 1'b0) fail($sformatf("node %0d: int_in_ready high at edge E%0d of a core reset", n, reset_cycles[n]));
         if (int_out_valid[n] !== 1'b0) fail($sformatf("node %0d: int_out_valid high at edge E%0d of a core reset", n, reset_cycles[n]));
         if (rtr_out_up[n] !== 1'b0) fail($sformatf("node %0d: rtr_out_up high at edge E%0d of a core reset", n, reset_cycles[n]));
@@ -590,7 +587,7 @@ module two_nodes_tb;
     for (int n = 0; n < 2; n++) begin
       logic [31:0] side_0;
       logic [31:0] side_1;
-      if (rst_n[n] && int_out_valid[n] === 1'b1 && int_out_ready[n]) begin
+      if (int_out_valid[n] === 1'b1 && int_out_ready[n]) begin
         side_0 = int_out_data[n][479:448];
         side_1 = int_out_data[n][511:480];
         if (side_0[31:14] != 0 || side_1[31:14] != 0) fail($sformatf("node %0d: int_out_ sideband bits above the kind are not zero", n));
@@ -839,9 +836,9 @@ module two_nodes_tb;
       down_cycles[n] = router_up[n] ? 0 : down_cycles[n] + 1;
       // The router drops a flit that it samples while its rtr_in_up is low, which the
       // block may still send in the first two cycles of a drop
-      if (rst_n[n] && rtr_out_valid[n] === 1'b1 && !up && rtr_out_up[n] === 1'b1 && down_cycles[n] <= 2) begin
+      if (rtr_out_valid[n] === 1'b1 && !up && rtr_out_up[n] === 1'b1 && down_cycles[n] <= 2) begin
         window_flits++;
-      end else if (rst_n[n] && rtr_out_valid[n] === 1'b1) begin
+      end else if (rtr_out_valid[n] === 1'b1) begin
         if (!up) begin
           fail($sformatf("node %0d: flit on rtr_out_ while the link is down", n));
         end else if (out_balance[n] <= 0) begin
