@@ -1,53 +1,106 @@
-Ports at the first edges of a core reset
-========================================
+Ports at the first edge of a core reset
+=======================================
 
-A core reset that met traffic left the router link's outputs live for its
-first three edges. ``rtr_out_up`` stayed high at the first three edges at which
-``rst_n`` was low (E0 to E2), ``rtr_in_credit`` pulsed at E0 and sometimes E1,
-and ``rtr_out_valid`` was seen high at E2, because the router link is reset
-through the reset pipeline and the rehoming top's own reset stage. The
-integrator ports ``int_in_ready`` and ``int_out_valid`` are registers with a
-reset from the ``rst_n`` pin and were high at E0 only.
+The specification's rule that no port accepts or offers a transfer while the
+logic behind it is in reset covers five outputs of the top: ``int_in_ready``,
+``int_out_valid``, ``rtr_in_credit``, ``rtr_out_valid`` and ``rtr_out_up``.
+Up to commit 61ecbbd they were registers. The integrator stages take their
+reset from the ``rst_n`` pin, and the router link's outputs passed an AND with
+a flop that sampled ``rst_n``. So at the first edge at which ``rst_n`` was low
+(E0) all five still showed the cycle before. A beat on ``int_in_`` could be
+taken and lost, a result could leave, ``rtr_out_up`` was high and
+``rtr_in_credit`` could pulse. From the second edge (E1) on they were low.
 
-The router link's three outputs are now gated by a flop that samples
-``rst_n`` (``link_port_open`` in ``rtl/cab.sv``), so every output of the list
-is low from E1 on. A first attempt gated all five outputs with the ``rst_n``
-pin itself, which also covers E0. That path cannot meet the port budgets of
-the locked limits: ``rst_n`` gets at least half the period outside (476 ps),
-the integrator outputs 380 ps and the router outputs 475 ps, which leaves
-66 ps for the 408 um from the ``rst_n`` pin (south edge, x = 184.27 um) to
-``int_in_ready`` (west edge, y = 223.50 um) and -29 ps for the router
-outputs, whatever the placement. E0 therefore stays open, with its row in
-``signoff/pending``.
+Commit 3fd6000 ANDs the five outputs with the ``rst_n`` pin within the cycle,
+so they are low at every edge with ``rst_n`` low, E0 included. The sampling
+flop is gone. At the end of a reset nothing changes, and the ports open as the
+registers behind them leave their reset. The locked limits now give ``rst_n``
+its own input budget in the functional mode, at most a fifth of the period
+(190.4 ps) outside the block.
 
-Testbench runs on the RTL, top-level bench under sign-off (``--only
-design,bench``), outputs judged at every edge of a reset from E1:
+The benches now judge E0 in every run. The top-level bench and the two-node
+bench check the five outputs at every edge with ``rst_n`` low, from the first
+edge of each reset and of power-up, with no option to leave E0 out. Their
+monitors of ``int_out_`` and ``rtr_out_`` and the integrator's ready sample
+no longer skip the edges with ``rst_n`` low, so a result, flit or beat that
+moved at E0 is counted as it moved. ``make ci`` runs ``make
+two-nodes-reset-entry`` after ``make two-nodes``. The two-node runs take
+about 6 seconds (main with its cut run) and 2 seconds (reset entry).
+
+Runs on the RTL before the pin gate (61ecbbd's ``rtl/cab.sv``, the rest of the
+tree as at 53c8c9c) and after it (commit 53c8c9c), two-node runs at seed 1:
 
 .. list-table::
    :header-rows: 1
 
-   * - RTL
-     - resets
-     - ring_resets
-     - node_resets
-     - failures
-   * - without the gate
-     - FAIL
-     - FAIL
-     - FAIL
-     - ``rtr_out_up`` high at E1 (22) and E2 (21), ``rtr_in_credit`` at E1
-       and E2 (1 each), ``rtr_out_valid`` at E2 (1)
-   * - with the gate
-     - pass
-     - pass
-     - pass
-     - 16 of 16 bench items pass
+   * - run
+     - before the gate
+     - with the gate
+   * - top-level bench under sign-off (``--only design,bench``), 12 runs
+     - FAIL, 13 of 16 items: resets (9 errors), ring_resets (1,134),
+       node_resets (11)
+     - PASS, 16 of 16 items, 21 s
+   * - ``make two-nodes-cut``
+     - FAIL, 24 errors four-state, 14 Verilator
+     - PASS, 40,053 and 40,097 cycles, 56,387 of 56,387 results
+   * - ``make two-nodes``, main run
+     - FAIL, 24 errors four-state, 14 Verilator
+     - PASS, 40,156 and 40,024 cycles, 56,387 of 56,387 results
+   * - ``make two-nodes-reset-entry``
+     - FAIL, 19 errors four-state, 9 Verilator: the beat is taken at E0
+       and its four results never come
+     - PASS, 10,718 and 10,719 cycles, 4,004 and 4,007 of 4,036 results
+       (the rest were lost with the reset that they met on ``int_out_``)
+   * - revision B's bench under sign-off (``make revb-bench``)
+     - not run
+     - PASS, 16 of 16 items
+   * - ``make unit``
+     - not run
+     - PASS, 7 of 7 benches
+   * - ``make bench-cab`` (mutants)
+     - not run
+     - PASS, 27 of 30 caught (90 %), control 19 of 20 (95 %)
 
-The two-node testbench's main run (``make two-nodes``, in CI) judges the same
-outputs from E1 and passes (seed 1, 40,024 cycles, 56,387 results checked).
-Its reset-entry run (``make two-nodes-reset-entry``) judges E0 as well and
-fails on the first edge alone: at the reset that meets a beat, a waiting
-result, the link up and a credit return at once, ``int_in_ready``,
-``int_out_valid``, ``rtr_out_up`` and ``rtr_in_credit`` are high at E0, the
-beat is taken and lost, and four results of it never come. It stays outside
-CI as a listed miss.
+The mutants' survivors are 21, 24, 29 and 96, the same four as before. No
+mutant of the draw lies in the five gates. To see what the benches catch
+there, each gate was removed by hand in a scratch copy of the RTL and the
+top-level bench run once. Without the gate on ``int_in_ready``,
+``int_out_valid`` or ``rtr_out_up``, resets, ring_resets and node_resets fail.
+Without it on ``rtr_in_credit`` only one reset of the ring_resets sweep
+fails (a credit at E0, E1 and E2), and without it on ``rtr_out_valid`` only
+one flit at E2 of a reset in ring_resets.
+
+Lines from the runs on the RTL before the gate, top-level bench::
+
+   run.test=resets.log:
+   ERROR at cycle 1908: int_out_valid high at edge E0 of a core reset
+   ERROR at cycle 1908: rtr_out_up high at edge E0 of a core reset
+   ERROR at cycle 6214: int_in_ready high at edge E0 of a core reset
+   run.test=ring_resets.log:
+   ERROR at cycle 1184: int_in_ready high at edge E0 of a core reset
+   ERROR at cycle 1184: int_out_valid high at edge E0 of a core reset
+   reset sweep: core reset over a ring write, 230 points, 461 errors
+   run.test=node_resets.log:
+   ERROR at cycle 29324: int_out_valid high at edge E0 of a core reset
+   ERROR at cycle 41386: rtr_out_up high at edge E0 of a core reset
+
+Two-node bench, reset entry, four-state run. The main and cut runs fail at
+E0 of each of their six resets, with ``int_in_ready`` and ``rtr_out_up`` high
+at all six and ``rtr_in_credit`` at two. The four-state runs also fail at
+power-up, where the old outputs are unknown at E0::
+
+   ERROR at cycle 0: node 0: int_in_ready high at edge E0 of a core reset
+   ERROR at cycle 10632: node 0: beat taken on int_in_ while rst_n is asserted
+   ERROR at cycle 10632: node 0: int_in_ready high at edge E0 of a core reset
+   ERROR at cycle 10632: node 0: int_out_valid high at edge E0 of a core reset
+   ERROR at cycle 10632: node 0: rtr_out_up high at edge E0 of a core reset
+   ERROR at cycle 10632: node 0: rtr_in_credit high at edge E0 of a core reset
+   reset entry: node 0 at cycle 10632: beat offered 1, result waiting 1, credit returned 1 in the cycle before, link up for 50 cycles
+   ERROR at cycle 50649: barrier 1 (step 2): 4 results or packets still missing after 40000 cycles
+
+Not run: revision B's bench, the unit benches and the mutants on the RTL
+before the gate, the gate-level runs of the bench, and the timing of the new
+paths from ``rst_n`` to the five outputs on a layout. The two-node runs used
+seed 1 alone. No run sends a flit on ``rtr_out_`` at a reset's first edge, so
+the gate on ``rtr_out_valid`` is seen to act at E2 only, and that on
+``rtr_in_credit`` at a single reset.
