@@ -137,7 +137,7 @@ endef
 $(eval $(call revb_stage,$(REVB_SLICE),$(REVB_SLICE_ENV),cab_slice,2_place,1_floorplan,place,flow/scan_stitch.tcl))
 $(eval $(call revb_stage,$(REVB_SLICE),$(REVB_SLICE_ENV),cab_slice,3_cts,2_place,cts,flow/scan_reorder.tcl))
 $(eval $(call revb_stage,$(REVB_SLICE),$(REVB_SLICE_ENV),cab_slice,4_route,3_cts,route,))
-$(eval $(call revb_stage,$(REVB_TOP),$(REVB_TOP_ENV),cab,2_place,1_floorplan,place,flow/scan_stitch.tcl $(REVB_SLICE_VIEWS)))
+$(eval $(call revb_stage,$(REVB_TOP),$(REVB_TOP_ENV),cab,2_place,1_floorplan,place,flow/scan_stitch.tcl flow/reset_gates.tcl $(REVB_SLICE_VIEWS)))
 $(eval $(call revb_stage,$(REVB_TOP),$(REVB_TOP_ENV),cab,3_cts,2_place,cts,flow/scan_reorder.tcl $(REVB_SLICE_VIEWS)))
 $(eval $(call revb_stage,$(REVB_TOP),$(REVB_TOP_ENV),cab,4_route,3_cts,route,$(REVB_SLICE_VIEWS)))
 

@@ -50,6 +50,8 @@ SLICE_MARGIN = 1.08
 # bus, is its most crowded part.
 BUMP_PITCH = 25.0
 BUMP_COUNT = 18
+# rst_n on the south edge, in um from the west edge
+RESET_PIN_X = 360.0
 
 
 def lef_size(lef, master):
@@ -301,12 +303,17 @@ def top_geometry(args):
     ]
 
     # Pins by interface, centred on the arm that they serve
+    # rst_n gates the integrator and router outputs within the cycle, so those
+    # five pins lead their edges' rows at the south end of the arm, and rst_n
+    # stands on the south edge over the south-east slice, where the paths to
+    # both edges fit their budgets (runs/reset_entry.rst).
     ports = netlist_ports(args.netlist, "cab")
-    west = [["int_in_"], ["int_out_"]]
-    east = [["rtr_in_"], ["rtr_out_"]]
+    west = [["int_in_ready", "int_out_valid"], ["int_in_"], ["int_out_"]]
+    east = [["rtr_in_credit", "rtr_out_valid", "rtr_out_up"], ["rtr_in_"], ["rtr_out_"]]
     north = [["force_in_"]]
-    south = [["clk", "rst_n"], ["ring_"], ["scan_"], ["force_out_"]]
-    groups = pin_groups(ports, west + east + north + south)
+    south = [["clk"], ["ring_"], ["scan_"], ["force_out_"]]
+    reset = [["rst_n"]]
+    groups = pin_groups(ports, west + east + north + south + reset)
     die = (width, height)
 
     def centred(groups_of_edge, edge, layers, centre):
@@ -327,6 +334,7 @@ def top_geometry(args):
                                              (north, "top", ["M7"], arm_x), (south, "bottom", ["M7"], arm_x)):
         pins += centred(groups[index:index + len(edge_groups)], edge, layer, centre)
         index += len(edge_groups)
+    pins += edge_pins(groups[index:], "bottom", "M7", RESET_PIN_X, +1, die)[0]
 
     return {
         "design": "cab",
@@ -339,7 +347,7 @@ def top_geometry(args):
         "soft_blockages": channels,
         "pins": pins,
         "pin_edges": {"left": [p for g in west for p in g], "right": [p for g in east for p in g],
-                      "top": [p for g in north for p in g], "bottom": [p for g in south for p in g]},
+                      "top": [p for g in north for p in g], "bottom": [p for g in south + reset for p in g]},
         "signal_layers": ["M2", "M7"],
         "scan_chains": 8,
     }

@@ -157,7 +157,7 @@ $(TOP_BUILD)/$(1).sha: $(TOP_BUILD)/$(2).odb flow/$(3).tcl flow/read_design.tcl 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sha
 	$$(call run_stage,$(TOP_ENV) FLOW_DB=$(TOP_BUILD)/$(2).odb,flow/$(3).tcl,$(TOP_BUILD)/$(1).log)
 endef
-$(eval $(call top_stage,2_place,1_floorplan,place,flow/scan_stitch.tcl))
+$(eval $(call top_stage,2_place,1_floorplan,place,flow/scan_stitch.tcl flow/reset_gates.tcl))
 $(eval $(call top_stage,3_cts,2_place,cts,flow/scan_reorder.tcl))
 $(eval $(call top_stage,4_route,3_cts,route,))
 

@@ -56,6 +56,9 @@ global_connect
 # buffering leaves out ports under case analysis, so scan_en gets its own.
 buffer_ports
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_port
+if {$design eq "cab"} {
+  source flow/reset_gates.tcl
+}
 
 # Later repairs rebuilt a cone of logic through one port buffer at the top and
 # left that port wired to a gate, so the port buffers are kept as placed.
