@@ -136,11 +136,13 @@ Pins and budgets
 ----------------
 
 Pins are placed by ``flow/floorplan.py``, each interface centred on the arm
-that it serves. The positions below are pin centres along the edge, measured
-from the die's south-west corner, and were read from the top's abstract in
-the hand-off views, whose floorplan is that of the sign-off layouts. Pins take
-every second track, and a west-edge pin alternates between M4 and M6 so that
-the 1,028 integrator pins stay within the horizontal arm.
+that it serves, except ``rst_n``, and the five outputs that ``rst_n`` gates
+lead the rows of the west and east edges at the south end of the arm. The
+positions below are pin centres along the edge, measured from the die's
+south-west corner, and were read from the top's abstract in the hand-off
+views, whose floorplan is that of the sign-off layouts. Pins take every second
+track, and a west-edge pin alternates between M4 and M6 so that the 1,028
+integrator pins stay within the horizontal arm.
 
 A budget is the time that the chip has outside the block. It counts from the
 mean clock arrival at the block's registers at each corner, not from the
@@ -150,9 +152,11 @@ inside it. For example, an input of ``int_in_data`` may reach its pin up to
 constrained with ``-max`` at the budget and ``-min`` at 0, driven by a
 ``BUFx4_ASAP7_75t_L``, and every output loaded with 10 fF. Sign-off holds the
 constraints to the same figures through its port entries (for example
-``input_ns = [0.0, 0.380]`` on ``int_in_*``), and every other port to at
-least half of its clock's period outside. In scan shift every port instead
-has half the 10 ns shift period (5 ns), from the mean arrival of its own clock.
+``input_ns = [0.0, 0.380]`` on ``int_in_*``), ``rst_n`` in the functional mode
+to at least a fifth of the period (``input_pct = [0.0, 20.0]``), and every
+other port to at least half of its clock's period outside. In scan shift every
+port instead has half the 10 ns shift period (5 ns), from the mean arrival of
+its own clock.
 
 The hand-off constraints are written from the routed database, so each port
 delay there counts from the clock pin of one register near the mean arrival
@@ -171,23 +175,23 @@ Integrator links, west edge
      - layer
      - span (y, um)
      - budget, max / min
+      * - ``int_in_ready``, ``int_out_valid``
+     - out
+          - 1, 1
+     - M4, M6
+     - 190.19, 190.29
+     - 380 / 0 ps output delay
    * - ``int_in_valid``, ``int_in_data``
      - in
      - 1, 512
      - M4, M6
-     - 190.72 to 223.50 (with ``int_in_ready``)
+     - 191.34 to 224.08
      - 380 / 0 ps input delay
-   * - ``int_in_ready``
+   * - ``int_out_data``
      - out
-     - 1
+     - 512
      - M4, M6
-     - in the same group
-     - 380 / 0 ps output delay
-   * - ``int_out_valid``, ``int_out_data``
-     - out
-     - 1, 512
-     - M4, M6
-     - 224.60 to 257.42 (with ``int_out_ready``)
+     - 225.17 to 257.94 (with ``int_out_ready``)
      - 380 / 0 ps output delay
    * - ``int_out_ready``
      - in
@@ -208,23 +212,23 @@ Router links, east edge
      - layer
      - span (y, um)
      - budget, max / min
+      * - ``rtr_in_credit``, ``rtr_out_valid``, ``rtr_out_up``
+     - out
+     - 1, 1, 1
+     - M6
+     - 189.84, 189.97, 190.10
+     - 475 / 0 ps output delay
    * - ``rtr_in_valid``, ``rtr_in_last``, ``rtr_in_data``, ``rtr_in_up``
      - in
      - 1, 1, 256, 1
      - M6
-     - 190.35 to 223.44 (with ``rtr_in_credit``)
+     - 191.18 to 224.21
      - 475 / 0 ps input delay
-   * - ``rtr_in_credit``
+   * - ``rtr_out_last``, ``rtr_out_data``
      - out
-     - 1
+     - 1, 256
      - M6
-     - in the same group
-     - 475 / 0 ps output delay
-   * - ``rtr_out_valid``, ``rtr_out_last``, ``rtr_out_data``, ``rtr_out_up``
-     - out
-     - 1, 1, 256, 1
-     - M6
-     - 224.59 to 257.74 (with ``rtr_out_credit``)
+     - 225.36 to 258.26 (with ``rtr_out_credit``)
      - 475 / 0 ps output delay
    * - ``rtr_out_credit``
      - in
@@ -276,16 +280,21 @@ later.
    * - ``force_out_valid``, ``force_out_data``
      - out
      - 1, 512
-     - south, M7
-     - 200.08 to 265.62
+          - south, M7
+     - 200.02 to 265.55
      - 430 / 0 ps output delay
 
 Clocks, resets, ring and scan, south edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These pins lie on M7 at the south edge, west of the force bus. ``clk``,
-``rst_n`` and the ring pins stand just west of the vertical arm, over the
-south-west slice.
+These pins lie on M7 at the south edge. ``clk`` and the ring pins stand just
+west of the vertical arm, over the south-west slice, and the scan pins and the
+force bus follow them eastward. ``rst_n`` stands alone over the south-east
+slice, since it gates the five link outputs at the south end of the
+horizontal arm within the cycle (see Resets): its budget leaves about 180 ps
+from the pin to the router outputs and 280 ps to the integrator outputs,
+once the clock's derates on the mean arrival are counted, and the pin there
+is about 280 um from the first and 550 um from the second.
 
 .. list-table::
    :header-rows: 1
@@ -295,30 +304,31 @@ south-west slice.
      - width
      - span (x, um)
      - budget, max / min
-   * - ``clk``
+      * - ``clk``
      - in
      - 1
-     - 184.14
+     - 184.21
      - clock, 0.952 ns
    * - ``rst_n``
      - in
      - 1
-     - 184.27
-     - 476 / 0 ps input delay (half the core period)
+     - 360.02
+     - 190.4 / 0 ps input delay (a fifth of the core period), from a
+       register of the chip's reset tree beside the pin
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in``
      - in
      - 1, 1, 8
-     - 185.42 to 187.60 (with ``ring_out``)
+     - 185.36 to 187.54 (with ``ring_out``)
      - ``ring_clk`` 10 ns; inputs 5 / 0 ns from ``ring_clk``
    * - ``ring_out``
      - out
      - 8
      - in the same group
      - 5 / 0 ns output delay from ``ring_clk``
-   * - ``scan_en``, ``scan_in``
+      * - ``scan_en``, ``scan_in``
      - in
      - 1, 40
-     - 188.75 to 198.99 (with ``scan_out``)
+     - 188.69 to 198.93 (with ``scan_out``)
      - 476 / 0 ps in functional mode, 5 / 0 ns in shift
    * - ``scan_out``
      - out
@@ -490,23 +500,20 @@ must release each one in step with that clock.
    * - ``rst_n``
      - ``clk``
      - 16 ``clk`` cycles
-     - every ``clk``-domain flop and the register values; memories keep their
-       contents but are not read before they are written again, so the
-       topology must be loaded again
+     - every ``clk``-domain flop and the register values; the memories keep
+       their contents, and the topology must be loaded again while the
+       bond-type table may be used without being written again (interface
+       specification, section Resets)
    * - ``ring_rst_n``
      - ``ring_clk``
      - 4 ``ring_clk`` cycles
      - the ring node only; the registers on the ``clk`` side keep their values
 
-Either reset can be asserted alone. While ``rst_n`` is low the block accepts
-no transfer from the second ``clk`` edge on: ``int_in_ready``,
+Either reset can be asserted alone. The block accepts and offers no transfer
+at any ``clk`` edge at which ``rst_n`` is low: ``int_in_ready``,
 ``int_out_valid``, ``rtr_out_up``, ``rtr_out_valid`` and ``rtr_in_credit`` are
-low. At the first edge at which ``rst_n`` is low these registers still hold
-the cycle before, because the port budgets leave no time for ``rst_n`` to gate
-them within the cycle. A beat taken on ``int_in_`` at that edge is lost with
-the reset, and a result that leaves then is valid. This first edge is open
-against the rule that no port accepts a transfer while the logic behind it is
-in reset (``runs/reset_entry.rst``). A ring read that the block acknowledged
+gated by the ``rst_n`` pin and are low at each such edge, the first one
+included. A ring read that the block acknowledged
 before a core reset returns the value read before the reset, because the
 acknowledge and the read value hold until the ring side drops its request.
 The minimum lengths and the behaviour of a ring access across either reset
@@ -831,12 +838,6 @@ Open items
   it (4.335 % for the top against its share of 2.0 %, and 4.723 % for both
   levels together against 3.0 %, in the release run), and its other three
   items pass.
-* At the first edge at which ``rst_n`` is low, ``int_in_ready``,
-  ``int_out_valid``, ``rtr_out_up`` and ``rtr_in_credit`` still hold the
-  cycle before, so a beat offered then is taken and lost (see Resets). A gate
-  by the ``rst_n`` pin within the cycle does not fit the port budgets. The
-  two-node testbench's reset-entry run judges that edge, fails on it and is
-  kept out of CI (``runs/reset_entry.rst``).
 * Moves between nodes (packet kinds on the router links and the ``NODE``
   register) are in the RTL from commit 1eebe43 on, and the ports did not
   change. The single-node testbench plays the other node, and the two-node
@@ -848,7 +849,7 @@ Open items
   slice's layout netlist is proved against its units kept apart in
   synthesis, and every other unit against its RTL.
 * No capture pattern has been simulated.
-* Revision B's top needs a routed ECO, since the flow's repairs do not see
-  the scan enable tree's slew or the port budgets as sign-off counts them.
-  Revision A's route and final stages have the same blind spot and pass
-  sign-off on their margins.
+* The tops of both revisions need a routed ECO stage ahead of their final
+  stage, since the flow's repairs do not see the scan enable tree's slew or
+  the port budgets as sign-off counts them. Revision A's slice has the same
+  blind spot and passes sign-off without one, on its margin.

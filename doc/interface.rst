@@ -445,9 +445,8 @@ Router links
 
 Both links carry rehoming packets as flits with ``valid`` and ``last``, under
 credit flow control. The link is up when this block's ``rtr_out_up`` and the
-router's ``rtr_in_up`` are both high. ``rtr_out_up`` comes from a register
-and is low at every ``clk`` edge at which ``rst_n`` is low, from the second
-on (see Resets). When the link comes up and the inbound buffer is
+router's ``rtr_in_up`` are both high. ``rtr_out_up`` is low at every ``clk`` edge
+at which ``rst_n`` is low (see Resets). When the link comes up and the inbound buffer is
 empty, the block returns 256 credits on ``rtr_in_credit``, one a cycle, and
 then one for each flit that leaves the inbound buffer. The router does the
 same for ``rtr_out_``: the block sends one flit for each credit pulse that it
@@ -813,7 +812,7 @@ Link protocols
 ``int_in_`` and ``int_out_`` use valid and ready: a beat moves on a rising
 edge with both high. ``valid`` stays high with its data until the beat moves.
 ``int_in_ready`` and ``int_out_valid`` are low at every ``clk`` edge at which
-``rst_n`` is low, from the second on (see Resets).
+``rst_n`` is low (see Resets).
 
 Slice stream ports (``dsp_in_``, ``res_out_``, ``rho_in_``, ``rho_out_``) use
 credits. The sender's credit count is 0 after reset. After its own reset the
@@ -965,24 +964,17 @@ Resets
 ``rst_n`` alone clears every ``clk``-domain flop that has a reset: all
 descriptors become invalid, all entries free, every credit count 0, the
 registers take their reset values and the router link goes down. The
-requesters and live reservations of moves between nodes are cleared, and
-with ``CTRL.rehome_en`` at 0 the node refuses every request from another node
-until the integrator sets it. Memory contents are not cleared. The topology
-must be loaded again, since nothing reads the descriptors, bonds and
-positions before they are written again. The bond-type table keeps its words
-across a core reset and may be used without being written again. No port
-accepts or offers a transfer while the logic behind it is in reset:
-``int_in_ready``, ``int_out_valid``, ``rtr_in_credit``, ``rtr_out_valid`` and
-``rtr_out_up`` are low at every ``clk`` edge at which ``rst_n`` is low, from
-the second on. At the first such edge they still hold the values of the cycle
-before, because they are registers and the port budgets (half the period on
-``rst_n``, 380 ps and 475 ps on these outputs) leave no time for ``rst_n`` to
-gate them within the cycle. A beat taken on ``int_in_`` at that edge is lost
-with the reset, and a result that leaves then is a valid result of the step
-that the reset cuts. A flit sent then reaches the router as any other (the
-router drops the packet if the link drop cuts it), and a credit pulse then
-goes with the router's other credits when it sees ``rtr_out_up`` low at the
-next edge.
+requesters and live reservations of moves between nodes are cleared, and with
+``CTRL.rehome_en`` at 0 the node refuses every request from another node until
+the integrator sets it. Memory contents are not cleared. The topology must be
+loaded again, since nothing reads the descriptors, bonds and positions before
+they are written again. The bond-type table keeps its words across a core
+reset and may be used without being written again. No port accepts or offers a
+transfer while the logic behind it is in reset: ``int_in_ready``,
+``int_out_valid``, ``rtr_in_credit``, ``rtr_out_valid`` and ``rtr_out_up`` are
+gated by ``rst_n`` itself and are low at every ``clk`` edge at which ``rst_n``
+is low, the first one included. A beat offered on ``int_in_`` across a reset
+waits and moves once ``int_in_ready`` rises after it.
 
 A ring access that the ``clk`` side has not acknowledged by the first ``clk``
 edge at which ``rst_n`` is low is performed after the reset ends. One that it

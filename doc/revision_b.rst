@@ -602,9 +602,9 @@ counts at a release, the figure is 27 of 30.
    * - power on the workload (mW)
      - 405.1
      - 405.7
-   * - workload with rehoming on (clusters per 1,000 cycles; two clusters in
-       each of slices 0 and 1 refused by a full node 150 cycles after their
-       requests in every step, steps 2 to 4 of five)
+   * - workload with rehoming on (clusters per 1,000 cycles; descriptors 0
+       and 1 of slices 0 and 1, entries 0 to 7, refused by a full node 150
+       cycles after their requests in every step, steps 2 to 4 of five)
      - 205
      - 203
    * - sign-off's drop check, VDD and VSS

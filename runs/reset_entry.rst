@@ -104,3 +104,56 @@ paths from ``rst_n`` to the five outputs on a layout. The two-node runs used
 seed 1 alone. No run sends a flit on ``rtr_out_`` at a reset's first edge, so
 the gate on ``rtr_out_valid`` is seen to act at E2 only, and that on
 ``rtr_in_credit`` at a single reset.
+
+Layout of the gated paths
+-------------------------
+
+The five gated outputs add a path within the cycle from the ``rst_n`` pin to
+each of their pins. The budgets count from the mean clock arrival at the
+registers, derated late for the input and early for the output, which on the
+top's tree of about 600 ps costs 74 ps of the period. That leaves about
+182 ps from the pin to the router outputs (952 - 30 - 475 - 190.4 - 74) and
+277 ps to the integrator outputs. The first layout at 3fd6000 kept the pins
+where they were (``rst_n`` at x = 184 um on the south edge, the router
+outputs at y = 224 to 258 um on the east edge, 489 to 523 um away) and
+missed at the final stage::
+
+   rst_n -> rtr_out_up     -99.79 (VIOLATED)
+   rst_n -> rtr_in_credit  -99.01 (VIOLATED)
+   rst_n -> rtr_out_valid  -98.01 (VIOLATED)
+   rst_n -> int_out_valid  -14.28 (VIOLATED)
+   rst_n -> int_in_ready   -12.78 (VIOLATED)
+
+The repairs drew the path out of the reset's wide net, with buffers about
+60 um apart (26 ps each, 0.43 ps/um), and no buffering reaches 523 um in
+the 110 ps that the budget leaves for the wire. Moving the pins alone, with
+``rst_n`` at x = 360 um over the south-east slice and the five outputs at the
+south end of their rows (y = 190 um), left -43.9 ps: the placement put the
+first buffer at the foot of the vertical arm, 100 um west of the pin, and
+the path ran back east along the horizontal arm. The placement stage now
+builds the tree itself (``flow/reset_gates.tcl``): the pin's wire runs
+straight north over the slice to a buffer at the arm's south edge, which
+drives the router gates 90 um east, two repeaters to the integrator gates
+360 um west, and a buffer for the reset's other loads, all on double-width
+wires and left alone by the later repairs.
+
+Final stage of the flow (SS setup, worst of SS and FF hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - worst path to a gated output (ps)
+     - worst setup, hold (ps)
+   * - revision A, pins as before (3fd6000)
+     - -99.79 (``rtr_out_up``)
+     - -99.79, +13.62
+   * - revision A, pins moved, buffers by the repairs
+     - -43.93 (``rtr_out_up``)
+     - -43.93, +13.27
+   * - revision A, own tree (e1355a0)
+     - +31.36 (``int_out_valid``)
+     - +12.75 (``rst_n`` to a reset pipeline register), +13.03
+   * - revision B, own tree (e1355a0)
+     - +21.05 (``rtr_out_valid``)
+     - +21.05, +12.96
