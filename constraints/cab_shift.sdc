@@ -26,6 +26,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # The chains shift, so every scan flop takes its scan input and every clock
 # gate is held open by its test enable.
 set_case_analysis 1 [get_ports scan_en]
+# The chip holds rst_n low while it shifts, as the shift test does. rst_n
+# gates the link outputs within the cycle, and with half the shift period on
+# each side no path from the rst_n pin to an output pin could be timed.
+set_case_analysis 0 [get_ports rst_n]
 
 # On-chip variation
 set_timing_derate -early -cell_delay -net_delay 0.95

@@ -68,6 +68,8 @@ proc reset_gate_cell {master name x y} {
   return $inst
 }
 
+# A net takes a name of its own, apart from every cell's: sign-off's
+# extraction left the nets that shared a cell's name without parasitics.
 proc reset_gate_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
@@ -175,8 +177,8 @@ foreach pair $gates {
 set old_loads [reset_gate_loads $pin_net]
 set tree_buffer [reset_gate_cell BUFx16f_ASAP7_75t_SL reset_gate_port $reset_x $row_y]
 set core_buffer [reset_gate_cell BUFx12f_ASAP7_75t_SL reset_gate_core [expr {$reset_x + 2.16}] $row_y]
-set tree_net [reset_gate_net reset_gate_tree]
-set core_net [reset_gate_net reset_gate_core]
+set tree_net [reset_gate_net reset_gate_tree_n]
+set core_net [reset_gate_net reset_gate_core_n]
 foreach iterm $old_loads {
   reset_gate_move $iterm $core_net
 }
@@ -189,7 +191,7 @@ foreach iterm $old_loads {
 foreach iterm $east_pins {
   reset_gate_move $iterm $tree_net
 }
-set tree_nets [list rst_n reset_gate_tree]
+set tree_nets [list rst_n reset_gate_tree_n]
 set tree_cells [list reset_gate_port]
 if {[llength $east_inverted] > 0} {
   set box [[[lindex $east_inverted 0] getInst] getBBox]
@@ -209,11 +211,11 @@ if {[llength $east_inverted] > 0} {
 set driver_net $tree_net
 foreach step {1 2} {
   set repeater [reset_gate_cell BUFx12f_ASAP7_75t_SL reset_gate_west_$step [expr {$reset_x * (3 - $step) / 3.0}] $row_y]
-  set net [reset_gate_net reset_gate_west_$step]
+  set net [reset_gate_net reset_gate_west_${step}_n]
   [$repeater findITerm A] connect $driver_net
   [$repeater findITerm Y] connect $net
   set driver_net $net
-  lappend tree_nets reset_gate_west_$step
+  lappend tree_nets reset_gate_west_${step}_n
   lappend tree_cells reset_gate_west_$step
 }
 foreach iterm $west_pins {
