@@ -239,6 +239,25 @@ setup. The constraints give the outside of the slice 300 ps on each side
 the rest of the period.
 
 
+Port budgets
+------------
+
+The chip's side of each port of ``cab`` is a budget outside the block,
+counted from the mean clock arrival at the block's registers: 380 ps on the
+integrator links, 475 ps on the router links, 430 ps on the force-return
+pass-through, and 190 ps (a fifth of the period, a register of the chip's
+reset tree beside the pin) on ``rst_n``. Each port's path starts or ends
+at a register next to its pin, but ``rst_n`` also closes the five link outputs that
+carry a transfer (``int_in_ready``, ``int_out_valid``, ``rtr_in_credit``,
+``rtr_out_valid``, ``rtr_out_up``) within the cycle, so its path through
+the block to those pins has 952 - 30 (clock uncertainty) - 190 - 475 =
+257 ps to the router outputs on the east edge and 952 - 30 - 190 - 380 =
+352 ps to the integrator outputs on the west edge, for up to 400 um of
+buffered wire (about 100 ps at SS). The ``rst_n`` pin therefore stands on
+the south edge over the south-east slice, and the five outputs at the south
+end of their rows.
+
+
 Power
 -----
 

@@ -1,19 +1,19 @@
 name,figure,value
 cab,bench_clusters_per_kcycle,222
 cab,bench_rehome_clusters_per_kcycle,205
-cab,cell_area_um2,17168.3
+cab,cell_area_um2,16845.3
 cab,core_area_um2,201658
 cab,die_area_um2,201658
 cab,excepted_endpoints,273
-cab,exceptions,8
-cab,hold_slack_ns,0.004736
+cab,exceptions,9
+cab,hold_slack_ns,0.013024
 cab,max_delays_ns,0.952
 cab,period_ns,0.952
-cab,power_mw,405.062
-cab,setup_slack_ns,0.099692
-cab,synth_cells,77063
-cab,timed_endpoints,109934
-cab,wire_length_um,1.92738e+06
+cab,power_mw,404.038
+cab,setup_slack_ns,0.026061
+cab,synth_cells,77720
+cab,timed_endpoints,109738
+cab,wire_length_um,1.92122e+06
 cab_revb,bench_clusters_per_kcycle,222
 cab_revb,bench_rehome_clusters_per_kcycle,203
 cab_revb,cell_area_um2,16818.1
@@ -30,18 +30,18 @@ cab_revb,synth_cells,77063
 cab_revb,timed_endpoints,110190
 cab_revb,wire_length_um,1.91285e+06
 cab_slice,bench_clusters_per_kcycle,222
-cab_slice,cell_area_um2,17091.4
+cab_slice,cell_area_um2,17023.8
 cab_slice,core_area_um2,34989.9
 cab_slice,die_area_um2,35802.6
 cab_slice,excepted_endpoints,0
 cab_slice,exceptions,2
-cab_slice,hold_slack_ns,0.013198
+cab_slice,hold_slack_ns,0.010086
 cab_slice,period_ns,0.952
-cab_slice,power_mw,81.3334
-cab_slice,setup_slack_ns,0.029812
-cab_slice,synth_cells,99786
-cab_slice,timed_endpoints,79174
-cab_slice,wire_length_um,972156
+cab_slice,power_mw,80.7529
+cab_slice,setup_slack_ns,0.04108
+cab_slice,synth_cells,99912
+cab_slice,timed_endpoints,79218
+cab_slice,wire_length_um,956099
 cab_slice_revb,bench_clusters_per_kcycle,222
 cab_slice_revb,cell_area_um2,18682
 cab_slice_revb,core_area_um2,34989.9
