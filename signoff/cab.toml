@@ -2,6 +2,12 @@
 include = ["signoff/cab.limits.toml", "signoff/cab_power.toml"]
 design = "designs/cab.json"
 
+# The timing audit behind the clocks, sdc, constrained and exceptions checks
+# runs on one core for each mode and took about an hour at each level on a
+# 15-core machine (revision B's slice ran past the one-hour time-out), so
+# every tool gets twice its time-out.
+patience = 2
+
 # The slice's abstract and timing views, as the flow writes them after routing
 [vars]
 slice_views = "views/cab_slice"

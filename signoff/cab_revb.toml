@@ -2,6 +2,12 @@
 include = ["signoff/cab.limits.toml", "signoff/cab_power.toml"]
 design = "$revb/cab.json"
 
+# The timing audit behind the clocks, sdc, constrained and exceptions checks
+# runs on one core for each mode and took about an hour at each level on a
+# 15-core machine (revision B's slice ran past the one-hour time-out), so
+# every tool gets twice its time-out.
+patience = 2
+
 # Build folders of revision A, whose top netlist revision B keeps, and of
 # revision B. The slice's views are revision B's own, as its layout writes them.
 [vars]

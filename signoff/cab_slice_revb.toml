@@ -2,6 +2,12 @@
 include = "signoff/cab_slice.limits.toml"
 design = "$revb/cab_slice.json"
 
+# The timing audit behind the clocks, sdc, constrained and exceptions checks
+# runs on one core for each mode and took about an hour at each level on a
+# 15-core machine (revision B's slice ran past the one-hour time-out), so
+# every tool gets twice its time-out.
+patience = 2
+
 # Revision B's build folder, which make revb-design, revb-final and revb-views fill
 [vars]
 revb = "build/revb"
