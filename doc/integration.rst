@@ -25,19 +25,22 @@ utilization goal and a routed ECO of its top (see Revision B).
 These notes describe revision A. Revision B keeps revision A's outline, pins
 and bump map.
 
-After release 1.0, six faults were mended in the RTL and the checks, and the
-top of revision A and both levels of revision B were laid out again in the
-same floorplans, with no pin, outline or macro moved
-(``runs/repairs_after_1_0.rst``). Revision A's slice is unchanged and passed
-sign-off again. Revision A's repaired top passes every check of its whole
-run with ``--record`` but the drop check ('tool:' row), so it ends SIGNOFF
-OPEN (setup +99.7 ps at SS, hold +4.7 ps at FF, 405.1 mW for the block), and
-so does revision B's repaired top (see Revision B). The top's figures below that name runs of commit d2033d8 or
+After release 1.0, seven faults were mended in the RTL and the checks
+(``runs/repairs_after_1_0.rst``, ``runs/reset_entry.rst``). Both levels of
+revision B were laid out again in revision A's floorplans, and both tops
+again for the reset gates, with ``rst_n`` and the five gated link outputs on
+new pins (see the pin tables) and no other pin, outline or macro moved.
+Revision A's slice is unchanged. On the layouts built at commit ea92666,
+revision A's slice passes sign-off again, and revision A's top passes every
+check of its whole run with ``--record`` but the drop check ('tool:' row),
+so it ends SIGNOFF OPEN (setup +26.1 ps at SS, hold +13.0 ps at FF, 404.0 mW
+for the block). Revision B's reset-gated top has not yet been run whole (see
+Revision B). The top's figures below that name runs of commit d2033d8 or
 4b5fbfc describe the release's layout, and were not measured again on the
-repaired one unless the text says so. The port rules that the repairs
-changed (the first edge of a core reset, a ring read across it, the router's
-rules across a link drop) are given below and in the interface
-specification.
+current one unless the text says so. The port rules that the repairs
+changed (the link outputs at every edge of a core reset, a ring read across
+it, the router's rules across a link drop) are given below and in the
+interface specification.
 
 Runs behind the figures
 -----------------------
@@ -93,13 +96,25 @@ name of its older run.
      - commits 07d467e (revision A, layout of 36f2ee7) and 405889c
        (revision B); own checks at 96aea5e
      - ``runs/repairs_after_1_0.rst``
+   * - reset-gated layouts' sign-off
+     - the four levels built again on a new machine; ``signoff run
+       --record`` on revision A's slice (SIGNOFF PASS) and top (SIGNOFF OPEN,
+       drop check open) and on revision B's slice (SIGNOFF FAIL: 25 checks passed, the four that wait for the timing
+       audit failed on its one-hour time-out); ``--only
+       slack,electrical`` on revision B's top; then revision A's own checks
+       and revision B's shift test, X checks and slice targets, and flat timing with the top's parasitics from the
+       ``--only`` run
+     - commit ea92666
+     - ``runs/reset_entry.rst``
    * - hand-off views
      - ``make handoff`` from a clean checkout, both levels and both revisions;
-       again in the working folder on the repaired layouts, every DEF and GDS
-       equal to the one that sign-off read
+       again in the working folder on the repaired layouts and on the
+       reset-gated ones, every DEF and GDS equal to the one that the build's
+       final stage wrote and sign-off read
      - commit ed8eefc for the release's layouts; commit 96aea5e for the
-       repaired ones
-     - ``runs/signoff_top_record.rst``, ``runs/repairs_after_1_0.rst``
+       repaired ones; commit ea92666 for the reset-gated ones
+     - ``runs/signoff_top_record.rst``, ``runs/repairs_after_1_0.rst``,
+       ``runs/reset_entry.rst``
    * - top outline (older)
      - the top's flow to GDS, and ``make ir-flat``, used only for the split of
        the drop
@@ -161,7 +176,9 @@ its own clock.
 The hand-off constraints are written from the routed database, so each port
 delay there counts from the clock pin of one register near the mean arrival
 (``-reference_pin``), picked with the SS views. For example,
-``int_in_data[51]`` counts from ``u_link_0.top_rho_out_data[172]``.
+``int_in_data[51]`` counts from the register ``u_link_0.slice_cfg_x_lo[3]``
+in revision A and from ``u_link_2.slice_rho_in_data[10]`` in revision B
+(hand-off views written at the commit of the sign-off runs).
 
 Integrator links, west edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -175,9 +192,9 @@ Integrator links, west edge
      - layer
      - span (y, um)
      - budget, max / min
-      * - ``int_in_ready``, ``int_out_valid``
+   * - ``int_in_ready``, ``int_out_valid``
      - out
-          - 1, 1
+     - 1, 1
      - M4, M6
      - 190.19, 190.29
      - 380 / 0 ps output delay
@@ -212,7 +229,7 @@ Router links, east edge
      - layer
      - span (y, um)
      - budget, max / min
-      * - ``rtr_in_credit``, ``rtr_out_valid``, ``rtr_out_up``
+   * - ``rtr_in_credit``, ``rtr_out_valid``, ``rtr_out_up``
      - out
      - 1, 1, 1
      - M6
@@ -280,7 +297,7 @@ later.
    * - ``force_out_valid``, ``force_out_data``
      - out
      - 1, 512
-          - south, M7
+     - south, M7
      - 200.02 to 265.55
      - 430 / 0 ps output delay
 
@@ -304,7 +321,7 @@ is about 280 um from the first and 550 um from the second.
      - width
      - span (x, um)
      - budget, max / min
-      * - ``clk``
+   * - ``clk``
      - in
      - 1
      - 184.21
@@ -325,7 +342,7 @@ is about 280 um from the first and 550 um from the second.
      - 8
      - in the same group
      - 5 / 0 ns output delay from ``ring_clk``
-      * - ``scan_en``, ``scan_in``
+   * - ``scan_en``, ``scan_in``
      - in
      - 1, 40
      - 188.69 to 198.93 (with ``scan_out``)
@@ -471,6 +488,14 @@ as the slice's own worst (+41.1 ps). On the layouts before these,
 session's timer adds for inputs that switch together and sign-off's timer
 does not. It has not been traced again on these layouts.
 
+On the reset-gated layouts of commit ea92666 (``make flat-timing``, 563,460
+cells), flat setup is met by +5.3 ps at SS and +107.8 ps at FF, and hold by
++22.4 ps at SS and +10.0 ps at FF. The worst setup path at SS runs from
+``rst_n`` through its gate to ``int_out_valid``, with both port budgets
+counted from the clock arrival of one register of the top. Sign-off of the
+top alone reads setup +26.1 ps at SS, hold +13.0 ps at FF, and a ``clk``
+skew of 33.2 ps at a mean arrival of 537.9 ps at SS.
+
 ``ring_clk`` is the register ring's 100 MHz clock, asynchronous to ``clk``.
 It clocks only the ring node at the south end of the spine, and the two
 clocks meet only in the ring handshake. Its request and acknowledge are
@@ -598,8 +623,11 @@ pass a lockup latch.
 
 To shift, hold ``scan_en`` at 1 and run ``clk`` and ``ring_clk`` at 10 ns
 (100 MHz) in phase. ``scan_en`` holds every clock gate open, and the top lets
-the slices' scan inputs through only while it is high. ``rst_n`` may stay low
-during shift, since every flop then takes its scan input. The kit's scan flop
+the slices' scan inputs through only while it is high. Hold ``rst_n`` low
+during shift, as the shift test does: every flop then takes its scan input,
+the five link outputs gated by ``rst_n`` stay low, and the shift constraints
+set ``rst_n`` to 0, because a path from the ``rst_n`` pin to one of those
+outputs cannot meet two half-period budgets in the 10 ns shift period. The kit's scan flop
 has only an inverted output, so a chain inverts once per flop, and a chain of
 odd length returns its pattern inverted. Buffering on the chains adds
 inverters only in pairs, so every traced chain has as many inversions as
@@ -795,9 +823,16 @@ the repaired layouts. The slice ended SIGNOFF PASS (commit f564353): it meets
 setup by +28.7 ps at SS and hold by +11.1 ps at FF, its clock reaches the
 registers at a mean of 391.8 ps at SS with a skew of 34.0 ps, it draws
 80.7 mW on the workload, its drop is 0.41 %, and it fills 68.5 % of the free
-core.
+core. Its whole run at commit ea92666, on the same layout, gave the same
+figures and ended SIGNOFF FAIL only because sign-off's timing audit, behind
+the clocks, sdc, constrained and exceptions checks, ran past its one-hour
+time-out.
 
-The top ended SIGNOFF OPEN on the drop check alone (commit 405889c), which
+The top was laid out again for the reset gates, with the pins of revision
+A. Its whole sign-off run on that layout is still to be made: ``signoff run
+--only slack,electrical`` at commit ea92666 passes both checks, with setup
++76.5 ps at SS and hold +9.8 ps at FF. The figures that follow are of its
+layout before the gates. That top ended SIGNOFF OPEN on the drop check alone (commit 405889c), which
 read 3.53 % and 4.33 % at the slices' terminal nodes and is listed as a
 'tool:' row as for revision A. It meets setup by +66.7 ps at SS and hold by
 +13.3 ps at FF with revision B's slice views, its clock reaches the top's
@@ -836,8 +871,8 @@ Open items
   standing in; at the release bars it ends SIGNOFF FAIL on that row alone,
   for both revisions. ``make targets-cab`` takes sign-off's drop figure and fails on
   it (4.335 % for the top against its share of 2.0 %, and 4.723 % for both
-  levels together against 3.0 %, in the release run), and its other three
-  items pass.
+  levels together against 3.0 %, in the release run and again on revision
+  A's reset-gated top at commit ea92666), and its other three items pass.
 * Moves between nodes (packet kinds on the router links and the ``NODE``
   register) are in the RTL from commit 1eebe43 on, and the ports did not
   change. The single-node testbench plays the other node, and the two-node
@@ -853,3 +888,6 @@ Open items
   stage, since the flow's repairs do not see the scan enable tree's slew or
   the port budgets as sign-off counts them. Revision A's slice has the same
   blind spot and passes sign-off without one, on its margin.
+* Revision B's top, laid out again for the reset gates, has not been run
+  whole through sign-off; its ``--only slack,electrical`` run at commit
+  ea92666 passes both checks (setup +76.5 ps at SS, hold +9.8 ps at FF).

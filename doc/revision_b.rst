@@ -530,20 +530,29 @@ Both levels were laid out again on the repaired RTL: the slice after the
 multiplier flush, with a routed ECO stage that closes setup on its SRAM nets
 (``runs/revision_b_slice_eco.rst``), and the top on the slice's new views,
 with its routed ECO stage (4 scan enable drivers upsized, 1,210 cells
-changed). Each was run whole with ``--record``, the slice first and the top
-after it in the same folder, one run at a time (``runs/repairs_after_1_0.rst``).
-The slice ended SIGNOFF PASS with 29 checks at commit f564353. The top ended
-SIGNOFF OPEN at commit 405889c with 29 checks passed and the drop check
-open, the 'tool:' row that revision A's top has as well (see the integration
-notes, Static drop); its levels check reads the slice's PASS, and its frozen
-check finds the outline, pins, pin order and start cells unchanged.
+changed). The top was then laid out once more for the reset gates, with
+``rst_n`` and the five gated outputs on the pins of revision A's floorplan
+(``runs/reset_entry.rst``). On a new machine all four levels were built
+again at commit ea92666 and run whole with ``--record``, one at a time,
+slice before top: revision B's slice passed 25 checks with the figures below and ended SIGNOFF FAIL, because
+the timing audit behind the clocks, sdc, constrained and exceptions checks
+ran past its one-hour time-out; those four passed on the same layout and
+constraints in its PASS run at commit f564353. The configurations now give
+every tool twice its time-out (``patience = 2``). The whole run of revision
+B's reset-gated top is still to be made; its ``--only slack,electrical``
+run at commit ea92666 passes both checks (setup +76.5 ps at SS, hold
++9.8 ps at FF). Its last whole run, at commit 405889c on the layout before
+the gates, ended SIGNOFF OPEN with 29 checks passed and the drop check open,
+the 'tool:' row that revision A's top has as well (see the integration
+notes, Static drop); its levels check read the slice's PASS, and its frozen
+check found the outline, pins, pin order and start cells unchanged.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - revision A slice (9cbedcd)
-     - revision B slice (f564353)
+     - revision A slice (ea92666)
+     - revision B slice (ea92666)
    * - setup slack at SS (ps)
      - +41.1
      - +28.7
@@ -552,7 +561,7 @@ check finds the outline, pins, pin order and start cells unchanged.
      - +11.1 (FF)
    * - clock skew, insertion delay at SS (ps)
      - 37.2, 376
-     - 34.0, 392
+     - not reported (the clocks check timed out); 34.0, 392 at f564353
    * - placed cells, cell area (um2)
      - 114,080, 17,024
      - 123,193, 18,682
@@ -585,22 +594,22 @@ counts at a release, the figure is 27 of 30.
    :header-rows: 1
 
    * - figure
-     - revision A top (07d467e)
-     - revision B top (405889c)
+     - revision A top (ea92666, reset-gated)
+     - revision B top (405889c, before the gates)
    * - setup slack at SS (ps)
-     - +99.7
-     - +66.7
+     - +26.1
+     - +66.7 (reset-gated, ``--only``: +76.5)
    * - hold slack, worst corner (ps)
-     - +4.7 (FF)
-     - +13.3 (FF)
+     - +13.0 (FF)
+     - +13.3 (FF) (reset-gated, ``--only``: +9.8)
    * - clock skew, insertion delay at SS (ps)
-     - 36.5, 499
+     - 33.2, 538
      - 26.7, 625
    * - placed cells at the top, cell area (um2)
-     - 106,894, 17,168
+     - 107,105, 16,845
      - 106,452, 16,818
    * - power on the workload (mW)
-     - 405.1
+     - 404.0
      - 405.7
    * - workload with rehoming on (clusters per 1,000 cycles; descriptors 0
        and 1 of slices 0 and 1, entries 0 to 7, refused by a full node 150
@@ -623,15 +632,23 @@ counts at a release, the figure is 27 of 30.
 The top's survivors are 22, 25 and 97 of its draw, the same mutations as
 revision A's survivors 21, 24 and 96 (``runs/mutants_second.rst``).
 
-The own checks on these layouts (commit 96aea5e) pass but for ``make
-revb-targets-cab``, which fails on sign-off's drop figure alone. Flat timing
-over both levels (``make revb-flat-timing``, 599,259 cells) meets setup by
+On the layouts built at commit ea92666, the shift test (21,819 bits through
+the slice's 8 chains, 137,099 through the top's 40) and the reset X check
+and its start-state check pass; flat timing over both levels (``make revb-flat-timing``
+with the top's parasitics from its ``--only`` run, 601,028 cells) meets setup
+by +2.0 ps at SS, on ``rst_n`` to ``int_out_valid``, and hold by +9.9 ps at
+FF; and the slice's targets pass at 68.99 % utilization. ``make revb-targets-cab`` and
+``make revb-ir-flat`` wait for the top's whole run.
+
+The own checks on the layouts before the gates (commit 96aea5e) passed but
+for ``make revb-targets-cab``, which failed on sign-off's drop figure alone. Flat timing
+over both levels (``make revb-flat-timing``, 599,259 cells) met setup by
 +28.8 ps at SS and hold by +11.1 ps at FF. The flat drop check of both levels
-together (``make revb-ir-flat``, with the power of the two whole runs) reads
+together (``make revb-ir-flat``, with the power of the two whole runs) read
 at most 1.356 % on VDD and 1.413 % on VSS at the top's cells and SRAMs (limit
 2 %), and 1.780 % on VDD and 1.792 % on VSS in the slices (limit 3 % for both
 levels together). The slice's targets pass at 68.99 % utilization (63 to
-69 %), and the shift test and reset X check pass on the final netlists.
+69 %), and the shift test and reset X check passed on the final netlists.
 
 Earlier runs
 ~~~~~~~~~~~~

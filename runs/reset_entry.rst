@@ -99,9 +99,9 @@ power-up, where the old outputs are unknown at E0::
    ERROR at cycle 50649: barrier 1 (step 2): 4 results or packets still missing after 40000 cycles
 
 Not run: revision B's bench, the unit benches and the mutants on the RTL
-before the gate, the gate-level runs of the bench, and the timing of the new
-paths from ``rst_n`` to the five outputs on a layout. The two-node runs used
-seed 1 alone. No run sends a flit on ``rtr_out_`` at a reset's first edge, so
+before the gate, and the gate-level runs of the bench before the gate (the
+sign-off runs below ran them with the gate). The two-node runs used seed 1
+alone. No run sends a flit on ``rtr_out_`` at a reset's first edge, so
 the gate on ``rtr_out_valid`` is seen to act at E2 only, and that on
 ``rtr_in_credit`` at a single reset.
 
@@ -157,3 +157,84 @@ Final stage of the flow (SS setup, worst of SS and FF hold):
    * - revision B, own tree (e1355a0)
      - +21.05 (``rtr_out_valid``)
      - +21.05, +12.96
+
+Routed figures of the top's flow after the gates' nets were renamed apart
+from their cells (commit ea92666, built again on a new machine): the same as
+above, revision A +12.75 ps and +13.03 ps, revision B +21.05 ps and
++12.96 ps.
+
+Sign-off
+--------
+
+The first whole run of revision A's top (commit 22bd32a, layout of e1355a0)
+failed two checks. The parasitics check refused three nets of the reset
+tree that had the names of their cells, and the slack check in shift mode
+timed the path from ``rst_n`` through the gate to ``int_out_valid`` at
+-501 ps, since the shift constraints gave each port half of the 10 ns
+period outside. Commit ea92666 names the tree's nets apart and sets
+``rst_n`` to 0 in the shift constraints, since the chip holds it low while
+it shifts, as the shift test does. A second whole run at that commit was cut
+off by the machine's shutdown after 23 checks, all passed.
+
+On a new machine the four levels were built again at commit ea92666 (the
+slice views equal to the committed ones byte for byte, the flow's figures as
+above) and run whole with ``--record`` in the working folder, one at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup at SS, hold at FF (ps)
+     - time
+   * - revision A's slice
+     - SIGNOFF PASS, 29 checks
+     - +41.1, +10.1 (80.75 mW)
+     - 81 min
+   * - revision A's top
+     - SIGNOFF OPEN, 29 checks passed, the drop check open on its 'tool:'
+       row alone (3.53 % VDD, 4.34 % VSS); levels check passed on the
+       slice's run
+     - +26.1, +13.0 (404.0 mW for the block)
+     - 108 min
+   * - revision B's slice
+     - SIGNOFF FAIL: 25 checks passed; clocks, sdc, constrained and
+       exceptions failed when the timing audit ran past its one-hour
+       time-out (they passed on the same layout at commit f564353)
+     - +28.7, +11.1 (80.7 mW)
+     - 80 min
+   * - revision B's top
+     - not run whole; ``--only slack,electrical`` passes both
+     - +76.5, +9.8
+     - 
+
+In revision A's top run, the worst setup paths at SS start at
+``scan_in[7]`` (+26.1 ps) and at ``rst_n`` into the reset pipeline
+(+26.2 ps). The paths from ``rst_n`` through the gates meet their budgets
+at SS by +76.6 ps (``int_out_valid``), +76.8 ps (``int_in_ready``),
++99.7 ps (``rtr_out_valid``), +102.2 ps (``rtr_in_credit``) and +102.4 ps
+(``rtr_out_up``). The top's bench passes its 16 items, and the gate-level
+runs of its layout netlist their 24. ``make flat-timing`` on these runs meets setup by +5.3 ps at SS,
+worst on ``rst_n`` to ``int_out_valid``, where the flat session counts both
+port budgets from one register's clock arrival; hold +10.0 ps at FF.
+
+Revision B's slice passed every check but the four that wait for the timing
+audit (``timing/func/SS/audit.tcl`` and its shift twin in the run folder),
+which sign-off stopped after 60 minutes. The audits of revision A's levels
+on this machine ran 56 to 60 minutes, and revision B's slice has more
+cells. The sign-off configurations now set ``patience = 2``. Revision B's
+slice is to be run whole again with it, and then revision B's top, whose
+levels check needs that PASS.
+
+Own checks on these layouts: ``make scan-sim`` (19,301 bits on the slice's
+8 chains, 147,187 on the top's 40), ``make xcheck``, ``make xcheck-init``,
+``make two-nodes``, ``make two-nodes-reset-entry``, ``make
+targets-cab_slice``, ``make flat-timing`` and ``make ir-flat`` pass; ``make
+targets-cab`` fails on sign-off's drop figure alone. For revision B, ``make
+revb-scan-sim`` (21,819 and 137,099 bits), ``make revb-xcheck``, ``make
+revb-xcheck-init`` and ``make revb-targets-cab_slice`` pass, and ``make
+revb-flat-timing`` passes with the top's parasitics from its ``--only`` run
+(setup +2.0 ps at SS, hold +9.9 ps at FF, 601,028 cells); ``make
+revb-targets-cab`` and ``make revb-ir-flat`` were not run, since they read
+the top's whole run. ``make handoff`` wrote all 54 views of both levels and
+revisions, every DEF and GDS equal byte for byte to the build's.
