@@ -34,8 +34,9 @@ Revision A's slice is unchanged. On the layouts built at commit ea92666,
 revision A's slice passes sign-off again, and revision A's top passes every
 check of its whole run with ``--record`` but the drop check ('tool:' row),
 so it ends SIGNOFF OPEN (setup +26.1 ps at SS, hold +13.0 ps at FF, 404.0 mW
-for the block). Revision B's reset-gated top has not yet been run whole (see
-Revision B). The top's figures below that name runs of commit d2033d8 or
+for the block). Revision B's levels, run at commit 18fea70 on the same
+layouts, end the same way: the slice SIGNOFF PASS and the top SIGNOFF OPEN on
+the drop check alone (see Revision B). The top's figures below that name runs of commit d2033d8 or
 4b5fbfc describe the release's layout, and were not measured again on the
 current one unless the text says so. The port rules that the repairs
 changed (the link outputs at every edge of a core reset, a ring read across
@@ -99,12 +100,12 @@ name of its older run.
    * - reset-gated layouts' sign-off
      - the four levels built again on a new machine; ``signoff run
        --record`` on revision A's slice (SIGNOFF PASS) and top (SIGNOFF OPEN,
-       drop check open) and on revision B's slice (SIGNOFF FAIL: 25 checks passed, the four that wait for the timing
-       audit failed on its one-hour time-out); ``--only
-       slack,electrical`` on revision B's top; then revision A's own checks
-       and revision B's shift test, X checks and slice targets, and flat timing with the top's parasitics from the
-       ``--only`` run
-     - commit ea92666
+       drop check open); then revision A's own checks and revision B's shift
+       test, X checks and slice targets; at commit 18fea70 (``patience =
+       2``) on revision B's slice (SIGNOFF PASS) and top (SIGNOFF OPEN, drop
+       check open), then revision B's flat timing, flat drop and top targets
+     - commits ea92666 (the layouts and revision A's runs) and 18fea70
+       (revision B's runs)
      - ``runs/reset_entry.rst``
    * - hand-off views
      - ``make handoff`` from a clean checkout, both levels and both revisions;
@@ -823,24 +824,21 @@ the repaired layouts. The slice ended SIGNOFF PASS (commit f564353): it meets
 setup by +28.7 ps at SS and hold by +11.1 ps at FF, its clock reaches the
 registers at a mean of 391.8 ps at SS with a skew of 34.0 ps, it draws
 80.7 mW on the workload, its drop is 0.41 %, and it fills 68.5 % of the free
-core. Its whole run at commit ea92666, on the same layout, gave the same
-figures and ended SIGNOFF FAIL only because sign-off's timing audit, behind
-the clocks, sdc, constrained and exceptions checks, ran past its one-hour
-time-out.
+core. Its whole run at commit 18fea70, on the same layout, ended SIGNOFF
+PASS with the same figures.
 
 The top was laid out again for the reset gates, with the pins of revision
-A. Its whole sign-off run on that layout is still to be made: ``signoff run
---only slack,electrical`` at commit ea92666 passes both checks, with setup
-+76.5 ps at SS and hold +9.8 ps at FF. The figures that follow are of its
-layout before the gates. That top ended SIGNOFF OPEN on the drop check alone (commit 405889c), which
-read 3.53 % and 4.33 % at the slices' terminal nodes and is listed as a
-'tool:' row as for revision A. It meets setup by +66.7 ps at SS and hold by
-+13.3 ps at FF with revision B's slice views, its clock reaches the top's
-registers at a mean of 624.9 ps at SS with a skew of 26.7 ps, and the block
-draws 405.7 mW on the workload. The flat drop check on revision B's layouts
-with the power of these two runs (``make revb-ir-flat``) reads at most
-1.356 % (VDD) and 1.413 % (VSS) at the top's cells and 1.792 % in the slices,
-against 2 % and 3 %. Revision B's earlier layouts, and their runs in the
+A. Its whole sign-off run on that layout (commit 18fea70) ended SIGNOFF OPEN
+on the drop check alone, which read 3.53 % and 4.33 % at the slices'
+terminal nodes and is listed as a 'tool:' row as for revision A. It meets
+setup by +76.5 ps at SS and hold by +9.8 ps at FF with revision B's slice
+views, the paths from ``rst_n`` through the gates meet their budgets by
++81.4 ps at least, its clock reaches the top's registers at a mean of
+628.3 ps at SS with a skew of 42.8 ps, and the block draws 405.4 mW on the
+workload. The flat drop check on revision B's layouts with the power of
+these two runs (``make revb-ir-flat``) reads at most 1.349 % (VDD) and
+1.408 % (VSS) at the top's cells and 1.792 % in the slices, against 2 % and
+3 %. Revision B's earlier layouts, and their runs in the
 release runs, are described in the revision B page.
 
 
@@ -872,7 +870,8 @@ Open items
   for both revisions. ``make targets-cab`` takes sign-off's drop figure and fails on
   it (4.335 % for the top against its share of 2.0 %, and 4.723 % for both
   levels together against 3.0 %, in the release run and again on revision
-  A's reset-gated top at commit ea92666), and its other three items pass.
+  A's reset-gated top at commit ea92666; revision B's reset-gated top at
+  18fea70: 4.334 % and 4.739 %), and its other three items pass.
 * Moves between nodes (packet kinds on the router links and the ``NODE``
   register) are in the RTL from commit 1eebe43 on, and the ports did not
   change. The single-node testbench plays the other node, and the two-node
@@ -888,6 +887,3 @@ Open items
   stage, since the flow's repairs do not see the scan enable tree's slew or
   the port budgets as sign-off counts them. Revision A's slice has the same
   blind spot and passes sign-off without one, on its margin.
-* Revision B's top, laid out again for the reset gates, has not been run
-  whole through sign-off; its ``--only slack,electrical`` run at commit
-  ea92666 passes both checks (setup +76.5 ps at SS, hold +9.8 ps at FF).

@@ -534,25 +534,21 @@ changed). The top was then laid out once more for the reset gates, with
 ``rst_n`` and the five gated outputs on the pins of revision A's floorplan
 (``runs/reset_entry.rst``). On a new machine all four levels were built
 again at commit ea92666 and run whole with ``--record``, one at a time,
-slice before top: revision B's slice passed 25 checks with the figures below and ended SIGNOFF FAIL, because
-the timing audit behind the clocks, sdc, constrained and exceptions checks
-ran past its one-hour time-out; those four passed on the same layout and
-constraints in its PASS run at commit f564353. The configurations now give
-every tool twice its time-out (``patience = 2``). The whole run of revision
-B's reset-gated top is still to be made; its ``--only slack,electrical``
-run at commit ea92666 passes both checks (setup +76.5 ps at SS, hold
-+9.8 ps at FF). Its last whole run, at commit 405889c on the layout before
-the gates, ended SIGNOFF OPEN with 29 checks passed and the drop check open,
-the 'tool:' row that revision A's top has as well (see the integration
-notes, Static drop); its levels check read the slice's PASS, and its frozen
-check found the outline, pins, pin order and start cells unchanged.
+slice before top. Revision B's levels were run at commit 18fea70, whose
+sign-off configurations give every tool twice its time-out (``patience =
+2``), since at ea92666 the slice's timing audit had run past its one-hour
+time-out. The slice ended SIGNOFF PASS with 29 checks. The top ended
+SIGNOFF OPEN with 29 checks passed and the drop check open, the 'tool:' row
+that revision A's top has as well (see the integration notes, Static drop);
+its levels check read the slice's PASS, and its frozen check found the
+outline, pins, pin order and start cells unchanged.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - revision A slice (ea92666)
-     - revision B slice (ea92666)
+     - revision B slice (18fea70)
    * - setup slack at SS (ps)
      - +41.1
      - +28.7
@@ -561,7 +557,7 @@ check found the outline, pins, pin order and start cells unchanged.
      - +11.1 (FF)
    * - clock skew, insertion delay at SS (ps)
      - 37.2, 376
-     - not reported (the clocks check timed out); 34.0, 392 at f564353
+     - 34.0, 392
    * - placed cells, cell area (um2)
      - 114,080, 17,024
      - 123,193, 18,682
@@ -595,22 +591,22 @@ counts at a release, the figure is 27 of 30.
 
    * - figure
      - revision A top (ea92666, reset-gated)
-     - revision B top (405889c, before the gates)
+     - revision B top (18fea70, reset-gated)
    * - setup slack at SS (ps)
      - +26.1
-     - +66.7 (reset-gated, ``--only``: +76.5)
+     - +76.5
    * - hold slack, worst corner (ps)
      - +13.0 (FF)
-     - +13.3 (FF) (reset-gated, ``--only``: +9.8)
+     - +9.8 (FF)
    * - clock skew, insertion delay at SS (ps)
      - 33.2, 538
-     - 26.7, 625
+     - 42.8, 628
    * - placed cells at the top, cell area (um2)
      - 107,105, 16,845
-     - 106,452, 16,818
+     - 108,221, 16,905
    * - power on the workload (mW)
      - 404.0
-     - 405.7
+     - 405.4
    * - workload with rehoming on (clusters per 1,000 cycles; descriptors 0
        and 1 of slices 0 and 1, entries 0 to 7, refused by a full node 150
        cycles after their requests in every step, steps 2 to 4 of five)
@@ -633,12 +629,17 @@ The top's survivors are 22, 25 and 97 of its draw, the same mutations as
 revision A's survivors 21, 24 and 96 (``runs/mutants_second.rst``).
 
 On the layouts built at commit ea92666, the shift test (21,819 bits through
-the slice's 8 chains, 137,099 through the top's 40) and the reset X check
-and its start-state check pass; flat timing over both levels (``make revb-flat-timing``
-with the top's parasitics from its ``--only`` run, 601,028 cells) meets setup
-by +2.0 ps at SS, on ``rst_n`` to ``int_out_valid``, and hold by +9.9 ps at
-FF; and the slice's targets pass at 68.99 % utilization. ``make revb-targets-cab`` and
-``make revb-ir-flat`` wait for the top's whole run.
+the slice's 8 chains, 137,099 through the top's 40), the reset X check and
+its start-state check pass, and the slice's targets pass at 68.99 %
+utilization. With the whole runs of commit 18fea70, flat timing over both
+levels (``make revb-flat-timing``, 601,028 cells) meets setup by +2.0 ps at
+SS, on ``rst_n`` to ``int_out_valid``, and hold by +9.9 ps at FF; the flat
+drop check (``make revb-ir-flat``) reads at most 1.349 % on VDD and 1.408 %
+on VSS at the top's cells and SRAMs (limit 2 %), and 1.780 % on VDD and
+1.792 % on VSS in the slices (limit 3 %); and ``make revb-targets-cab``
+fails on sign-off's drop figure alone (4.334 % against the top's share of
+2.0 %, 4.739 % for both levels against 3.0 %), its SLVT share and channel
+width passing.
 
 The own checks on the layouts before the gates (commit 96aea5e) passed but
 for ``make revb-targets-cab``, which failed on sign-off's drop figure alone. Flat timing

@@ -179,6 +179,9 @@ off by the machine's shutdown after 23 checks, all passed.
 On a new machine the four levels were built again at commit ea92666 (the
 slice views equal to the committed ones byte for byte, the flow's figures as
 above) and run whole with ``--record`` in the working folder, one at a time:
+revision A's levels at commit ea92666, revision B's slice first at ea92666
+and again, with revision B's top, at commit 18fea70, whose changes since
+ea92666 are ``patience = 2`` in the sign-off configurations and documents.
 
 .. list-table::
    :header-rows: 1
@@ -197,16 +200,22 @@ above) and run whole with ``--record`` in the working folder, one at a time:
        slice's run
      - +26.1, +13.0 (404.0 mW for the block)
      - 108 min
-   * - revision B's slice
+   * - revision B's slice (ea92666)
      - SIGNOFF FAIL: 25 checks passed; clocks, sdc, constrained and
        exceptions failed when the timing audit ran past its one-hour
        time-out (they passed on the same layout at commit f564353)
      - +28.7, +11.1 (80.7 mW)
      - 80 min
-   * - revision B's top
-     - not run whole; ``--only slack,electrical`` passes both
-     - +76.5, +9.8
-     - 
+   * - revision B's slice (18fea70, ``-j 12``, ``patience = 2``)
+     - SIGNOFF PASS, 29 checks
+     - +28.7, +11.1 (80.7 mW)
+     - 77 min
+   * - revision B's top (18fea70, ``-j 12``)
+     - SIGNOFF OPEN, 29 checks passed, the drop check open on its 'tool:'
+       row alone (3.53 % VDD, 4.33 % VSS); levels check passed on the
+       slice's run, frozen check with no change
+     - +76.5, +9.8 (405.4 mW for the block)
+     - 102 min
 
 In revision A's top run, the worst setup paths at SS start at
 ``scan_in[7]`` (+26.1 ps) and at ``rst_n`` into the reset pipeline
@@ -218,13 +227,40 @@ runs of its layout netlist their 24. ``make flat-timing`` on these runs meets se
 worst on ``rst_n`` to ``int_out_valid``, where the flat session counts both
 port budgets from one register's clock arrival; hold +10.0 ps at FF.
 
-Revision B's slice passed every check but the four that wait for the timing
-audit (``timing/func/SS/audit.tcl`` and its shift twin in the run folder),
-which sign-off stopped after 60 minutes. The audits of revision A's levels
-on this machine ran 56 to 60 minutes, and revision B's slice has more
-cells. The sign-off configurations now set ``patience = 2``. Revision B's
-slice is to be run whole again with it, and then revision B's top, whose
-levels check needs that PASS.
+Revision B's slice at ea92666 passed every check but the four that wait for
+the timing audit (``timing/func/SS/audit.tcl`` and its shift twin in the run
+folder), which sign-off stopped after 60 minutes. The audits of revision A's
+levels on this machine ran 56 to 60 minutes, and revision B's slice has more
+cells. The sign-off configurations now set ``patience = 2``; with it the
+four checks ended 4,631 s into the slice's run and 5,228 s into the top's.
+The slice's run recorded the same figures as its PASS run of f564353, so
+its rows in ``signoff.csv`` did not change. In revision B's top
+run the worst setup path at SS ends at ``scan_out[7]`` (+76.5 ps), and the
+paths from ``rst_n`` through the gates meet their budgets by +81.4 ps
+(``int_out_valid``), +81.5 ps (``int_in_ready``), +100.0 ps
+(``rtr_out_valid``), +100.3 ps (``rtr_out_up``) and +100.4 ps
+(``rtr_in_credit``); the worst hold at FF is on ``force_in_data[188]``
+(+9.8 ps). Its mutants: 28 of 30 and 19 of 20 caught (survivors 22, 25
+and 97, as in its earlier runs on revision B's RTL).
+
+Excerpt of revision B's two runs at commit 18fea70 (the last lines that
+sign-off printed; the drop lines shortened):
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 4630 s
+   PASS  clocks       10 of 10 items passed, 4631 s
+   PASS  constrained  19 of 19 items passed, 4631 s
+   PASS  sdc          20 of 20 items passed, 4633 s
+   SIGNOFF PASS cab_slice_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   OPEN  ir           0 of 2 items passed, 5347 s
+           fail drop/VDD: 3.5319 % (at most 2), 24.7 mV at u_slice_1 (355.356, 353.7) [open: tool: ...]
+           fail drop/VSS: 4.3341 % (at most 2), 30.3 mV at u_slice_3 (355.548, 94.5) [open: tool: ...]
+   PASS  routing      6 of 6 items passed, 6118 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF OPEN cab_revb (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
 
 Own checks on these layouts: ``make scan-sim`` (19,301 bits on the slice's
 8 chains, 147,187 on the top's 40), ``make xcheck``, ``make xcheck-init``,
@@ -232,9 +268,13 @@ Own checks on these layouts: ``make scan-sim`` (19,301 bits on the slice's
 targets-cab_slice``, ``make flat-timing`` and ``make ir-flat`` pass; ``make
 targets-cab`` fails on sign-off's drop figure alone. For revision B, ``make
 revb-scan-sim`` (21,819 and 137,099 bits), ``make revb-xcheck``, ``make
-revb-xcheck-init`` and ``make revb-targets-cab_slice`` pass, and ``make
-revb-flat-timing`` passes with the top's parasitics from its ``--only`` run
-(setup +2.0 ps at SS, hold +9.9 ps at FF, 601,028 cells); ``make
-revb-targets-cab`` and ``make revb-ir-flat`` were not run, since they read
-the top's whole run. ``make handoff`` wrote all 54 views of both levels and
+revb-xcheck-init`` and ``make revb-targets-cab_slice`` pass (at commit
+ea92666); after the whole runs of 18fea70, ``make revb-flat-timing`` passes
+(setup +2.0 ps at SS, hold +9.9 ps at FF, 601,028 cells, the figures of its
+earlier run with the ``--only`` run's parasitics), ``make revb-ir-flat``
+passes (at most 1.349 % VDD and 1.408 % VSS at the top's cells, 1.792 % in
+the slices, against 2 % and 3 %), and ``make revb-targets-cab`` fails on
+sign-off's drop figure alone (4.334 % for the top against its share of
+2.0 %, 4.739 % for both levels against 3.0 %; SLVT 4.45 % and the widest
+channel 3.98 um pass). ``make handoff`` wrote all 54 views of both levels and
 revisions, every DEF and GDS equal byte for byte to the build's.

@@ -16,19 +16,19 @@ cab,timed_endpoints,109738
 cab,wire_length_um,1.92122e+06
 cab_revb,bench_clusters_per_kcycle,222
 cab_revb,bench_rehome_clusters_per_kcycle,203
-cab_revb,cell_area_um2,16818.1
+cab_revb,cell_area_um2,16904.7
 cab_revb,core_area_um2,201658
 cab_revb,die_area_um2,201658
 cab_revb,excepted_endpoints,273
-cab_revb,exceptions,8
-cab_revb,hold_slack_ns,0.013294
+cab_revb,exceptions,9
+cab_revb,hold_slack_ns,0.009841
 cab_revb,max_delays_ns,0.952
 cab_revb,period_ns,0.952
-cab_revb,power_mw,405.653
-cab_revb,setup_slack_ns,0.066706
-cab_revb,synth_cells,77063
-cab_revb,timed_endpoints,110190
-cab_revb,wire_length_um,1.91285e+06
+cab_revb,power_mw,405.425
+cab_revb,setup_slack_ns,0.076529
+cab_revb,synth_cells,77720
+cab_revb,timed_endpoints,109994
+cab_revb,wire_length_um,1.90821e+06
 cab_slice,bench_clusters_per_kcycle,222
 cab_slice,cell_area_um2,17023.8
 cab_slice,core_area_um2,34989.9
